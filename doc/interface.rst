@@ -1,0 +1,214 @@
+Parakeet-EPC interface
+======================
+
+This is what is seen at the ports and registers of ``epc_top``. Together
+with the arithmetic of ``doc/plan.rst`` it is enough to verify the node
+from outside.
+
+Ports
+-----
+
+Every top port is registered directly at the boundary, except the three
+AHB-Lite outputs, which pass a register-select multiplexer after their
+flops. All ports but ``hclk``, ``hresetn`` and ``ahb_*`` belong to ``clk``.
+
+===========================  =====  =======  ===============================================
+Port                         Dir    Edge     Use
+===========================  =====  =======  ===============================================
+``clk``                      in     north    core clock, 983.04 MHz
+``hclk``                     in     north    fabric clock, 250 MHz
+``rst_n``                    in     north    core reset, active low, at least 4 ``clk`` cycles
+``hresetn``                  in     north    fabric reset, active low, released on ``hclk``
+``chan_in_data[127:0]``      in     south    channel row beat
+``chan_in_valid``            in     south    beat offered
+``chan_in_ready``            out    south    beat accepted when both are high
+``prec_out_data[127:0]``     out    south    precoder row beat
+``prec_out_valid``           out    south    beat offered
+``prec_out_ready``           in     south    beat taken when both are high
+``up_rx_data[127:0]``        in     west     Gram messages from upstream
+``up_rx_valid``              in     west     one beat a cycle while high
+``up_rx_credit``             out    west     one credit returned a pulse
+``up_tx_data[127:0]``        out    west     eigenvector messages to upstream
+``up_tx_valid``              out    west     one beat a cycle while high
+``up_tx_credit``             in     west     one credit a pulse
+``up_node_ready``            out    west     this node's core is out of reset
+``up_peer_ready``            in     west     the upstream node's ready
+``dn_tx_data[127:0]``        out    east     Gram messages to downstream
+``dn_tx_valid``              out    east
+``dn_tx_credit``             in     east
+``dn_rx_data[127:0]``        in     east     eigenvector messages from downstream
+``dn_rx_valid``              in     east
+``dn_rx_credit``             out    east
+``dn_node_ready``            out    east
+``dn_peer_ready``            in     east
+``ahb_hsel``                 in     north    AHB-Lite slave select
+``ahb_haddr[11:0]``          in     north
+``ahb_htrans[1:0]``          in     north
+``ahb_hwrite``               in     north
+``ahb_hsize[2:0]``           in     north    only word transfers are accepted
+``ahb_hburst[2:0]``          in     north    ignored
+``ahb_hprot[3:0]``           in     north    ignored
+``ahb_hwdata[31:0]``         in     north
+``ahb_hready``               in     north
+``ahb_hreadyout``            out    north
+``ahb_hrdata[31:0]``         out    north
+``ahb_hresp``                out    north
+``scan_en``                  in     north    scan shift enable
+``test_mode``                in     north    high in the ``shift`` mode
+``scan_in[151:0]``           in     n, s     chains 8t to 8t+7 belong to tile t, 128 and up to the top
+``scan_out[151:0]``          out    n, s
+===========================  =====  =======  ===============================================
+
+Scan chains of tiles 8 to 15 leave on the south edge, all others on the
+north edge. In functional use ``scan_en`` and ``test_mode`` are low.
+
+Channel rows
+------------
+
+A subband's channel rows are 64 beats: for antenna a = 0 to 15, beats
+b = 0 to 3 carry ``H[a][4b+n]`` in bits ``32n+31:32n`` (``{im, re}``,
+Q1.15). Subbands arrive in order and are numbered 0 to 17 cyclically from
+the first beat after reset. Lanes of layers L and above are ignored.
+
+``chan_in_ready`` is low while the buffer slot of the next subband still
+holds rows that have not yet formed their precoder, and during reset.
+Eighteen subbands fit.
+
+Precoder rows
+-------------
+
+A subband's precoder rows leave as 64 beats in the same layout, P[a][i]
+for layer i in place of H. Subbands leave in the order they started.
+Entries of layers L and above are zero. The node holds ``prec_out_valid``
+and the data until ``prec_out_ready`` is high.
+
+Chain links
+-----------
+
+Each direction carries 128-bit beats with credits. A receiver has an
+8-beat FIFO and returns a credit (a one-cycle pulse on ``*_credit``) for
+every beat that leaves it. A sender's counter starts at zero, adds one per
+credit and subtracts one per beat sent. It sends only with a credit.
+
+``*_node_ready`` is high while the node's core is out of reset and its
+register copies are loaded. While both ``*_node_ready`` and
+``*_peer_ready`` of a link are high the link is up. When it comes up, the
+receiver returns its 8 credits as 8 pulses. When a peer's ready falls, the
+node zeroes its send counter on that link, empties the receive FIFO,
+drops any partial message, aborts every subband in flight, frees their
+slots, sets ``ERROR.abort`` and counts the abort, and drops its own ready
+on the opposite link for 16 cycles.
+
+Every message starts with a header beat:
+
+======  =========  ===============================================
+Bits    Field      Meaning
+======  =========  ===============================================
+3:0     kind       1 Gram, 2 eigenvectors, 3 abort
+8:4     subband    0 to 17
+13:9    layers     L, 1 to 16
+19:14   shift      normalization shift s, signed (eigenvectors)
+127:20  zero
+======  =========  ===============================================
+
+A Gram message (downstream, ``up_rx`` to ``dn_tx``) has ``L'^2/2`` data
+beats. Beat n carries ``G[i][j]`` in bits 63:0 and ``G[i][j+1]`` in bits
+127:64, with ``i = n / (L'/2)`` and ``j = 2 (n mod (L'/2))``, each
+``{im, re}`` of 32 bits. At L = 16 it has 129 beats with the header.
+
+An eigenvector message (upstream, ``dn_rx`` to ``up_tx``) has
+``L' * ceil(L'/4)`` beats of V, row by row, with ``V[i][4c+n]`` in bits
+``32n+31:32n``, then ``ceil(L'/4)`` beats of D with ``D[4c+n]`` in bits
+``32n+30:32n``. Lanes beyond L' are zero. At L = 16 it has 69 beats with
+the header.
+
+An abort message is the header alone. It frees the subband's slot at every
+node it reaches and is passed on in the same direction.
+
+Roles
+-----
+
+========  ===========================================================
+Role      Behaviour
+========  ===========================================================
+head      starts a subband from its own rows, with no upstream sum
+middle    adds its own sum to the upstream message and passes it on
+tail      adds, decomposes and returns the eigenvectors
+single    head and tail at once; no link traffic
+========  ===========================================================
+
+A head starts subband n once its rows are in the buffer, its tiles are
+free, and fewer than two earlier subbands have yet to load their
+eigenvectors. A middle or tail node takes a Gram message for subband n
+once its own rows of n are in the buffer; until then the message waits in
+the FIFO.
+
+Registers
+---------
+
+Word registers at byte addresses. Other sizes, and addresses not listed,
+get an ERROR response and change nothing.
+
+=======  ===========  ====  =====================================================
+Offset   Name         Kind  Content
+=======  ===========  ====  =====================================================
+0x000    ID           RO    0x45504301
+0x004    CTRL         RW    [0] enable, [2:1] role (0 middle, 1 head, 2 tail,
+                            3 single). Reset 0.
+0x008    LAYERS       RW    [4:0] L. Reset 16. A write of 0 or above 16 gets ERROR.
+0x00C    SIGMA2       RW    Q9.23, unsigned. Reset 0x00000100. A write of 0 gets
+                            ERROR.
+0x010    STATUS       RO    [0] core ready, [1] up link up, [2] down link up,
+                            [3] tiles busy, [8:4] subbands held in the buffer
+0x014    ERROR        W1C   [0] layer mismatch, [1] abort, [2] abort message
+                            received, [3] message of unknown kind
+0x018    DONE         RO    subbands completed since reset, modulo 2^32
+0x01C    ABORTS       RO    subbands aborted since reset
+0x020    SHIFT        RO    [5:0] normalization shift of the last subband
+=======  ===========  ====  =====================================================
+
+A write reaches the core within 16 ``clk`` cycles and takes effect at the
+next subband, because the sequencer copies CTRL, LAYERS and SIGMA2 when a
+subband starts. Reads of STATUS, ERROR, DONE, ABORTS and SHIFT return a
+copy that is at most 32 ``hclk`` cycles old. A write of 1 to an ERROR bit
+in the same core cycle as the core sets it leaves it set.
+
+The slave inserts one wait state on every read. An ERROR response takes
+two cycles, the first with ``ahb_hreadyout`` low. The slave is selected
+only while ``ahb_hsel`` and ``ahb_hready`` are high and ``ahb_htrans`` is
+NONSEQ or SEQ.
+
+Resets
+------
+
+``rst_n`` alone resets the core: tiles, sequencer, links, buffers'
+pointers and the core's copies of the registers. The AHB-Lite slave and
+its registers keep their values, and the core reloads its copies from them
+before it raises ``*_node_ready``. While ``rst_n`` is low,
+``chan_in_ready``, ``prec_out_valid``, ``up_tx_valid``, ``dn_tx_valid``,
+all credits and both node readies are low, and no beat is accepted.
+
+``hresetn`` alone resets the AHB-Lite slave and its registers to their
+reset values. The core sees the reset values through the handshake and
+applies them at the next subband. The handshake is reset at both ends, so
+no write that was in flight is applied. A transfer in the first ``hclk``
+cycle after ``hresetn`` rises is accepted.
+
+Races
+-----
+
+==========================================  =====================================
+Requests that meet                          Outcome
+==========================================  =====================================
+register write during a subband             applies at the next subband start
+write of L between two nodes' updates       the mismatch rule: drop, error, abort
+channel rows and link messages on the       rows have the write port; a message
+buffer                                      for a subband whose rows are missing
+                                            waits in the FIFO
+eigenvector and Gram messages for the       eigenvector messages first
+tiles
+read of DONE while a subband completes      old or new value, order free
+W1C of ERROR as the core sets the bit       the bit stays set
+abort while beats of that subband are       the beats are dropped, credits are
+queued                                      returned
+==========================================  =====================================
