@@ -1,0 +1,162 @@
+Design review
+=============
+
+The architecture plan was reviewed against the requirements before any
+design work. Each finding below is a concrete case that failed on the
+plan, with its fix in the specification and the test or run that must show
+the fix. Findings R16 to R21 came from a second reading of the plan and
+are handled the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A middle node at 16 layers staged every Gram and eigenvector message
+       in single 64-bit and 32-bit macros, about 1,180 cycles against 800.
+     - serious
+     - Macro pairs form 128-bit and 64-bit banks with two slots each.
+       Beats go from the FIFO straight to the tiles and the next link while
+       the tiles are free; staging is used only while they are busy.
+     - ``relay_cycles`` in the relay run; the stalls run
+   * - R2
+     - A pivot of (400,000, 300,000) overflowed the CORDIC. Pass 2 saw the
+       gain K, and pairs with A[q][q] < A[p][p] needed 169 degrees.
+     - serious
+     - Inputs scaled to 1/8..1/4 of full scale, inter-pass stage removing
+       gain and shift, vectoring on (abs(d), 2 abs(b)) with theta taking
+       the sign of d, c = 1 and s = 0 for a zero pivot.
+     - model rotation checks; CORDIC unit test; every tail run
+   * - R3
+     - P = H V D left out V^H, so output layers were eigenmodes in Jacobi
+       order and layer 0 had about 0 dB of signal to interference.
+     - serious
+     - P = H V D V^H in a Y stage and a P stage, with row i of V kept in
+       tile i.
+     - model check against a double-precision regularized inverse; bench
+       comparison with the model
+   * - R4
+     - Throughput figures counted queueing: about 28,000 cycles at a tail
+       that completes a subband every 9,700.
+     - serious
+     - ``tail_cycles`` and ``relay_cycles`` as defined in the
+       specification.
+     - workload and relay runs
+   * - R5
+     - Odd L gated off the pad column, and at L = 2 a ring member read a
+       gated tile.
+     - serious
+     - Active width L' = L + (L mod 2), zero pad column with V = e_pad, no
+       ring shift at L' = 2.
+     - layer runs at L = 1, 2, 7, 8, 15, 16
+   * - R6
+     - A one-sided reset deadlocked the credit loop or overflowed a FIFO,
+       and an AHB write right after ``hresetn`` was lost.
+     - serious
+     - Node and peer readies per link, credits from zero refilled once both
+       are ready, aborts, ``hresetn`` released on ``hclk``.
+     - reset runs with each reset alone in traffic and a transfer in the
+       first cycle after it
+   * - R7
+     - Tiles gated off at L = 8 never saw the synchronous reset and kept
+       stale valid flags.
+     - serious
+     - The synchronized reset is ORed into every clock-gate enable and
+       lasts at least 4 cycles; the active flag is on the ungated clock.
+     - reset at L = 8 followed by L = 16; four-state check after reset
+   * - R8
+     - Register writes and one-sided resets changed L or ``sigma2`` in the
+       middle of a subband.
+     - serious
+     - Per-subband shadows, L in the Gram header with mismatch handling,
+       handshake ends reset by either reset, reload after ``rst_n``.
+     - configuration run with mid-subband writes and ``hresetn`` alone
+   * - R9
+     - Tile root clock gates stayed open at idle, about 16% of full-load
+       power against 15%.
+     - serious
+     - Root gate enabled by the active position and a tile phase.
+     - idle and workload power
+   * - R10
+     - A column shift after apply needed a 385-bit ring, which the wrap
+       channel could not route.
+     - serious
+     - Final entries go over the ring as they are produced, about 105 bits
+       a link; ring pins at the strip-facing end.
+     - global route of the top
+   * - R11
+     - The phase rotation had no free CORDIC slot, so the step grew.
+     - minor
+     - A replay datapath forms e^(-j phi) from pass 1's direction bits.
+     - ``tail_cycles``
+   * - R12
+     - 100 ps of skew breaks the sign-off window for port registers.
+     - minor
+     - The ``clk`` port registers form one skew group within 50 ps of
+       their mean.
+     - sign-off clocks check of the top
+   * - R13
+     - 16-beat link FIFOs cost a third of the top's cells.
+     - minor
+     - 8-beat FIFOs, which cover the 7-cycle credit loop.
+     - cell count of the first synthesis
+   * - R14
+     - Equal layer columns give lambda slightly negative, and
+       ``sigma2`` = 0 then gives a wrong-signed precoder.
+     - minor
+     - lambda clamped at zero, ``sigma2`` at least 1 LSB (0 gets ERROR),
+       D saturating.
+     - extreme-data run
+   * - R15
+     - A fully registered AHB slave cannot insert a wait state or give the
+       two-cycle ERROR response.
+     - minor
+     - The AHB outputs pass a register-select multiplexer after their
+       flops.
+     - register run with ERROR responses
+   * - R16
+     - Tail and middle nodes each staged two Grams while their tiles held a
+       third waiting for credits, and eigenvector slots filled up, so the
+       chain deadlocked.
+     - serious
+     - A head starts a subband only while fewer than two earlier ones have
+       yet to load their eigenvectors. Eigenvector work goes first.
+     - workload and stalls runs; not shown on a multi-node chain
+   * - R17
+     - The D beats of a staged eigenvector message did not fit in its
+       staging slot and were overwritten by the next message.
+     - serious
+     - D beats of a staged message go to the spare words of the
+       channel-row buffer.
+     - stalls run with a second message while the tiles are busy
+   * - R18
+     - A reset two nodes away aborted a subband only at its neighbours, and
+       the next node misframed every later message.
+     - serious
+     - A node whose peer's ready falls drops its own ready on the opposite
+       link for 16 cycles, so the abort travels along the chain.
+     - reset runs with a peer reset; not shown on a multi-node chain
+   * - R19
+     - A message dropped for a layer-count mismatch left its subband
+       waiting in every other node.
+     - serious
+     - An abort message for that subband is sent both ways.
+     - messages run
+   * - R20
+     - The asynchronously asserted core reset reached synchronous resets
+       and clock-gate enables at no fixed time.
+     - serious
+     - The core reset passes two plain flops for both edges.
+     - crossing check; reset runs
+   * - R21
+     - With odd L, stale coefficients in the unused lane of layer L made
+       the padded Gram matrix non-Hermitian.
+     - serious
+     - Entries of layer L and above are forced to zero as they are read
+       from the channel-row buffer.
+     - layer runs at odd L with non-zero unused lanes
