@@ -115,7 +115,8 @@ once, entry by entry (cut-through).
 Normalization
 ~~~~~~~~~~~~~
 
-At the tail, M is the largest component magnitude of G over i, j < L'. The
+At the tail, M is the largest component magnitude of G over i, j < L',
+with a component of -2^31 counted as 2^31 - 1. The
 shift is ``s = 23 - msb(M)``, or 0 when M = 0, so that the largest
 component lies in [1, 2) afterwards and the diagonal has seven bits of
 headroom. Every entry becomes ``scale(G, s)`` per component. The shift is
@@ -144,7 +145,7 @@ Rotation of one pair
 Let ``b = A[p][q]`` (entry p of column q), ``a = A[p][p]``,
 ``e = A[q][q]`` and ``d = e - a``. All are Q9.23; d has 33 bits. The
 CORDIC unit computes ``c`` and ``s`` as follows. ATAN[i] is
-``round(atan(2^-i) * 2^19 / pi)`` and KINV is 159189, which is
+``round(atan(2^-i) * 2^19 / pi)`` and KINV is 159188, which is
 ``round(2^18 / K)`` with ``K = prod over i = 0..15 of sqrt(1 + 2^(-2i))``.
 
 1. Zero pivot. If b = 0, then c = 2^18 and s = 0, and steps 2 to 6 are
@@ -213,7 +214,8 @@ column-rotated entries of rows p' and q'::
 The c term is always taken first. The eigenvector column takes the column
 rotation only. An eigenvector entry enters the MAC as ``v * 2^8`` (Q9.23)
 and leaves as ``sat(rne(x, 8), 16)`` per component. V starts as the
-identity at the tail (and ``e_L`` in the pad column).
+identity at the tail (and ``e_L`` in the pad column), with the 1 stored as
+0x7FFF because Q1.15 cannot hold 1.
 
 Divider
 ~~~~~~~
