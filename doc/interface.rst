@@ -173,10 +173,18 @@ subband starts. Reads of STATUS, ERROR, DONE, ABORTS and SHIFT return a
 copy that is at most 32 ``hclk`` cycles old. A write of 1 to an ERROR bit
 in the same core cycle as the core sets it leaves it set.
 
-The slave inserts one wait state on every read. An ERROR response takes
-two cycles, the first with ``ahb_hreadyout`` low. The slave is selected
-only while ``ahb_hsel`` and ``ahb_hready`` are high and ``ahb_htrans`` is
-NONSEQ or SEQ.
+The slave inserts one wait state on every read and on every write of
+LAYERS or SIGMA2, because the value must be checked before the response.
+An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low.
+The slave is selected only while ``ahb_hsel`` and ``ahb_hready`` are high
+and ``ahb_htrans`` is NONSEQ or SEQ; IDLE and BUSY transfers are ignored.
+A write to a read-only register gets OKAY and changes nothing, and an
+unaligned address gets ERROR.
+
+ERROR bits are held in the core clock domain and read through the status
+copy, so a set and a clear in one core cycle leave the bit set. They keep
+their values through ``rst_n`` alone and are cleared by ``hresetn``. While
+the core is in reset, the status copies read 0.
 
 Resets
 ------

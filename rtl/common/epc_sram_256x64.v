@@ -1,0 +1,21 @@
+// SRAM wrapper, 256 words of 64 bits
+
+module epc_sram_256x64 (
+  input         clk,
+  input         ce,
+  input         we,
+  input  [7:0]  addr,
+  input  [63:0] wdata,
+  output [63:0] rdata
+);
+
+  fakeram_256x64 u_ram (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
