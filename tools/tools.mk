@@ -1,0 +1,23 @@
+# Tool commands
+
+# synthesis: $(SYNTH) -top T -sdc F -out DIR [-reset P] [-blackbox M] [-macro_lib L] sources
+SYNTH_THREADS := 4
+SYNTH := gatesyn tools/synth.tcl -threads $(SYNTH_THREADS)
+
+# lint: $(call LINT,top,cell models,sources)
+LINT = gatesyn lint --rules chip --no-async --rising-only --no-three-state \
+	--gate ICGx2_ASAP7_75t_R $(addprefix --ours ,$(2)) --top $(1) $(3)
+
+# place and route: $(PNR) script, and the ORFS makefile's own variables
+PNR_THREADS := 8
+PNR := laypnr -threads $(PNR_THREADS) -exit
+OPENROAD_EXE := /usr/local/bin/laypnr
+ORFS_TOOL_VARS := OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(PNR_THREADS) PNR_TOOL=laypnr
+
+# simulation: $(call SIM,top,file list,plusargs)
+SIM_THREADS := 4
+SIM = poppy sim --threads $(SIM_THREADS) -f $(2) --top $(1) $(3)
+
+# equivalence: $(EQUIV) --config JOB
+EQUIV_THREADS := 4
+EQUIV := eqcheck --threads $(EQUIV_THREADS)
