@@ -1,0 +1,133 @@
+# Parakeet-EPC build
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+VERILATOR ?= verilator
+PYTHON ?= python3
+
+COMMON_RTL = $(sort $(wildcard rtl/common/*.v))
+TILE_RTL = $(sort $(wildcard rtl/tile/*.v))
+TOP_RTL = $(sort $(wildcard rtl/top/*.v))
+SRAM_MODELS = $(sort $(wildcard tb/models/fakeram*.v))
+CELL_MODELS = $(sort $(wildcard tb/models/ICG*.v))
+BENCH = $(sort $(wildcard tb/*.sv))
+
+# Cells that layout must not use: the platform's list, and flops without a
+# scan twin. The platform overwrites this variable, so it goes on the
+# command line of the layout flow.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+
+.PHONY: all lint sim tile tile-synth tile-floorplan tile-place tile-check top-synth clean
+all: tile
+
+# Content stamps. A stamp is written again only when the hash of its
+# inputs, or of the variables given on the command line, changes, so a
+# stage that depends on it is redone only then.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1) /dev/null; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# lint
+lint:
+	@echo "lint: tile"
+	$(call LINT,epc_tile,$(CELL_MODELS),$(COMMON_RTL) $(TILE_RTL))
+	$(VERILATOR) --lint-only -Wall -Wno-fatal -Wno-SYNCASYNCNET --top-module epc_tile $(COMMON_RTL) $(TILE_RTL) $(CELL_MODELS)
+	@echo "lint: top"
+	$(call LINT,epc_top,$(CELL_MODELS) $(SRAM_MODELS),$(COMMON_RTL) $(TILE_RTL) $(TOP_RTL))
+	$(VERILATOR) --lint-only -Wall -Wno-fatal -Wno-SYNCASYNCNET --top-module epc_top $(COMMON_RTL) $(TILE_RTL) $(TOP_RTL) $(CELL_MODELS) $(SRAM_MODELS)
+
+# bench, one run for each plusargs entry of design.json; a run passes when
+# its last line is BENCH PASS
+SIM_DIR = build/sim
+sim:
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(COMMON_RTL) $(TILE_RTL) $(TOP_RTL) $(CELL_MODELS) $(SRAM_MODELS) $(BENCH) > $(SIM_DIR)/files.f
+	@$(PYTHON) -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' > $(SIM_DIR)/runs.txt
+	@failed=0; while read -r run; do \
+		log=$(SIM_DIR)/$$(echo "$$run" | tr -c 'a-z0-9_\n' '_').log; \
+		$(call SIM,epc_tb,$(SIM_DIR)/files.f,$$run +period_ns=1.01725) > $$log 2>&1 || true; \
+		if [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+			echo "sim: $$run passed"; \
+		else \
+			echo "sim: $$run FAILED, see $$log"; failed=1; \
+		fi; \
+	done < $(SIM_DIR)/runs.txt; exit $$failed
+
+# tile
+TILE_DIR = build/epc_tile
+TILE_CONFIG = flow/epc_tile/config.mk
+TILE_RESULTS = $(TILE_DIR)/results/asap7/epc_tile/base
+TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(TILE_CONFIG) \
+	WORK_HOME=$(CURDIR)/$(TILE_DIR) FLOW_HOME=$(FLOW_HOME) $(ORFS_TOOL_VARS) DONT_USE_CELLS='$(DONT_USE)'
+
+tile: tile-place tile-check
+
+tile-synth: $(TILE_DIR)/synth/epc_tile.v
+$(TILE_DIR)/stamps/synth: FORCE
+	$(call stamp,$(COMMON_RTL) $(TILE_RTL) tools/synth.tcl tools/tools.mk flow/constraints/epc_tile.sdc,$(SYNTH) $(MAKEOVERRIDES))
+$(TILE_DIR)/synth/epc_tile.v: $(TILE_DIR)/stamps/synth
+	@echo "synthesis: epc_tile"
+	@mkdir -p $(TILE_DIR)/synth
+	$(SYNTH) -top epc_tile -reset rst_n -sdc flow/constraints/epc_tile.sdc -out $(TILE_DIR)/synth \
+		$(COMMON_RTL) $(TILE_RTL) > $(TILE_DIR)/synth/synth.log 2>&1 || { tail -30 $(TILE_DIR)/synth/synth.log; exit 1; }
+	@cat $(TILE_DIR)/synth/results.txt
+
+TILE_FLOORPLAN_INPUTS = $(TILE_DIR)/stamps/synth $(TILE_CONFIG) flow/constraints/epc_tile.sdc \
+	flow/scripts/tile_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/tile_pdn.tcl tools/tools.mk
+tile-floorplan: $(TILE_DIR)/floorplan.odb
+$(TILE_DIR)/stamps/floorplan: $(TILE_DIR)/stamps/synth FORCE
+	$(call stamp,$(TILE_FLOORPLAN_INPUTS),$(DONT_USE) $(MAKEOVERRIDES))
+$(TILE_DIR)/floorplan.odb: $(TILE_DIR)/stamps/floorplan $(TILE_DIR)/synth/epc_tile.v
+	@echo "floorplan: epc_tile"
+	$(TILE_ORFS) clean_synth clean_floorplan
+	$(TILE_ORFS) do-yosys do-1_synth do-floorplan
+	cp $(TILE_RESULTS)/2_floorplan.odb $@
+
+TILE_PLACE_INPUTS = $(TILE_DIR)/stamps/floorplan flow/scripts/tile_pins.tcl flow/scripts/scan_stitch.tcl \
+	flow/scripts/check_constraints.tcl
+tile-place: $(TILE_DIR)/placed.def
+$(TILE_DIR)/stamps/place: $(TILE_DIR)/stamps/floorplan FORCE
+	$(call stamp,$(TILE_PLACE_INPUTS),$(MAKEOVERRIDES))
+$(TILE_DIR)/placed.odb: $(TILE_DIR)/stamps/place $(TILE_DIR)/floorplan.odb
+	@echo "placement: epc_tile"
+	$(TILE_ORFS) clean_place
+	$(TILE_ORFS) do-place
+	cp $(TILE_RESULTS)/3_place.odb $@
+$(TILE_DIR)/placed.def: $(TILE_DIR)/placed.odb
+	DATABASE=$< DEF=$@ $(PNR) flow/scripts/export_def.tcl > $(TILE_DIR)/export_def.log 2>&1
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF=$@ IMAGE=$(TILE_DIR)/placed.png $(OPENROAD) -no_init -exit flow/scripts/picture.tcl \
+		> $(TILE_DIR)/picture.log 2>&1 || { tail -20 $(TILE_DIR)/picture.log; exit 1; }
+	@echo "picture: $(TILE_DIR)/placed.png"
+
+tile-check: $(TILE_DIR)/placed.odb
+	@echo "floorplan check: epc_tile"
+	DATABASE=$< CONFIG=$(TILE_CONFIG) REPORT=$(TILE_DIR)/check_floorplan.txt \
+		$(PNR) scripts/check_floorplan.tcl
+
+# top, synthesized with the tile as a hardened block
+TOP_DIR = build/epc_top
+TOP_MACRO_LIBS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x128.lib fakeram_256x64.lib fakeram7_256x32.lib)
+top-synth: $(TOP_DIR)/synth/epc_top.v
+$(TOP_DIR)/stamps/synth: FORCE
+	$(call stamp,$(COMMON_RTL) $(TILE_RTL) $(TOP_RTL) tools/synth.tcl tools/tools.mk flow/constraints/epc_top.sdc,$(SYNTH) $(MAKEOVERRIDES))
+$(TOP_DIR)/synth/epc_top.v: $(TOP_DIR)/stamps/synth
+	@echo "synthesis: epc_top"
+	@mkdir -p $(TOP_DIR)/synth
+	$(SYNTH) -top epc_top -reset rst_n -reset hresetn -sdc flow/constraints/epc_top.sdc -out $(TOP_DIR)/synth \
+		-blackbox epc_tile $(addprefix -macro_lib ,$(TOP_MACRO_LIBS)) \
+		$(COMMON_RTL) $(TILE_RTL) $(TOP_RTL) > $(TOP_DIR)/synth/synth.log 2>&1 || { tail -30 $(TOP_DIR)/synth/synth.log; exit 1; }
+	@cat $(TOP_DIR)/synth/results.txt
+
+clean:
+	rm -rf $(TILE_DIR) $(TOP_DIR) $(SIM_DIR)

@@ -1,0 +1,80 @@
+# Top, functional mode
+
+# clk, the core clock
+set period 1017.25
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# hclk, the fabric clock
+set fabric_period 4000
+create_clock -name hclk -period $fabric_period [get_ports hclk]
+set_clock_uncertainty -setup 30 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks hclk]
+
+# Every crossing between clk and hclk goes through a handshake whose
+# synchronizers give the data at least two cycles to settle. Bound each
+# crossing to one clk period and drop its hold check, because the two
+# clocks have no phase relation.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] $period
+set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] $period
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# test_mode is low in functional use; the shift mode times the reset bypass
+set_case_analysis 0 [get_ports test_mode]
+
+# Hold scan_en low only at sign-off. The flow leaves it free, so that the
+# scan_en tree is built and sized for its budget.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# on-chip variation, and twice that on the SRAMs, which have a typical view only
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set srams [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay $srams
+set_timing_derate -late 1.10 -cell_delay $srams
+
+# port budgets
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+# channel rows in and precoder rows out, from and to adjacent neighbours
+set_input_delay {*}$core -max 410 [get_ports {chan_in_data* chan_in_valid prec_out_ready}]
+set_input_delay {*}$core -min 0 [get_ports {chan_in_data* chan_in_valid prec_out_ready}]
+set_output_delay {*}$core -max 410 [get_ports {chan_in_ready prec_out_data* prec_out_valid}]
+set_output_delay {*}$core -min 0 [get_ports {chan_in_ready prec_out_data* prec_out_valid}]
+
+# chain links, through the link PHY across the die
+set link_inputs [get_ports {up_rx_data* up_rx_valid up_tx_credit up_peer_ready dn_rx_data* dn_rx_valid dn_tx_credit dn_peer_ready}]
+set link_outputs [get_ports {up_tx_data* up_tx_valid up_rx_credit up_node_ready dn_tx_data* dn_tx_valid dn_rx_credit dn_node_ready}]
+set_input_delay {*}$core -max 510 $link_inputs
+set_input_delay {*}$core -min 0 $link_inputs
+set_output_delay {*}$core -max 510 $link_outputs
+set_output_delay {*}$core -min 0 $link_outputs
+
+# register port, and hresetn, which is released on hclk
+set fabric_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready hresetn}]
+set_input_delay {*}$fabric -max 2000 $fabric_inputs
+set_input_delay {*}$fabric -min 0 $fabric_inputs
+set_output_delay {*}$fabric -max 2000 [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
+set_output_delay {*}$fabric -min 0 [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
+
+# rst_n is asserted at any time and reaches only its synchronizer
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $period
+set_false_path -hold -from [get_ports rst_n]
+
+# scan ports, at the row streams' budget; scan_en also reaches the tiles
+set_input_delay {*}$core -max 410 [get_ports {scan_in* scan_en test_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in* scan_en test_mode}]
+set_output_delay {*}$core -max 410 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -1,0 +1,3 @@
+# Database to DEF
+read_db $::env(DATABASE)
+write_def $::env(DEF)

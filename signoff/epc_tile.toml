@@ -1,0 +1,98 @@
+# Parakeet-EPC tile: implementation
+include = "signoff/epc_tile.limits.toml"
+design = "designs/epc_tile.json"
+
+[files]
+synth = "build/epc_tile/synth/epc_tile.v"
+def = "build/epc_tile/final.def"
+gds = "build/epc_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/epc_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/epc_tile_shift.sdc"]
+
+# Port budgets, derived in the constraints guide. Every port is registered at
+# the tile's edge, so 200 ps of each path stay inside the tile.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "bcast_*"
+modes = ["func"]
+input_ns = [0.0, 0.787]
+
+[[timing.port]]
+name = "gather_*"
+modes = ["func"]
+output_ns = [0.0, 0.787]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 0.787]
+output_ns = [0.0, 0.787]
+
+[[timing.port]]
+name = "pair_*"
+modes = ["func"]
+input_ns = [0.0, 0.787]
+output_ns = [0.0, 0.787]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.787]
+
+[[timing.port]]
+name = "tile_index*"
+modes = ["func"]
+input_ns = [0.0, 0.787]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.787]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.787]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.600]
+
+# chains in shift, from the top's pins across the strip
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# Scan flops are swapped in after the floorplan and stitched after the
+# first global placement, so the synthesized netlist has no chains.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched during layout"
+
+# SRAMs of the rest of the design, for the top's bench
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
