@@ -55,12 +55,12 @@ Port                         Dir    Edge     Use
 ``ahb_hresp``                out    north
 ``scan_en``                  in     north    scan shift enable
 ``test_mode``                in     north    high in the ``shift`` mode
-``scan_in[151:0]``           in     n, s     chains 8t to 8t+7 belong to tile t, 128 and up to the top
-``scan_out[151:0]``          out    n, s
+``scan_in[223:0]``           in     n, s     chains 12t to 12t+11 belong to tile t, 192 and up to the top
+``scan_out[223:0]``          out    n, s
 ===========================  =====  =======  ===============================================
 
-Scan chains of tiles 8 to 15 leave on the south edge, all others on the
-north edge. In functional use ``scan_en`` and ``test_mode`` are low.
+Scan chains of tiles 8 to 15 (bits 96 to 191) leave on the south edge, all
+others on the north edge. In functional use ``scan_en`` and ``test_mode`` are low.
 
 Channel rows
 ------------
@@ -194,7 +194,9 @@ pointers and the core's copies of the registers. The AHB-Lite slave and
 its registers keep their values, and the core reloads its copies from them
 before it raises ``*_node_ready``. While ``rst_n`` is low,
 ``chan_in_ready``, ``prec_out_valid``, ``up_tx_valid``, ``dn_tx_valid``,
-all credits and both node readies are low, and no beat is accepted.
+all credits and both node readies are low from the fourth ``clk`` cycle
+after ``rst_n`` falls, because the reset passes two synchronizer flops and
+the port registers, and no beat is accepted.
 
 ``hresetn`` alone resets the AHB-Lite slave and its registers to their
 reset values. The core sees the reset values through the handshake and

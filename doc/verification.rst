@@ -1,0 +1,278 @@
+Verification
+============
+
+The top-level testbench ``epc_tb`` (``tb/epc_tb.sv``) drives one
+``epc_top`` as the node under test, together with models of everything
+around it: the upstream and downstream neighbours on the chain links, the
+channel-row source, the precoder-row sink and an AHB-Lite master. It is
+written from the specification and the interface description alone, and it
+compares every output beat with vectors that the reference model writes to
+``tests/cases/``. Each run ends with ``BENCH PASS``, or with ``BENCH FAIL``
+and the first failed check.
+
+Bench structure
+---------------
+
+=========================  ===================================================
+File                       Content
+=========================  ===================================================
+``tb/epc_tb.sv``           clocks and resets, vector loading, scoreboard,
+                           register checks, the runs
+``tb/epc_link_peer.sv``    one neighbour on a chain link: credits, ready,
+                           send gaps, credit delays, link protocol checks
+``tb/epc_row_source.sv``   channel rows on ``chan_in``, with optional gaps
+``tb/epc_ahb_master.sv``   AHB-Lite master, bus ``ahb_hready`` and the check
+                           of every response
+=========================  ===================================================
+
+The bench drives and samples on the falling edge of each clock, and the
+design samples on the rising edge, so that no value is read in the same
+instant as it changes. One step on each falling edge of ``clk`` runs the
+neighbours, the row source, the precoder sink and the scoreboard in a fixed
+order. The test sequence waits on events raised after that step (and after
+each step of the AHB-Lite master on ``hclk``), never on the clock edges
+themselves. Both simulators therefore produce the same cycle counts.
+
+``clk`` runs at the period given by ``+period_ns``. ``hclk`` runs at 4 ns,
+starts 1.3 ns after time zero and drifts against ``clk`` because the ratio
+of the periods is not an integer. ``rst_n`` is asserted 0.3 of a period
+after a clock edge, held for at least 6 cycles and released on a falling
+edge of ``hclk``. ``hresetn`` is released on a falling edge of ``hclk``,
+together with the first address phase when a run puts a transfer in the
+first cycle after it. ``scan_en``, ``test_mode`` and ``scan_in`` are held
+at 0.
+
+Vectors
+-------
+
+A run loads a case with ``$readmemh`` from ``tests/cases/CASE/``, checks
+that every file holds exactly the beats that ``setup.hex`` states, and
+checks that the link files consist of whole messages. A subband gives
+precoder output when it has an eigenvector message in ``dn_rx.hex`` or
+``up_tx.hex``, or always at a single node. The number of precoder beats
+must agree with that.
+
+The node numbers its subbands from 0 after each core reset, in the order
+in which their rows arrive. The bench rewrites the subband field of every
+header, sent and expected, to the node's own count. Cases can therefore
+follow one another without a reset, and a case can be repeated. A run can
+also use only the first subbands of a case.
+
+The neighbours follow simple rules. The upstream neighbour sends the Gram
+message of a subband once that subband's rows have been taken. The
+downstream neighbour answers each Gram message that the node sends with
+the next eigenvector message, after a delay that the run sets. A bench
+neighbour returns a credit 2 cycles after each beat unless a run sets
+random credit delays.
+
+Checks
+------
+
+======================  ======================================================
+Stream or port          Check
+======================  ======================================================
+``prec_out``            Every beat equals the vector, in subband order.
+                        ``prec_out_valid`` and the data hold until
+                        ``prec_out_ready``.
+``dn_tx``, ``up_tx``    A header must equal the header of a pending expected
+                        message, and every following beat must match
+                        exactly. Messages of one kind keep their order.
+                        The order between kinds on one link is free,
+                        because the specification does not fix it.
+link credits            No beat without a credit, never more than 8 credits
+                        held, no credit or beat while the link is down. After
+                        every case all 8 credits are back at each sender.
+link readies            After a neighbour's ready falls, the node's ready on
+                        the other link falls within 8 cycles and stays low
+                        for 16 to 20 cycles. The ready on the same link stays
+                        high.
+core reset              From the fourth cycle after ``rst_n`` falls until it
+                        rises, ``chan_in_ready``, ``prec_out_valid``,
+                        ``up_tx_valid``, ``dn_tx_valid``, both credits and
+                        both node readies are low. Out of reset no control
+                        output is unknown.
+register responses      A read has exactly one wait state and a write at most
+                        one. ERROR takes two cycles, the first with
+                        ``ahb_hreadyout`` low. IDLE and BUSY get a zero-wait
+                        OKAY.
+registers after a case  STATUS (core ready, both link states, not busy, no
+                        subbands held), CTRL, LAYERS and SIGMA2 as written,
+                        ERROR as the case expects (then cleared by W1C),
+                        DONE and ABORTS advanced by the case, and at a tail
+                        SHIFT equal to the shift in its last eigenvector
+                        header.
+head start rule         A head sends the Gram message of a subband only while
+                        fewer than two earlier subbands wait for their
+                        eigenvectors.
+row buffer              The rows of a subband enter only after the subband
+                        eighteen places earlier has started its precoder
+                        output.
+watchdog                Each case has a time-out, and each run a cycle limit.
+                        A stall ends the run with the case's progress.
+======================  ======================================================
+
+Status registers return a copy up to 32 ``hclk`` cycles old, so the bench
+waits 40 ``hclk`` cycles after a write before it reads a value that the
+write changes.
+
+Runs
+----
+
+Sign-off runs the bench once for each plusargs entry below, with
+``+period_ns`` added last.
+
+========================  ====================================================  ==================
+Plusargs                  What the run does                                     Covers
+========================  ====================================================  ==================
+``+test=workload``        Tail, L = 16, the first three subbands of             R4, R11, full-load
+                          ``workload`` back to back. The upstream neighbour     power
+                          keeps the next Gram message waiting. Prints
+                          ``tail_cycles``.
+``+test=relay``           Middle node, L = 16, ``relay``, each subband          R1, R4, roles
+                          arriving after the previous one has left, with no
+                          stalls. Prints ``relay_cycles``. Then ``head`` twice
+                          as a head, with eigenvectors 600 cycles after each
+                          Gram message, so that the third subband meets the
+                          start rule.
+``+test=partial``         Middle node, L = 8, one subband of ``partial`` whose  R9, partial-load
+                          eigenvectors return 9,000 cycles after its Gram       power
+                          message, then the rest of an 11,000-cycle period.
+``+test=idle``            Tail, L = 16, links up, no subband for 5,000 cycles,  R9, idle power
+                          with a register read or write every 250 cycles.
+``+test=registers``       Every register at reset, every writable value (with   R14, R15
+                          non-zero ``ahb_hburst`` and ``ahb_hprot``), refused
+                          values (LAYERS 0, 17 and 31, SIGMA2 0),
+                          writes to read-only registers, reserved and
+                          misaligned addresses, byte, halfword and doubleword
+                          transfers, IDLE, BUSY and unselected transfers,
+                          back-to-back transfers with an ERROR between them,
+                          and a read in the first cycle after ``hresetn``.
+``+test=reset_core``      ``rst_n`` alone during a forward pass, and again      R6, R7, R8, reset
+                          during precoder output, each followed by the same     rules
+                          case with its first row beat in the first ready
+                          cycle and a register write in the first ``hclk``
+                          cycle after ``rst_n`` rises. Then ``rst_n`` during
+                          an L = 8 subband, L = 16 written in the first cycle
+                          after it, and a subband at L = 16.
+``+test=reset_fabric``    Three register writes during a subband, the last      R6, R8
+                          still crossing when ``hresetn`` falls. CTRL is
+                          written in the first cycle after ``hresetn`` rises.
+                          The running subband must finish unchanged, and the
+                          next one must run at the reset values (L = 16).
+``+test=reset_peer``      The upstream neighbour resets (ready low for 20       R6, link rules
+                          cycles) during a Gram message, then the downstream
+                          neighbour resets while the node sends one. The
+                          subband in flight is aborted, which sets
+                          ERROR.abort and raises ABORTS by one. Credits flow
+                          in the first cycle of link-up, and the next subband
+                          must be exact.
+``+test=layers``          Tail at L = 15, 7, 8, 2 and 1, then ``single``.       R5, R8
+                          During each subband the next case's LAYERS, SIGMA2
+                          and role are written. Each subband must still match
+                          its own vectors.
+``+test=extremes``        Tail with ``zero``, ``fullscale`` and ``equalcols``.  R2, R14
+                          Before ``equalcols`` a write of SIGMA2 = 0 must get
+                          ERROR and change nothing.
+``+test=stalls``          Middle node, ``relay`` twice. All rows arrive first   R1, row buffer,
+                          (STATUS must show four subbands held), then the four  subband numbers
+                          Gram messages back to back. Row gaps of 30%, link
+                          send gaps of 25%, credit delays of 1 to 12 cycles
+                          and ``prec_out_ready`` low 40% of the time. Later
+                          subbands and eigenvectors therefore arrive while the
+                          tiles are busy. Then ``partial`` ten times with the
+                          rows of all twenty subbands offered at once, so that
+                          the buffer fills and the subband numbers wrap.
+``+test=mismatch``        ``mismatch``: the subband whose upstream header says  layer mismatch,
+                          L = 8 is dropped with its credits returned and an     abort messages,
+                          abort goes both ways (ERROR.mismatch). A write        R15
+                          behind another slave's wait states must not reach
+                          ERROR. Then ``relay`` twice with a header of unknown
+                          kind, an abort from downstream for the second
+                          subband (passed upstream) and one from upstream for
+                          the third (passed downstream).
+========================  ====================================================  ==================
+
+Figures
+-------
+
+``FIGURE tail_cycles N`` is the longest interval between the last
+precoder beats of successive subbands in the workload run, in which the
+upstream neighbour always has the next Gram message waiting.
+
+``FIGURE relay_cycles N`` is the longest, over the subbands of the relay
+run, of the forward pass plus the return pass. The forward pass runs from
+the cycle in which the Gram header is accepted on ``up_rx`` to the cycle
+of the last ``dn_tx`` beat. The return pass runs from the cycle in which
+the eigenvector header is accepted on ``dn_rx`` to the cycle in which the
+last precoder beat is taken. The rows of a subband are complete just
+before its Gram header arrives, so the forward pass also covers a node
+that starts its own Gram sum as soon as its rows are in. The relay run
+also prints, for the head, the cycles from the last row beat to the last
+``dn_tx`` beat, for information.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a point open, the bench takes the
+following reading.
+
+* Outputs reach their reset values at most 4 cycles after ``rst_n``
+  falls, because the reset passes a two-flop synchronizer and the port
+  registers. The bench offers no beat during those cycles.
+* A node may still send a beat or a credit in the 3 cycles after a ready
+  on its link falls. The bench ignores such a beat.
+* A write may take one wait state, because a refused value is only known
+  in the data phase. An ERROR to a read may follow its wait state.
+* A write to a read-only register gets OKAY or ERROR and changes nothing.
+  Reserved bits of CTRL and LAYERS are not checked.
+* After a layer mismatch ERROR.abort and ABORTS are not checked. After an
+  abort message ABORTS is not checked either.
+* A header of unknown kind is a message of one beat.
+* A read of DONE or ABORTS after ``hresetn`` returns the core's count,
+  because the registers hold copies of it.
+* "Paced at the tail's rate" is taken to mean that each subband arrives
+  after the previous one has left the node.
+* A node passes an abort message on with the header it received.
+* Which subbands are in flight at a peer reset is open when rows of later
+  subbands wait in the buffer. The peer reset runs therefore hold back the
+  next subband's rows until the abort is over.
+
+The bench does not cover a W1C write of ERROR in the same core cycle as the
+core sets the bit, the order in which the tiles serve eigenvector and Gram
+messages (only the results are compared), or the ``shift`` mode, which the
+scan simulation covers.
+
+Results
+-------
+
+Every run passes in Verilator and in four-state in the project's
+simulator, and the figures are the same in both.
+
+====================  ================================  ======
+Figure                Value                             Limit
+====================  ================================  ======
+``tail_cycles``       10,472                            11,000
+``relay_cycles``      781 (forward 301, return 480)     800
+====================  ================================  ======
+
+The design runs at about 2,000 to 3,000 cycles a second in Verilator,
+busy or idle, so the twelve runs take about 60 s against the 40 s that
+sign-off allows. The workload (32,000 cycles), ``layers`` (33,000) and
+``extremes`` (25,000) take three quarters of that.
+
+Running the bench
+-----------------
+
+Build and run in Verilator from the project's root:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module epc_tb \
+     -Mdir build/bench/vlt -o epc_tb -j 4 \
+     rtl/common/*.v rtl/tile/*.v rtl/top/*.v tb/models/*.v tb/*.sv
+   build/bench/vlt/epc_tb +test=workload +period_ns=1.01725
+
+``make sim`` runs every plusargs entry of ``design.json`` in four-state in
+the project's simulator, whose command stands in ``tools/``. The SRAM and
+clock-gate models in ``tb/models/`` are needed only for these builds, as
+sign-off supplies its own.
