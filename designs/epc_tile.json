@@ -9,6 +9,7 @@
     "files": ["rtl/top/*.v", "tb/epc_ahb_master.sv", "tb/epc_link_peer.sv", "tb/epc_row_source.sv", "tb/epc_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
     "instance": "dut.u_tile_t0",
     "plusargs": ["+test=workload", "+test=relay", "+test=partial", "+test=idle",
                  "+test=registers", "+test=reset_core", "+test=reset_fabric", "+test=reset_peer",

@@ -296,8 +296,8 @@ Port                          Dir    Use
 ``pair_in_data[95:0]``        in     ``{V entry, G entry}``, before rotation
 ``pair_out_*``                out    the same, to the facing tile
 ``scan_en``                   in     scan shift enable
-``scan_in[7:0]``              in     scan chain inputs
-``scan_out[7:0]``             out    scan chain outputs
+``scan_in[11:0]``             in     scan chain inputs
+``scan_out[11:0]``            out    scan chain outputs
 ============================  =====  ========================================
 
 Tile operations

@@ -1,0 +1,159 @@
+// Subband slot table
+
+module epc_strip_slots (
+  input         clk,
+  input         rst_n,
+  input         scan_en,
+  input         arrive_valid,
+  input  [4:0]  arrive_slot,
+  input         complete_valid,
+  input  [4:0]  complete_slot,
+  input         start_valid,
+  input  [4:0]  start_slot,
+  input         start_final,
+  input         finish_valid,
+  input  [4:0]  finish_slot,
+  input         abort_valid,
+  input  [4:0]  abort_slot,
+  input         clear_all,
+  output [17:0] free,
+  output [17:0] arriving,
+  output [17:0] complete,
+  output [17:0] sent,
+  output reg    sent_two,
+  output reg [4:0] held_count,
+  output reg [4:0] freed_count
+);
+
+  localparam [2:0] FREE     = 3'd0;
+  localparam [2:0] ARRIVING = 3'd1;
+  localparam [2:0] COMPLETE = 3'd2;
+  localparam [2:0] SENT     = 3'd3;
+  localparam [2:0] FINAL    = 3'd4;
+
+  wire [17:0] held;
+  wire [17:0] in_flight;
+  wire [17:0] killed;
+  reg         event_q;
+  wire        state_clk;
+  wire        count_clk;
+
+  // Clock the table only when a slot changes, and the counts a cycle later
+  wire any_event = arrive_valid || complete_valid || start_valid || finish_valid || abort_valid || clear_all;
+
+  epc_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (any_event || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  epc_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (any_event || event_q || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      event_q <= 1'b0;
+    else
+      event_q <= any_event;
+  end
+
+  // Count the set bits of 18 flags as a tree
+  function [4:0] count18;
+    input [17:0] flags;
+    reg   [1:0]  group0;
+    reg   [1:0]  group1;
+    reg   [1:0]  group2;
+    reg   [1:0]  group3;
+    reg   [1:0]  group4;
+    reg   [1:0]  group5;
+    reg   [2:0]  pair0;
+    reg   [2:0]  pair1;
+    reg   [2:0]  pair2;
+    begin
+      group0 = {1'b0, flags[0]} + {1'b0, flags[1]} + {1'b0, flags[2]};
+      group1 = {1'b0, flags[3]} + {1'b0, flags[4]} + {1'b0, flags[5]};
+      group2 = {1'b0, flags[6]} + {1'b0, flags[7]} + {1'b0, flags[8]};
+      group3 = {1'b0, flags[9]} + {1'b0, flags[10]} + {1'b0, flags[11]};
+      group4 = {1'b0, flags[12]} + {1'b0, flags[13]} + {1'b0, flags[14]};
+      group5 = {1'b0, flags[15]} + {1'b0, flags[16]} + {1'b0, flags[17]};
+      pair0 = {1'b0, group0} + {1'b0, group1};
+      pair1 = {1'b0, group2} + {1'b0, group3};
+      pair2 = {1'b0, group4} + {1'b0, group5};
+      count18 = {2'b00, pair0} + {2'b00, pair1} + {2'b00, pair2};
+    end
+  endfunction
+
+  // Tell whether at least two of 18 flags are set
+  function two18;
+    input [17:0] flags;
+    reg   [5:0]  any;
+    reg   [5:0]  two;
+    reg          any_low;
+    reg          any_high;
+    reg          two_low;
+    reg          two_high;
+    integer      group;
+    begin
+      for (group = 0; group < 6; group = group + 1) begin
+        any[group] = flags[3*group] | flags[3*group+1] | flags[3*group+2];
+        two[group] = (flags[3*group] & flags[3*group+1]) | (flags[3*group] & flags[3*group+2]) | (flags[3*group+1] & flags[3*group+2]);
+      end
+      any_low = any[0] | any[1] | any[2];
+      any_high = any[3] | any[4] | any[5];
+      two_low = two[0] | two[1] | two[2] | (any[0] & any[1]) | (any[0] & any[2]) | (any[1] & any[2]);
+      two_high = two[3] | two[4] | two[5] | (any[3] & any[4]) | (any[3] & any[5]) | (any[4] & any[5]);
+      two18 = two_low | two_high | (any_low & any_high);
+    end
+  endfunction
+
+  genvar slot;
+  generate
+    for (slot = 0; slot < 18; slot = slot + 1) begin : g_slot
+      localparam [4:0] NUMBER = slot;
+      reg [2:0] state;
+
+      assign held[slot] = (state != FREE);
+      assign in_flight[slot] = (state == COMPLETE) || (state == SENT) || (state == FINAL);
+      assign arriving[slot] = (state == ARRIVING);
+      assign complete[slot] = (state == COMPLETE);
+      assign sent[slot] = (state == SENT);
+      assign killed[slot] = in_flight[slot] && (clear_all || (abort_valid && abort_slot == NUMBER));
+      assign free[slot] = !held[slot];
+
+      // Step the slot through its life
+      always @(posedge state_clk) begin
+        if (!rst_n)
+          state <= FREE;
+        else if (killed[slot])
+          state <= FREE;
+        else if (finish_valid && finish_slot == NUMBER)
+          state <= FREE;
+        else if (start_valid && start_slot == NUMBER)
+          state <= start_final ? FINAL : SENT;
+        else if (complete_valid && complete_slot == NUMBER)
+          state <= COMPLETE;
+        else if (arrive_valid && arrive_slot == NUMBER)
+          state <= ARRIVING;
+      end
+    end
+  endgenerate
+
+  // Register the counts for the status and the admission rule
+  always @(posedge count_clk) begin
+    if (!rst_n) begin
+      sent_two <= 1'b0;
+      held_count <= 5'd0;
+      freed_count <= 5'd0;
+    end else begin
+      sent_two <= two18(sent);
+      held_count <= count18(held);
+      freed_count <= count18(killed);
+    end
+  end
+
+endmodule
