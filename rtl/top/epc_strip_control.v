@@ -102,7 +102,7 @@ module epc_strip_control (
   reg        job_final;
   reg  [5:0] job_message_shift;
   reg  [4:0] head_next;
-  reg  [17:0] head_hot;
+  reg [17:0] head_hot;
   reg        act_abort;
   reg  [4:0] act_subband;
   reg        act_mismatch;
@@ -118,6 +118,8 @@ module epc_strip_control (
   reg        act_gram_stage_read;
   reg        act_eigen_stage_read;
   reg        act_own;
+  reg        phase;
+  reg        blocked;
 
   // Step a slot number modulo 18
   function [4:0] next_slot;
@@ -158,12 +160,11 @@ module epc_strip_control (
   wire own_complete = |(slot_complete & head_hot);
   wire own_waiting = |(slot_arriving & head_hot) || (|(slot_free & head_hot) && head_next == fill_slot);
 
-  // Decide in one cycle and act in the next. Every decision waits for the
-  // previous one to take effect, so that it sees the slots and parsers as
-  // that one left them; a job's slot changes a cycle after its act. Aborts are decided in even cycles and jobs and
-  // staging in odd ones, which keeps the abort logic off the job path.
-  reg  phase;
-  reg  blocked;
+  // Decide in one cycle and act in the next. Every decision waits until
+  // the previous one has taken effect, so that it sees the slots and
+  // parsers as that one left them, and a job's slot changes a cycle after
+  // its act. Aborts are decided in even cycles and jobs and staging in odd
+  // ones, which keeps the abort logic off the job path.
   wire quiet = !blocked && !up_peer_down && !dn_peer_down;
 
   // Find one subband abort: a layer mismatch or an abort message from
@@ -399,16 +400,16 @@ module epc_strip_control (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
-    .add   ({4'd0, final_done}),
-    .count (done_count)
+    .add     ({4'd0, final_done}),
+    .count   (done_count)
   );
 
   epc_strip_counter u_abort_counter (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
-    .add   (freed_count),
-    .count (abort_count)
+    .add     (freed_count),
+    .count   (abort_count)
   );
 
   always @(posedge clk) begin

@@ -1,0 +1,237 @@
+Strip controller
+================
+
+The strip controller is the part of ``epc_top`` that decides which job the
+sequencer runs next and moves the data around it. It owns the port
+registers, the channel-row buffer, the two staging banks, the framing of
+link messages, the subband slots, the aborts and the counters that the
+registers report. The sequencer runs one job at a time on the sixteen
+tiles: a forward job (own Gram sum, upstream sum added, result sent
+downstream), a tail job (the whole decomposition and the precoder) or a
+return job (eigenvectors loaded, precoder formed). A middle or head node
+alternates forward and return jobs, a tail runs one tail job a subband.
+
+=========================  ===============================================
+Module                     Content
+=========================  ===============================================
+``epc_strip_control``      job choice, aborts, counters, error pulses
+``epc_strip_slots``        the 18 subband slots
+``epc_chan_buffer``        channel-row buffer, its write skid and read pipe
+``epc_staging_gram``       Gram staging and the queue in front of ``gin``
+``epc_staging_eigen``      eigenvector staging and the queue in front of
+                           ``ein``
+``epc_strip_gram_rx``      parser of ``up_rx`` messages
+``epc_strip_eigen_rx``     parser of ``dn_rx`` messages, forwarding upstream
+``epc_strip_gram_tx``      framer of ``dn_tx`` messages
+``epc_strip_eigen_tx``     framer of ``up_tx`` messages
+``epc_port_*``             port registers of the row streams and links
+``epc_strip_broadcast``    one copy of the broadcast fanout register
+``epc_strip_ring``         ring connections and the turn selection
+=========================  ===============================================
+
+Subband slots
+-------------
+
+Subbands are numbered 0 to 17 from the first channel beat after reset, and
+subband n lives in slot n. Each slot steps through the states below.
+
+==========  ============================================  ===================
+State       Meaning                                       Left by
+==========  ============================================  ===================
+free        no rows                                       first row beat
+arriving    rows being written                            64th beat written
+complete    all rows in, no job yet                       forward or tail job
+                                                          started, abort
+sent        forward job started, eigenvectors not yet     return job started,
+            loaded into the tiles                         abort
+final       tail or return job running                    its end, abort
+==========  ============================================  ===================
+
+``chan_in_ready`` is high only while the slot of the next beat's subband is
+free or already receiving that subband, the write skid has room, and the
+core holds its register copies. STATUS reports as held every slot that is
+not free.
+
+Choosing jobs
+-------------
+
+A job starts only while CTRL.enable is high and the sequencer is idle.
+The candidates are taken in this order, so that eigenvector work always
+goes first:
+
+1. the older staged eigenvector message (head, middle),
+2. an eigenvector header waiting in the ``dn_rx`` FIFO whose slot is sent
+   (head, middle),
+3. the older staged Gram message (middle, tail),
+4. a Gram header waiting in the ``up_rx`` FIFO whose slot is complete and
+   whose L equals LAYERS (middle, tail),
+5. the head's next subband in order once its slot is complete and fewer
+   than two slots are sent, or the single node's next subband.
+
+=======  ============  ===============  ================  ===============
+Role     From          ``job_kind``     ``job_upstream``  ``job_send``
+=======  ============  ===============  ================  ===============
+head     own rows      0 forward        0                 1
+middle   Gram message  0 forward        1                 1
+tail     Gram message  1 tail           1                 1
+single   own rows      1 tail           0                 0
+head,    eigenvector   2 return         0                 0
+middle   message
+=======  ============  ===============  ================  ===============
+
+The job takes L from the message (equal to LAYERS for a Gram message) or
+from LAYERS for its own rows, the role from CTRL and SIGMA2 as they are
+when it starts. The head skips a slot of its order that an abort freed
+before its forward job.
+
+Every decision is registered and acted on in the next cycle, and the next
+decision waits until the act has taken effect. Aborts are decided in even
+cycles and jobs and staging in odd ones. A header reaches its job about
+five cycles after it enters the port register.
+
+Channel-row buffer
+------------------
+
+Five 256 x 128 macros hold word ``w`` in macro ``w / 256`` at address
+``w mod 256``.
+
+===========  ========================================================
+Words        Content
+===========  ========================================================
+0 to 1151    subband slot s, antenna a, beat b at ``64 s + 4 a + b``
+1152 to      D beats of a staged eigenvector message, staging entry e,
+1159         D beat d at ``1152 + 4 e + d``
+1160 to      unused
+1279
+===========  ========================================================
+
+The sequencer's row reads always win and return after exactly three cycles
+(request, macro, output register). The lanes of layers L and above of the
+running job are zeroed in the output register. A row write waits in a
+two-beat skid while a read or a spare-word access uses its macro, and
+``chan_in_ready`` falls early enough that no beat is lost. Spare-word
+accesses from eigenvector staging come second.
+
+Staging
+-------
+
+Gram staging is a 128-bit bank of two 256 x 64 macros with two entries of
+128 words. Eigenvector staging is a 64-bit bank of two 256 x 32 macros
+with two entries of 128 words, so a V beat takes two words and two cycles.
+Its D beats go to the spare words of the channel-row buffer.
+
+A message is staged only while a job runs, its slot is in the state that a
+job would need, and an entry is free. A staged message must be complete
+before its job starts. Reads win the bank over writes. The beats of a job
+that goes straight from a receive FIFO pass through the same two-beat
+queue as staged beats, so ``gin`` and ``ein`` always come from registers.
+
+Messages
+--------
+
+Each receive parser takes the header off its FIFO into a register, which
+returns its credit at once, and classifies it:
+
+============================================  ==============================
+Header                                        Action
+============================================  ==============================
+Gram on ``up_rx`` or eigenvectors on          held for a decision
+``dn_rx``, 1 <= L <= 16, subband <= 17
+abort, subband <= 17                          held for a decision
+Gram on ``dn_rx``, eigenvectors on            whole message dropped,
+``up_rx``, or a data message on a link the    ERROR bit 3
+role does not use
+any other kind, subband or L                  header beat dropped,
+                                              ERROR bit 3
+============================================  ==============================
+
+A held data message whose slot has moved on (a Gram message for a sent or
+final slot, an eigenvector message for a slot that is not sent) is
+dropped. Messages are dropped by their length, with every credit returned:
+
+==========  ======  ======  ======  ======  ======  ======  ======  ======
+L'          2       4       6       8       10      12      14      16
+==========  ======  ======  ======  ======  ======  ======  ======  ======
+Gram        2       8       18      32      50      72      98      128
+eigen       3       5       14      18      33      39      60      68
+==========  ======  ======  ======  ======  ======  ======  ======  ======
+
+The ``dn_tx`` header of a forward job carries kind 1, the subband and the
+job's L. The ``up_tx`` header of a tail job carries kind 2, the subband,
+L and ``job_shift``, and goes out with the first ``eout`` beat. A middle
+node forwards each eigenvector header and beat to ``up_tx`` as it leaves
+the ``dn_rx`` FIFO, into the tiles or into staging, so a staged message is
+forwarded at once and not again when its return job runs. An abort header
+goes out between messages, ahead of the next data message.
+
+Mismatch and aborts
+-------------------
+
+A Gram message whose L differs from LAYERS is judged when its slot is
+complete. It is dropped, ERROR bit 0 is set, and an abort message for
+its subband with the node's L is sent downstream and upstream, on the
+links that the role uses. An abort message received is passed on in the
+same direction on a link that the role uses and sets ERROR bit 2.
+Both kinds of abort wait while the slot still receives rows, then free
+the slot if it is complete, sent or final. An abort for a free slot
+changes no slot.
+
+When either peer's ready falls, every complete, sent or final slot is
+freed, both receive FIFOs are emptied, all parsing and framing starts
+anew, the staging entries are dropped, ERROR bit 1 is set, and the node's
+ready on the opposite link falls for 16 cycles. The subband whose rows are
+still arriving keeps its slot.
+
+Whatever frees the slot of the running job also stops the job. A message
+to a link that was already under way is filled with zero beats to its full
+length, a forwarded eigenvector message is passed on to its end, and
+precoder rows already begun are filled with zero beats to 64. A link whose
+peer fell restarts its framing instead. ABORTS counts the slots freed by
+aborts of every kind.
+
+Tile connections
+----------------
+
+The sequencer's broadcast register feeds four copies of one more register
+stage, one for each column pair of tiles (``t0``, ``t1``, ``b0``, ``b1``
+and so on), so that an operation reaches every tile two cycles after the
+sequencer's register. Each copy clocks its fields only with a valid
+operation. The gather buses go straight to the sequencer. The ring and the
+partner links connect the tiles as the specification's section "Tile
+operations" describes, and the turn of each bottom tile is selected by a
+register loaded from the sequencer's ``ring_width``. Tile ``t0`` gets no
+ring input.
+
+Ports and counters
+------------------
+
+Every port of the strip is registered at the boundary, except the
+precoder ``ready``, which selects between holding and loading the output
+register, so that ``prec_out_valid`` and the data stay until a beat is
+taken. The outputs fall three ``clk`` cycles after ``rst_n`` falls, two
+in its synchronizer and one in the port register.
+
+======================  ================================================
+Ports                   Registers
+======================  ================================================
+``chan_in_*``           valid and data in, ready out; the data register
+                        loads only while ready is shown
+``prec_out_*``          valid and data out, with a one-beat skid
+``up_*``, ``dn_*``      valid, data, credit and ready each way
+======================  ================================================
+
+=============  =============================================================
+Register       Source
+=============  =============================================================
+DONE           end of a tail or return job that no abort stopped
+ABORTS         slots freed by aborts
+SHIFT          ``job_shift`` of the last tail job, or the header shift of the
+               last return job
+ERROR          bit 0 mismatch, bit 1 peer fell, bit 2 abort message taken,
+               bit 3 unknown kind or wrong direction
+STATUS.busy    the sequencer's ``busy``
+STATUS.held    slots that are not free
+=============  =============================================================
+
+The two counters are 32 bits with the carry kept beside each upper byte, so
+no path runs through all 32 bits.

@@ -1,0 +1,615 @@
+// Strip controller bench
+
+// The strip runs inside epc_top with models of the sequencer, the tiles and
+// the register unit. The bench drives rows and link messages, acts as both
+// link peers, and checks the messages sent, the precoder rows, the counters
+// and the slots in each role and through mismatches and aborts.
+`timescale 1ns/1ps
+
+module tb_strip;
+
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #0.5 clk = ~clk;
+  always #2 hclk = ~hclk;
+
+  logic [127:0] chan_in_data = '0;
+  logic         chan_in_valid = 1'b0;
+  logic         chan_in_ready;
+  logic [127:0] prec_out_data;
+  logic         prec_out_valid;
+  logic         prec_out_ready = 1'b1;
+  logic [127:0] up_rx_data = '0;
+  logic         up_rx_valid = 1'b0;
+  logic         up_rx_credit;
+  logic [127:0] up_tx_data;
+  logic         up_tx_valid;
+  logic         up_tx_credit = 1'b0;
+  logic         up_node_ready;
+  logic         up_peer_ready = 1'b0;
+  logic [127:0] dn_tx_data;
+  logic         dn_tx_valid;
+  logic         dn_tx_credit = 1'b0;
+  logic [127:0] dn_rx_data = '0;
+  logic         dn_rx_valid = 1'b0;
+  logic         dn_rx_credit;
+  logic         dn_node_ready;
+  logic         dn_peer_ready = 1'b0;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+  logic [151:0] scan_out;
+
+  epc_top dut (
+    .clk            (clk),
+    .hclk           (hclk),
+    .rst_n          (rst_n),
+    .hresetn        (1'b1),
+    .chan_in_data   (chan_in_data),
+    .chan_in_valid  (chan_in_valid),
+    .chan_in_ready  (chan_in_ready),
+    .prec_out_data  (prec_out_data),
+    .prec_out_valid (prec_out_valid),
+    .prec_out_ready (prec_out_ready),
+    .up_rx_data     (up_rx_data),
+    .up_rx_valid    (up_rx_valid),
+    .up_rx_credit   (up_rx_credit),
+    .up_tx_data     (up_tx_data),
+    .up_tx_valid    (up_tx_valid),
+    .up_tx_credit   (up_tx_credit),
+    .up_node_ready  (up_node_ready),
+    .up_peer_ready  (up_peer_ready),
+    .dn_tx_data     (dn_tx_data),
+    .dn_tx_valid    (dn_tx_valid),
+    .dn_tx_credit   (dn_tx_credit),
+    .dn_rx_data     (dn_rx_data),
+    .dn_rx_valid    (dn_rx_valid),
+    .dn_rx_credit   (dn_rx_credit),
+    .dn_node_ready  (dn_node_ready),
+    .dn_peer_ready  (dn_peer_ready),
+    .ahb_hsel       (1'b0),
+    .ahb_haddr      (12'd0),
+    .ahb_htrans     (2'd0),
+    .ahb_hwrite     (1'b0),
+    .ahb_hsize      (3'd2),
+    .ahb_hburst     (3'd0),
+    .ahb_hprot      (4'd0),
+    .ahb_hwdata     (32'd0),
+    .ahb_hready     (1'b1),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hrdata     (ahb_hrdata),
+    .ahb_hresp      (ahb_hresp),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (152'd0),
+    .scan_out       (scan_out)
+  );
+
+  int     failures = 0;
+  int     passed = 0;
+  int     failed = 0;
+  int     scenario_failures;
+  longint cycle = 0;
+  int     guard;
+  logic [127:0] tail_key;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  task automatic fail(input string what);
+    failures++;
+    scenario_failures++;
+    $display("  FAIL at cycle %0d: %s", cycle, what);
+  endtask
+
+  `define WAIT_FOR(condition) \
+    begin \
+      guard = 0; \
+      while (!(condition) && guard < 200000) begin \
+        @(posedge clk); \
+        guard++; \
+      end \
+      if (!(condition)) \
+        fail("time-out waiting for `condition"); \
+    end
+
+  //--------------------------------------------------------------------------
+  // Rows and messages
+
+  function automatic logic [127:0] row_beat(input int number, input int index);
+    logic [127:0] beat;
+    for (int lane = 0; lane < 4; lane++)
+      beat[32*lane +: 32] = {number[7:0], index[7:0], lane[3:0], 12'h5a5} ^ (number * 32'h9e3779b1 + index * 32'h85ebca6b + lane);
+    return beat;
+  endfunction
+
+  function automatic logic [127:0] masked(input logic [127:0] beat, input int index, input int layers);
+    for (int lane = 0; lane < 4; lane++)
+      if (4 * (index % 4) + lane >= layers)
+        beat[32*lane +: 32] = '0;
+    return beat;
+  endfunction
+
+  function automatic logic [127:0] row_sum(input int number, input int layers);
+    logic [127:0] sum = '0;
+    for (int i = 0; i < 64; i++)
+      sum = sum ^ masked(row_beat(number, i), i, layers);
+    return sum;
+  endfunction
+
+  function automatic int gram_count(input int layers);
+    int half = (layers + 1) / 2;
+    return 2 * half * half;
+  endfunction
+
+  function automatic int eigen_count(input int layers);
+    int half = (layers + 1) / 2;
+    int groups = (half + 1) / 2;
+    return (2 * half + 1) * groups;
+  endfunction
+
+  function automatic logic [127:0] header(input int kind, input int subband, input int layers, input int shift);
+    return {108'd0, shift[5:0], layers[4:0], subband[4:0], kind[3:0]};
+  endfunction
+
+  function automatic logic [127:0] link_beat(input int number, input int n);
+    logic [31:0] a = 32'hc001d00d ^ (number * 7919 + n);
+    logic [31:0] b = 32'h12345678 + n * 3;
+    logic [31:0] c = 32'h0badf00d ^ n;
+    return {number[15:0], n[15:0], a, b, c};
+  endfunction
+
+  function automatic logic [127:0] gram_sum(input int number, input int layers);
+    logic [127:0] sum = '0;
+    for (int n = 0; n < gram_count(layers); n++)
+      sum = sum + link_beat(number, n);
+    return sum;
+  endfunction
+
+  function automatic logic [127:0] eigen_sum(input int number, input int layers);
+    logic [127:0] sum = '0;
+    for (int n = 0; n < eigen_count(layers); n++)
+      sum = sum ^ link_beat(number + 1000, n);
+    return sum;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Row source, offering a beat three cycles in four
+
+  int rows_sent = 0;
+  int row_index = 0;
+  int row_limit = 0;
+  bit rows_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (chan_in_valid && chan_in_ready) begin
+      row_index++;
+      if (row_index == 64) begin
+        row_index = 0;
+        rows_sent++;
+      end
+    end
+    if (rows_on && rows_sent < row_limit) begin
+      chan_in_valid <= ($urandom % 4) != 0;
+      chan_in_data <= row_beat(rows_sent, row_index);
+    end else begin
+      chan_in_valid <= 1'b0;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Link peers: each receiver returns a credit six cycles after a beat, and
+  // each sender counts the node's credits
+
+  logic [127:0] dn_got [0:4095];
+  logic [127:0] up_got [0:4095];
+  int           dn_got_count = 0;
+  int           up_got_count = 0;
+  logic [7:0]   dn_credit_pipe = '0;
+  logic [7:0]   up_credit_pipe = '0;
+  int           dn_initial = 0;
+  int           up_initial = 0;
+  int           up_rx_credits = 0;
+  int           dn_rx_credits = 0;
+
+  always @(posedge clk) begin
+    if (dn_tx_valid) begin
+      dn_got[dn_got_count] = dn_tx_data;
+      dn_got_count++;
+    end
+    if (up_tx_valid) begin
+      up_got[up_got_count] = up_tx_data;
+      up_got_count++;
+    end
+    dn_credit_pipe <= {dn_credit_pipe[6:0], dn_tx_valid};
+    up_credit_pipe <= {up_credit_pipe[6:0], up_tx_valid};
+  end
+
+  always @(posedge clk) begin
+    if (dn_peer_ready && dn_node_ready && dn_initial < 8) begin
+      dn_tx_credit <= 1'b1;
+      dn_initial++;
+    end else begin
+      dn_tx_credit <= dn_credit_pipe[5] && dn_peer_ready;
+    end
+    if (!dn_peer_ready || !dn_node_ready)
+      dn_initial = 0;
+    if (up_peer_ready && up_node_ready && up_initial < 8) begin
+      up_tx_credit <= 1'b1;
+      up_initial++;
+    end else begin
+      up_tx_credit <= up_credit_pipe[5] && up_peer_ready;
+    end
+    if (!up_peer_ready || !up_node_ready)
+      up_initial = 0;
+  end
+
+  always @(posedge clk) begin
+    if (!(up_peer_ready && up_node_ready))
+      up_rx_credits = 0;
+    else if (up_rx_credit)
+      up_rx_credits++;
+    if (!(dn_peer_ready && dn_node_ready))
+      dn_rx_credits = 0;
+    else if (dn_rx_credit)
+      dn_rx_credits++;
+  end
+
+  task automatic send_up(input logic [127:0] beat);
+    `WAIT_FOR(up_rx_credits != 0)
+    up_rx_credits--;
+    up_rx_valid <= 1'b1;
+    up_rx_data <= beat;
+    @(posedge clk);
+    up_rx_valid <= 1'b0;
+  endtask
+
+  task automatic send_dn(input logic [127:0] beat);
+    `WAIT_FOR(dn_rx_credits != 0)
+    dn_rx_credits--;
+    dn_rx_valid <= 1'b1;
+    dn_rx_data <= beat;
+    @(posedge clk);
+    dn_rx_valid <= 1'b0;
+  endtask
+
+  task automatic send_gram(input int number, input int layers);
+    send_up(header(1, number % 18, layers, 0));
+    for (int n = 0; n < gram_count(layers); n++)
+      send_up(link_beat(number, n));
+  endtask
+
+  task automatic send_eigen(input int number, input int layers, input int shift);
+    send_dn(header(2, number % 18, layers, shift));
+    for (int n = 0; n < eigen_count(layers); n++)
+      send_dn(link_beat(number + 1000, n));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Precoder rows, with optional stalls, and the hold rule of the port
+
+  logic [127:0] prec_got [0:8191];
+  int           prec_count = 0;
+  bit           prec_stalls = 1'b0;
+  bit           prec_hold = 1'b0;
+  logic         valid_before = 1'b0;
+  logic         ready_before = 1'b0;
+  logic [127:0] data_before = '0;
+
+  always @(posedge clk) begin
+    if (prec_out_valid && prec_out_ready) begin
+      prec_got[prec_count] = prec_out_data;
+      prec_count++;
+    end
+    prec_out_ready <= prec_hold ? 1'b0 : (prec_stalls ? ($urandom % 3 != 0) : 1'b1);
+    if (valid_before && !ready_before && (!prec_out_valid || prec_out_data !== data_before))
+      fail("prec_out dropped valid or changed its data before ready");
+    valid_before <= prec_out_valid;
+    ready_before <= prec_out_ready;
+    data_before <= prec_out_data;
+  end
+
+  task automatic check_prec(input int first, input int number, input int layers, input logic [127:0] key);
+    for (int i = 0; i < 64; i++)
+      if (prec_got[first + i] !== (masked(row_beat(number, i), i, layers) ^ key)) begin
+        fail($sformatf("precoder beat %0d of subband %0d", i, number));
+        break;
+      end
+  endtask
+
+  task automatic check_gram_out(input int first, input int number, input int layers, input logic [127:0] base);
+    if (dn_got[first] !== header(1, number % 18, layers, 0))
+      fail($sformatf("Gram header of subband %0d", number));
+    for (int n = 0; n < gram_count(layers); n++)
+      if (dn_got[first + 1 + n] !== base + n) begin
+        fail($sformatf("Gram beat %0d of subband %0d", n, number));
+        break;
+      end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Scenario control
+
+  task automatic begin_scenario(input string name, input int role, input int layers);
+    scenario_failures = 0;
+    $display("scenario: %s", name);
+    rst_n <= 1'b0;
+    rows_on = 1'b0;
+    dn_peer_ready = 1'b0;
+    up_peer_ready = 1'b0;
+    repeat (8)
+      @(posedge clk);
+    rows_sent = 0;
+    row_index = 0;
+    row_limit = 0;
+    dn_got_count = 0;
+    up_got_count = 0;
+    prec_count = 0;
+    prec_stalls = 1'b0;
+    rst_n <= 1'b1;
+    repeat (20)
+      @(posedge clk);
+    dut.u_registers.cfg_role = role;
+    dut.u_registers.cfg_layers = layers;
+    dut.u_registers.cfg_enable = 1'b1;
+  endtask
+
+  task automatic end_scenario();
+    if (scenario_failures == 0)
+      passed++;
+    else
+      failed++;
+    $display("  %s", scenario_failures == 0 ? "pass" : "fail");
+  endtask
+
+  // Stop a run that hangs
+  initial begin
+    #500000;
+    $display("  FAIL: the run did not end within 500,000 cycles");
+    $display("0 passed, 1 failed");
+    $finish;
+  end
+
+  //--------------------------------------------------------------------------
+  // Scenarios
+
+  initial begin : main
+
+    // head, L = 16: two subbands go out, the third waits for eigenvectors
+    begin_scenario("head, four subbands at L = 16", 1, 16);
+    dn_peer_ready = 1'b1;
+    row_limit = 4;
+    rows_on = 1'b1;
+    `WAIT_FOR(dn_got_count >= 2 * 129)
+    repeat (300)
+      @(posedge clk);
+    if (dn_got_count != 2 * 129)
+      fail("the head started a third subband with two waiting for eigenvectors");
+    for (int s = 0; s < 4; s++) begin
+      `WAIT_FOR(dn_got_count >= (s + 1) * 129)
+      check_gram_out(s * 129, s, 16, row_sum(s, 16));
+      send_eigen(s, 16, 5 + s);
+      `WAIT_FOR(prec_count >= (s + 1) * 64)
+      check_prec(s * 64, s, 16, eigen_sum(s, 16));
+    end
+    repeat (50)
+      @(posedge clk);
+    if (dut.done_count != 4)
+      fail("DONE");
+    if (dut.last_shift != 8)
+      fail("SHIFT");
+    if (dut.held_count != 0)
+      fail("slots still held");
+    end_scenario();
+
+    // middle, L = 5, messages back to back so that both stagings are used
+    begin_scenario("middle, three subbands at L = 5 through staging", 0, 5);
+    dn_peer_ready = 1'b1;
+    up_peer_ready = 1'b1;
+    prec_stalls = 1'b1;
+    row_limit = 3;
+    rows_on = 1'b1;
+    `WAIT_FOR(rows_sent >= 3)
+    repeat (100)
+      @(posedge clk);
+    fork
+      for (int s = 0; s < 3; s++)
+        send_gram(s, 5);
+      for (int s = 0; s < 3; s++) begin
+        `WAIT_FOR(dn_got_count >= (s + 1) * 19)
+        send_eigen(s, 5, 2 + s);
+      end
+    join
+    `WAIT_FOR(prec_count >= 3 * 64)
+    repeat (100)
+      @(posedge clk);
+    for (int s = 0; s < 3; s++) begin
+      check_gram_out(s * 19, s, 5, row_sum(s, 5) + gram_sum(s, 5));
+      if (up_got[s * 15] !== header(2, s, 5, 2 + s))
+        fail("forwarded eigenvector header");
+      for (int n = 0; n < 14; n++)
+        if (up_got[s * 15 + 1 + n] !== link_beat(s + 1000, n)) begin
+          fail("forwarded eigenvector beat");
+          break;
+        end
+      check_prec(s * 64, s, 5, eigen_sum(s, 5));
+    end
+    if (up_got_count != 45)
+      fail("up_tx beat count");
+    if (dut.done_count != 3)
+      fail("DONE");
+    end_scenario();
+
+    // tail, L = 16: two Gram messages are staged behind the first job
+    begin_scenario("tail, three subbands at L = 16", 2, 16);
+    up_peer_ready = 1'b1;
+    row_limit = 3;
+    rows_on = 1'b1;
+    for (int s = 0; s < 3; s++)
+      send_gram(s, 16);
+    `WAIT_FOR(prec_count >= 3 * 64)
+    repeat (100)
+      @(posedge clk);
+    for (int s = 0; s < 3; s++) begin
+      tail_key = row_sum(s, 16) ^ gram_sum(s, 16);
+      if (up_got[s * 69] !== header(2, s, 16, s + 1))
+        fail("tail eigenvector header");
+      for (int n = 0; n < 68; n++)
+        if (up_got[s * 69 + 1 + n] !== (tail_key ^ n)) begin
+          fail("tail eigenvector beat");
+          break;
+        end
+      check_prec(s * 64, s, 16, tail_key);
+    end
+    if (dut.done_count != 3)
+      fail("DONE");
+    end_scenario();
+
+    // single, L = 3, through the wrap of the 18 slots
+    begin_scenario("single, forty subbands at L = 3 with output stalls", 3, 3);
+    prec_stalls = 1'b1;
+    row_limit = 40;
+    rows_on = 1'b1;
+    `WAIT_FOR(prec_count >= 40 * 64)
+    for (int s = 0; s < 40; s++)
+      check_prec(s * 64, s, 3, row_sum(s, 3));
+    if (dut.done_count != 40)
+      fail("DONE");
+    if (up_got_count != 0 || dn_got_count != 0)
+      fail("a single node sent on a link");
+    end_scenario();
+
+    // middle, a Gram message with another L
+    begin_scenario("middle, layer mismatch", 0, 8);
+    dn_peer_ready = 1'b1;
+    up_peer_ready = 1'b1;
+    row_limit = 2;
+    rows_on = 1'b1;
+    `WAIT_FOR(rows_sent >= 2)
+    repeat (100)
+      @(posedge clk);
+    send_gram(0, 16);
+    repeat (200)
+      @(posedge clk);
+    if (dn_got_count != 1 || dn_got[0] !== header(3, 0, 8, 0))
+      fail("abort message downstream");
+    if (up_got_count != 1 || up_got[0] !== header(3, 0, 8, 0))
+      fail("abort message upstream");
+    if (!dut.u_registers.errors[0])
+      fail("ERROR bit 0");
+    if (dut.abort_count != 1)
+      fail("ABORTS");
+    if (dut.held_count != 1)
+      fail("slot not freed");
+    send_gram(1, 8);
+    `WAIT_FOR(dn_got_count >= 1 + 33)
+    check_gram_out(1, 1, 8, row_sum(1, 8) + gram_sum(1, 8));
+    end_scenario();
+
+    // head, the downstream peer falls with three subbands held
+    begin_scenario("head, downstream peer falls", 1, 16);
+    dn_peer_ready = 1'b1;
+    row_limit = 3;
+    rows_on = 1'b1;
+    `WAIT_FOR(dn_got_count >= 2 * 129)
+    `WAIT_FOR(rows_sent >= 3)
+    repeat (200)
+      @(posedge clk);
+    dn_peer_ready = 1'b0;
+    repeat (5)
+      @(posedge clk);
+    if (up_node_ready)
+      fail("opposite ready not dropped");
+    repeat (40)
+      @(posedge clk);
+    if (!up_node_ready)
+      fail("opposite ready not back");
+    if (dut.abort_count != 3)
+      fail("ABORTS");
+    if (dut.held_count != 0)
+      fail("slots still held");
+    if (!dut.u_registers.errors[1])
+      fail("ERROR bit 1");
+    dn_got_count = 0;
+    dn_peer_ready = 1'b1;
+    row_limit = 4;
+    `WAIT_FOR(dn_got_count >= 129)
+    check_gram_out(0, 3, 16, row_sum(3, 16));
+    send_eigen(3, 16, 1);
+    `WAIT_FOR(prec_count >= 64)
+    check_prec(0, 3, 16, eigen_sum(3, 16));
+    end_scenario();
+
+    // middle, an unknown kind and abort messages both ways
+    begin_scenario("middle, abort messages", 0, 16);
+    dn_peer_ready = 1'b1;
+    up_peer_ready = 1'b1;
+    row_limit = 3;
+    rows_on = 1'b1;
+    `WAIT_FOR(rows_sent >= 3)
+    repeat (50)
+      @(posedge clk);
+    send_up(header(7, 0, 16, 0));
+    repeat (20)
+      @(posedge clk);
+    if (!dut.u_registers.errors[3])
+      fail("ERROR bit 3");
+
+    // an abort from downstream stops the forward job, whose message is filled
+    send_gram(0, 16);
+    `WAIT_FOR(dn_got_count >= 1)
+    repeat (20)
+      @(posedge clk);
+    send_dn(header(3, 0, 16, 0));
+    `WAIT_FOR(dn_got_count >= 129)
+    repeat (100)
+      @(posedge clk);
+    if (dn_got_count != 129 || dn_got[128] !== '0)
+      fail("aborted Gram message not filled to its length");
+    if (up_got_count != 1 || up_got[0] !== header(3, 0, 16, 0))
+      fail("abort not passed upstream");
+    if (!dut.u_registers.errors[2])
+      fail("ERROR bit 2");
+    if (dut.abort_count != 1 || dut.held_count != 2)
+      fail("ABORTS or slots after the abort from downstream");
+
+    // an abort from upstream frees a complete slot and goes on downstream
+    send_up(header(3, 1, 16, 0));
+    `WAIT_FOR(dn_got_count >= 130)
+    if (dn_got[129] !== header(3, 1, 16, 0))
+      fail("abort not passed downstream");
+    if (dut.held_count != 1)
+      fail("slot after the abort from upstream");
+
+    // a return job stopped with two precoder beats out is filled to 64
+    send_gram(2, 16);
+    `WAIT_FOR(dn_got_count >= 130 + 129)
+    prec_hold = 1'b1;
+    send_eigen(2, 16, 0);
+    `WAIT_FOR(dut.u_prec_port.count_q >= 2)
+    send_dn(header(3, 2, 16, 0));
+    `WAIT_FOR(up_got_count >= 1 + 69 + 1)
+    repeat (300)
+      @(posedge clk);
+    prec_hold = 1'b0;
+    repeat (300)
+      @(posedge clk);
+    if (prec_count != 64)
+      fail("aborted precoder rows not filled to 64 beats");
+    if (up_got[70] !== header(3, 2, 16, 0))
+      fail("abort after the forwarded message");
+    if (dut.held_count != 0 || dut.done_count != 0)
+      fail("slots or DONE after the aborts");
+    end_scenario();
+
+    if (dut.u_sequencer.latency_errors != 0) begin
+      $display("  FAIL: %0d rows missed the three-cycle latency", dut.u_sequencer.latency_errors);
+      failed++;
+    end
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
