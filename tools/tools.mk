@@ -18,6 +18,8 @@ ORFS_TOOL_VARS := OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(PNR_THREADS) PNR_TOOL
 SIM_THREADS := 4
 SIM = poppy sim --threads $(SIM_THREADS) -f $(2) --top $(1) $(3)
 
-# equivalence: $(EQUIV) --config JOB
+# equivalence: $(EQUIV) -top T -netlist N -stages DIR -out DIR -clock C -lib L
+# [-hold PORT=VALUE] [-remove_port P] sources
 EQUIV_THREADS := 4
-EQUIV := eqcheck --threads $(EQUIV_THREADS)
+EQUIV_BUDGET := 1800
+EQUIV := tclsh tools/equiv.tcl -threads $(EQUIV_THREADS) -budget $(EQUIV_BUDGET)
