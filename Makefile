@@ -23,7 +23,7 @@ BENCH = $(sort $(wildcard tb/*.sv))
 # command line of the layout flow.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
 
-.PHONY: all lint sim tile tile-synth tile-floorplan tile-place tile-check top-synth clean
+.PHONY: all lint sim tile tile-synth tile-floorplan tile-place tile-check tile-constraints tile-equivalence top-synth clean
 all: tile
 
 # Content stamps. A stamp is written again only when the hash of its
@@ -71,7 +71,7 @@ TILE_RESULTS = $(TILE_DIR)/results/asap7/epc_tile/base
 TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(TILE_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(TILE_DIR) FLOW_HOME=$(FLOW_HOME) $(ORFS_TOOL_VARS) DONT_USE_CELLS='$(DONT_USE)'
 
-tile: tile-place tile-check
+tile: tile-place tile-check tile-constraints tile-equivalence
 
 tile-synth: $(TILE_DIR)/synth/epc_tile.v
 $(TILE_DIR)/stamps/synth: FORCE
@@ -114,6 +114,28 @@ tile-check: $(TILE_DIR)/placed.odb
 	@echo "floorplan check: epc_tile"
 	DATABASE=$< CONFIG=$(TILE_CONFIG) REPORT=$(TILE_DIR)/check_floorplan.txt \
 		$(PNR) scripts/check_floorplan.tcl
+
+# slow-corner Liberty of the cells that layout may use
+ASAP7_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+
+# constraints of both modes, macros and supplies of the placed tile
+TILE_MODES = func=flow/constraints/epc_tile.sdc shift=flow/constraints/epc_tile_shift.sdc
+tile-constraints: $(TILE_DIR)/placed.odb
+	@echo "constraint check: epc_tile"
+	@DATABASE=$< MODES='$(TILE_MODES)' LIBERTY='$(SLOW_LIBS)' REPORT=$(TILE_DIR)/check_placed.txt \
+		$(PNR) scripts/check_placed.tcl
+
+# The placed netlist, with scan flops and chains, against the RTL. The
+# reference has no scan outputs, and scan_en is held low.
+TILE_NETLIST = $(TILE_DIR)/placed.v
+$(TILE_DIR)/placed.v: $(TILE_DIR)/placed.odb
+	@echo "netlist: $@"
+	@DATABASE=$< NETLIST=$@ $(PNR) flow/scripts/export_netlist.tcl > $(TILE_DIR)/export_netlist.log 2>&1 \
+		|| { tail -20 $(TILE_DIR)/export_netlist.log; exit 1; }
+tile-equivalence: $(TILE_NETLIST)
+	@$(EQUIV) -top epc_tile -netlist $< -stages $(TILE_DIR)/synth/stages -out $(TILE_DIR)/equivalence \
+		-clock clk -hold scan_en=0 -remove_port scan_out $(addprefix -lib ,$(SLOW_LIBS)) $(COMMON_RTL) $(TILE_RTL)
 
 # top, synthesized with the tile as a hardened block
 TOP_DIR = build/epc_top
