@@ -325,9 +325,9 @@ Code   Name        Effect in every active tile
 5      RDV         ``gather_data[31:0]`` = V[idx].
 6      MAXC        ``gather_data[30:0]`` = the largest component magnitude
                    over G[i], i < L'.
-7      SHIFT      ``data[5:0]`` = s, signed. Every G entry becomes
-                   ``scale(G, s)``. Takes 16 cycles; the sequencer follows
-                   with 15 NOPs.
+7      SHIFT       ``data[5:0]`` = s, signed. Every G entry becomes
+                   ``scale(G, s)``, one entry a cycle. The sequencer follows
+                   with 16 NOPs.
 8      PAIRS       Rotation of pairs ``idx`` and ``idx+1``:
                    ``data[59:0]`` = ``{s.im, s.re, c}`` of pair idx,
                    ``data[123:64]`` of pair idx+1. A tile keeps its own
@@ -349,9 +349,9 @@ Code   Name        Effect in every active tile
 14     PACC        P stage, antennas a and a+1: ``data[63:0]`` = Y[a][idx],
                    ``data[127:64]`` = Y[a+1][idx]. ``sel[0]`` set on the
                    last index forms P.
-15     RDY         ``gather_data`` = ``{Y[a+1], Y[a]}`` after YACC, or
-                   ``{P[a+1], P[a]}`` (Q1.15 in bits 31:0 and 95:64) after
-                   PACC.
+15     RDY         ``gather_data`` = the result formed last:
+                   ``{Y[a+1], Y[a]}`` after YACC, or ``{P[a+1], P[a]}``
+                   (Q1.15 in bits 31:0 and 95:64) after PACC.
 =====  ==========  =============================================================
 
 GRAM at ``MAC_UNITS`` = 2 takes eight operations an antenna. Operation n
@@ -377,7 +377,7 @@ back to back. It sends its final ``{V[r], G[r]}`` with its tag on
 ``ring_out`` once both rows are done. The receiving tile writes a ring
 entry only after its own read of that row, so the shift needs no cycles
 of its own. The tile's latency from the last APPLY to its last ring write
-is the parameter ``APPLY_DRAIN`` (at most 6), after which the sequencer
+is the parameter ``APPLY_DRAIN`` (6 cycles, and 9 at L' = 2), after which the sequencer
 may issue TURN, which commits the tag that arrived over the ring.
 
 Every tile keeps its own column at L' = 2, and ``t0`` always does. A

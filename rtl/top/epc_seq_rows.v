@@ -40,7 +40,7 @@ module epc_seq_rows #(
   reg [1:0]  beat;
   reg [2:0]  phase;
 
-  // run shape
+  // Shape the run
   wire [2:0] per_beat = mode_y ? 3'd4 : GRAM_PER_BEAT;
   wire [3:0] period = mode_y ? (Y_PERIOD + {3'd0, run_hole && beat == 2'd0}) : {1'b0, GRAM_PER_BEAT};
   wire [4:0] run_ops = (mode_y || MAC_UNITS == 1) ? width : {1'b0, half};
@@ -51,7 +51,7 @@ module epc_seq_rows #(
   wire       slot_end = beat_end && (beat == last_beat);
   wire       run_end = slot_end && (slot == final_slot);
 
-  // antennas of the two rows of a beat
+  // Pick the two rows of a beat
   wire [3:0] x_antenna = mode_y ? {run_pair, 1'b0} : (slot[3:0] - 4'd1);
   wire [3:0] y_antenna = mode_y ? {run_pair, 1'b1} : slot[3:0];
   wire       x_present = mode_y || (slot != 5'd0);
@@ -59,7 +59,7 @@ module epc_seq_rows #(
   wire       read_x = active && (phase == 3'd0) && x_present;
   wire       read_y = active && (phase == 3'd1) && y_present;
 
-  // operation queued at this pattern step
+  // Queue an operation at this step
   wire       spaced = !(mode_y && Y_PAIRED) || !phase[0];
   wire [2:0] beat_op = (mode_y && Y_PAIRED) ? {1'b0, phase[2:1]} : phase;
   wire [4:0] op_number = (per_beat == 3'd4) ? {1'b0, beat, beat_op[1:0]} : {2'b00, beat, beat_op[0]};
@@ -168,7 +168,6 @@ module epc_seq_rows #(
   // Delay the queued operations to their data
   reg [OP_DELAY-1:0] pipe_valid;
   reg [4*OP_DELAY-1:0] pipe_number;
-  reg [OP_DELAY-1:0] pipe_first;
   reg [OP_DELAY-1:0] pipe_fill;
   reg [OP_DELAY-1:0] pipe_last;
   reg [OP_DELAY-1:0] pipe_x;
@@ -183,7 +182,6 @@ module epc_seq_rows #(
 
   always @(posedge clk) begin
     pipe_number <= {pipe_number[4*OP_DELAY-5:0], op_number[3:0]};
-    pipe_first <= {pipe_first[OP_DELAY-2:0], (beat_op == 3'd0)};
     pipe_fill <= {pipe_fill[OP_DELAY-2:0], (!mode_y && slot == 5'd0)};
     pipe_last <= {pipe_last[OP_DELAY-2:0], queue_last};
     pipe_x <= {pipe_x[OP_DELAY-2:0], x_present};

@@ -72,7 +72,7 @@ module epc_sequencer #(
   localparam SPACING = (MAC_UNITS == 1) ? 2 : 1;
   localparam [3:0] APPLY_LAST = (12 + MAC_UNITS - 1) / MAC_UNITS - 1;
   localparam [2:0] LAST_SWEEP = 3'd5;
-  localparam [7:0] ABORT_WAIT = 8'd14;
+  localparam [7:0] ABORT_WAIT = 8'd13;
 
   localparam [3:0] OP_CONFIG = 4'd1;
   localparam [3:0] OP_GRAM = 4'd2;
@@ -127,7 +127,7 @@ module epc_sequencer #(
   reg [4:0]  state;
   reg [7:0]  count;
 
-  // Job shadow
+  // Job fields
   reg [1:0]  kind;
   reg [4:0]  layers;
   reg [4:0]  width;
@@ -136,21 +136,37 @@ module epc_sequencer #(
   reg        send;
   reg [5:0]  shift;
 
-  wire [3:0] half = width[4:1];
-
-  // Column m + k sits in b_k, tile 8 + k
-  reg  [3:0] bottom_offset;
-  wire [2:0] row_beats = half[3:1] + {2'd0, half[0]};
+  wire [3:0]  half = width[4:1];
+  wire [2:0]  row_beats = half[3:1] + {2'd0, half[0]};
   wire [7:0]  active = 8'hff >> (4'd8 - half);
-  wire [15:0] active_tiles = {active[7:0], active[7:0]};
-  wire       is_tail = (kind == TAIL);
-  wire       gout_capture = (kind == FORWARD) && send;
-  wire       eout_capture = is_tail && send;
+  wire [15:0] active_tiles = {active, active};
+  wire        is_tail = (kind == TAIL);
+  wire        gout_capture = (kind == FORWARD) && send;
+  wire        eout_capture = is_tail && send;
+
+  // Job constants, set at CONFIG
+  reg  [3:0] bottom_offset;
+  reg  [3:0] last_pair;
+  reg  [3:0] last_column;
+  reg  [1:0] last_beat;
 
   wire idle = (state == S_IDLE);
   wire accept = idle && job_valid;
-  wire stop = job_abort && !idle && (state != S_ABORT);
 
+  // Take an abort a cycle late, from a register, and hold every operation
+  // and pop from the cycle it arrives
+  reg  abort_q;
+  wire stop = abort_q && !idle && (state != S_ABORT);
+  wire halt = job_abort || abort_q;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      abort_q <= 1'b0;
+    else
+      abort_q <= job_abort;
+  end
+
+  // Copy the job
   always @(posedge clk) begin
     if (!rst_n) begin
       kind <= FORWARD;
@@ -172,9 +188,14 @@ module epc_sequencer #(
       sigma2 <= job_sigma2;
   end
 
+  // Size the job
   always @(posedge clk) begin
-    if (state == S_CONFIG)
+    if (state == S_CONFIG) begin
       bottom_offset <= 4'd8 - half;
+      last_pair <= half - 4'd1;
+      last_column <= width[3:0] - 4'd1;
+      last_beat <= row_beats[1:0] - 2'd1;
+    end
   end
 
   // Loop counters
@@ -214,7 +235,7 @@ module epc_sequencer #(
   wire [61:0]  odd_data;
   wire [63:0]  tags;
 
-  // Results in flight between the broadcast register and the gather outputs
+  // Gather operations in flight, RDV and RDY, and UADD
   reg [ARRIVAL-1:0]   flight_valid;
   reg [4*ARRIVAL-1:0] flight_row;
   wire       arrive = flight_valid[ARRIVAL-1];
@@ -224,7 +245,7 @@ module epc_sequencer #(
   reg [UADD_ARRIVAL-1:0] uadd_flight;
   wire       uadd_arrive = uadd_flight[UADD_ARRIVAL-1];
 
-  // Gather register and its consumers
+  // Gather register consumers
   wire pout_take = !p_full || pout_ready;
   wire gather_free = !(g_gout && !gout_ready) && !(g_eout && !eout_ready) && !(g_pout && !pout_take);
   wire gather_busy = g_gout || g_eout || g_pout;
@@ -235,7 +256,6 @@ module epc_sequencer #(
   wire [3:0]   feed_idx;
   wire [3:0]   feed_sel;
   wire [127:0] feed_data;
-  reg          feed_start;
 
   // CORDIC and divider
   wire        cordic_valid;
@@ -246,8 +266,9 @@ module epc_sequencer #(
   wire [3:0]  divider_layer;
   wire [30:0] divider_d;
 
-  // Counts of the Y and P stage, from RDY of the Y values
+  // Count the Y and P stage from RDY of the Y values
   wire [7:0] y_offset = count - (ARRIVAL - 1);
+
   // A single row pair finishes in a second window of the tile's schedule
   wire [7:0] drain_count = (half == 4'd1) ? SINGLE_DRAIN - 1 : APPLY_DRAIN - 1;
 
@@ -256,12 +277,13 @@ module epc_sequencer #(
   // first beat. At small widths that hole would come after the last YACC,
   // so the YACC operations then start after RDY instead, and RDY never
   // follows the YACC that forms Y.
-  wire [7:0] pacc_end = ARRIVAL + SPACING * (width - 5'd1);
+  wire [7:0] pacc_end = ARRIVAL + SPACING * ({3'd0, width} - 8'd1);
   wire       narrow = (MAC_UNITS == 1) ? (half == 4'd1) : (half <= 4'd2);
   wire [7:0] next_feed_count = narrow ? pacc_end + P_FORM - 5 : pacc_end + SPACING - 6;
+  wire [7:0] pacc_exit = (next_feed_count > pacc_end) ? next_feed_count : pacc_end;
 
-  // Capture of gathered results, at fixed times after the gather operation
-  // or as the gather register frees
+  // Capture gathered results at fixed times after the gather operation, or
+  // as the gather register frees
   wire row_ready = tile_row_valid && (tile_row == cap_row[3:0]);
   reg  capture_timed;
   reg  capture_flow;
@@ -273,7 +295,7 @@ module epc_sequencer #(
       C_UADD: capture_flow = (available != 4'd0) || uadd_arrive;
       C_MAXC: capture_timed = (state == S_NORM) && (count == MAXC_COUNT + MAXC_ARRIVAL);
       C_PIVOT: capture_timed = (state == S_ROTATE) && (count >= ARRIVAL - 1) && ({1'b0, cap_index} < {1'b0, half});
-      C_EIGEN: capture_timed = (state == S_EIGEN) && (count >= ARRIVAL) && ({1'b0, cap_index} < width);
+      C_EIGEN: capture_timed = (state == S_EIGEN) && (count >= ARRIVAL) && (cap_index <= last_column);
       C_VROW: capture_flow = row_ready && !arrive && (cap_row < width);
       C_DBEAT: capture_flow = (d_count == width) && ({1'b0, cap_index} < {2'd0, row_beats});
       C_YCAP: capture_timed = (state == S_PACC) && (y_offset == SPACING * cap_index) && ({1'b0, cap_index} < width);
@@ -284,22 +306,20 @@ module epc_sequencer #(
 
   wire capture = capture_timed || (capture_flow && gather_free);
 
-  // Index after a capture
-  wire       index_wrap = (cap_mode == C_UADD) ? (cap_index == half - 4'd1) :
-                          (cap_mode == C_VROW) ? (cap_index == {1'b0, row_beats} - 4'd1) :
+  // Step the capture index
+  wire       index_wrap = (cap_mode == C_UADD) ? (cap_index == last_pair) :
+                          (cap_mode == C_VROW) ? (cap_index == {2'd0, last_beat}) :
                           1'b0;
   wire [3:0] index_step = index_wrap ? 4'd0 : cap_index + 4'd1;
   wire [4:0] row_step = (cap_mode == C_VROW && index_wrap) ? cap_row + 5'd1 : cap_row;
 
-  // Operations of the sequence
+  // Operation of this cycle
   reg        issue;
   reg [3:0]  issue_op;
   reg [3:0]  issue_idx;
   reg [3:0]  issue_sel;
   reg [4:0]  issue_source;
   reg [127:0] control_data;
-  reg        arm;
-  reg [3:0]  arm_mode;
   reg        flight_push;
   reg [3:0]  flight_push_row;
 
@@ -307,11 +327,13 @@ module epc_sequencer #(
   wire last_uadd = (uadd_row == width[3:0] - 4'd1) && (uadd_column == width[3:0] - 4'd2);
   wire uadd_go = (state == S_UADD) && (count != 8'd0) && (!upstream || gin_valid) && (!gout_capture || outstanding < half);
   wire last_step = (step == width[3:0] - 4'd2) && (sweep == LAST_SWEEP);
-  wire last_group = ({1'b0, group} == half - 4'd1) && (substep == APPLY_LAST);
-  wire last_load = (load_row == width) && ({1'b0, load_beat} == row_beats - 3'd1);
+  wire last_group = ({1'b0, group} == last_pair) && (substep == APPLY_LAST);
+  wire last_load = (load_row == width) && (load_beat == last_beat);
   wire vout_live = (state == S_VOUT) && (cap_row < width);
   wire rdv_replay = vout_live && !in_flight && !g_new && !row_ready;
   wire rdv_ahead = vout_live && !in_flight && !g_new && capture && (cap_row + 5'd1 < width);
+  wire pairs_go = (state == S_ROTATE) && cordic_valid && (cordic_pair[0] || ({1'b0, cordic_pair} == last_pair));
+
   // RDY of the P values goes into the first free slot once P is formed,
   // which is inside the next pair's YACC operations
   reg  [2:0] rdyp_wait;
@@ -319,9 +341,8 @@ module epc_sequencer #(
   wire       last_pacc = g_new && (g_kind == C_YCAP) && ({1'b0, g_index} == width - 5'd1);
   wire       rdyp_go = rdyp_wanted && (rdyp_wait == 3'd0) && !feed_valid;
   wire       rdyy_go = (state == S_RDYY) && (count >= Y_FORM - 1) && !rdyp_wanted && !p_pending && !gather_busy;
-  wire pairs_go = (state == S_ROTATE) && cordic_valid && (cordic_pair[0] || ({1'b0, cordic_pair} == half - 4'd1));
 
-  // Shift that puts the largest component into [1, 2)
+  // Find the shift that puts the largest component into [1, 2)
   reg [4:0] top_bit;
   integer b;
 
@@ -335,7 +356,7 @@ module epc_sequencer #(
 
   wire [5:0] norm_shift = (gathered[30:0] == 31'd0) ? 6'd0 : 6'd23 - {1'b0, top_bit};
 
-  // Rotation fields
+  // Build the rotation fields
   wire [59:0] cordic_word = {cordic_s, cordic_c};
   wire [59:0] apply_coef = group[0] ? odd_data[59:0] : even_data[59:0];
   wire [2:0]  next_group = group + 3'd1;
@@ -343,6 +364,8 @@ module epc_sequencer #(
   wire [7:0]  apply_rows = {tags[4*(8+group) +: 4], tags[4*group +: 4]};
   wire [7:0]  next_rows = more_groups ? {tags[4*(8+next_group) +: 4], tags[4*next_group +: 4]} : 8'd0;
 
+  // Choose the operation; a feeder operation or the load that follows a
+  // capture takes the cycle first
   always @(*) begin
     issue = 1'b0;
     issue_op = 4'd0;
@@ -350,8 +373,6 @@ module epc_sequencer #(
     issue_sel = 4'd0;
     issue_source = 5'd0;
     control_data = 128'd0;
-    arm = 1'b0;
-    arm_mode = C_NONE;
     flight_push = 1'b0;
     flight_push_row = 4'd0;
     if (feed_valid) begin
@@ -396,8 +417,6 @@ module epc_sequencer #(
           if (count == MAXC_COUNT) begin
             issue = 1'b1;
             issue_op = OP_MAXC;
-            arm = 1'b1;
-            arm_mode = C_MAXC;
           end else if (count == MAXC_COUNT + MAXC_ARRIVAL + 1) begin
             issue = 1'b1;
             issue_op = OP_SHIFT;
@@ -410,8 +429,6 @@ module epc_sequencer #(
           issue_op = OP_READ;
           issue_source = 5'b00001;
           control_data = {tags[63:32], 32'd0, tags[31:0], tags[31:0]};
-          arm = 1'b1;
-          arm_mode = C_PIVOT;
         end
         S_ROTATE: begin
           issue = pairs_go;
@@ -444,8 +461,6 @@ module epc_sequencer #(
             issue_op = OP_READ;
             issue_source = 5'b00001;
             control_data = {tags[63:32], 32'd0, tags[31:0], tags[31:0]};
-            arm = 1'b1;
-            arm_mode = C_EIGEN;
           end
         end
         S_VOUT: begin
@@ -462,18 +477,14 @@ module epc_sequencer #(
           issue_sel = {2'd0, load_beat};
           issue_source = 5'b01000;
         end
-        S_YACC, S_RDYY, S_FINISH: begin
+        S_PACC, S_YACC, S_RDYY, S_FINISH: begin
           if (rdyp_go) begin
             issue = 1'b1;
             issue_op = OP_RDY;
-            arm = 1'b1;
-            arm_mode = C_PCAP;
             flight_push = 1'b1;
           end else if (state == S_RDYY) begin
             issue = rdyy_go;
             issue_op = OP_RDY;
-            arm = rdyy_go;
-            arm_mode = C_YCAP;
           end
         end
         default: begin
@@ -483,28 +494,38 @@ module epc_sequencer #(
     end
   end
 
-  // Arm the row capture when the eigenvalues are in, and the D beats when
-  // every row of V is taken
-  wire eigen_end = capture_timed && (cap_mode == C_EIGEN) && ({1'b0, cap_index} == width - 5'd1);
+  // Start a capture sequence with its gather operation, the rows of V when
+  // the eigenvalues are in, and the D beats when every row is taken
+  wire eigen_end = capture_timed && (cap_mode == C_EIGEN) && (cap_index == last_column);
   wire vout_end = (state == S_VOUT) && (cap_row == width);
-  wire dout_end = capture && (cap_mode == C_DBEAT) && ({1'b0, cap_index} == {2'd0, row_beats} - 5'd1);
+  wire dout_end = capture && (cap_mode == C_DBEAT) && (cap_index == {2'd0, last_beat});
   wire uadd_arm = (state == S_GRAM) && feed_last;
-  wire arm_any = arm || eigen_end || vout_end || uadd_arm;
-  wire [3:0] arm_any_mode = eigen_end ? C_VROW : vout_end ? C_DBEAT : uadd_arm ? C_UADD : arm_mode;
+  wire arm_maxc = (state == S_NORM) && (count == MAXC_COUNT);
+  wire arm_pivot = (state == S_READ);
+  wire arm_eigen = (state == S_EIGEN) && (count == 8'd0);
+  wire arm_p = rdyp_go && (state == S_PACC || state == S_YACC || state == S_RDYY || state == S_FINISH);
+  wire arm_any = arm_maxc || arm_pivot || arm_eigen || arm_p || rdyy_go || eigen_end || vout_end || uadd_arm;
+  wire [3:0] arm_any_mode = ({4{arm_maxc}} & C_MAXC) | ({4{arm_pivot}} & C_PIVOT) | ({4{arm_eigen}} & C_EIGEN) |
+                            ({4{arm_p}} & C_PCAP) | ({4{rdyy_go}} & C_YCAP) | ({4{eigen_end}} & C_VROW) |
+                            ({4{vout_end}} & C_DBEAT) | ({4{uadd_arm}} & C_UADD);
 
-  // Phases of the job
+  // Start the row feeder on a new job, for the first antenna pair, and for
+  // the next pair as the current one ends
+  wire feed_start = !halt && ((accept && job_kind != RETURN) ||
+                               (state == S_DOUT && dout_end) ||
+                               (state == S_VIN && ein_valid && last_load) ||
+                               (state == S_PACC && count == next_feed_count && pair != 3'd7));
+
+  // Step the phases of the job
   always @(posedge clk) begin
     if (!rst_n) begin
       state <= S_IDLE;
       count <= 8'd0;
-      feed_start <= 1'b0;
     end else if (stop) begin
       state <= S_ABORT;
       count <= 8'd0;
-      feed_start <= 1'b0;
     end else begin
       count <= count + 8'd1;
-      feed_start <= 1'b0;
       case (state)
         S_IDLE: begin
           if (accept)
@@ -543,7 +564,7 @@ module epc_sequencer #(
           state <= S_ROTATE;
         end
         S_ROTATE: begin
-          if (pairs_go && {1'b0, cordic_pair} == half - 4'd1)
+          if (pairs_go && {1'b0, cordic_pair} == last_pair)
             state <= S_APPLY;
         end
         S_APPLY: begin
@@ -567,16 +588,12 @@ module epc_sequencer #(
             state <= S_DOUT;
         end
         S_DOUT: begin
-          if (dout_end) begin
+          if (dout_end)
             state <= S_YACC;
-            feed_start <= 1'b1;
-          end
         end
         S_VIN: begin
-          if (ein_valid && last_load) begin
+          if (ein_valid && last_load)
             state <= S_YACC;
-            feed_start <= 1'b1;
-          end
         end
         S_YACC: begin
           if (feed_last) begin
@@ -591,7 +608,7 @@ module epc_sequencer #(
           end
         end
         S_PACC: begin
-          if (count == pacc_end) begin
+          if (count == pacc_exit) begin
             count <= 8'd0;
             state <= (pair == 3'd7) ? S_FINISH : S_YACC;
           end
@@ -611,11 +628,12 @@ module epc_sequencer #(
     end
   end
 
+  // Signal the end of a job
   always @(posedge clk) begin
     if (!rst_n)
       job_done <= 1'b0;
     else
-      job_done <= !stop && (((state == S_SEND) && outstanding == 4'd0 && !g_gout) ||
+      job_done <= !halt && (((state == S_SEND) && outstanding == 4'd0 && !g_gout) ||
                             ((state == S_FINISH) && !rdyp_wanted && !p_pending && !gather_busy && !p_full));
   end
 
@@ -664,7 +682,7 @@ module epc_sequencer #(
     end
 
     if (state == S_VIN && ein_valid) begin
-      if ({1'b0, load_beat} == row_beats - 3'd1) begin
+      if (load_beat == last_beat) begin
         load_beat <= 2'd0;
         load_row <= load_row + 5'd1;
       end else begin
@@ -672,10 +690,11 @@ module epc_sequencer #(
       end
     end
 
-    if (state == S_PACC && count == pacc_end)
+    if (state == S_PACC && count == pacc_exit)
       pair <= pair + 3'd1;
   end
 
+  // Keep the shift for the divider and the message header
   always @(posedge clk) begin
     if (!rst_n)
       shift <= 6'd0;
@@ -699,6 +718,7 @@ module epc_sequencer #(
     end
   end
 
+  // Track the gather operations in flight
   always @(posedge clk) begin
     if (!rst_n || stop) begin
       flight_valid <= {ARRIVAL{1'b0}};
@@ -714,9 +734,10 @@ module epc_sequencer #(
     if (!rst_n || stop)
       uadd_flight <= {UADD_ARRIVAL{1'b0}};
     else
-      uadd_flight <= {uadd_flight[UADD_ARRIVAL-2:0], uadd_go && gout_capture && !job_abort};
+      uadd_flight <= {uadd_flight[UADD_ARRIVAL-2:0], uadd_go && gout_capture && !halt};
   end
 
+  // Count UADD sums in flight and waiting, and follow the tiles' outputs
   always @(posedge clk) begin
     if (!rst_n || stop) begin
       outstanding <= 4'd0;
@@ -757,6 +778,7 @@ module epc_sequencer #(
       tile_row <= arrive_row;
   end
 
+  // Wait for P before its RDY
   always @(posedge clk) begin
     if (!rst_n || stop) begin
       rdyp_wanted <= 1'b0;
@@ -772,7 +794,7 @@ module epc_sequencer #(
     end
   end
 
-  // Gather register flags
+  // Mark the consumers of the gathered word
   always @(posedge clk) begin
     if (!rst_n || stop) begin
       g_new <= 1'b0;
@@ -803,7 +825,7 @@ module epc_sequencer #(
     end
   end
 
-  // Divider results counted for the D beats
+  // Count the divider results for the D beats
   always @(posedge clk) begin
     if (!rst_n)
       d_count <= 5'd0;
@@ -813,7 +835,7 @@ module epc_sequencer #(
       d_count <= d_count + 5'd1;
   end
 
-  // Select the tiles of the next capture
+  // Lane selection of the next capture
   reg [3:0]  next_mode;
   reg [3:0]  next_index;
   reg [15:0] select_tile;
@@ -834,6 +856,7 @@ module epc_sequencer #(
     end
   endfunction
 
+  // Select the tiles and fields of the next capture
   always @(*) begin
     next_mode = arm_any ? arm_any_mode : cap_mode;
     next_index = arm_any ? 4'd0 : index_step;
@@ -917,7 +940,7 @@ module epc_sequencer #(
     .data          (gathered)
   );
 
-  // Precoder beat register, filled whole or by halves of the second antenna
+  // Fill the precoder register whole, or by halves for the second antenna
   wire p_move = g_pout && pout_take;
   wire p_whole = (g_index < 4'd4);
   wire p_low = p_move && (p_whole || !g_index[0]);
@@ -956,7 +979,7 @@ module epc_sequencer #(
       p_full <= 1'b0;
   end
 
-  // Rotation coefficients during the sweeps, reciprocals after them
+  // Store the rotation coefficients during the sweeps, D after them
   wire       coef_write = (state == S_ROTATE) && cordic_valid;
   wire       d_write = divider_valid && (state == S_EIGEN || state == S_VOUT || state == S_DOUT);
   wire [7:0] coef_entry = 8'd1 << cordic_pair;
@@ -989,8 +1012,7 @@ module epc_sequencer #(
     .clk         (clk),
     .rst_n       (rst_n),
     .stop        (stop),
-    .start       (feed_start || (accept && job_kind != RETURN && !job_abort) ||
-                  (state == S_PACC && count == next_feed_count && pair != 3'd7 && !job_abort)),
+    .start       (feed_start),
     .precoder    (!idle),
     .pair        (pair + {2'd0, state == S_PACC}),
     .hole        (!narrow),
@@ -1038,7 +1060,7 @@ module epc_sequencer #(
   epc_seq_bcast u_bcast (
     .clk          (clk),
     .rst_n        (rst_n),
-    .issue        (issue && !job_abort),
+    .issue        (issue && !halt),
     .op           (issue_op),
     .idx          (issue_idx),
     .sel          (issue_sel),
@@ -1058,13 +1080,13 @@ module epc_sequencer #(
   // Ports
   assign job_ready = idle;
   assign job_shift = shift;
-  assign gin_pop = (state == S_UADD) && uadd_go && upstream && !job_abort;
-  assign ein_pop = (state == S_VIN) && ein_valid && !job_abort;
-  assign gout_valid = g_gout;
+  assign gin_pop = (state == S_UADD) && uadd_go && upstream && !halt;
+  assign ein_pop = (state == S_VIN) && ein_valid && !halt;
+  assign gout_valid = g_gout && !abort_q;
   assign gout_data = gathered;
-  assign eout_valid = g_eout;
+  assign eout_valid = g_eout && !abort_q;
   assign eout_data = gathered;
-  assign pout_valid = p_full;
+  assign pout_valid = p_full && !abort_q;
   assign pout_data = {p_high_data, p_low_data};
   assign ring_width = width;
   assign busy = !idle;

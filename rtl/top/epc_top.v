@@ -849,10 +849,10 @@ module epc_top #(
     .ring_in    (ring_in)
   );
 
-  // Tiles t0 to t7 (indices 0 to 7) and b0 to b7 (8 to 15)
-  epc_tile #(
-    .MAC_UNITS (MAC_UNITS)
-  ) u_tile_t0 (
+  // Tiles t0 to t7 (indices 0 to 7) and b0 to b7 (8 to 15). A hardened
+  // block takes no parameter override, so the tile's own MAC_UNITS default
+  // must equal the sequencer's.
+  epc_tile u_tile_t0 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .tile_index     (4'd0),
@@ -882,9 +882,7 @@ module epc_top #(
     .scan_out       (scan_out[7:0])
   );
 
-  epc_tile #(
-    .MAC_UNITS (MAC_UNITS)
-  ) u_tile_t1 (
+  epc_tile u_tile_t1 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .tile_index     (4'd1),
@@ -914,9 +912,7 @@ module epc_top #(
     .scan_out       (scan_out[15:8])
   );
 
-  epc_tile #(
-    .MAC_UNITS (MAC_UNITS)
-  ) u_tile_t2 (
+  epc_tile u_tile_t2 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .tile_index     (4'd2),
@@ -946,9 +942,7 @@ module epc_top #(
     .scan_out       (scan_out[23:16])
   );
 
-  epc_tile #(
-    .MAC_UNITS (MAC_UNITS)
-  ) u_tile_t3 (
+  epc_tile u_tile_t3 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .tile_index     (4'd3),
@@ -978,9 +972,7 @@ module epc_top #(
     .scan_out       (scan_out[31:24])
   );
 
-  epc_tile #(
-    .MAC_UNITS (MAC_UNITS)
-  ) u_tile_t4 (
+  epc_tile u_tile_t4 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .tile_index     (4'd4),
@@ -1010,9 +1002,7 @@ module epc_top #(
     .scan_out       (scan_out[39:32])
   );
 
-  epc_tile #(
-    .MAC_UNITS (MAC_UNITS)
-  ) u_tile_t5 (
+  epc_tile u_tile_t5 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .tile_index     (4'd5),
@@ -1042,9 +1032,7 @@ module epc_top #(
     .scan_out       (scan_out[47:40])
   );
 
-  epc_tile #(
-    .MAC_UNITS (MAC_UNITS)
-  ) u_tile_t6 (
+  epc_tile u_tile_t6 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .tile_index     (4'd6),
@@ -1074,9 +1062,7 @@ module epc_top #(
     .scan_out       (scan_out[55:48])
   );
 
-  epc_tile #(
-    .MAC_UNITS (MAC_UNITS)
-  ) u_tile_t7 (
+  epc_tile u_tile_t7 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .tile_index     (4'd7),
@@ -1106,9 +1092,7 @@ module epc_top #(
     .scan_out       (scan_out[63:56])
   );
 
-  epc_tile #(
-    .MAC_UNITS (MAC_UNITS)
-  ) u_tile_b0 (
+  epc_tile u_tile_b0 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .tile_index     (4'd8),
@@ -1138,9 +1122,7 @@ module epc_top #(
     .scan_out       (scan_out[71:64])
   );
 
-  epc_tile #(
-    .MAC_UNITS (MAC_UNITS)
-  ) u_tile_b1 (
+  epc_tile u_tile_b1 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .tile_index     (4'd9),
@@ -1170,9 +1152,7 @@ module epc_top #(
     .scan_out       (scan_out[79:72])
   );
 
-  epc_tile #(
-    .MAC_UNITS (MAC_UNITS)
-  ) u_tile_b2 (
+  epc_tile u_tile_b2 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .tile_index     (4'd10),
@@ -1202,9 +1182,7 @@ module epc_top #(
     .scan_out       (scan_out[87:80])
   );
 
-  epc_tile #(
-    .MAC_UNITS (MAC_UNITS)
-  ) u_tile_b3 (
+  epc_tile u_tile_b3 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .tile_index     (4'd11),
@@ -1234,9 +1212,7 @@ module epc_top #(
     .scan_out       (scan_out[95:88])
   );
 
-  epc_tile #(
-    .MAC_UNITS (MAC_UNITS)
-  ) u_tile_b4 (
+  epc_tile u_tile_b4 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .tile_index     (4'd12),
@@ -1266,9 +1242,7 @@ module epc_top #(
     .scan_out       (scan_out[103:96])
   );
 
-  epc_tile #(
-    .MAC_UNITS (MAC_UNITS)
-  ) u_tile_b5 (
+  epc_tile u_tile_b5 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .tile_index     (4'd13),
@@ -1298,9 +1272,7 @@ module epc_top #(
     .scan_out       (scan_out[111:104])
   );
 
-  epc_tile #(
-    .MAC_UNITS (MAC_UNITS)
-  ) u_tile_b6 (
+  epc_tile u_tile_b6 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .tile_index     (4'd14),
@@ -1330,9 +1302,7 @@ module epc_top #(
     .scan_out       (scan_out[119:112])
   );
 
-  epc_tile #(
-    .MAC_UNITS (MAC_UNITS)
-  ) u_tile_b7 (
+  epc_tile u_tile_b7 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .tile_index     (4'd15),
