@@ -33,8 +33,8 @@ module epc_tile #(
     output wire [95:0]  pair_out_data,
 
     input  wire         scan_en,
-    input  wire [7:0]   scan_in,
-    output wire [7:0]   scan_out
+    input  wire [11:0]  scan_in,
+    output wire [11:0]  scan_out
 );
 
     // Operation codes
@@ -92,10 +92,11 @@ module epc_tile #(
         end
     endgenerate
 
-    assign scan_out = 8'd0;
+    assign scan_out = 12'd0;
 
     // Register the reset
     reg reset;
+    reg active_q;
 
     always @(posedge clk) begin
         reset <= ~rst_n;
@@ -143,7 +144,7 @@ module epc_tile #(
 
     epc_clock_gate ring_in_gate (
         .clk         (clk),
-        .enable      (~rst_n | reset | ring_in_valid | ring_valid_q),
+        .enable      (~rst_n | reset | (active_q & ring_in_valid) | ring_valid_q),
         .test_enable (scan_en),
         .gated_clk   (clk_ring_in)
     );
@@ -152,7 +153,7 @@ module epc_tile #(
         if (~rst_n) begin
             ring_valid_q <= 1'b0;
         end else begin
-            ring_valid_q <= ring_in_valid;
+            ring_valid_q <= active_q & ring_in_valid;
         end
     end
 
@@ -169,7 +170,7 @@ module epc_tile #(
 
     epc_clock_gate pair_in_gate (
         .clk         (clk),
-        .enable      (~rst_n | reset | pair_in_valid | pair_valid_q),
+        .enable      (~rst_n | reset | (active_q & pair_in_valid) | pair_valid_q),
         .test_enable (scan_en),
         .gated_clk   (clk_pair_in)
     );
@@ -178,7 +179,7 @@ module epc_tile #(
         if (~rst_n) begin
             pair_valid_q <= 1'b0;
         end else begin
-            pair_valid_q <= pair_in_valid;
+            pair_valid_q <= active_q & pair_in_valid;
         end
     end
 
@@ -188,7 +189,6 @@ module epc_tile #(
 
     // Root clock gate, opened by work in flight or arriving
     reg  root_enable;
-    reg  active_q;
     wire busy;
     wire clk_root;
 
@@ -255,8 +255,8 @@ module epc_tile #(
     // Column tag, committed by CONFIG and TURN
     reg  [3:0] tag_q;
     reg  [3:0] tag_pending;
-    wire       ring_write = ring_valid_q & active_q & ~keep_q;
-    wire       turn_commit = op_turn & data_q[0] & ~keep_q;
+    wire       ring_write = ring_valid_q & ~keep_q;
+    wire       turn_commit = op_turn & ~keep_q;
     wire       clk_tag;
     wire       clk_pending;
 
@@ -303,7 +303,7 @@ module epc_tile #(
     end
 
     // Inverse eigenvalue from DLOAD
-    wire       dload_hit = op_dload & (sel_q[3:2] == 2'd0) & (tag_q[3:2] == sel_q[1:0]);
+    wire       dload_hit = op_dload & (tag_q[3:2] == sel_q[1:0]);
     wire       clk_inverse;
     reg [30:0] inverse;
 
@@ -1236,7 +1236,7 @@ module epc_tile #(
 
     always @(*) begin
         if (~counted) begin
-            max_next = fresh ? 32'd0 : max_key;
+            max_next = max_key;
         end else if (real_over_imag) begin
             max_next = (fresh | real_over_max) ? key_real : max_key;
         end else begin
@@ -1250,7 +1250,9 @@ module epc_tile #(
         end
     end
 
-    wire [31:0] max_magnitude = {1'b0, max_key[31:1]} + {31'd0, max_key[0]};
+    // A magnitude of 2^31 is clamped to the 31-bit field
+    wire        max_full = &max_key[31:1];
+    wire [30:0] max_magnitude = max_key[31:1] + {30'd0, max_key[0] & ~max_full};
 
     // Gather output
     reg         gather_load;
@@ -1268,7 +1270,7 @@ module epc_tile #(
         end else if (uadd_done) begin
             gather_next = {64'd0, uadd_sum};
         end else if (maxc_done) begin
-            gather_next = {96'd0, max_magnitude};
+            gather_next = {97'd0, max_magnitude};
         end else begin
             gather_load = 1'b0;
         end
@@ -1329,8 +1331,8 @@ module epc_tile #(
     end
 
     // Column writes other than the MAC ports
-    wire        vload_row = op_vload & (tag_q == idx_q) & (sel_q[3:2] == 2'd0);
-    wire        vload_column = op_vload & (sel_q[3:2] == 2'd0) & (tag_q[3:2] == sel_q[1:0]);
+    wire        vload_row = op_vload & (tag_q == idx_q);
+    wire        vload_column = op_vload & (tag_q[3:2] == sel_q[1:0]);
     wire        keep_write = keep_valid_q & active_q;
     wire [63:0] common_gram = op_config ? 64'd0 : (shift_write ? {scaled_imag, scaled_real} : (ring_write ? ring_data_q[63:0] : keep_data_q[63:0]));
     wire [3:0]  common_entry = shift_write ? walk_entry : (ring_write ? ring_idx_q : keep_idx_q);
@@ -1387,7 +1389,7 @@ module epc_tile #(
     // Keep the root clock running while anything is in flight
     wire busy_operation = bcast_valid_q & (active_q | op_hot[OP_CONFIG]);
     wire busy_compute = (|mac_busy) | walk_read | walk_valid_q | maxc_done | virtual_active | half_pending | (|yform_delay);
-    wire busy_ports = gather_valid_q | ring_out_valid_q | pair_out_valid_q | ring_valid_q | pair_valid_q | keep_valid_q;
+    wire busy_ports = gather_valid_q | ring_out_valid_q | pair_out_valid_q | keep_valid_q;
 
     assign busy = busy_operation | busy_compute | busy_ports;
 

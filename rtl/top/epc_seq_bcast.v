@@ -2,6 +2,7 @@
 
 module epc_seq_bcast (
   input          clk,
+  input          scan_en,
   input          rst_n,
   input          issue,
   input  [3:0]   op,
@@ -44,7 +45,7 @@ module epc_seq_bcast (
   epc_clock_gate u_field_gate (
     .clk         (clk),
     .enable      (issue),
-    .test_enable (1'b0),
+    .test_enable (scan_en),
     .gated_clk   (field_clk)
   );
 

@@ -2,6 +2,7 @@
 
 module epc_seq_coef (
   input         clk,
+  input         scan_en,
   input  [7:0]  write_low,
   input  [7:0]  write_high,
   input  [61:0] write_data,
@@ -25,14 +26,14 @@ module epc_seq_coef (
       epc_clock_gate u_low_gate (
         .clk         (clk),
         .enable      (write_low[e]),
-        .test_enable (1'b0),
+        .test_enable (scan_en),
         .gated_clk   (half_clk[2*e])
       );
 
       epc_clock_gate u_high_gate (
         .clk         (clk),
         .enable      (write_high[e]),
-        .test_enable (1'b0),
+        .test_enable (scan_en),
         .gated_clk   (half_clk[2*e+1])
       );
 

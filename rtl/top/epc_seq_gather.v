@@ -2,6 +2,7 @@
 
 module epc_seq_gather (
   input                clk,
+  input                scan_en,
   input                select_load,
   input  [15:0]        select_tile,
   input  [7:0]         select_field,
@@ -30,7 +31,7 @@ module epc_seq_gather (
   epc_clock_gate u_select_gate (
     .clk         (clk),
     .enable      (select_load),
-    .test_enable (1'b0),
+    .test_enable (scan_en),
     .gated_clk   (select_clk)
   );
 
@@ -97,7 +98,7 @@ module epc_seq_gather (
   epc_clock_gate u_data_gate (
     .clk         (clk),
     .enable      (capture),
-    .test_enable (1'b0),
+    .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
 

@@ -4,6 +4,7 @@ module epc_seq_rows #(
   parameter MAC_UNITS = 2
 ) (
   input          clk,
+  input          scan_en,
   input          rst_n,
   input          stop,
   input          start,
@@ -148,14 +149,14 @@ module epc_seq_rows #(
   epc_clock_gate u_x_gate (
     .clk         (clk),
     .enable      (load_x),
-    .test_enable (1'b0),
+    .test_enable (scan_en),
     .gated_clk   (x_clk)
   );
 
   epc_clock_gate u_y_gate (
     .clk         (clk),
     .enable      (load_y),
-    .test_enable (1'b0),
+    .test_enable (scan_en),
     .gated_clk   (y_clk)
   );
 

@@ -2,6 +2,7 @@
 
 module epc_seq_tags (
   input         clk,
+  input         scan_en,
   input         load,
   input         turn,
   input  [3:0]  half,
@@ -16,7 +17,7 @@ module epc_seq_tags (
   epc_clock_gate u_tag_gate (
     .clk         (clk),
     .enable      (load || turn),
-    .test_enable (1'b0),
+    .test_enable (scan_en),
     .gated_clk   (tag_clk)
   );
 

@@ -5,6 +5,7 @@ module epc_sequencer #(
 ) (
   input                clk,
   input                rst_n,
+  input                scan_en,
   input                job_valid,
   output               job_ready,
   input  [1:0]         job_kind,
@@ -927,6 +928,7 @@ module epc_sequencer #(
 
   epc_seq_gather u_gather (
     .clk           (clk),
+    .scan_en        (scan_en),
     .select_load   (arm_any || capture),
     .select_tile   (select_tile),
     .select_field  (select_field),
@@ -953,14 +955,14 @@ module epc_sequencer #(
   epc_clock_gate u_low_gate (
     .clk         (clk),
     .enable      (p_low),
-    .test_enable (1'b0),
+    .test_enable (scan_en),
     .gated_clk   (low_clk)
   );
 
   epc_clock_gate u_high_gate (
     .clk         (clk),
     .enable      (p_high),
-    .test_enable (1'b0),
+    .test_enable (scan_en),
     .gated_clk   (high_clk)
   );
 
@@ -990,6 +992,7 @@ module epc_sequencer #(
 
   epc_seq_coef u_coef (
     .clk          (clk),
+    .scan_en       (scan_en),
     .write_low    ((coef_entry & {8{coef_write}}) | (d_entry & {8{d_write && !divider_layer[0]}})),
     .write_high   ((coef_entry & {8{coef_write}}) | (d_entry & {8{d_write && divider_layer[0]}})),
     .write_data   (coef_write ? {2'd0, cordic_word} : {divider_d, divider_d}),
@@ -999,17 +1002,19 @@ module epc_sequencer #(
   );
 
   epc_seq_tags u_tags (
-    .clk  (clk),
-    .load (state == S_CONFIG),
-    .turn (state == S_DRAIN && count == drain_count && half != 4'd1),
-    .half (half),
-    .tags (tags)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (state == S_CONFIG),
+    .turn    (state == S_DRAIN && count == drain_count && half != 4'd1),
+    .half    (half),
+    .tags    (tags)
   );
 
   epc_seq_rows #(
     .MAC_UNITS (MAC_UNITS)
   ) u_rows (
     .clk         (clk),
+    .scan_en      (scan_en),
     .rst_n       (rst_n),
     .stop        (stop),
     .start       (feed_start),
@@ -1059,6 +1064,7 @@ module epc_sequencer #(
 
   epc_seq_bcast u_bcast (
     .clk          (clk),
+    .scan_en       (scan_en),
     .rst_n        (rst_n),
     .issue        (issue && !halt),
     .op           (issue_op),

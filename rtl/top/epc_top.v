@@ -43,8 +43,8 @@ module epc_top #(
   output         ahb_hresp,
   input          scan_en,
   input          test_mode,
-  input  [151:0] scan_in,
-  output [151:0] scan_out
+  input  [223:0] scan_in,
+  output [223:0] scan_out
 );
 
   // Core reset
@@ -309,6 +309,7 @@ module epc_top #(
   ) u_sequencer (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .job_valid         (job_valid),
     .job_ready         (job_ready),
     .job_kind          (job_kind),
@@ -878,8 +879,8 @@ module epc_top #(
     .pair_out_idx   (pair_out[99:96]),
     .pair_out_data  (pair_out[95:0]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[7:0]),
-    .scan_out       (scan_out[7:0])
+    .scan_in        (scan_in[11:0]),
+    .scan_out       (scan_out[11:0])
   );
 
   epc_tile u_tile_t1 (
@@ -908,8 +909,8 @@ module epc_top #(
     .pair_out_idx   (pair_out[200:197]),
     .pair_out_data  (pair_out[196:101]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[15:8]),
-    .scan_out       (scan_out[15:8])
+    .scan_in        (scan_in[23:12]),
+    .scan_out       (scan_out[23:12])
   );
 
   epc_tile u_tile_t2 (
@@ -938,8 +939,8 @@ module epc_top #(
     .pair_out_idx   (pair_out[301:298]),
     .pair_out_data  (pair_out[297:202]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[23:16]),
-    .scan_out       (scan_out[23:16])
+    .scan_in        (scan_in[35:24]),
+    .scan_out       (scan_out[35:24])
   );
 
   epc_tile u_tile_t3 (
@@ -968,8 +969,8 @@ module epc_top #(
     .pair_out_idx   (pair_out[402:399]),
     .pair_out_data  (pair_out[398:303]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[31:24]),
-    .scan_out       (scan_out[31:24])
+    .scan_in        (scan_in[47:36]),
+    .scan_out       (scan_out[47:36])
   );
 
   epc_tile u_tile_t4 (
@@ -998,8 +999,8 @@ module epc_top #(
     .pair_out_idx   (pair_out[503:500]),
     .pair_out_data  (pair_out[499:404]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[39:32]),
-    .scan_out       (scan_out[39:32])
+    .scan_in        (scan_in[59:48]),
+    .scan_out       (scan_out[59:48])
   );
 
   epc_tile u_tile_t5 (
@@ -1028,8 +1029,8 @@ module epc_top #(
     .pair_out_idx   (pair_out[604:601]),
     .pair_out_data  (pair_out[600:505]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[47:40]),
-    .scan_out       (scan_out[47:40])
+    .scan_in        (scan_in[71:60]),
+    .scan_out       (scan_out[71:60])
   );
 
   epc_tile u_tile_t6 (
@@ -1058,8 +1059,8 @@ module epc_top #(
     .pair_out_idx   (pair_out[705:702]),
     .pair_out_data  (pair_out[701:606]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[55:48]),
-    .scan_out       (scan_out[55:48])
+    .scan_in        (scan_in[83:72]),
+    .scan_out       (scan_out[83:72])
   );
 
   epc_tile u_tile_t7 (
@@ -1088,8 +1089,8 @@ module epc_top #(
     .pair_out_idx   (pair_out[806:803]),
     .pair_out_data  (pair_out[802:707]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[63:56]),
-    .scan_out       (scan_out[63:56])
+    .scan_in        (scan_in[95:84]),
+    .scan_out       (scan_out[95:84])
   );
 
   epc_tile u_tile_b0 (
@@ -1118,8 +1119,8 @@ module epc_top #(
     .pair_out_idx   (pair_out[907:904]),
     .pair_out_data  (pair_out[903:808]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[71:64]),
-    .scan_out       (scan_out[71:64])
+    .scan_in        (scan_in[107:96]),
+    .scan_out       (scan_out[107:96])
   );
 
   epc_tile u_tile_b1 (
@@ -1148,8 +1149,8 @@ module epc_top #(
     .pair_out_idx   (pair_out[1008:1005]),
     .pair_out_data  (pair_out[1004:909]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[79:72]),
-    .scan_out       (scan_out[79:72])
+    .scan_in        (scan_in[119:108]),
+    .scan_out       (scan_out[119:108])
   );
 
   epc_tile u_tile_b2 (
@@ -1178,8 +1179,8 @@ module epc_top #(
     .pair_out_idx   (pair_out[1109:1106]),
     .pair_out_data  (pair_out[1105:1010]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[87:80]),
-    .scan_out       (scan_out[87:80])
+    .scan_in        (scan_in[131:120]),
+    .scan_out       (scan_out[131:120])
   );
 
   epc_tile u_tile_b3 (
@@ -1208,8 +1209,8 @@ module epc_top #(
     .pair_out_idx   (pair_out[1210:1207]),
     .pair_out_data  (pair_out[1206:1111]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[95:88]),
-    .scan_out       (scan_out[95:88])
+    .scan_in        (scan_in[143:132]),
+    .scan_out       (scan_out[143:132])
   );
 
   epc_tile u_tile_b4 (
@@ -1238,8 +1239,8 @@ module epc_top #(
     .pair_out_idx   (pair_out[1311:1308]),
     .pair_out_data  (pair_out[1307:1212]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[103:96]),
-    .scan_out       (scan_out[103:96])
+    .scan_in        (scan_in[155:144]),
+    .scan_out       (scan_out[155:144])
   );
 
   epc_tile u_tile_b5 (
@@ -1268,8 +1269,8 @@ module epc_top #(
     .pair_out_idx   (pair_out[1412:1409]),
     .pair_out_data  (pair_out[1408:1313]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[111:104]),
-    .scan_out       (scan_out[111:104])
+    .scan_in        (scan_in[167:156]),
+    .scan_out       (scan_out[167:156])
   );
 
   epc_tile u_tile_b6 (
@@ -1298,8 +1299,8 @@ module epc_top #(
     .pair_out_idx   (pair_out[1513:1510]),
     .pair_out_data  (pair_out[1509:1414]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[119:112]),
-    .scan_out       (scan_out[119:112])
+    .scan_in        (scan_in[179:168]),
+    .scan_out       (scan_out[179:168])
   );
 
   epc_tile u_tile_b7 (
@@ -1328,11 +1329,11 @@ module epc_top #(
     .pair_out_idx   (pair_out[1614:1611]),
     .pair_out_data  (pair_out[1610:1515]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[127:120]),
-    .scan_out       (scan_out[127:120])
+    .scan_in        (scan_in[191:180]),
+    .scan_out       (scan_out[191:180])
   );
 
   // Tie the top's own chains until scan insertion
-  assign scan_out[151:128] = 24'd0;
+  assign scan_out[223:192] = 32'd0;
 
 endmodule

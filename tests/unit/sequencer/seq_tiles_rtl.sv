@@ -90,7 +90,7 @@ module seq_tiles #(
       .pair_out_idx(pair_idx[4*t +: 4]),
       .pair_out_data(pair_data[96*t +: 96]),
       .scan_en(1'b0),
-      .scan_in(8'd0),
+      .scan_in(12'd0),
       .scan_out()
     );
   end

@@ -54,6 +54,7 @@ module tb_sequencer;
   ) dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .job_valid(job_valid),
     .job_ready(job_ready),
     .job_kind(job_kind),
