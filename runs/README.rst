@@ -1,0 +1,52 @@
+Runs
+====
+
+Every run that decided something has a record in this folder. The table
+gives the stage reached and the main figures; timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates and the specification's uncertainty,
+on ideal clocks before the clock tree. A dash is a figure that the stage
+does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `tile-place-1 <tile-place-1.rst>`_
+     - epc_tile
+     - 02db234
+     - placement
+     - -12.7
+     - -12.7
+     - +5.3
+     - -
+     - -
+     - 4,958.7 cells, 8,339.6 core
+   * - `top-floorplan-1 <top-floorplan-1.rst>`_
+     - epc_top
+     - 89de84f
+     - global route, provisional tile
+     - -
+     - -
+     - -
+     - 387
+     - -
+     - 15,357 cells and SRAMs
+   * - `bench-1 <bench-1.rst>`_
+     - epc_top
+     - 5035e29
+     - RTL bench, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
