@@ -15,7 +15,7 @@ Running the model
 =====================================================  ==========================================
 Command                                                Result
 =====================================================  ==========================================
-``tclsh model/make_cases.tcl tests/cases``             writes every test case (about 15 s)
+``tclsh model/make_cases.tcl tests/cases``             writes every test case (about 20 s)
 ``tclsh model/make_cases.tcl DIR CASE ...``            writes the named cases into DIR
 ``tclsh model/trace.tcl tests/cases/CASE``             prints every rotation of a tail or single
                                                        case with the values of its CORDIC passes,
@@ -74,7 +74,10 @@ adds the upstream message, the tail decomposes and divides, and the
 eigenvector message travels back through every node, which forms its
 precoder rows from it. A Gram message whose L differs from the node's is
 replaced by an abort header in both directions, and every node that an
-abort reaches forms no precoder rows for that subband.
+abort reaches forms no precoder rows for that subband. A head node given a
+``sum`` entry (two component lists, as a matrix) sends that sum in place
+of its own, which lets a case drive the next node with values that no
+chain of four reaches.
 
 Readings of the specification
 -----------------------------
@@ -135,7 +138,7 @@ precoder           the same at L = 1, 2, 7, 8, 15                        6.3e-4 
 regularized        P against the regularized inverse, Gram block         1.1e-4              2^-8
                    [[2, 1], [1, 2]], sigma2 = 0.01
 regularized        signal to interference of layer 0 from P              49.6 dB             above 45 dB
-cases              committed vectors regenerated and replayed per node   14 of 14 equal      exact
+cases              committed vectors regenerated and replayed per node   18 of 18 equal      exact
 =================  ====================================================  ==================  =================
 
 In the table, R is half the spread of the pair's eigenvalues,

@@ -73,7 +73,8 @@ Stream or port          Check
 ======================  ======================================================
 ``prec_out``            Every beat equals the vector, in subband order.
                         ``prec_out_valid`` and the data hold until
-                        ``prec_out_ready``.
+                        ``prec_out_ready``. Rows that an abort cuts must
+                        continue with zero beats up to 64.
 ``dn_tx``, ``up_tx``    A header must equal the header of a pending expected
                         message, and every following beat must match
                         exactly. Messages of one kind keep their order.
@@ -98,9 +99,10 @@ register responses      A read has exactly one wait state and a write at most
 registers after a case  STATUS (core ready, both link states, not busy, no
                         subbands held), CTRL, LAYERS and SIGMA2 as written,
                         ERROR as the case expects (then cleared by W1C),
-                        DONE and ABORTS advanced by the case, and at a tail
-                        SHIFT equal to the shift in its last eigenvector
-                        header.
+                        DONE and ABORTS advanced by the case, and SHIFT equal
+                        to the shift in the eigenvector header of the last
+                        subband, as sent at a tail or received at a middle
+                        or head node.
 head start rule         A head sends the Gram message of a subband only while
                         fewer than two earlier subbands wait for their
                         eigenvectors.
@@ -159,18 +161,23 @@ Plusargs                  What the run does                                     
                           written in the first cycle after ``hresetn`` rises.
                           The running subband must finish unchanged, and the
                           next one must run at the reset values (L = 16).
-``+test=reset_peer``      The upstream neighbour resets (ready low for 20       R6, link rules
-                          cycles) during a Gram message, then the downstream
-                          neighbour resets while the node sends one. The
-                          subband in flight is aborted, which sets
-                          ERROR.abort and raises ABORTS by one. Credits flow
-                          in the first cycle of link-up, and the next subband
-                          must be exact.
+``+test=reset_peer``      The upstream neighbour resets (ready low for 20       R6, link rules,
+                          cycles) during a Gram message, then the downstream    zero fill
+                          neighbour resets while the node sends one, then the
+                          upstream neighbour resets again while the tenth
+                          precoder beat leaves. Each reset aborts the
+                          subband in flight, which sets ERROR.abort and
+                          raises ABORTS by one, and the rows cut by the last
+                          one must end in zero beats. Credits flow in the
+                          first cycle of link-up, and the next subband must
+                          be exact.
 ``+test=layers``          Tail at L = 15, 7, 8, 2 and 1, then ``single``.       R5, R8
                           During each subband the next case's LAYERS, SIGMA2
                           and role are written. Each subband must still match
                           its own vectors.
-``+test=extremes``        Tail with ``zero``, ``fullscale`` and ``equalcols``.  R2, R14
+``+test=extremes``        Tail with ``zero``, ``fullscale``, ``equalcols``,     R2, R14,
+                          ``sigma`` and ``negative``, then ``saturate`` as a    saturation
+                          middle node.
                           Before ``equalcols`` a write of SIGMA2 = 0 must get
                           ERROR and change nothing.
 ``+test=stalls``          Middle node, ``relay`` twice. All rows arrive first   R1, row buffer,
@@ -181,15 +188,20 @@ Plusargs                  What the run does                                     
                           subbands and eigenvectors therefore arrive while the
                           tiles are busy. Then ``partial`` ten times with the
                           rows of all twenty subbands offered at once, so that
-                          the buffer fills and the subband numbers wrap.
+                          the buffer fills and the subband numbers wrap. Last,
+                          ``middle_11`` twice with the Gram messages held
+                          until all rows are in, so that eigenvector messages
+                          at L' = 12 are staged and read back.
 ``+test=mismatch``        ``mismatch``: the subband whose upstream header says  layer mismatch,
                           L = 8 is dropped with its credits returned and an     abort messages,
                           abort goes both ways (ERROR.mismatch). A write        R15
                           behind another slave's wait states must not reach
                           ERROR. Then ``relay`` twice with a header of unknown
                           kind, an abort from downstream for the second
-                          subband (passed upstream) and one from upstream for
-                          the third (passed downstream).
+                          subband (passed upstream), one from upstream for
+                          the third (passed downstream), and the Gram message
+                          of the first subband sent again after the node has
+                          passed it on.
 ========================  ====================================================  ==================
 
 Figures
@@ -236,6 +248,17 @@ following reading.
 * Which subbands are in flight at a peer reset is open when rows of later
   subbands wait in the buffer. The peer reset runs therefore hold back the
   next subband's rows until the abort is over.
+* The interface description does not say what becomes of precoder rows
+  that an abort cuts. The bench follows the strip controller guide
+  (section "Mismatch and aborts"): the rows already begun are filled with
+  zero beats up to 64, and the subband does not count in DONE.
+* SHIFT at a middle or head node holds the shift field of the eigenvector
+  message that formed its last precoder rows, as the strip controller
+  guide gives it (section "Ports and counters").
+* A Gram message for a subband that the node has already passed on is
+  dropped with its credits returned, sets no ERROR bit and changes nothing
+  else, as the strip controller guide states for a message whose slot has
+  moved on (section "Messages").
 
 The bench does not cover a W1C write of ERROR in the same core cycle as the
 core sets the bit, the order in which the tiles serve eigenvector and Gram
@@ -252,13 +275,28 @@ simulator, and the figures are the same in both.
 Figure                Value                             Limit
 ====================  ================================  ======
 ``tail_cycles``       10,472                            11,000
-``relay_cycles``      781 (forward 301, return 480)     800
+``relay_cycles``      780 (forward 301, return 479)     800
 ====================  ================================  ======
 
-The design runs at about 2,000 to 3,000 cycles a second in Verilator,
-busy or idle, so the twelve runs take about 60 s against the 40 s that
-sign-off allows. The workload (32,000 cycles), ``layers`` (33,000) and
-``extremes`` (25,000) take three quarters of that.
+Sign-off's mutant check catches 29 of 30 mutants over all modules and 19
+of 20 in control logic, and the runs reach 95.7% of the RTL's lines and
+94.5% of its branches. The two survivors of that draw cannot be seen at
+the ports:
+
+* In the CORDIC unit, loading the low imaginary partial product of s in
+  every cycle changes nothing, because the result register takes it only
+  in the cycle after a replay result, when it holds the same value either
+  way.
+* In the tile's product clamp, a wrong bit in the positive 33-bit clamp
+  value shows only where a product of 2^32 or more meets an accumulator
+  within 2^24 of -2^31. Such a product needs Y = -2^31 (1 + j) and an
+  eigenvector entry of -1 - j in the P stage, which no tail sends.
+
+The design runs at about 4,000 to 5,000 cycles a second in sign-off's
+Verilator build, busy or idle, so the twelve runs take about 27 s of
+simulation (the figure ``rtl_simulation_s``) against the 40 s that
+sign-off allows. The workload (32,000 cycles), ``extremes`` (34,000),
+``layers`` (32,000) and ``stalls`` (18,000) take two thirds of that.
 
 Running the bench
 -----------------

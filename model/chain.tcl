@@ -26,6 +26,12 @@ proc ::epc::chain_subband {nodes subband} {
         if {$role in {head single}} {
             set gre $sre
             set gim $sim
+
+            # A head can send a given sum in place of its own, so that a
+            # case reaches values that no chain of four produces.
+            if {[dict exists $node sum]} {
+                lassign [dict get $node sum] gre gim
+            }
         } else {
             dict lappend result up_rx $message
             set fields [header_fields [lindex $message 0]]

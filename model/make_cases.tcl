@@ -18,6 +18,10 @@ set cases {
     fullscale tail   16 1 0x00100000 0x00000301 fullscale
     equalcols tail    4 1 0x00000001 0x00000302 equalcols
     mismatch  middle 16 3 0x00100000 0x00000303 uniform
+    sigma     tail    3 1 0x001FFFFF 0x00000304 equalcols
+    negative  tail   12 1 0x00100000 0x00000306 negative
+    saturate  middle 16 1 0x00100000 0x00000305 saturate
+    middle_11 middle 11 2 0x00100000 0x00000105 uniform
 }
 
 set role_codes {middle 0 head 1 tail 2 single 3}
@@ -55,7 +59,42 @@ proc channel {kind} {
             lset him [expr {$a * 16 + 1}] [lindex $him [expr {$a * 16}]]
         }
     }
+    if {$kind eq "negative"} {
+        for {set a 0} {$a < 16} {incr a} {
+            lset hre [expr {$a * 16 + 5}] 0
+            lset him [expr {$a * 16 + 5}] 0
+        }
+    }
     list $hre $him
+}
+
+# Upstream sum for the saturate case. Two components in three push the
+# node's own sum past the Q9.23 limit on the side of their sign, and the
+# third lies near the other limit without reaching it.
+proc near_limit {layers sre sim} {
+    set n [epc::width $layers]
+    set limit [expr {(1 << 31) - 1}]
+    set ure {}
+    set uim {}
+    for {set j 0} {$j < $n} {incr j} {
+        for {set i 0} {$i < $n} {incr i} {
+            set index [expr {$j * $n + $i}]
+            set values {}
+            foreach part {0 1} own [list [lindex $sre $index] [lindex $sim $index]] {
+                set sign [expr {$own > 0 ? 1 : -1}]
+                if {$own == 0} {
+                    lappend values 0
+                } elseif {($i + $j + $part) % 3 == 0} {
+                    lappend values [expr {-$sign * ($limit - (1 << 26))}]
+                } else {
+                    lappend values [expr {$sign * ($limit - abs($own) / 2)}]
+                }
+            }
+            lappend ure [lindex $values 0]
+            lappend uim [lindex $values 1]
+        }
+    }
+    list $ure $uim
 }
 
 proc write_words {path digits words} {
@@ -116,6 +155,22 @@ foreach {name role layers subbands sigma2 seed kind} $cases {
             }
             lappend nodes [dict create role $node_role layers $node_layers \
                 sigma2 $sigma2 hre $hre him $him]
+        }
+
+        # let the head send a sum that saturates at the node under test
+        if {$kind eq "saturate"} {
+            set node [lindex $nodes $position]
+            lassign [epc::gram_own $layers [dict get $node hre] [dict get $node him]] sre sim
+            lset nodes 0 [dict replace [lindex $nodes 0] sum [near_limit $layers $sre $sim]]
+        }
+
+        # Set G[5][5] to -2^31, which layer 5 left at zero, so that the
+        # largest magnitude is that of the most negative component.
+        if {$kind eq "negative"} {
+            set node [lindex $nodes 0]
+            lassign [epc::gram_own $layers [dict get $node hre] [dict get $node him]] sre sim
+            lset sre [expr {5 * [epc::width $layers] + 5}] [expr {-(1 << 31)}]
+            lset nodes 0 [dict replace $node sum [list $sre $sim]]
         }
         set result [lindex [epc::chain_subband $nodes $subband] $position]
         set node [lindex $nodes $position]

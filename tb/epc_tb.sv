@@ -589,6 +589,7 @@ module epc_tb;
   int          prec_slots = 0;
   int          prec_position = 0;
   int          prec_beat = 0;
+  bit          prec_padding = 1'b0;
 
   // options of the next case, cleared when it starts
   int          option_repeats = 1;
@@ -600,6 +601,7 @@ module epc_tb;
   bit          option_unknown_kind = 1'b0;
   bit [MAX_SLOTS-1:0] option_abort_from_down = '0;
   bit [MAX_SLOTS-1:0] option_abort_from_up = '0;
+  bit [MAX_SLOTS-1:0] option_repeat_gram = '0;
 
   // register expectations of the running case
   bit [31:0]   case_error_expect = '0;
@@ -674,6 +676,11 @@ module epc_tb;
         case (which)
           FILE_UP_RX: begin
             add_send(0, which, position, length, slot, header, AFTER_ROWS);
+
+            // Send the message again once the node has passed it on, which
+            // needs a role with a downstream link.
+            if (option_repeat_gram[slot] && header_kind(header) == KIND_GRAM)
+              add_send(0, which, position, length, slot, header, AFTER_GRAM_OUT);
             if (option_abort_from_up[slot] && header_kind(header) == KIND_GRAM)
               add_send(0, which, position, 1, slot, abort_header(slot_number[slot], header_layers(header)),
                        AFTER_GRAM_OUT);
@@ -769,6 +776,7 @@ module epc_tb;
       end
     prec_position = 0;
     prec_beat = 0;
+    prec_padding = 1'b0;
 
     case_error_expect = '0;
     case_error_ignore = '0;
@@ -783,6 +791,7 @@ module epc_tb;
     option_unknown_kind = 1'b0;
     option_abort_from_down = '0;
     option_abort_from_up = '0;
+    option_repeat_gram = '0;
 
     rows.first_accept_log.delete();
     rows.last_accept_log.delete();
@@ -984,7 +993,17 @@ module epc_tb;
     end
     slot = prec_order[prec_position];
     expected = prec_file[case_output_index[slot % case_used] * SUBBAND_BEATS + prec_beat];
-    if (beat !== expected) begin
+
+    // An abort fills the rows of a subband already begun with zero beats
+    // up to 64.
+    if (slot_void[slot] && beat === '0 && !prec_padding) begin
+      prec_padding = 1'b1;
+      note($sformatf("subband %0d: zero fill from precoder beat %0d", slot_number[slot], prec_beat));
+    end
+    if (prec_padding && beat !== '0) begin
+      report($sformatf("precoder beat %0d of aborted subband %0d: got %032h inside the zero fill", prec_beat,
+                       slot_number[slot], beat));
+    end else if (!prec_padding && beat !== expected) begin
       mismatch_reports++;
       if (mismatch_reports <= 8)
         report($sformatf("precoder beat %0d of subband %0d (antenna %0d, beat %0d): got %032h, expected %032h",
@@ -996,12 +1015,17 @@ module epc_tb;
       slot_prec_first[slot] = at;
     prec_beat++;
     if (prec_beat == SUBBAND_BEATS) begin
-      slot_prec_last[slot] = at;
       prec_beat = 0;
       prec_position++;
-      if (case_serial && slot + 1 < slot_count)
-        slot_row_release[slot + 1] = at + SERIAL_GAP;
-      note($sformatf("subband %0d: precoder rows out", slot_number[slot]));
+      if (slot_void[slot]) begin
+        prec_padding = 1'b0;
+        note($sformatf("subband %0d: aborted precoder rows complete at 64 beats", slot_number[slot]));
+      end else begin
+        slot_prec_last[slot] = at;
+        if (case_serial && slot + 1 < slot_count)
+          slot_row_release[slot + 1] = at + SERIAL_GAP;
+        note($sformatf("subband %0d: precoder rows out", slot_number[slot]));
+      end
     end
   endtask
 
@@ -1181,6 +1205,10 @@ module epc_tb;
     end
     if (!up_peer.idle() || !dn_peer.idle())
       return 1'b0;
+
+    // Rows already begun must reach 64 beats, even after an abort.
+    if (prec_beat != 0)
+      return 1'b0;
     for (int p = prec_position; p < prec_slots; p++)
       if (!slot_void[prec_order[p]])
         return 1'b0;
@@ -1262,6 +1290,7 @@ module epc_tb;
     bit [31:0] value;
     bit [127:0] last_eigen;
     int last_slot;
+    bit found;
 
     do_check_status(1'b0, 0);
     do_check_config();
@@ -1298,6 +1327,24 @@ module epc_tb;
           last_eigen = expect_beat[1][expect_start[1][m]];
         end
       if (last_slot >= 0)
+        ahb.read_check(REG_SHIFT, {26'd0, last_eigen[19:14]}, 32'h3f, "SHIFT");
+    end
+
+    // A middle or head node keeps the shift of the eigenvector message that
+    // formed its last precoder rows.
+    if (case_role == ROLE_MIDDLE || case_role == ROLE_HEAD) begin
+      last_slot = -1;
+      for (int slot = 0; slot < slot_count; slot++)
+        if (slot_prec_last[slot] >= 0)
+          last_slot = slot;
+      found = 1'b0;
+      for (int m = 0; m < send_messages[1]; m++)
+        if (last_slot >= 0 && send_slot[1][m] == last_slot &&
+            header_kind(send_beat[1][send_start[1][m]]) == KIND_EIGEN) begin
+          last_eigen = send_beat[1][send_start[1][m]];
+          found = 1'b1;
+        end
+      if (found)
         ahb.read_check(REG_SHIFT, {26'd0, last_eigen[19:14]}, 32'h3f, "SHIFT");
     end
   endtask
@@ -1935,6 +1982,22 @@ module epc_tb;
     case_error_expect = ERROR_ABORT;
     case_aborts_delta = 1;
     finish_case(case_timeout());
+
+    // upstream neighbour resets while precoder rows leave
+    note("upstream peer reset during precoder output");
+    read_baselines();
+    option_hold_rows_from = 1;
+    start_case();
+    while (prec_position == 0 && prec_beat < 10)
+      @(bench_step);
+    up_peer.ready_level = 1'b0;
+    void_slot(0);
+    watch_ready_drop(1'b1);
+    wait_node_up("after the upstream peer reset during precoder output");
+    release_rows(1);
+    case_error_expect = ERROR_ABORT;
+    case_aborts_delta = 1;
+    finish_case(case_timeout());
   endtask
 
   task automatic run_layers();
@@ -1976,15 +2039,18 @@ module epc_tb;
   endtask
 
   task automatic run_extremes();
-    string names [0:2];
+    string names [0:5];
     names[0] = "zero";
     names[1] = "fullscale";
     names[2] = "equalcols";
+    names[3] = "sigma";
+    names[4] = "negative";
+    names[5] = "saturate";
     cycle_limit = 50000;
 
     load_case(names[0]);
     bring_up_for_case();
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 6; i++) begin
       if (i > 0)
         load_case(names[i]);
       if (i == 2) begin
@@ -1993,6 +2059,8 @@ module epc_tb;
         check_config_registers();
       end
       configure(case_role, case_layers, case_sigma2);
+      peers_for_role(case_role);
+      wait_node_up($sformatf("for %s", case_name));
       repeat (CONFIG_SETTLE)
         @(bench_step);
       read_baselines();
@@ -2056,6 +2124,24 @@ module epc_tb;
     option_repeats = 10;
     start_case();
     finish_case(case_timeout());
+
+    // Hold the Gram messages until all rows are in, so that eigenvector
+    // messages at L' = 12 arrive while the tiles are busy and are staged.
+    note("middle_11 twice with the Gram messages back to back");
+    load_case("middle_11");
+    configure(case_role, case_layers, case_sigma2);
+    repeat (CONFIG_SETTLE)
+      @(bench_step);
+    read_baselines();
+    option_repeats = 2;
+    option_hold_messages = 1'b1;
+    option_reply_delay = 0;
+    start_case();
+    deadline = cycle + 4000;
+    while (rows_done_slots < slot_count && cycle < deadline)
+      @(bench_step);
+    release_messages();
+    finish_case(case_timeout());
   endtask
 
   task automatic run_mismatch();
@@ -2092,14 +2178,16 @@ module epc_tb;
       @(ahb.engine_step);
     ahb.read_check(REG_ERROR, 32'h0, 32'hf, "ERROR after clearing");
 
-    // abort messages both ways, and a header of unknown kind
-    note("abort messages and an unknown kind");
+    // abort messages both ways, a header of unknown kind and a repeated
+    // Gram message
+    note("abort messages, an unknown kind and a repeated Gram message");
     load_case("relay");
     read_baselines();
     option_repeats = 2;
     option_abort_from_down[1] = 1'b1;
     option_abort_from_up[2] = 1'b1;
     option_unknown_kind = 1'b1;
+    option_repeat_gram[0] = 1'b1;
     start_case();
     case_error_expect = ERROR_ABORT_MESSAGE | ERROR_UNKNOWN_KIND;
     case_aborts_delta = -1;

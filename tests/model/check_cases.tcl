@@ -25,9 +25,16 @@ if {[catch {exec [info nameofexecutable] [file join $root model make_cases.tcl] 
     puts "generator failed: $message"
     set all_pass 0
 }
-set names [lsort [glob -nocomplain -tails -directory $committed -type d *]]
-if {[llength $names] != 14} {
-    puts "expected 14 committed cases, found [llength $names]"
+# compare the node cases that the generator writes; the chain case has its own
+set names [lsort [glob -nocomplain -tails -directory $fresh -type d *]]
+set committed_names {}
+foreach folder [glob -nocomplain -directory $committed -type d *] {
+    if {[file exists [file join $folder setup.hex]]} {
+        lappend committed_names [file tail $folder]
+    }
+}
+if {[llength $names] == 0 || $names ne [lsort $committed_names]} {
+    puts "generated cases [llength $names] differ from committed cases [llength $committed_names]"
     set all_pass 0
 }
 foreach name $names {
