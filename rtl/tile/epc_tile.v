@@ -187,18 +187,23 @@ module epc_tile #(
         pair_data_q <= pair_in_data;
     end
 
-    // Root clock gate, opened by work in flight or arriving
-    reg  root_enable;
+    // Root clock gate, opened by work in flight or arriving. The enable is
+    // held in two flops, so that the one behind the input pins stays short.
+    reg  root_busy;
+    reg  root_arrival;
     wire busy;
     wire clk_root;
+    wire config_arriving = bcast_valid & (bcast_op == OP_CONFIG);
+    wire work_arriving = active_q & (bcast_valid | ring_in_valid | pair_in_valid);
 
     always @(posedge clk) begin
-        root_enable <= ~rst_n | busy | (bcast_valid & (active_q | (bcast_op == OP_CONFIG))) | (active_q & (ring_in_valid | pair_in_valid));
+        root_busy <= ~rst_n | busy;
+        root_arrival <= config_arriving | work_arriving;
     end
 
     epc_clock_gate root_gate (
         .clk         (clk),
-        .enable      (root_enable),
+        .enable      (root_busy | root_arrival),
         .test_enable (scan_en),
         .gated_clk   (clk_root)
     );
@@ -322,7 +327,7 @@ module epc_tile #(
     wire        gram_fill = idx_q == 4'd15;
     wire        gram_capture;
     wire [31:0] gram_upper;
-    wire        gram_advance = op_gram & ~gram_fill & (sel_q == 4'd0);
+    wire        gram_advance = op_gram & (sel_q == 4'd0);
 
     generate
         if (MAC_UNITS == 2) begin : gram_two
@@ -1083,17 +1088,19 @@ module epc_tile #(
 
     // Ring output, assembled as the last term of a row completes. The
     // output registers are gated straight from clk, like the input
-    // registers, so that all port registers share one clock depth.
+    // registers, so that all port registers share one clock depth, and they
+    // drive nothing but their ports: each valid has a copy for the tile.
     wire [31:0] ring_vector = ring_forward ? ring_vector_forward : (ring_role ? v_q : (ring_parity ? v_p_odd : v_p_even));
     wire        clk_ring_out;
     reg         ring_out_valid_q;
+    reg         ring_out_busy;
     reg [3:0]   ring_out_idx_q;
     reg [3:0]   ring_out_tag_q;
     reg [95:0]  ring_out_data_q;
 
     epc_clock_gate ring_out_gate (
         .clk         (clk),
-        .enable      (reset | ring_fire | ring_out_valid_q),
+        .enable      (reset | ring_fire | ring_out_busy),
         .test_enable (scan_en),
         .gated_clk   (clk_ring_out)
     );
@@ -1101,8 +1108,10 @@ module epc_tile #(
     always @(posedge clk_ring_out) begin
         if (reset) begin
             ring_out_valid_q <= 1'b0;
+            ring_out_busy <= 1'b0;
         end else begin
             ring_out_valid_q <= ring_fire;
+            ring_out_busy <= ring_fire;
         end
     end
 
@@ -1152,12 +1161,13 @@ module epc_tile #(
     // Partner output
     wire        clk_pair_out;
     reg         pair_out_valid_q;
+    reg         pair_out_busy;
     reg [3:0]   pair_out_idx_q;
     reg [95:0]  pair_out_data_q;
 
     epc_clock_gate pair_out_gate (
         .clk         (clk),
-        .enable      (reset | send | pair_out_valid_q),
+        .enable      (reset | send | pair_out_busy),
         .test_enable (scan_en),
         .gated_clk   (clk_pair_out)
     );
@@ -1165,8 +1175,10 @@ module epc_tile #(
     always @(posedge clk_pair_out) begin
         if (reset) begin
             pair_out_valid_q <= 1'b0;
+            pair_out_busy <= 1'b0;
         end else begin
             pair_out_valid_q <= send;
+            pair_out_busy <= send;
         end
     end
 
@@ -1278,11 +1290,12 @@ module epc_tile #(
 
     wire        clk_gather;
     reg         gather_valid_q;
+    reg         gather_busy;
     reg [127:0] gather_data_q;
 
     epc_clock_gate gather_gate (
         .clk         (clk),
-        .enable      (reset | gather_load | gather_valid_q),
+        .enable      (reset | gather_load | gather_busy),
         .test_enable (scan_en),
         .gated_clk   (clk_gather)
     );
@@ -1290,8 +1303,10 @@ module epc_tile #(
     always @(posedge clk_gather) begin
         if (reset) begin
             gather_valid_q <= 1'b0;
+            gather_busy <= 1'b0;
         end else begin
             gather_valid_q <= gather_load;
+            gather_busy <= gather_load;
         end
     end
 
@@ -1389,7 +1404,7 @@ module epc_tile #(
     // Keep the root clock running while anything is in flight
     wire busy_operation = bcast_valid_q & (active_q | op_hot[OP_CONFIG]);
     wire busy_compute = (|mac_busy) | walk_read | walk_valid_q | maxc_done | virtual_active | half_pending | (|yform_delay);
-    wire busy_ports = gather_valid_q | ring_out_valid_q | pair_out_valid_q | keep_valid_q;
+    wire busy_ports = gather_busy | ring_out_busy | pair_out_busy | keep_valid_q;
 
     assign busy = busy_operation | busy_compute | busy_ports;
 

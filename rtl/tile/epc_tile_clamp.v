@@ -6,7 +6,8 @@ module epc_tile_clamp (
     output reg  [32:0] clamped
 );
 
-    // Select the rounding point (value bit 0 is product bit 7)
+    // Select the rounding point (value bit 0 is product bit 7). Products
+    // rounded by 7 come from 16-bit operands of GRAM and YACC and always fit.
     reg [32:0] selected;
     reg        fits;
 
@@ -14,7 +15,7 @@ module epc_tile_clamp (
         case (shift_select)
             2'd0: begin
                 selected = value[32:0];
-                fits = (&value[45:32]) | ~(|value[45:32]);
+                fits = 1'b1;
             end
             2'd1: begin
                 selected = value[35:3];

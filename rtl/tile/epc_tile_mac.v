@@ -86,12 +86,46 @@ module epc_tile_mac #(
         .gated_clk   (clk_slot1)
     );
 
-    // Stage 0: operands
+    // Stage 0: Booth digits of B, with the bit below each operand
+    wire [20:0] b_real_extended = {b_real, b_real_round};
+    wire [20:0] b_imag_extended = {b_imag, b_imag_round};
+    wire [9:0] real_one;
+    wire [9:0] real_two;
+    wire [9:0] real_sign;
+    wire [9:0] imag_one;
+    wire [9:0] imag_two;
+    wire [9:0] imag_sign;
+
+    genvar j;
+    generate
+        for (j = 0; j < 10; j = j + 1) begin : recode
+            wire [2:0] real_bits = b_real_extended[2*j+2:2*j];
+            wire [2:0] imag_bits = b_imag_extended[2*j+2:2*j];
+            assign real_one[j] = real_bits[1] ^ real_bits[0];
+            assign real_two[j] = (real_bits == 3'b100) | (real_bits == 3'b011);
+            assign real_sign[j] = real_bits[2];
+            assign imag_one[j] = imag_bits[1] ^ imag_bits[0];
+            assign imag_two[j] = (imag_bits == 3'b100) | (imag_bits == 3'b011);
+            assign imag_sign[j] = imag_bits[2];
+        end
+    endgenerate
+
+    // Stage 0: operands, with the digits and signs of each product in flops
+    // of its own to halve the fanout of a digit
     reg [31:0]          a_real_0;
     reg [31:0]          a_imag_0;
-    reg [20:0]          b_real_0;
-    reg [20:0]          b_imag_0;
-    reg [3:0]           negate_0;
+    reg [9:0]           rr_one_0;
+    reg [9:0]           rr_two_0;
+    reg [9:0]           ii_one_0;
+    reg [9:0]           ii_two_0;
+    reg [9:0]           ri_one_0;
+    reg [9:0]           ri_two_0;
+    reg [9:0]           ir_one_0;
+    reg [9:0]           ir_two_0;
+    reg [9:0]           rr_negative_0;
+    reg [9:0]           ii_negative_0;
+    reg [9:0]           ri_negative_0;
+    reg [9:0]           ir_negative_0;
     reg [1:0]           shift_0;
     reg                 format_0;
     reg [1:0]           addend_0;
@@ -109,37 +143,24 @@ module epc_tile_mac #(
     always @(posedge clk_unit) begin
         a_real_0 <= a_real;
         a_imag_0 <= a_imag;
-        b_real_0 <= {b_real, b_real_round};
-        b_imag_0 <= {b_imag, b_imag_round};
-        negate_0 <= {conjugate_a ^ negate_b_real, negate_b_imag, ~(conjugate_a ^ negate_b_imag), negate_b_real};
+        rr_one_0 <= real_one;
+        rr_two_0 <= real_two;
+        ii_one_0 <= imag_one;
+        ii_two_0 <= imag_two;
+        ri_one_0 <= imag_one;
+        ri_two_0 <= imag_two;
+        ir_one_0 <= real_one;
+        ir_two_0 <= real_two;
+        rr_negative_0 <= real_sign ^ {10{negate_b_real}};
+        ii_negative_0 <= imag_sign ^ {10{~(conjugate_a ^ negate_b_imag)}};
+        ri_negative_0 <= imag_sign ^ {10{negate_b_imag}};
+        ir_negative_0 <= real_sign ^ {10{conjugate_a ^ negate_b_real}};
         shift_0 <= shift_select;
         format_0 <= vector_format;
         addend_0 <= addend_select;
         slot_0 <= slot;
         tag_0 <= tag;
     end
-
-    // Stage 1: Booth digits
-    wire [9:0] real_one;
-    wire [9:0] real_two;
-    wire [9:0] real_sign;
-    wire [9:0] imag_one;
-    wire [9:0] imag_two;
-    wire [9:0] imag_sign;
-
-    genvar j;
-    generate
-        for (j = 0; j < 10; j = j + 1) begin : recode
-            wire [2:0] real_bits = b_real_0[2*j+2:2*j];
-            wire [2:0] imag_bits = b_imag_0[2*j+2:2*j];
-            assign real_one[j] = real_bits[1] ^ real_bits[0];
-            assign real_two[j] = (real_bits == 3'b100) | (real_bits == 3'b011);
-            assign real_sign[j] = real_bits[2];
-            assign imag_one[j] = imag_bits[1] ^ imag_bits[0];
-            assign imag_two[j] = (imag_bits == 3'b100) | (imag_bits == 3'b011);
-            assign imag_sign[j] = imag_bits[2];
-        end
-    endgenerate
 
     // Stage 1: four real products
     wire [52:0] rr_sum;
@@ -153,36 +174,36 @@ module epc_tile_mac #(
 
     epc_tile_booth product_rr (
         .multiplicand   (a_real_0),
-        .digit_one      (real_one),
-        .digit_two      (real_two),
-        .digit_negative (real_sign ^ {10{negate_0[0]}}),
+        .digit_one      (rr_one_0),
+        .digit_two      (rr_two_0),
+        .digit_negative (rr_negative_0),
         .sum            (rr_sum),
         .carry          (rr_carry)
     );
 
     epc_tile_booth product_ii (
         .multiplicand   (a_imag_0),
-        .digit_one      (imag_one),
-        .digit_two      (imag_two),
-        .digit_negative (imag_sign ^ {10{negate_0[1]}}),
+        .digit_one      (ii_one_0),
+        .digit_two      (ii_two_0),
+        .digit_negative (ii_negative_0),
         .sum            (ii_sum),
         .carry          (ii_carry)
     );
 
     epc_tile_booth product_ri (
         .multiplicand   (a_real_0),
-        .digit_one      (imag_one),
-        .digit_two      (imag_two),
-        .digit_negative (imag_sign ^ {10{negate_0[2]}}),
+        .digit_one      (ri_one_0),
+        .digit_two      (ri_two_0),
+        .digit_negative (ri_negative_0),
         .sum            (ri_sum),
         .carry          (ri_carry)
     );
 
     epc_tile_booth product_ir (
         .multiplicand   (a_imag_0),
-        .digit_one      (real_one),
-        .digit_two      (real_two),
-        .digit_negative (real_sign ^ {10{negate_0[3]}}),
+        .digit_one      (ir_one_0),
+        .digit_two      (ir_two_0),
+        .digit_negative (ir_negative_0),
         .sum            (ir_sum),
         .carry          (ir_carry)
     );
@@ -254,18 +275,18 @@ module epc_tile_mac #(
     wire [52:0] imag_sum_c = imag_sum_b ^ imag_carry_b ^ imag_carry_a;
     wire [52:0] imag_carry_c = {(imag_sum_b[51:0] & imag_carry_b[51:0]) | (imag_sum_b[51:0] & imag_carry_a[51:0]) | (imag_carry_b[51:0] & imag_carry_a[51:0]), 1'b0};
 
-    // Stage 2: low half of the final add
-    wire [24:0] real_low = {1'b0, real_sum_c[23:0]} + {1'b0, real_carry_c[23:0]};
-    wire [24:0] imag_low = {1'b0, imag_sum_c[23:0]} + {1'b0, imag_carry_c[23:0]};
+    // Stage 2: low part of the final add
+    wire [20:0] real_low = {1'b0, real_sum_c[19:0]} + {1'b0, real_carry_c[19:0]};
+    wire [20:0] imag_low = {1'b0, imag_sum_c[19:0]} + {1'b0, imag_carry_c[19:0]};
 
-    reg [16:0]          real_low_2;
+    reg [12:0]          real_low_2;
     reg                 real_low_carry_2;
-    reg [28:0]          real_high_sum_2;
-    reg [28:0]          real_high_carry_2;
-    reg [16:0]          imag_low_2;
+    reg [32:0]          real_high_sum_2;
+    reg [32:0]          real_high_carry_2;
+    reg [12:0]          imag_low_2;
     reg                 imag_low_carry_2;
-    reg [28:0]          imag_high_sum_2;
-    reg [28:0]          imag_high_carry_2;
+    reg [32:0]          imag_high_sum_2;
+    reg [32:0]          imag_high_carry_2;
     reg [1:0]           shift_2;
     reg [1:0]           addend_2;
     reg                 slot_2;
@@ -280,14 +301,14 @@ module epc_tile_mac #(
     end
 
     always @(posedge clk_unit) begin
-        real_low_2 <= real_low[23:7];
-        real_low_carry_2 <= real_low[24];
-        real_high_sum_2 <= real_sum_c[52:24];
-        real_high_carry_2 <= real_carry_c[52:24];
-        imag_low_2 <= imag_low[23:7];
-        imag_low_carry_2 <= imag_low[24];
-        imag_high_sum_2 <= imag_sum_c[52:24];
-        imag_high_carry_2 <= imag_carry_c[52:24];
+        real_low_2 <= real_low[19:7];
+        real_low_carry_2 <= real_low[20];
+        real_high_sum_2 <= real_sum_c[52:20];
+        real_high_carry_2 <= real_carry_c[52:20];
+        imag_low_2 <= imag_low[19:7];
+        imag_low_carry_2 <= imag_low[20];
+        imag_high_sum_2 <= imag_sum_c[52:20];
+        imag_high_carry_2 <= imag_carry_c[52:20];
         shift_2 <= shift_1;
         addend_2 <= addend_1;
         slot_2 <= slot_1;
@@ -297,9 +318,9 @@ module epc_tile_mac #(
     assign base_valid = valid_2;
     assign base_tag = tag_2;
 
-    // Stage 3: high half of the final add
-    wire [28:0] real_high = real_high_sum_2 + real_high_carry_2 + {28'd0, real_low_carry_2};
-    wire [28:0] imag_high = imag_high_sum_2 + imag_high_carry_2 + {28'd0, imag_low_carry_2};
+    // Stage 3: high part of the final add
+    wire [32:0] real_high = real_high_sum_2 + real_high_carry_2 + {32'd0, real_low_carry_2};
+    wire [32:0] imag_high = imag_high_sum_2 + imag_high_carry_2 + {32'd0, imag_low_carry_2};
     wire [45:0] real_full = {real_high, real_low_2};
     wire [45:0] imag_full = {imag_high, imag_low_2};
 
