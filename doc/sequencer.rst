@@ -65,23 +65,23 @@ Phase                                           Cycles     Job
 CONFIG and row-feeder fill                      6          forward, tail
 own Gram sum, 17 slots of 8 GRAM operations     136        forward, tail
 upstream sum, 128 UADD operations               129        tail
-upstream sum and the last ``gout`` beat         153        forward
-normalization                                   43         tail
-Jacobi step                                     107        tail
-90 steps                                        9,630      tail
-eigenvalues                                     20         tail
-V rows and VLOAD, 64 beats                      86         tail
+upstream sum and the last ``gout`` beat         154        forward
+normalization                                   44         tail
+Jacobi step                                     108        tail
+90 steps                                        9,720      tail
+eigenvalues                                     21         tail
+V rows and VLOAD, 64 beats                      102        tail
 D beats and DLOAD                               4          tail
 CONFIG, then V and D from ``ein``, 68 beats     70         return
-Y and P stages, first pair 52, then 7 of 47     381        tail, return
-last P beats                                    22         tail, return
-tail job                                        10,457
-forward job                                     295
-return job                                      473
+Y and P stages, first pair 53, then 7 of 48     389        tail, return
+last P beats                                    23         tail, return
+tail job                                        10,574
+forward job                                     296
+return job                                      482
 ==============================================  =========  ============
 
-At ``MAC_UNITS`` = 1 a tail job takes 15,161 cycles, a forward job 431
-and a return job 721.
+At ``MAC_UNITS`` = 1 a tail job takes 15,278 cycles, a forward job 432
+and a return job 730.
 
 Tile timing
 -----------
@@ -91,7 +91,11 @@ number of cycles after the one it depends on, so the tile latencies are
 parameters at the top of ``epc_sequencer.v``. An operation decided in cycle
 c is on the broadcast register in c + 1, in the fanout register of the top
 in c + 2 and in the tiles' input registers in c + 3. The table counts from
-that last cycle.
+that last cycle. The results come back through the gather registers of the
+top, one for each column pair of tiles, so the lane selection sees a
+result ``GATHER_STAGE`` = 1 cycle after the tile's gather output shows it.
+A result that the table puts on the gather outputs in cycle c + 3 + n is
+therefore captured in cycle c + 4 + n.
 
 ================  =====  ======================================================
 Parameter         Value  Meaning
@@ -120,9 +124,10 @@ separates the last GRAM from the first UADD. At ``MAC_UNITS`` = 1, YACC and
 PACC are issued every other cycle, because the single unit takes the second
 antenna in the next cycle.
 
-The tiles hold their gather outputs until their next result. The sequencer
-relies on this to take the pivots, eigenvalues, V rows, Y values and P
-values of one gather operation over several cycles.
+The tiles hold their gather outputs until their next result, and the
+gather registers copy them unchanged. The sequencer relies on this to take
+the pivots, eigenvalues, V rows, Y values and P values of one gather
+operation over several cycles.
 
 Operation streams
 -----------------
@@ -183,19 +188,19 @@ its column q.
 Cycle   Operation or event (m = 8, from the READ decision)
 ======  ========================================================================
 0       READ
-4-11    pivot k taken from b_k (A[p][q], A[q][q]) and t_k (A[p][p]) into the
+5-12    pivot k taken from b_k (A[p][q], A[q][q]) and t_k (A[p][p]) into the
         gather register, one pair a cycle
-5-12    pivots into the CORDIC unit
-45-52   coefficients out, one pair a cycle, into the coefficient store; PAIRS
+6-13    pivots into the CORDIC unit
+46-53   coefficients out, one pair a cycle, into the coefficient store; PAIRS
         with each odd pair, and with the last pair alone when m is odd
-53-100  APPLY, row pairs k = 0 to 7 of 6 sub-steps each, with c and s of pair
+54-101  APPLY, row pairs k = 0 to 7 of 6 sub-steps each, with c and s of pair
         k from the store, p' and q' from the tags of t_k and b_k, and the rows
         of row pair k + 1 as look-ahead
-106     TURN, 6 cycles after the last APPLY; ``data[0]`` is clear at L' = 2
-107     READ of the next step
+107     TURN, 6 cycles after the last APPLY; ``data[0]`` is clear at L' = 2
+108     READ of the next step
 ======  ========================================================================
 
-The step takes 107 cycles, of which 47 are the CORDIC burst. There are
+The step takes 108 cycles, of which 47 are the CORDIC burst. There are
 L' - 1 steps in each of six sweeps.
 
 Eigenvalues, V and D
@@ -212,7 +217,7 @@ takes the ceil(L'/4) beats of the row in turn, each a lane from each of four
 tiles. Each beat goes out on ``eout`` (with ``job_send``) and, in the next
 cycle, back into the tiles by VLOAD, which puts row i into the Gram
 registers of tile i. RDV of the next row goes out with the first beat of a
-row, so that a row takes five cycles. The D beats follow from the store,
+row, so that a row takes six cycles. The D beats follow from the store,
 each on ``eout`` and by DLOAD.
 
 A return job loads the same beats from ``ein`` instead, one VLOAD or DLOAD
@@ -238,8 +243,8 @@ Cycle  Operation (L' = 16, from the last PACC of the previous pair)
 5      RDY of the previous pair's P values
 6-17   YACC 4-15
 27     RDY of the Y values
-31-46  Y values of tiles T(0) to T(15) into the gather register
-32-47  PACC 0-15
+32-47  Y values of tiles T(0) to T(15) into the gather register
+33-48  PACC 0-15
 =====  ======================================================================
 
 Each P value pair gives eight precoder beats. Beat b of antenna a takes
@@ -282,9 +287,10 @@ Stream    Handling
 ``gin``   a UADD goes out only with ``gin_valid``
 ``gout``  the gather register holds a beat until ``gout_ready``. A tile pair
           gets the next UADD m beats later, which overwrites its result, so
-          at most m UADD sums may be issued and not yet taken. The round
-          trip of 9 cycles limits the rate to m beats in 9 cycles, and the
-          upstream sum of a forward job at L' = 16 takes 144 cycles
+          at most m UADD sums may be issued and not yet taken, counting a
+          sum as taken in the cycle of its capture. The round trip of 9
+          cycles to that capture limits the rate to m beats in 9 cycles, and
+          the upstream sum of a forward job at L' = 16 takes 144 cycles
 ``ein``   a VLOAD or DLOAD goes out only with ``ein_valid``
 ``eout``  the gather register holds a V or D beat until ``eout_ready``; its
           VLOAD or DLOAD has gone out already. When a stall lets the next
@@ -352,8 +358,9 @@ Verification
 
 The unit test in ``tests/unit/sequencer`` writes vectors from the reference
 model, runs the jobs of every node role through the sequencer with sixteen
-tiles, the CORDIC unit and the divider in Verilator, and compares every
-beat on ``gout``, ``eout`` and ``pout`` and the shift with the model:
+tiles and their gather registers, the CORDIC unit and the divider in
+Verilator, and compares every beat on ``gout``, ``eout`` and ``pout`` and
+the shift with the model:
 
 .. code-block:: sh
 
@@ -361,10 +368,11 @@ beat on ``gout``, ``eout`` and ``pout`` and the shift with the model:
    tests/unit/sequencer/run.sh 16 1         # other layer counts
    MAC_UNITS=1 tests/unit/sequencer/run.sh
    TILES=model tests/unit/sequencer/run.sh  # behavioural tiles
+   OUT=build/mine tests/unit/sequencer/run.sh  # another build folder
 
 Each run takes a chain of head, middle and tail and a single node at every
-layer count given, and the cases of ``tests/cases`` but the layer
-mismatch, which the controller handles. It runs them once with every
+layer count given, and the single-node cases of ``tests/cases`` but the
+layer mismatch, which the controller handles. It runs them once with every
 stream ready and once with 30% random gaps on every stream, and aborts
 four tail jobs at different phases, checking the return to idle within 16
 cycles. ``TILES=model`` replaces the tiles by a behavioural model of the

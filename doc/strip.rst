@@ -25,7 +25,9 @@ Module                     Content
 ``epc_strip_gram_tx``      framer of ``dn_tx`` messages
 ``epc_strip_eigen_tx``     framer of ``up_tx`` messages
 ``epc_port_*``             port registers of the row streams and links
+``epc_strip_skid``         two-entry skid buffer with registered ready
 ``epc_strip_broadcast``    one copy of the broadcast fanout register
+``epc_strip_gather``       gather registers of one column pair of tiles
 ``epc_strip_ring``         ring connections and the turn selection
 =========================  ===============================================
 
@@ -123,8 +125,15 @@ Its D beats go to the spare words of the channel-row buffer.
 A message is staged only while a job runs, its slot is in the state that a
 job would need, and an entry is free. A staged message must be complete
 before its job starts. Reads win the bank over writes. The beats of a job
-that goes straight from a receive FIFO pass through the same two-beat
-queue as staged beats, so ``gin`` and ``ein`` always come from registers.
+that goes straight from a receive FIFO pass through the same queue as
+staged beats, so ``gin`` and ``ein`` always come from registers. The queue
+stands beside its bank at the end of the strip and hands its beats to a
+skid buffer at the centre, which drives ``gin`` or ``ein``. Gram staging
+issues a read only while its queue and the read in flight hold fewer than
+three beats, without counting the pop of the same cycle, which arrives
+from the centre too late. Its queue holds three beats, so that staged
+beats still leave at one a cycle. The eigenvector queue holds two, since
+each of its V beats takes two reads.
 
 Messages
 --------
@@ -196,11 +205,65 @@ The sequencer's broadcast register feeds four copies of one more register
 stage, one for each column pair of tiles (``t0``, ``t1``, ``b0``, ``b1``
 and so on), so that an operation reaches every tile two cycles after the
 sequencer's register. Each copy clocks its fields only with a valid
-operation. The gather buses go straight to the sequencer. The ring and the
-partner links connect the tiles as the specification's section "Tile
-operations" describes, and the turn of each bottom tile is selected by a
-register loaded from the sequencer's ``ring_width``. Tile ``t0`` gets no
-ring input.
+operation. The gather buses return the same way, through four sets of
+gather registers of the same column pairs. Each register copies its tile's
+``gather_data`` in the cycle after the tile loads it, when
+``gather_valid`` is high, so the sequencer sees every result exactly one
+cycle late. The ring and the partner links connect the tiles as the
+specification's section "Tile operations" describes, and the turn of each
+bottom tile is selected by a register loaded from the sequencer's
+``ring_width``. Tile ``t0`` gets no ring input.
+
+Paths across the strip
+----------------------
+
+The link ports stand at the west and east ends of the strip and the
+sequencer at its centre, about 430 um from either end. Buffered wire over
+that distance takes about 400 ps at the slow corner, so a path that
+crosses it has room for a few gates of logic only, and no path crosses the
+whole strip in one cycle. Each stream between an end and the centre
+therefore passes a register on the far side of the crossing, and each
+ready comes from a register on the near side. The skid buffer of
+``epc_strip_skid`` gives both. Its output register drives the data and
+valid, and its ready is the empty flag of its second entry, so it takes a
+beat every cycle while its output is taken.
+
+=====================================  =====================================  =======
+Path                                   Registers                              Latency
+=====================================  =====================================  =======
+``gout`` to ``dn_tx``                  skid buffer between the framer and     1
+                                       the east sender
+``eout`` and forwarded beats to        skid buffer between the framer and     1
+``up_tx``                              the west sender
+forwarded beats from ``dn_rx`` to      skid buffer at the east end            1
+the framer
+Gram queue to ``gin``, eigenvector     skid buffer at the centre              1
+queue to ``ein``
+tile gather outputs to the sequencer   gather registers near the tiles        1
+fall of a peer's ready to the control  register at the control's input        1
+=====================================  =====================================  =======
+
+Both framers stand at the centre, next to the sequencer. A forwarded beat
+leaves the ``dn_rx`` FIFO only when it can also go upstream, which the
+parser judges by the ready of the east skid buffer, and the framer takes
+the beat from that buffer a cycle later. The skid buffers in front of the
+senders hold framed beats only. The framer pads an aborted message before
+its beats reach them, so a job abort leaves them as they are, and they are
+emptied with the framers when either peer falls. The skid buffers in front
+of ``gin`` and ``ein`` belong to the staging units and are emptied with
+their queues.
+
+The credit rules are those of the links. A sender counts its credits at
+the link and sends only with one, and a receive FIFO returns a credit for
+every beat that leaves it, also for a beat that moves on into a skid
+buffer.
+
+When a peer's ready falls, the link logic at the edge stops sending and
+empties the receive FIFO as soon as the port register shows the fall. The
+control registers the fall before it uses it, because the decisions that
+the fall stops need the whole cycle at the centre. Its abort, which clears
+the parsers, framers and staging, frees the slots and drops the opposite
+ready, therefore follows the link logic by two cycles.
 
 Ports and counters
 ------------------

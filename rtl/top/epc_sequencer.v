@@ -44,7 +44,6 @@ module epc_sequencer #(
   output [3:0]         tile_bcast_idx,
   output [3:0]         tile_bcast_sel,
   output [127:0]       tile_bcast_data,
-  input  [15:0]        tile_gather_valid,
   input  [16*128-1:0]  tile_gather_data
 );
 
@@ -64,10 +63,12 @@ module epc_sequencer #(
   localparam SHIFT_CYCLES = 17;
 
   // An operation decided in cycle c is on the broadcast register in c+1
-  // and in the tiles' input registers in c+3.
-  localparam ARRIVAL = 3 + TILE_GATHER;
-  localparam UADD_ARRIVAL = 3 + UADD_GATHER;
-  localparam MAXC_ARRIVAL = 3 + MAXC_GATHER;
+  // and in the tiles' input registers in c+3. A gather result reaches the
+  // lane selection through one more register in the strip.
+  localparam GATHER_STAGE = 1;
+  localparam ARRIVAL = 3 + TILE_GATHER + GATHER_STAGE;
+  localparam UADD_ARRIVAL = 3 + UADD_GATHER + GATHER_STAGE;
+  localparam MAXC_ARRIVAL = 3 + MAXC_GATHER + GATHER_STAGE;
   localparam MAXC_COUNT = MAC_WRITE - 1;
 
   localparam SPACING = (MAC_UNITS == 1) ? 2 : 1;
@@ -324,9 +325,13 @@ module epc_sequencer #(
   reg        flight_push;
   reg [3:0]  flight_push_row;
 
+  // A UADD may reuse the tile pair whose sum is captured in the same cycle,
+  // since its own sum arrives many cycles later. This keeps the rate at m
+  // beats in 9 cycles with the strip's gather register in the loop.
   wire uadd_taken = capture && (cap_mode == C_UADD);
+  wire uadd_room = (outstanding < half) || ((outstanding == half) && uadd_taken);
   wire last_uadd = (uadd_row == width[3:0] - 4'd1) && (uadd_column == width[3:0] - 4'd2);
-  wire uadd_go = (state == S_UADD) && (count != 8'd0) && (!upstream || gin_valid) && (!gout_capture || outstanding < half);
+  wire uadd_go = (state == S_UADD) && (count != 8'd0) && (!upstream || gin_valid) && (!gout_capture || uadd_room);
   wire last_step = (step == width[3:0] - 4'd2) && (sweep == LAST_SWEEP);
   wire last_group = ({1'b0, group} == last_pair) && (substep == APPLY_LAST);
   wire last_load = (load_row == width) && (load_beat == last_beat);

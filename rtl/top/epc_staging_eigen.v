@@ -109,6 +109,10 @@ module epc_staging_eigen (
   wire         read_clk;
   wire [63:0]  bank_rdata;
   wire [1:0]   fifo_count;
+  wire         queue_valid;
+  wire [127:0] queue_data;
+  wire         queue_ready;
+  wire         queue_pop;
 
   // Serve the older entry first
   wire oldest = entry_ready[older] ? older : !older;
@@ -324,6 +328,8 @@ module epc_staging_eigen (
   wire         direct_push = direct_valid && direct_ready;
   wire [127:0] read_beat = push_from_spare ? spare_rdata : {bank_rdata, low_hold};
 
+  assign queue_pop = queue_valid && queue_ready;
+
   epc_strip_fifo #(
     .WIDTH (128)
   ) u_fifo (
@@ -333,10 +339,26 @@ module epc_staging_eigen (
     .clear     (clear || stop),
     .push      (push_pending || direct_push),
     .push_data (push_pending ? read_beat : direct_data),
-    .pop       (out_pop),
+    .pop       (queue_pop),
+    .out_valid (queue_valid),
+    .out_data  (queue_data),
+    .count     (fifo_count)
+  );
+
+  // Hand the beats on through a skid buffer, which placement puts at the
+  // centre. The queue then stays beside its bank, and the sequencer's pop,
+  // which follows out_valid in the same cycle, never reaches back here.
+  epc_strip_skid u_out_skid (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .clear     (clear || stop),
+    .in_valid  (queue_valid),
+    .in_data   (queue_data),
+    .in_ready  (queue_ready),
     .out_valid (out_valid),
     .out_data  (out_data),
-    .count     (fifo_count)
+    .out_ready (out_pop)
   );
 
 endmodule

@@ -62,6 +62,10 @@ module epc_staging_gram (
   reg          read_pending;
   wire [127:0] bank_rdata;
   wire [1:0]   fifo_count;
+  wire         queue_valid;
+  wire [127:0] queue_data;
+  wire         queue_ready;
+  wire         queue_pop;
   wire         entry_clk;
   wire         write_clk;
   wire         read_clk;
@@ -75,9 +79,12 @@ module epc_staging_gram (
   assign ready_subband = entry_subband[oldest];
   assign ready_layers = entry_layers[oldest];
 
-  // Give the bank to reads first, keeping two beats at most ahead
-  wire [2:0] queued = {1'b0, fifo_count} + {2'b00, read_pending} - {2'b00, out_pop};
-  wire       read_issue = read_active && (queued < 3'd2);
+  // Give the bank to reads first, keeping three beats at most ahead. The
+  // count leaves out this cycle's pop, which comes from the centre too late
+  // for the bank and for in_ready, so the queue needs a third entry to read
+  // a beat every cycle.
+  wire [2:0] queued = {1'b0, fifo_count} + {2'b00, read_pending};
+  wire       read_issue = read_active && (queued < 3'd3);
   wire       write_issue = write_active && in_valid && !read_issue;
   wire       write_done = write_issue && write_index == write_last;
   wire       read_done = read_issue && read_index == read_last;
@@ -219,8 +226,11 @@ module epc_staging_gram (
 
   wire direct_push = direct_valid && direct_ready;
 
+  assign queue_pop = queue_valid && queue_ready;
+
   epc_strip_fifo #(
-    .WIDTH (128)
+    .WIDTH (128),
+    .DEPTH (3)
   ) u_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -228,10 +238,26 @@ module epc_staging_gram (
     .clear     (clear || stop),
     .push      (read_pending || direct_push),
     .push_data (read_pending ? bank_rdata : direct_data),
-    .pop       (out_pop),
+    .pop       (queue_pop),
+    .out_valid (queue_valid),
+    .out_data  (queue_data),
+    .count     (fifo_count)
+  );
+
+  // Hand the beats on through a skid buffer, which placement puts at the
+  // centre. The queue then stays beside its bank, and the sequencer's pop,
+  // which follows out_valid in the same cycle, never reaches back here.
+  epc_strip_skid u_out_skid (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .clear     (clear || stop),
+    .in_valid  (queue_valid),
+    .in_data   (queue_data),
+    .in_ready  (queue_ready),
     .out_valid (out_valid),
     .out_data  (out_data),
-    .count     (fifo_count)
+    .out_ready (out_pop)
   );
 
 endmodule

@@ -139,6 +139,22 @@ module epc_strip_control (
     end
   endfunction
 
+  // Register a fall of either peer's ready before using it. The link logic
+  // finds the fall at a die edge, and the decisions below need the whole
+  // cycle at the centre, so the abort that it starts comes a cycle later.
+  reg up_fault;
+  reg dn_fault;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      up_fault <= 1'b0;
+      dn_fault <= 1'b0;
+    end else begin
+      up_fault <= up_peer_down;
+      dn_fault <= dn_peer_down;
+    end
+  end
+
   // Decode the role: 0 middle, 1 head, 2 tail, 3 single
   wire is_middle = (cfg_role == 2'd0);
   wire is_head = (cfg_role == 2'd1);
@@ -165,7 +181,7 @@ module epc_strip_control (
   // parsers as that one left them, and a job's slot changes a cycle after
   // its act. Aborts are decided in even cycles and jobs and staging in odd
   // ones, which keeps the abort logic off the job path.
-  wire quiet = !blocked && !up_peer_down && !dn_peer_down;
+  wire quiet = !blocked && !up_fault && !dn_fault;
 
   // Find one subband abort: a layer mismatch or an abort message from
   // upstream, else an abort message from downstream. Each waits while its
@@ -234,7 +250,7 @@ module epc_strip_control (
       dn_drop <= 1'b0;
     end else begin
       phase <= !phase;
-      blocked <= decide_abort || decide_gram_drop || decide_eigen_drop || decide_gram_stage || decide_eigen_stage || pick || act_start || up_peer_down || dn_peer_down;
+      blocked <= decide_abort || decide_gram_drop || decide_eigen_drop || decide_gram_stage || decide_eigen_stage || pick || act_start || up_fault || dn_fault;
       act_abort <= decide_abort;
       act_gram_done <= decide_gram_abort && !mismatch;
       act_eigen_done <= decide_eigen_abort;
@@ -254,9 +270,9 @@ module epc_strip_control (
       up_abort_request <= ((decide_gram_abort && mismatch) || decide_eigen_abort) && has_upstream;
 
       // Abort everything when either peer falls, and drop the opposite ready
-      chain_abort <= up_peer_down || dn_peer_down;
-      up_drop <= dn_peer_down;
-      dn_drop <= up_peer_down;
+      chain_abort <= up_fault || dn_fault;
+      up_drop <= dn_fault;
+      dn_drop <= up_fault;
     end
   end
 

@@ -122,6 +122,9 @@ module epc_top #(
   wire         up_in_valid;
   wire [127:0] up_in_data;
   wire         up_in_ready;
+  wire         up_send_valid;
+  wire [127:0] up_send_data;
+  wire         up_send_ready;
   wire         chain_abort;
 
   epc_port_link u_up_port (
@@ -172,14 +175,29 @@ module epc_top #(
     .out_data  (up_fifo_data)
   );
 
+  // Hold framed beats in a skid buffer at the centre, so that the west
+  // sender's ready reaches the framer from a register
+  epc_strip_skid u_up_skid (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .clear     (chain_abort),
+    .in_valid  (up_in_valid),
+    .in_data   (up_in_data),
+    .in_ready  (up_in_ready),
+    .out_valid (up_send_valid),
+    .out_data  (up_send_data),
+    .out_ready (up_send_ready)
+  );
+
   epc_link_tx u_up_tx (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .link_up   (up_link_up),
     .credit_in (up_tx_credit_core),
-    .in_valid  (up_in_valid),
-    .in_data   (up_in_data),
-    .in_ready  (up_in_ready),
+    .in_valid  (up_send_valid),
+    .in_data   (up_send_data),
+    .in_ready  (up_send_ready),
     .tx_valid  (up_tx_valid_core),
     .tx_data   (up_tx_data_core)
   );
@@ -201,6 +219,9 @@ module epc_top #(
   wire         dn_in_valid;
   wire [127:0] dn_in_data;
   wire         dn_in_ready;
+  wire         dn_send_valid;
+  wire [127:0] dn_send_data;
+  wire         dn_send_ready;
 
   epc_port_link u_dn_port (
     .clk            (clk),
@@ -250,14 +271,28 @@ module epc_top #(
     .out_data  (dn_fifo_data)
   );
 
+  // Hold the Gram beats likewise in front of the east sender
+  epc_strip_skid u_dn_skid (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .clear     (chain_abort),
+    .in_valid  (dn_in_valid),
+    .in_data   (dn_in_data),
+    .in_ready  (dn_in_ready),
+    .out_valid (dn_send_valid),
+    .out_data  (dn_send_data),
+    .out_ready (dn_send_ready)
+  );
+
   epc_link_tx u_dn_tx (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .link_up   (dn_link_up),
     .credit_in (dn_tx_credit_core),
-    .in_valid  (dn_in_valid),
-    .in_data   (dn_in_data),
-    .in_ready  (dn_in_ready),
+    .in_valid  (dn_send_valid),
+    .in_data   (dn_send_data),
+    .in_ready  (dn_send_ready),
     .tx_valid  (dn_tx_valid_core),
     .tx_data   (dn_tx_data_core)
   );
@@ -303,6 +338,7 @@ module epc_top #(
   wire [127:0]        sequencer_bcast_data;
   wire [15:0]         tile_gather_valid;
   wire [16*128-1:0]   tile_gather_data;
+  wire [16*128-1:0]   gather_data;
 
   epc_sequencer #(
     .MAC_UNITS (MAC_UNITS)
@@ -348,8 +384,7 @@ module epc_top #(
     .tile_bcast_idx    (sequencer_bcast_idx),
     .tile_bcast_sel    (sequencer_bcast_sel),
     .tile_bcast_data   (sequencer_bcast_data),
-    .tile_gather_valid (tile_gather_valid),
-    .tile_gather_data  (tile_gather_data)
+    .tile_gather_data  (gather_data)
   );
 
   // Channel rows in
@@ -562,6 +597,10 @@ module epc_top #(
   wire [127:0] onward_data;
   wire         onward_last;
   wire         onward_ready;
+  wire         forwarded_valid;
+  wire [127:0] forwarded_data;
+  wire         forwarded_last;
+  wire         forwarded_ready;
   wire         eigen_stage_can_alloc;
   wire         eigen_stage_ready;
   wire [4:0]   eigen_stage_subband;
@@ -641,6 +680,23 @@ module epc_top #(
     .spare_rdata     (spare_rdata)
   );
 
+  // Carry forwarded beats from the east to the framer through a skid
+  // buffer, so that the parser sees the framer's ready from a register
+  epc_strip_skid #(
+    .WIDTH (129)
+  ) u_onward_skid (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .clear     (chain_abort),
+    .in_valid  (onward_valid),
+    .in_data   ({onward_last, onward_data}),
+    .in_ready  (onward_ready),
+    .out_valid (forwarded_valid),
+    .out_data  ({forwarded_last, forwarded_data}),
+    .out_ready (forwarded_ready)
+  );
+
   // Message framers
   wire       dn_abort_busy;
   wire       up_abort_busy;
@@ -685,10 +741,10 @@ module epc_top #(
     .abort_subband (abort_subband),
     .abort_layers  (message_layers),
     .abort_busy    (up_abort_busy),
-    .onward_valid     (onward_valid),
-    .onward_data      (onward_data),
-    .onward_last      (onward_last),
-    .onward_ready     (onward_ready),
+    .onward_valid  (forwarded_valid),
+    .onward_data   (forwarded_data),
+    .onward_last   (forwarded_last),
+    .onward_ready  (forwarded_ready),
     .eout_valid    (eout_valid),
     .eout_data     (eout_data),
     .eout_ready    (eout_ready),
@@ -833,6 +889,24 @@ module epc_top #(
         .out_idx   (fan_idx[copy*4 +: 4]),
         .out_sel   (fan_sel[copy*4 +: 4]),
         .out_data  (fan_data[copy*128 +: 128])
+      );
+    end
+  endgenerate
+
+  // Register the gather buses once near each column pair of tiles, so that
+  // no bus crosses to the sequencer and through its lane selection in one
+  // cycle
+  generate
+    for (copy = 0; copy < 4; copy = copy + 1) begin : g_gather
+      epc_strip_gather u_gather (
+        .clk      (clk),
+        .scan_en  (scan_en),
+        .in_valid ({tile_gather_valid[9 + 2*copy], tile_gather_valid[8 + 2*copy],
+                    tile_gather_valid[1 + 2*copy], tile_gather_valid[2*copy]}),
+        .in_data  ({tile_gather_data[128*(9 + 2*copy) +: 128], tile_gather_data[128*(8 + 2*copy) +: 128],
+                    tile_gather_data[128*(1 + 2*copy) +: 128], tile_gather_data[128*(2*copy) +: 128]}),
+        .out_data ({gather_data[128*(9 + 2*copy) +: 128], gather_data[128*(8 + 2*copy) +: 128],
+                    gather_data[128*(1 + 2*copy) +: 128], gather_data[128*(2*copy) +: 128]})
       );
     end
   endgenerate

@@ -4,7 +4,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/unit_seq
+out=${OUT:-$root/build/unit_seq}
 layers=${*:-16 7 2}
 mac_units=${MAC_UNITS:-2}
 cordic=${CORDIC:-rtl}
@@ -26,11 +26,13 @@ for count in $layers; do
   done
 done
 
-# add the project's cases, all but the layer mismatch, which the strip
-# controller drops before a job starts
+# add the project's single-node cases, all but the layer mismatch, which
+# the strip controller drops before a job starts
 for case in "$root"/tests/cases/*/; do
   name=$(basename "$case")
-  [ "$name" = mismatch ] || echo "$case project" >> "$out/cases.txt"
+  if [ "$name" != mismatch ] && [ -f "$case/setup.hex" ]; then
+    echo "$case project" >> "$out/cases.txt"
+  fi
 done
 
 # CORDIC=model takes the testbench's behavioural CORDIC unit
@@ -44,7 +46,7 @@ fi
 if [ "$tiles" = model ]; then
   tile_files="$here/seq_tiles_model.sv"
 else
-  tile_files="$here/seq_tiles_rtl.sv $root/rtl/tile/*.v $root/rtl/top/epc_strip_broadcast.v $root/rtl/top/epc_strip_ring.v"
+  tile_files="$here/seq_tiles_rtl.sv $root/rtl/tile/*.v $root/rtl/top/epc_strip_broadcast.v $root/rtl/top/epc_strip_gather.v $root/rtl/top/epc_strip_ring.v"
 fi
 
 echo "build: MAC_UNITS = $mac_units, CORDIC $cordic, tiles $tiles"

@@ -11,7 +11,6 @@ module seq_tiles #(
   input  logic [3:0]    bcast_idx,
   input  logic [3:0]    bcast_sel,
   input  logic [127:0]  bcast_data,
-  output logic [15:0]   gather_valid,
   output logic [2047:0] gather_data,
   output int            errors
 );
@@ -33,6 +32,15 @@ module seq_tiles #(
     tin_sel <= fan_sel;
     tin_data <= fan_data;
   end
+
+  // gather outputs of the tiles, and the strip's copy a cycle later
+  logic [15:0]   tile_valid;
+  logic [2047:0] tile_data;
+
+  always_ff @(posedge clk)
+    for (int t = 0; t < 16; t++)
+      if (tile_valid[t])
+        gather_data[128 * t +: 128] <= tile_data[128 * t +: 128];
 
   // tile state, index t0..t7 = 0..7, b0..b7 = 8..15
   int     width;
@@ -254,7 +262,7 @@ module seq_tiles #(
 
   // Apply the operation in the tiles' input registers
   always @(posedge clk) begin
-    gather_valid <= 16'd0;
+    tile_valid <= 16'd0;
     if (quiet > 0 && tin_valid)
       fail($sformatf("operation %0d during SHIFT", tin_op));
     if (quiet > 0)
@@ -326,8 +334,8 @@ module seq_tiles #(
               lo = (tag[t] == tin_sel) ? 0 : 64;
               gre[t][tin_idx] = sat(gre[t][tin_idx] + sx(tin_data, lo, 32), 32);
               gim[t][tin_idx] = sat(gim[t][tin_idx] + sx(tin_data, lo + 32, 32), 32);
-              gather_data[128 * t +: 128] <= {64'd0, pack32(gre[t][tin_idx], gim[t][tin_idx])};
-              gather_valid[t] <= 1'b1;
+              tile_data[128 * t +: 128] <= {64'd0, pack32(gre[t][tin_idx], gim[t][tin_idx])};
+              tile_valid[t] <= 1'b1;
             end
           end
           if (tin_sel[0])
@@ -341,8 +349,8 @@ module seq_tiles #(
               continue;
             lo = tin_data[4 * t +: 4];
             hi = tin_data[64 + 4 * t +: 4];
-            gather_data[128 * t +: 128] <= {pack32(gre[t][hi], gim[t][hi]), pack32(gre[t][lo], gim[t][lo])};
-            gather_valid[t] <= 1'b1;
+            tile_data[128 * t +: 128] <= {pack32(gre[t][hi], gim[t][hi]), pack32(gre[t][lo], gim[t][lo])};
+            tile_valid[t] <= 1'b1;
           end
         end
 
@@ -350,8 +358,8 @@ module seq_tiles #(
           for (int t = 0; t < 16; t++) begin
             if (!active[t])
               continue;
-            gather_data[128 * t +: 128] <= {96'd0, pack16(vre[t][tin_idx], vim[t][tin_idx])};
-            gather_valid[t] <= 1'b1;
+            tile_data[128 * t +: 128] <= {96'd0, pack16(vre[t][tin_idx], vim[t][tin_idx])};
+            tile_valid[t] <= 1'b1;
           end
         end
 
@@ -367,8 +375,8 @@ module seq_tiles #(
             end
             if (largest > 64'h7fffffff)
               largest = 64'h7fffffff;
-            gather_data[128 * t +: 128] <= {97'd0, largest[30:0]};
-            gather_valid[t] <= 1'b1;
+            tile_data[128 * t +: 128] <= {97'd0, largest[30:0]};
+            tile_valid[t] <= 1'b1;
           end
         end
 
@@ -506,10 +514,10 @@ module seq_tiles #(
             if (!active[t])
               continue;
             if (last_p[t])
-              gather_data[128 * t +: 128] <= {32'd0, pack16(pre[t][1], pim[t][1]), 32'd0, pack16(pre[t][0], pim[t][0])};
+              tile_data[128 * t +: 128] <= {32'd0, pack16(pre[t][1], pim[t][1]), 32'd0, pack16(pre[t][0], pim[t][0])};
             else
-              gather_data[128 * t +: 128] <= {pack32(yre[t][1], yim[t][1]), pack32(yre[t][0], yim[t][0])};
-            gather_valid[t] <= 1'b1;
+              tile_data[128 * t +: 128] <= {pack32(yre[t][1], yim[t][1]), pack32(yre[t][0], yim[t][0])};
+            tile_valid[t] <= 1'b1;
           end
         end
 

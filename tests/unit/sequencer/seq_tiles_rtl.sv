@@ -11,7 +11,6 @@ module seq_tiles #(
   input  logic [3:0]    bcast_idx,
   input  logic [3:0]    bcast_sel,
   input  logic [127:0]  bcast_data,
-  output logic [15:0]   gather_valid,
   output logic [2047:0] gather_data,
   output int            errors
 );
@@ -23,6 +22,8 @@ module seq_tiles #(
   logic [127:0] fan_data;
   logic [16*RING-1:0] ring_out, ring_in;
   logic [15:0]  pair_valid;
+  logic [15:0]  tile_valid;
+  logic [2047:0] tile_data;
   logic [63:0]  pair_idx;
   logic [16*96-1:0] pair_data;
 
@@ -54,6 +55,19 @@ module seq_tiles #(
     .ring_in(ring_in)
   );
 
+  // gather registers of the strip, one for each column pair of tiles
+  for (genvar c = 0; c < 4; c++) begin : g_gather
+    epc_strip_gather gather (
+      .clk(clk),
+      .scan_en(1'b0),
+      .in_valid({tile_valid[9 + 2*c], tile_valid[8 + 2*c], tile_valid[1 + 2*c], tile_valid[2*c]}),
+      .in_data({tile_data[128*(9 + 2*c) +: 128], tile_data[128*(8 + 2*c) +: 128],
+                tile_data[128*(1 + 2*c) +: 128], tile_data[128*(2*c) +: 128]}),
+      .out_data({gather_data[128*(9 + 2*c) +: 128], gather_data[128*(8 + 2*c) +: 128],
+                 gather_data[128*(1 + 2*c) +: 128], gather_data[128*(2*c) +: 128]})
+    );
+  end
+
   for (genvar t = 0; t < 16; t++) begin : g_tile
     localparam int PARTNER = (t < 8) ? t + 8 : t - 8;
     logic [RING-1:0] out_word;
@@ -73,8 +87,8 @@ module seq_tiles #(
       .bcast_idx(fan_idx),
       .bcast_sel(fan_sel),
       .bcast_data(fan_data),
-      .gather_valid(gather_valid[t]),
-      .gather_data(gather_data[128*t +: 128]),
+      .gather_valid(tile_valid[t]),
+      .gather_data(tile_data[128*t +: 128]),
       .ring_in_valid(in_word[104]),
       .ring_in_idx(in_word[103:100]),
       .ring_in_tag(in_word[99:96]),

@@ -45,7 +45,6 @@ module tb_sequencer;
   wire  [3:0]    bcast_idx;
   wire  [3:0]    bcast_sel;
   wire  [127:0]  bcast_data;
-  wire  [15:0]   gather_valid;
   wire  [2047:0] gather_data;
   int            model_errors;
 
@@ -93,7 +92,6 @@ module tb_sequencer;
     .tile_bcast_idx(bcast_idx),
     .tile_bcast_sel(bcast_sel),
     .tile_bcast_data(bcast_data),
-    .tile_gather_valid(gather_valid),
     .tile_gather_data(gather_data)
   );
 
@@ -108,7 +106,6 @@ module tb_sequencer;
     .bcast_idx(bcast_idx),
     .bcast_sel(bcast_sel),
     .bcast_data(bcast_data),
-    .gather_valid(gather_valid),
     .gather_data(gather_data),
     .errors(model_errors)
   );

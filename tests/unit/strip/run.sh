@@ -10,7 +10,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/unit_strip
+out=${OUT:-$root/build/unit_strip}
 here=$root/tests/unit/strip
 mkdir -p "$out"
 

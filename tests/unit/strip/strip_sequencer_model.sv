@@ -9,6 +9,7 @@ module epc_sequencer #(
 ) (
   input                clk,
   input                rst_n,
+  input                scan_en,
   input                job_valid,
   output logic         job_ready,
   input        [1:0]   job_kind,
@@ -47,7 +48,6 @@ module epc_sequencer #(
   output       [3:0]   tile_bcast_idx,
   output       [3:0]   tile_bcast_sel,
   output       [127:0] tile_bcast_data,
-  input        [15:0]  tile_gather_valid,
   input        [2047:0] tile_gather_data
 );
 

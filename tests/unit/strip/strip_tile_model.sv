@@ -30,8 +30,8 @@ module epc_tile #(
   output [3:0]   pair_out_idx,
   output [95:0]  pair_out_data,
   input          scan_en,
-  input  [7:0]   scan_in,
-  output [7:0]   scan_out
+  input  [11:0]  scan_in,
+  output [11:0]  scan_out
 );
 
   logic [104:0] ring_q;

@@ -40,7 +40,7 @@ module tb_strip;
   logic         ahb_hreadyout;
   logic [31:0]  ahb_hrdata;
   logic         ahb_hresp;
-  logic [151:0] scan_out;
+  logic [223:0] scan_out;
 
   epc_top dut (
     .clk            (clk),
@@ -83,7 +83,7 @@ module tb_strip;
     .ahb_hresp      (ahb_hresp),
     .scan_en        (1'b0),
     .test_mode      (1'b0),
-    .scan_in        (152'd0),
+    .scan_in        (224'd0),
     .scan_out       (scan_out)
   );
 
@@ -473,6 +473,8 @@ module tb_strip;
     row_limit = 40;
     rows_on = 1'b1;
     `WAIT_FOR(prec_count >= 40 * 64)
+    repeat (20)
+      @(posedge clk);
     for (int s = 0; s < 40; s++)
       check_prec(s * 64, s, 3, row_sum(s, 3));
     if (dut.done_count != 40)
@@ -518,7 +520,7 @@ module tb_strip;
     repeat (200)
       @(posedge clk);
     dn_peer_ready = 1'b0;
-    repeat (5)
+    repeat (8)
       @(posedge clk);
     if (up_node_ready)
       fail("opposite ready not dropped");
