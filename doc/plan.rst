@@ -389,29 +389,39 @@ these, so that the tile needs no knowledge of its neighbours.
 The top
 ~~~~~~~
 
-=======================  =============================================  ========
-Unit                     Content                                        Cells
-=======================  =============================================  ========
-link interfaces          ``up_`` west, ``dn_`` east, 8-beat receive     4,000
-                         FIFOs, credits, ready and abort, port
-                         registers
-channel-row buffer       five ``fakeram_256x128``, written from         800
-                         ``chan_in``, read for broadcast; its spare
-                         words hold D beats that are staged
-Gram staging             two ``fakeram_256x64`` as one 128-bit bank,    400
-                         two slots of 128 words, west end
-eigenvector staging      two ``fakeram7_256x32`` as one 64-bit bank,    400
-                         two slots of 128 words, east end
-broadcast and gather     registered distribution to 16 tiles,           3,000
-                         collection, ring turn selection
-CORDIC unit              pipelined, 20 bits, two iterations a stage,    3,800
-                         phase replay datapath, s multipliers
-divider                  pipelined non-restoring, one operand a cycle   2,000
-sequencer                subband phases, step counter, operations       1,500
-registers                AHB-Lite slave on ``hclk``, handshake to       1,500
+The first estimates below came from the architecture plan. The measured
+figures are from synthesis of each unit alone at the slow corner, before
+scan, and the totals from synthesis of each level (runs ``tile-place-2``
+and ``top-place-1``). The CORDIC unit carries four passes through one
+pipeline and two exact 20 x 20 products, and the divider holds its 40-bit
+operand through 16 pipeline stages, which the first estimates left out.
+The sizes stand as measured; the planned size of a tile is now 29,600
+cells and of the top's own logic 40,300.
+
+=======================  ============================================  ========  ========
+Unit                     Content                                       Planned   Measured
+=======================  ============================================  ========  ========
+link interfaces          ``up_`` west, ``dn_`` east, 8-beat receive    4,000     3,700
+                         FIFOs, credits, ready and abort
+channel-row buffer,      five ``fakeram_256x128``, two                 1,600     10,100
+staging and strip        ``fakeram_256x64`` and two
+control                  ``fakeram7_256x32``; framing, slots,
+                         aborts, port registers, broadcast copies
+                         and ring selection
+broadcast and gather     registered distribution and collection        3,000     in the
+                                                                                 sequencer
+CORDIC unit              one pipeline of 8 stages for four passes,     3,800     11,600
+                         s multipliers
+divider                  restoring, two quotient bits a stage, one     2,000     8,900
+                         operand a cycle
+sequencer                job phases, operation issue, gather lanes,    1,500     7,400
+                         coefficient store
+registers                AHB-Lite slave on ``hclk``, handshake to      1,500     1,000
                          ``clk``
-total                                                                   17,400
-=======================  =============================================  ========
+top, whole level                                                       17,400    40,349
+tile, whole level                                                      23,000    29,614
+all levels                                                             386,000   514,173
+=======================  ============================================  ========  ========
 
 SRAMs, clock gates and synchronizers sit behind wrappers
 (``epc_sram_*``, ``epc_clock_gate``, ``epc_sync``).
@@ -468,6 +478,13 @@ total                                                        10,215
 
 The bound is 11,000. A non-tail node at L = 16 takes 136 + 132 for the
 forward pass and 70 + 272 + 8 for the return, 618 cycles against 800.
+
+As built, the tile's Y and P formation, the UADD round trip through the
+MAC pipeline and the normalization walks cost more than this table, and
+``doc/sequencer.rst`` gives the phases. After the paths across the die
+were pipelined, the testbench measures ``tail_cycles`` = 10,578 and
+``relay_cycles`` = 792 (run ``bench-2``), so the relay bound has 8 cycles
+of margin.
 
 The testbench prints both figures as FIGURE lines. ``tail_cycles`` is the
 longest interval between the last output beats of successive subbands in
