@@ -64,9 +64,19 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
-# constrain and build
+# Gate the clock of every register that has a load enable and no gate of
+# its own in the RTL, with the cell of the clock-gate wrapper. Their test
+# enables come out tied low, and layout connects them to scan_en.
+set_clock_gating -not_behind_gates -cells ICGx2_ASAP7_75t_R
+
+# Constrain and build. High effort costs about a minute more and leaves
+# the top far closer to its period.
 read_sdc -read_dir /opt/signoff $sdc
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
+
+# Write the hints for the equivalence check, which needs them to pair the
+# registers behind the inferred gates. They include the stages.
+write_hints $out/hints
 
 # write results
 report_results > $out/results.txt
