@@ -153,3 +153,6 @@ $(TOP_DIR)/synth/epc_top.v: $(TOP_DIR)/stamps/synth
 
 clean:
 	rm -rf $(TILE_DIR) $(TOP_DIR) $(SIM_DIR)
+
+# tile views, top layout and the checks of both levels
+include flow/levels.mk

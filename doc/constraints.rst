@@ -47,10 +47,13 @@ Ports                                         Clock      Delay outside
 ``ahb_*`` and ``hresetn``                     ``hclk``   2.0 ns
 ``scan_in``, ``scan_out``, ``scan_en``,       ``clk``    410 ps
 ``test_mode``
+``scan_in[223]``, ``scan_out[223]``           ``hclk``   410 ps
 ============================================  =========  ===============
 
 The specification gives no budget for the test ports, so they take the
-row streams' budget, since they leave the die at the same edges.
+row streams' budget, since they leave the die at the same edges. Each
+scan chain stays within one clock. The top's flops on ``hclk`` form its
+last chain, bit 223, whose ports are therefore timed on ``hclk``.
 
 Tile
 ~~~~
@@ -89,7 +92,8 @@ Ports                                               Direction   Delay outside
 ``scan_en`` is not registered. It reaches every scan flop and clock gate of
 the tile through a buffer tree, so it needs more time inside. Its 600 ps
 outside are the top's 410 ps at its own pin and 190 ps across the strip,
-which leaves 387.25 ps for the tree.
+which leaves 387.25 ps for the tree. Sign-off holds it at 0 in the
+functional mode, so only its port budget is checked there.
 
 The earliest delay outside is 0 ps for every port. Each tile thus meets
 hold against data that changes at its own mean clock arrival, and the top
@@ -110,10 +114,13 @@ Input             Functional mode                   Shift mode
 ``test_mode``     0                                 1
 ================  ================================  ================================
 
-The layout flow leaves ``scan_en`` free, so that it builds and sizes the
-``scan_en`` buffer tree for its budget. The scan data inputs of the scan
-flops are timed in both modes, so the shift paths get their hold repair in
-the flow.
+The layout flow leaves ``scan_en`` free, so that the scan data inputs of
+the scan flops are timed and the shift paths get their hold repair in the
+flow. The paths that start at ``scan_en`` itself are bound in the flow by
+the shift period of 10 ns, because ``scan_en`` never changes in functional
+use and changes only while the chains shift. Its buffer tree is built by location when the chains are
+stitched, a leaf buffer for each 8 um square of loads and a branch buffer
+for each 32 um square of leaves.
 
 Exceptions
 ----------
@@ -128,8 +135,22 @@ and ``hclk`` both ways                                              data settle 
 clock latency, and no hold check, from ``rst_n``                    only the reset synchronizer.
 ``set_case_analysis`` on ``scan_en`` and            both            See Modes.
 ``test_mode``
+``set_max_delay`` of 10 ns from ``scan_en``         functional,     See Modes. Sign-off does not read it.
+                                                    in the flow
 ==================================================  ==============  =================================================
 
-In the shift mode ``test_mode`` takes ``rst_n`` past its synchronizer, so
-``rst_n`` is timed there as an input on ``clk``. The sign-off configuration
-lists ``rst_n`` as a reset crossing in the functional mode only.
+In the functional mode ``rst_n`` also has an input delay of 0 on ``clk``.
+It only ties the port to a clock, so that the synchronizer's first stage
+counts as a constrained endpoint, and the bound of one period takes the
+place of that path's check. In the shift mode ``test_mode`` takes
+``rst_n`` past its synchronizer, so ``rst_n`` is timed there as an input
+on ``clk``. The sign-off configuration lists ``rst_n`` as a reset crossing
+in the functional mode only.
+
+Timing views
+------------
+
+The tile's Liberty views for the top are written from its functional SDC
+with the ``set_driving_cell`` lines left out, because the timing model
+would count the driver of the clock port into every arc. Each corner is
+written in a session of its own, with that corner's libraries alone.

@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The top is a block of about 735 x 245 um. Two rows of eight tiles face a
+The top is a block of about 864 x 293 um. Two rows of eight tiles face a
 strip of top logic and SRAMs that runs along its middle. The top row,
 ``t0`` to ``t7`` from west to east, stands in orientation R0 with its pin
 edge to the south. The bottom row, ``b0`` to ``b7``, is turned by R180, so
@@ -9,59 +9,83 @@ that its pin edge faces north and ``t_k`` stands exactly over ``b_k``.
 Every tile-to-tile and tile-to-strip connection therefore leaves a tile at
 its strip-facing edge, and a hop between neighbours crosses one channel.
 
-Three scripts build the floorplan as hooks of the layout flow, and
-``flow/epc_top/layout.mk`` sets them:
+Scripts build the floorplan and the scan chains as hooks of the layout
+flow. ``flow/epc_top/layout.mk`` sets the first three, and
+``flow/epc_top/config.mk`` the others:
 
-====================================  ==========================  ============================================
-Script                                Hook                        Work
-====================================  ==========================  ============================================
-``flow/scripts/top_floorplan.tcl``    ``POST_FLOORPLAN_TCL``      scan flops, die and core, macros, blockages
-``flow/scripts/top_pdn.tcl``          ``PDN_TCL``                 power grid
-``flow/scripts/top_pins.tcl``         ``PRE_IO_PLACEMENT_TCL``    pin sides and groups
-====================================  ==========================  ============================================
+=======================================  ==================================  ============================================
+Script                                   Hook                                Work
+=======================================  ==================================  ============================================
+``flow/scripts/top_floorplan.tcl``       ``POST_FLOORPLAN_TCL``              scan flops, die and core, macros, blockages
+``flow/scripts/top_pdn.tcl``             ``PDN_TCL``                         power grid
+``flow/scripts/top_pins.tcl``            ``PRE_IO_PLACEMENT_TCL``            pin sides and groups
+``flow/scripts/scan_stitch.tcl``         ``POST_GLOBAL_PLACE_SKIP_IO_TCL``   scan chains and the ``scan_en`` tree
+``flow/scripts/check_constraints.tcl``   ``POST_GLOBAL_PLACE_TCL``           stops on gaps in the constraints
+``flow/scripts/place_repair.tcl``        ``POST_DETAIL_PLACE_TCL``           setup repair after placement
+``flow/scripts/layer_rc.tcl``            ``PRE_FINAL_REPORT_TCL``            resistance of M8 and M9
+=======================================  ==================================  ============================================
+
+You build the top with ``make top-floorplan`` and ``make top-place``. Each
+writes its database, a DEF and a picture (``floorplan.png`` and
+``placed.png`` in ``build/epc_top``), and is done again only when one of
+its inputs changes, the tile's views among them.
 
 The scripts find the tiles and SRAMs by their masters and instance names,
 and read every size from the abstracts. The figures in this guide come
-from a provisional tile abstract of 88.0 x 63.0 um with its pins where the
-tile's pin script puts them, so they are estimates until the tile's own
-abstract replaces it. The scripts then recompute all of them.
+from the abstract of the placed tile, 104.274 x 86.940 um, which
+``make tile-views`` writes. The routed tile will keep that outline, so the
+positions below hold, but timing through the tiles is an estimate until
+the views come from the routed tile.
 
 Outline
 -------
 
 The width is set by the tile rows. A channel must be at least 4 um wide.
-It is widened to 4.16 um, so that the tile pitch of 92.16 um is a whole
-number of M3, M5 and M7 track pitches (0.576 um). Every tile then meets
-the routing tracks and the top's supply straps in the same way. The core
-stands two rows (0.54 um) inside the die, room enough for the pins. The
-first tile starts 0.036 um into the core, on the track period, and the
-core keeps one period spare at the east end, because a tile turned by
-R180 lands 8 nm further east to keep its pins on the tracks.
+It is widened to 4.590 um, so that the tile pitch of 108.864 um is a
+whole number of sites (0.054 um) and of M3, M5 and M7 track pitches,
+whose common period is 1.728 um. Every tile then stands on the rows' site
+grid and meets the routing tracks and the top's supply straps in the same
+way. The core stands two rows (0.54 um) inside the die, room enough for
+the pins. The first tile starts 1.188 um into the core, on that period,
+and the core keeps one period spare at the east end, because a tile
+turned by R180 lands a little further east (one site for the present
+abstract) to keep its pins on the tracks.
+
+The tile's signal pins lie on M5 alone. Turned by R180, a pin at a
+distance d east of its track lands d west of one, so a mirrored tile is
+on the tracks only where the shift suits the track offsets of each of its
+pin layers. The M3 and M5 tracks of the platform allow no shift that
+suits both, while M5 alone is suited by one shift in every 48 nm. The
+floorplan script places every macro, tiles and SRAMs alike, on the first
+site at or beyond its planned place and then shifts it by whole sites and
+rows until every signal pin meets a track of its layer. It stops if no
+shift within 200 sites or rows does.
 
 =======================================================  ==========
 Width                                                    um
 =======================================================  ==========
-first tile offset                                        0.036
-eight tiles                                              704.000
-seven channels of 4.16 um                                29.120
-spare period                                             0.576
-core, rounded up to whole sites                          733.752
-die, with two margins of 0.54 um                         734.832
+first tile offset                                        1.188
+eight tiles                                              834.192
+seven channels of 4.590 um                               32.130
+spare period                                             1.728
+core, rounded up to whole sites                          869.238
+die, with two margins of 0.54 um                         870.318
 =======================================================  ==========
 
 The height is set by the tile rows and the strip. Eight rows (2.16 um)
-along the north and south edges take the port cells of the pins there, and
-rows stop 1 um short of every macro.
+along the north and south edges take the port cells of the pins there.
+Rows stop 1 um short of every macro at its sides and four rows (1.08 um)
+short above and below it, so that the tile rows stand on the row grid.
 
 =======================================================  ==========
 Height                                                   um
 =======================================================  ==========
 two edge bands of eight rows                             4.32
-two row halos between the edge bands and the tiles       2.00
-two tile rows                                            126.00
+two row halos between the edge bands and the tiles       2.16
+two tile rows                                            173.88
 strip of an 84 um bank and two bands of 14 um            112.00
-core, rounded up to whole rows                           244.35
-die, with two margins of 0.54 um                         245.43
+core, rounded up to whole rows                           292.41
+die, with two margins of 0.54 um                         293.49
 =======================================================  ==========
 
 The tile rows run to within 0.6 um of the west and east edges. The link
@@ -111,12 +135,25 @@ inner pin edges of the channel-row buffer              280        centre logic a
 a bank's pin edge to the back of its neighbour         8          row halo and endcap, hold buffers, bus turn
 =====================================================  =========  =============================================
 
-The top's cells take about 7,900 um2 after placement. At the placer's
-density of 60% the centre logic alone needs about 120 um of the strip, and
-its wiring spreads further, since the gather and broadcast buses of all
-sixteen tiles meet there. With the two halves of the buffer 120 um or 200
-um apart, global routing overflowed over the inner banks. At 280 um it did
-not. Between a bank's pins and the next bank, 8 um leave the 1.1 um of row
+The cells of ``u_up_port`` and ``u_dn_port``, the link port registers,
+are kept in the 20 um at their end of the strip by an inclusive region.
+A sent beat has only 477 ps from its register to the pin (the period
+less 510 ps outside and 30 ps of uncertainty), which does not reach
+across the strip, while the logic before the register has the whole
+period.
+
+The top's cells took about 7,900 um2 after placement with the provisional
+abstract, and take 11,600 um2 with the tile's own, after timing repair.
+At the placer's density of 60% the centre logic alone needs about 120 um
+of the strip, and its wiring spreads further, since the gather and
+broadcast buses of all sixteen tiles meet there. With the two halves of
+the buffer 120 um or 200 um apart, global routing overflowed over the
+inner banks. At 280 um it did not with the provisional abstract. With the
+tile's own abstract, global routing of the placed top still overflows by
+about 5,100 tracks, on 0.7% of the die and by at most 9 tracks on one
+edge, nearly all along the pin edges of banks 1 and 2 and in the band
+south of them. The room at those pin edges is therefore still open, and
+between placements the overflow ranged from 550 to 5,100 tracks. Between a bank's pins and the next bank, 8 um leave the 1.1 um of row
 halo and endcap, the room for hold buffers, and about 6 um in which the
 bank's 266 signals turn onto M5 and M6.
 
@@ -148,24 +185,25 @@ die's corner:
 =========================================  ===================  ======  =========  =========
 Instance                                   Master               Orient  x          y
 =========================================  ===================  ======  =========  =========
-``u_tile_t0`` to ``u_tile_t7``             ``epc_tile``         R0      0.576      178.730
-                                                                        + 92.16 k
-``u_tile_b0`` to ``u_tile_b7``             ``epc_tile``         R180    0.584      3.700
-                                                                        + 92.16 k
-``u_gram_staging.u_sram_low.u_ram``        ``fakeram_256x64``   MY      20.540     80.736
-``u_gram_staging.u_sram_high.u_ram``       ``fakeram_256x64``   MY      20.540     122.736
-``u_chan_buffer.g_bank[0].u_sram.u_ram``   ``fakeram_256x128``  MY      185.976    80.736
-``u_chan_buffer.g_bank[1].u_sram.u_ram``   ``fakeram_256x128``  MY      210.696    80.736
-``u_chan_buffer.g_bank[2].u_sram.u_ram``   ``fakeram_256x128``  R0      507.416    80.736
-``u_chan_buffer.g_bank[3].u_sram.u_ram``   ``fakeram_256x128``  R0      532.136    80.736
-``u_chan_buffer.g_bank[4].u_sram.u_ram``   ``fakeram_256x128``  R0      556.856    80.736
-``u_eigen_staging.u_sram_low.u_ram``       ``fakeram7_256x32``  R0      705.932    80.736
-``u_eigen_staging.u_sram_high.u_ram``      ``fakeram7_256x32``  R0      705.932    122.736
+``u_tile_t0`` to ``u_tile_t7``             ``epc_tile``         R0      1.728      202.770
+                                                                        + 108.864 k
+``u_tile_b0`` to ``u_tile_b7``             ``epc_tile``         R180    1.782      3.780
+                                                                        + 108.864 k
+``u_gram_staging.u_sram_low.u_ram``        ``fakeram_256x64``   MY      20.540     105.840
+``u_gram_staging.u_sram_high.u_ram``       ``fakeram_256x64``   MY      20.540     149.040
+``u_chan_buffer.g_bank[0].u_sram.u_ram``   ``fakeram_256x128``  MY      253.766    105.840
+``u_chan_buffer.g_bank[1].u_sram.u_ram``   ``fakeram_256x128``  MY      278.444    105.840
+``u_chan_buffer.g_bank[2].u_sram.u_ram``   ``fakeram_256x128``  R0      575.208    105.840
+``u_chan_buffer.g_bank[3].u_sram.u_ram``   ``fakeram_256x128``  R0      599.886    105.840
+``u_chan_buffer.g_bank[4].u_sram.u_ram``   ``fakeram_256x128``  R0      624.618    105.840
+``u_eigen_staging.u_sram_low.u_ram``       ``fakeram7_256x32``  R0      841.428    105.840
+``u_eigen_staging.u_sram_high.u_ram``      ``fakeram7_256x32``  R0      841.428    149.040
 =========================================  ===================  ======  =========  =========
 
-A tile's x grows by the tile pitch of 92.16 um with its column k. The
-strip runs from y = 66.70 um to 178.73 um, and the die's centre line is at
-x = 367.416 um. The floorplan step writes the same table to
+A tile's x grows by the tile pitch of 108.864 um with its column k. The
+strip runs from y = 90.72 um to 202.77 um, and the die's centre line is at
+x = 435.159 um. The upper SRAM of each staging column stands 1.2 um above
+the lower one, where the pins of both meet the M4 tracks. The floorplan step writes the same table to
 ``macro_placement.txt`` among its reports.
 
 Pins
@@ -181,23 +219,56 @@ and south edges and a group must fit between two of them.
 ==============================================================  =======  ==========================================
 Ports                                                           Edge     Place
 ==============================================================  =======  ==========================================
-``up_rx_*``, ``up_rx_credit``                                   west     y 68.70 to 122.30 um
-``up_node_ready``, ``up_peer_ready``                            west     y 122.30 to 123.13 um
-``up_tx_*``, ``up_tx_credit``                                   west     y 123.13 to 176.73 um
+``up_rx_*``, ``up_rx_credit``                                   west     y 92.72 to 146.33 um
+``up_node_ready``, ``up_peer_ready``                            west     y 146.33 to 147.16 um
+``up_tx_*``, ``up_tx_credit``                                   west     y 147.16 to 200.77 um
 ``dn_*``                                                        east     as the upstream link on the west edge
-``chan_in_*``                                                   south    x 316.50 to 366.42 um, west of the middle
-``prec_out_*``                                                  south    x 368.42 to 418.34 um, east of the middle
-``clk``                                                         north    the middle, x 367.42 um
-``ahb_*``                                                       north    x 330.70 to 366.42 um, west of ``clk``
-``hclk``, ``rst_n``, ``hresetn``, ``scan_en``, ``test_mode``    north    x 368.42 to 370.34 um, east of ``clk``
-``scan_in``, ``scan_out`` bits 0 to 63                          north    over each top-row tile's own scan pin
-``scan_in``, ``scan_out`` bits 64 to 127                        south    under each bottom-row tile's own scan pin
-``scan_in``, ``scan_out`` bits 128 to 151                       north    chain c in the c-th of 24 equal stretches
+``chan_in_*``                                                   south    x 384.24 to 434.16 um, west of the middle
+``prec_out_*``                                                  south    x 436.16 to 486.08 um, east of the middle
+``clk``                                                         north    the middle, x 435.16 um
+``ahb_*``                                                       north    x 398.45 to 434.16 um, west of ``clk``
+``hclk``, ``rst_n``, ``hresetn``, ``scan_en``, ``test_mode``    north    x 436.16 to 438.08 um, east of ``clk``
+``scan_in``, ``scan_out`` bits 0 to 95                          north    over each top-row tile's own scan pin
+``scan_in``, ``scan_out`` bits 96 to 191                        south    under each bottom-row tile's own scan pin
+``scan_in``, ``scan_out`` bits 192 to 223                       north    within 4 um of the chain's first and last
+                                                                         flops
 ==============================================================  =======  ==========================================
 
 The north and south groups take six M7 tracks (0.384 um) a pin. The top's
-own chains are stitched by location from west to east, so each chain's
-pins stand over the part of the strip whose flops it links.
+own chains are stitched before the pins are placed, so each chain's pins
+stand over the part of the strip whose flops it links.
+
+Scan chains
+-----------
+
+Every flop of the top is swapped for its scan twin after the floorplan,
+and every clock gate takes ``scan_en`` on its test enable, those that
+synthesis adds among them. After the first global placement the chains
+are stitched by location, one set for each clock. A clock's flops are cut
+into as many columns as it has chains, west to east, and each chain
+snakes down and up through four narrower columns of its own, so that it
+starts and ends at the north side of the strip. The clocks take the scan
+ports in the order of their names, ``clk`` on bits 192 to 222 and ``hclk``
+on bit 223, and share the 32 ports by their flop counts:
+
+========  =======  ======  ===============
+Clock     Flops    Chains  Longest chain
+========  =======  ======  ===============
+``clk``   13,147   31      425
+``hclk``  249      1       249
+========  =======  ======  ===============
+
+No chain ends on the first stage of a synchronizer, whose output would
+then reach a scan port. The tiles' own chains run from their top ports
+straight to the tiles' pins in the netlist.
+
+``scan_en`` reaches about 13,800 loads, the scan flops, clock gates and
+the tiles' pins. It gets a buffer tree by location when the chains are
+stitched: a leaf buffer for each 8 um square of loads and a branch buffer
+for each 32 um square of leaves, 659 leaves and 120 branches in all. The
+tree's buffers are marked to stay, because global placement takes out
+every buffer that is free to go, and the flow buffers the net from the
+port to the branches.
 
 Power grid
 ----------
@@ -210,12 +281,12 @@ block's supply pins.
 Layer   Use                                Width um  Pitch um    Placed
 ======  =================================  ========  ==========  ================================================
 M1, M2  rails of every row                 0.018     0.54        on the rows of the strip, channels and edge bands
-M5      straps, pairs 0.072 um apart       0.12      5.76        a sixteenth of the tile pitch, a pair in the
+M5      straps, pairs 0.072 um apart       0.12      6.804       a sixteenth of the tile pitch, a pair in the
                                                                  middle of every channel
-M5      straps over the SRAMs              0.12      1.44        a quarter of the strip's pitch
-M6      straps, pairs 0.096 um apart       0.288     5.382       about 5.4 um, so that a pair lies in the middle
+M5      straps over the SRAMs              0.12      1.701       a quarter of the strip's pitch
+M6      straps, pairs 0.096 um apart       0.288     5.375       about 5.4 um, so that a pair lies in the middle
                                                                  of each edge band
-M7      straps, pairs 0.192 um apart       0.544     11.52       an eighth of the tile pitch, a pair over every
+M7      straps, pairs 0.192 um apart       0.544     13.608      an eighth of the tile pitch, a pair over every
                                                                  channel
 M8      straps, nets alternating           1.6       12.5        every 6.25 um, VDD through the die's middle
 M9      straps, nets alternating           1.6       50          VDD through the die's middle and every 50 um,
@@ -234,17 +305,20 @@ pair.
 The default via arrays break the rule deck's cut spacing above M6, so the
 M6 to M7 vias take a cut pitch of 0.08 um and the M8 to M9 vias one of
 0.114 um. The platform gives M8 and M9 no resistance, which stops a
-power analysis. Any session that analyses the grid, the flow's final
-report among them, must first set them to the extraction rules' values:
+power analysis. Any session that analyses the grid must first set them
+to the extraction rules' values:
 ``set_layer_rc -layer M8 -resistance 8.4e-3`` and
-``set_layer_rc -layer M9 -resistance 8.9e-3``.
+``set_layer_rc -layer M9 -resistance 8.9e-3``. The flow's final report
+does so in ``flow/scripts/layer_rc.tcl``.
 
 The bumps are taken as a staggered array. VDD bumps stand at
-(367.416 + 50 i, 122.715 + 50 j) um and VSS bumps at
-(392.416 + 50 i, 147.715 + 50 j) um, so that each lies on an M9 strap of its
-own net. Within the die that gives 75 VDD and 56 VSS bumps. Sign-off feeds
+(435.159 + 50 i, 146.745 + 50 j) um and VSS bumps at
+(460.159 + 50 i, 171.745 + 50 j) um, so that each lies on an M9 strap of its
+own net. Within the die that gives 85 VDD and 102 VSS bumps. Sign-off feeds
 the grid over its M9 pins unless it is given these bumps as sources, and
-only the bumps show the drop that the package gives.
+only the bumps show the drop that the package gives. The ``[power]``
+table of ``signoff/epc_top.toml`` lists them, each as five points 4 um
+apart along its strap, the 16 um that its pad covers.
 
 IR drop
 -------
@@ -258,8 +332,8 @@ An SRAM is taken at 5 mW, more than a tile, in a quarter of a tile's area
 or less, so the SRAMs set the grid below M6. The M5 straps over them are
 four times as dense as in the strip.
 
-The drop of the top was estimated on the placed floorplan with the
-provisional abstract. Each tile was taken at 3 mW, each SRAM at the
+The drop of the top was estimated on the placed top, with the placed
+tile's abstract. Each tile was taken at 3 mW, each SRAM at the
 specification's 5 mW and the strip's cells at 10 mW in proportion to their
 area, about 103 mW in all. The bumps fed the grid either as 16 um pads on
 the M9 straps or as single points:
@@ -267,13 +341,15 @@ the M9 straps or as single points:
 ======  ===================  ===================
 Net     Fed by 16 um pads    Fed at single points
 ======  ===================  ===================
-VDD     0.76%                0.92%
-VSS     1.23%                1.65%
+VDD     1.06%                1.27%
+VSS     1.54%                1.94%
 ======  ===================  ===================
 
-The worst drop is at the eigenvector staging column, two SRAMs of 5 mW in
-8.4 um of width, on VSS, whose nearest bumps are 18 um away, where VDD has
-one within 7 um. It does not move with the power of the tiles or the
-strip, since the SRAMs' share is fixed. These figures rest on an abstract
-and on assumed powers, so they are estimates. Sign-off measures the drop
-at the workload's power.
+The worst drops are at the staging columns, two SRAMs of 5 mW in 8.4 um
+of width at each end of the strip. On VSS it is the Gram staging column at
+the west end, whose nearest VSS strap and bumps stand 31 um east of it at
+x = 60.2 um. On VDD it is the eigenvector staging column at the east end.
+The drop does not move with the power of the tiles or the strip, since
+the SRAMs' share is fixed. These figures rest on an abstract and on
+assumed powers, so they are estimates. Sign-off measures the drop at the
+workload's power.

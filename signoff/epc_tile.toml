@@ -69,9 +69,10 @@ name = "scan_en"
 modes = ["func"]
 input_ns = [0.0, 0.600]
 
-# chains in shift, from the top's pins across the strip
+# every port in shift, the top's 2.0 ns at the tester and 0.5 ns across
+# the strip
 [[timing.port]]
-name = "scan_*"
+name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]

@@ -6,10 +6,14 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Hold scan_en low only at sign-off. The flow leaves it free, so that the
-# scan_en tree is built and sized for its budget.
+# Hold scan_en low at sign-off. The flow leaves it free, so that the shift
+# paths into the scan inputs get their hold repair, and bounds the paths
+# from scan_en itself by the shift period: scan_en is constant in
+# functional use and changes only while the chains shift at 100 MHz.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    set_max_delay -from [get_ports scan_en] 10000
 }
 
 # port drivers and loads

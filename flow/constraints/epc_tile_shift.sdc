@@ -6,7 +6,7 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# scan enable
+# Hold scan_en high while the chains shift
 set_case_analysis 1 [get_ports scan_en]
 
 # port drivers and loads

@@ -24,10 +24,14 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # test_mode is low in functional use; the shift mode times the reset bypass
 set_case_analysis 0 [get_ports test_mode]
 
-# Hold scan_en low only at sign-off. The flow leaves it free, so that the
-# scan_en tree is built and sized for its budget.
+# Hold scan_en low at sign-off. The flow leaves it free, so that the shift
+# paths into the scan inputs get their hold repair, and bounds the paths
+# from scan_en itself by the shift period: scan_en is constant in
+# functional use and changes only while the chains shift at 100 MHz.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    set_max_delay -from [get_ports scan_en] 10000
 }
 
 # port drivers and loads
@@ -69,12 +73,29 @@ set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max 2000 [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
 set_output_delay {*}$fabric -min 0 [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
 
-# rst_n is asserted at any time and reaches only its synchronizer
+# rst_n is asserted at any time and reaches only its synchronizer. Its
+# input delay only ties the port to clk, so that the synchronizer's first
+# stage is an endpoint; the bound of one period replaces that path check.
+set_input_delay {*}$core 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $period
 set_false_path -hold -from [get_ports rst_n]
 
-# scan ports, at the row streams' budget; scan_en also reaches the tiles
-set_input_delay {*}$core -max 410 [get_ports {scan_in* scan_en test_mode}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in* scan_en test_mode}]
-set_output_delay {*}$core -max 410 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Scan ports, at the row streams' budget. scan_en also reaches the tiles.
+# The top's last chain (bit 223) links the flops of hclk, so its ports are
+# timed on hclk.
+set core_scan_in [get_ports {scan_en test_mode}]
+set core_scan_out {}
+for {set bit 0} {$bit < 223} {incr bit} {
+    lappend core_scan_in [get_ports "scan_in\[$bit\]"]
+    lappend core_scan_out [get_ports "scan_out\[$bit\]"]
+}
+set fabric_scan_in [get_ports {scan_in[223]}]
+set fabric_scan_out [get_ports {scan_out[223]}]
+set_input_delay {*}$core -max 410 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 410 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$fabric -max 410 $fabric_scan_in
+set_input_delay {*}$fabric -min 0 $fabric_scan_in
+set_output_delay {*}$fabric -max 410 $fabric_scan_out
+set_output_delay {*}$fabric -min 0 $fabric_scan_out

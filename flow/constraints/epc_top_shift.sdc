@@ -37,11 +37,19 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 set core_inputs [get_ports {chan_in_data* chan_in_valid prec_out_ready up_rx_data* up_rx_valid up_tx_credit up_peer_ready
-    dn_rx_data* dn_rx_valid dn_tx_credit dn_peer_ready rst_n scan_in* scan_en test_mode}]
+    dn_rx_data* dn_rx_valid dn_tx_credit dn_peer_ready rst_n scan_en test_mode}]
 set core_outputs [get_ports {chan_in_ready prec_out_data* prec_out_valid up_tx_data* up_tx_valid up_rx_credit up_node_ready
-    dn_tx_data* dn_tx_valid dn_rx_credit dn_node_ready scan_out*}]
-set fabric_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready hresetn}]
-set fabric_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
+    dn_tx_data* dn_tx_valid dn_rx_credit dn_node_ready}]
+set fabric_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready hresetn
+    scan_in[223]}]
+set fabric_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp scan_out[223]}]
+
+# The top's last chain (bit 223) links the flops of hclk, all others
+# those of clk.
+for {set bit 0} {$bit < 223} {incr bit} {
+    lappend core_inputs [get_ports "scan_in\[$bit\]"]
+    lappend core_outputs [get_ports "scan_out\[$bit\]"]
+}
 set_input_delay {*}$core -max 2000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 2000 $core_outputs

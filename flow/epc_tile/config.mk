@@ -19,7 +19,7 @@ export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/epc_tile.v
 
 # floorplan: about 88 x 63 um at 58%, scan flops counted
 export CORE_UTILIZATION = 58
-export CORE_ASPECT_RATIO = 0.72
+export CORE_ASPECT_RATIO = 0.83
 export CORE_MARGIN = 1.08
 export POST_FLOORPLAN_TCL = $(PROJECT_FLOW)/scripts/tile_floorplan.tcl
 export PDN_TCL = $(PROJECT_FLOW)/scripts/tile_pdn.tcl
@@ -30,14 +30,19 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 
 # pins
+# Pins on the south and north edges go on M5 alone. A tile turned by
+# R180 can put its M3 pins or its M5 pins on the top's tracks, never both,
+# because the two layers' tracks are offset differently.
 export IO_PLACER_H = M4
-export IO_PLACER_V = M3 M5
+export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_FLOW)/scripts/tile_pins.tcl
 
-# placement, with the scan chains stitched after the first global
-# placement and the constraints checked after the second
+# Placement. The scan chains, one for each scan_in port, and the scan_en
+# tree are built after the first global placement, the constraints are
+# checked after the second, and setup is repaired on the legal placement.
 export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_FLOW)/scripts/scan_stitch.tcl
-export SCAN_CHAINS = 8
+export SCAN_CHAINS = 12
 export SCAN_MAX_LENGTH = 550
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/scripts/check_constraints.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/scripts/place_repair.tcl

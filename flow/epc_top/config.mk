@@ -28,6 +28,16 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
-# scan chains of the top's own flops
-export SCAN_CHAINS = 24
+# Placement. The top's own scan chains, one set for each clock on the
+# scan ports that no tile takes, and the scan_en tree are built after the
+# first global placement, the constraints are checked after the second,
+# and setup is repaired on the legal placement.
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_FLOW)/scripts/scan_stitch.tcl
+export SCAN_CHAINS = 32
 export SCAN_MAX_LENGTH = 550
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/scripts/check_constraints.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/scripts/place_repair.tcl
+
+# final report, which analyses the power grid
+export PRE_FINAL_REPORT_TCL = $(PROJECT_FLOW)/scripts/layer_rc.tcl

@@ -6,10 +6,12 @@
 export CORE_UTILIZATION = 30
 export POST_FLOORPLAN_TCL = $(PROJECT_FLOW)/scripts/top_floorplan.tcl
 
-# Rows stop 1 um short of every macro, so that 4 um channels keep rows.
-# The macro placer adds no keep-outs of its own around the placed macros.
+# Rows stop about 1 um short of every macro, so that 4 um channels keep
+# rows. The halo above and below is four whole rows, so that the tiles
+# stand on the rows' grid. The macro placer adds no keep-outs of its own
+# around the placed macros.
 export MACRO_ROWS_HALO_X = 1.0
-export MACRO_ROWS_HALO_Y = 1.0
+export MACRO_ROWS_HALO_Y = 1.08
 export MACRO_PLACE_HALO = 0 0
 
 # power grid

@@ -43,3 +43,34 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 puts "scan swap: $swapped flops replaced by SDFH"
+
+# Synthesis ties the test enable of the clock gates that it adds low.
+# Connect them to scan_en, so that every chain shifts through its gate.
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+set connected 0
+foreach inst $gates {
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net ne "NULL" && [$net getBTermCount] > 0} {
+        continue
+    }
+    if {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        $test_enable disconnect
+        if {$driver ne "NULL" && [$net getITermCount] == 1} {
+            odb::dbInst_destroy [$driver getInst]
+            odb::dbNet_destroy $net
+        }
+    }
+    $test_enable connect $scan_enable
+    incr connected
+}
+puts "scan swap: $connected clock gates take scan_en"

@@ -53,31 +53,32 @@ set bank_width [microns [$bank_master getWidth]]
 set bank_height [microns [$bank_master getHeight]]
 puts [format "tile %.3f x %.3f um, channel-row bank %.3f x %.3f um" $tile_width $tile_height $bank_width $bank_height]
 
-# The tile pitch is a whole number of M3, M5 and M7 track pitches, so
-# that every tile meets the tracks and the top's straps alike. The
-# channel is the least width of 4 um that allows it.
+# The tile pitch is a whole number of sites and of M3, M5 and M7 track
+# pitches, so that every tile stands on the rows' site grid and meets the
+# tracks and the top's straps alike. The channel is the least width of
+# 4 um that allows it.
 set tech [$db getTech]
-set track_period 1
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [microns [$site getHeight]]
+set site_width [microns [$site getWidth]]
+set grid_period [$site getWidth]
 foreach layer {M3 M5 M7} {
     # least common multiple of the pitches so far
     set pitch [[$tech findLayer $layer] getPitch]
-    set divisor $track_period
+    set divisor $grid_period
     set rest $pitch
     while {$rest} {
         lassign [list $rest [expr {$divisor % $rest}]] divisor rest
     }
-    set track_period [expr {$track_period / $divisor * $pitch}]
+    set grid_period [expr {$grid_period / $divisor * $pitch}]
 }
-set track_period [microns $track_period]
-set tile_pitch [round_up [expr {$tile_width + 4.0}] $track_period]
+set grid_period [microns $grid_period]
+set tile_pitch [round_up [expr {$tile_width + 4.0}] $grid_period]
 set channel [expr {$tile_pitch - $tile_width}]
 
 # The strip holds the upright 256x128 banks and a band above and below
 # them. The bands carry the tiles' interface logic and the buses that
 # pass the SRAMs, which leave them only M6 to cross.
-set site [[lindex [$block getRows] 0] getSite]
-set row_height [microns [$site getHeight]]
-set site_width [microns [$site getWidth]]
 set band 14.0
 set strip [expr {$bank_height + 2 * $band}]
 
@@ -91,11 +92,11 @@ set row_halo $::env(MACRO_ROWS_HALO_Y)
 set margin [expr {2 * $row_height}]
 
 # Size the core in whole sites and rows, and the die around it. The
-# first tile starts on the track period, and the core leaves a period
+# first tile starts on the grid period, and the core leaves a period
 # spare at the east end, where the turned bottom row lands a little
 # further east.
-set tile_start [expr {[round_up $margin $track_period] - $margin}]
-set core_width [round_up [expr {$tile_start + 8 * $tile_width + 7 * $channel + $track_period}] $site_width]
+set tile_start [expr {[round_up $margin $grid_period] - $margin}]
+set core_width [round_up [expr {$tile_start + 8 * $tile_width + 7 * $channel + $grid_period}] $site_width]
 set core_height [round_up [expr {2 * ($edge_rows + $row_halo + $tile_height) + $strip}] $row_height]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -106,15 +107,95 @@ source $::env(MAKE_TRACKS)
 puts [format "die %.3f x %.3f um, core %.3f x %.3f um, channels %.3f um" \
     $die_width $die_height $core_width $core_height $channel]
 
+# A macro has its pins on the top's tracks only at some places, and a
+# mirrored one at other places than an upright one. Give the least shift
+# east and north, in whole sites and rows, that puts every signal pin of
+# the master in the given orientation on a track of its layer.
+proc pin_shift {master orientation x y} {
+    set block [ord::get_db_block]
+    set site [[lindex [$block getRows] 0] getSite]
+    set flip_x [expr {$orientation in {MY R180}}]
+    set flip_y [expr {$orientation in {MX R180}}]
+    set shift {}
+    foreach {axis step start size flip} [list x [$site getWidth] $x [$master getWidth] $flip_x \
+            y [$site getHeight] $y [$master getHeight] $flip_y] {
+        # pin centres across the axis, by layer
+        set pins {}
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            foreach mpin [$mterm getMPins] {
+                foreach shape [$mpin getGeometry] {
+                    set layer [$shape getTechLayer]
+                    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"
+                            || [$layer getDirection] ne [expr {$axis eq "x" ? "VERTICAL" : "HORIZONTAL"}]} {
+                        continue
+                    }
+                    set centre [expr {$axis eq "x" ? ([$shape xMin] + [$shape xMax]) / 2 : ([$shape yMin] + [$shape yMax]) / 2}]
+                    dict lappend pins [$layer getName] [expr {$flip ? $size - $centre : $centre}]
+                }
+            }
+        }
+
+        # try one shift after the other
+        set found -1
+        for {set index 0} {$index < 200 && $found < 0} {incr index} {
+            set offset [expr {$index * $step}]
+            set aligned 1
+            dict for {layer centres} $pins {
+                set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+                set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+                set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+                foreach centre [lsort -unique -integer $centres] {
+                    if {($start + $offset + $centre - [lindex $tracks 0]) % $pitch} {
+                        set aligned 0
+                    }
+                }
+            }
+            if {$aligned} {
+                set found $offset
+            }
+        }
+        if {$found < 0} {
+            error "no place near $x $y puts the pins of [$master getName] in $orientation on the tracks"
+        }
+        lappend shift $found
+    }
+    return $shift
+}
+
+# Place a macro with its origin on the first site at or above and right
+# of a place, shifted further until its pins meet the tracks. A mirrored
+# macro has its origin at its far edge.
+proc place_on_grid {inst x y orientation} {
+    set block [ord::get_db_block]
+    set micron [expr {double([$block getDbUnitsPerMicron])}]
+    set core [$block getCoreArea]
+    set site [[lindex [$block getRows] 0] getSite]
+    set master [$inst getMaster]
+    set far_x [expr {$orientation in {MY R180} ? [$master getWidth] : 0}]
+    set far_y [expr {$orientation in {MX R180} ? [$master getHeight] : 0}]
+    set x [expr {round($x * $micron) + $far_x}]
+    set y [expr {round($y * $micron) + $far_y}]
+    set x [expr {$x + ([$site getWidth] - ($x - [$core xMin]) % [$site getWidth]) % [$site getWidth] - $far_x}]
+    set y [expr {$y + ([$site getHeight] - ($y - [$core yMin]) % [$site getHeight]) % [$site getHeight] - $far_y}]
+    lassign [pin_shift $master $orientation $x $y] dx dy
+    place_macro -macro_name [$inst getName] -location [list [expr {($x + $dx) / $micron}] [expr {($y + $dy) / $micron}]] \
+        -orientation $orientation
+    return [list [expr {$dx / $micron}] [expr {$dy / $micron}]]
+}
+
 # Place the top row R0 and the bottom row R180, so that both face the
 # strip with their pin edge and t_k stands over b_k.
 set bottom_y [expr {$margin + $edge_rows + $row_halo}]
 set top_y [expr {$die_height - $margin - $edge_rows - $row_halo - $tile_height}]
 for {set column 0} {$column < 8} {incr column} {
     set x [expr {$margin + $tile_start + $column * $tile_pitch}]
-    place_macro -macro_name [[dict get $tiles t$column] getName] -location [list $x $top_y] -orientation R0
-    place_macro -macro_name [[dict get $tiles b$column] getName] -location [list $x $bottom_y] -orientation R180
+    place_on_grid [dict get $tiles t$column] $x $top_y R0
+    set flip_shift [lindex [place_on_grid [dict get $tiles b$column] $x $bottom_y R180] 0]
 }
+puts [format "bottom row %.3f um east of the top row, for its pins on the tracks" $flip_shift]
 
 # find the strip between the rows, with the SRAMs in its middle
 set strip_bottom [expr {$bottom_y + $tile_height}]
@@ -169,29 +250,48 @@ foreach inst [lrange $banks 2 4] {
     set x [expr {$x + $bank_width + $neighbour_room}]
 }
 
+foreach {inst x y orientation} $placements {
+    place_on_grid $inst $x $y $orientation
+}
+
 # Stack each staging pair into one column, low half below, at the ends
 # of the strip beyond the link's port logic. Both face the centre, where
 # their receive FIFO and the broadcast bus lie.
-set y $sram_y
-foreach inst $gram {
-    lappend placements $inst [expr {$margin + $link_room}] $y MY
-    set y [expr {$y + [microns [[$inst getMaster] getHeight]]}]
-}
-set y $sram_y
 set eigen_width [microns [[[lindex $eigen 0] getMaster] getWidth]]
 set eigen_x [expr {$die_width - $margin - $link_room - $eigen_width}]
-foreach inst $eigen {
-    lappend placements $inst $eigen_x $y R0
-    set y [expr {$y + [microns [[$inst getMaster] getHeight]]}]
-}
-
-foreach {inst x y orientation} $placements {
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+foreach {column x orientation} [list $gram [expr {$margin + $link_room}] MY $eigen $eigen_x R0] {
+    set y $sram_y
+    foreach inst $column {
+        place_on_grid $inst $x $y $orientation
+        set y [microns [[$inst getBBox] yMax]]
+    }
 }
 
 # fix every macro where it stands
 foreach inst [concat [dict values $tiles] $banks $gram $eigen] {
     $inst setPlacementStatus FIRM
+}
+
+# Keep the link port registers in the room between the core edge and the
+# staging column of their end. A sent beat has only the period less the
+# link's 510 ps outside from its register to the pin, too little to cross
+# the strip.
+set eigen_right [microns [[[lindex $eigen 0] getBBox] xMax]]
+foreach {module x1 x2} [list u_up_port $margin [expr {$margin + $link_room}] \
+        u_dn_port $eigen_right [expr {$die_width - $margin}]] {
+    set region [odb::dbRegion_create $block $module]
+    odb::dbBox_create $region [expr {round($x1 * $micron)}] [expr {round($strip_bottom * $micron)}] \
+        [expr {round($x2 * $micron)}] [expr {round($strip_top * $micron)}]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region $module]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[string match $module.* [$inst getName]]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    puts [format "%s: %d cells kept between x %.2f and %.2f um" $module $members $x1 $x2]
 }
 
 # Reserve room for hold buffers at the SRAM pins: about five buffers for

@@ -133,21 +133,30 @@ share_stretch register top [expr {$centre - 1.0}] -1 [list \
 share_stretch control top [expr {$centre + 1.0}] 1 \
     [list control [concat [ports hclk] [ports rst_n] [ports hresetn] [ports scan_en] [ports test_mode]]]
 
-# The top's own chains leave on the north edge, each over the stretch of
-# the strip whose flops it links, west to east.
-set chains {}
-foreach name [ports scan_in*] {
-    if {$name ni $tile_scan} {
-        regexp {\[(\d+)\]} $name -> bit
-        lappend chains $bit
+# The top's own chains leave on the north edge, each over its first and
+# last flops, which the stitching put at the north end of the chain's
+# column. A chain's pins may stand anywhere within 4 um of that place.
+proc flop_x {iterm micron} {
+    if {$iterm in {"" NULL} || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        return ""
     }
+    return [expr {[[[$iterm getInst] getBBox] xCenter] / $micron}]
 }
-set chains [lsort -integer $chains]
-set stretch [expr {($die_right - $die_left) / max(1, [llength $chains])}]
-set start $die_left
-foreach bit $chains {
+set chains 0
+foreach name [ports scan_in*] {
+    if {$name in $tile_scan} {
+        continue
+    }
+    regexp {\[(\d+)\]} $name -> bit
+    set first [flop_x [lindex [[[$block findBTerm $name] getNet] getITerms] 0] $micron]
+    set buffer [[[[$block findBTerm "scan_out\[$bit\]"] getNet] getFirstOutput] getInst]
+    set last [flop_x [[[$buffer findITerm A] getNet] getFirstOutput] $micron]
+    if {$first eq "" || $last eq ""} {
+        error "chain $bit is not stitched"
+    }
+    set middle [expr {($first + $last) / 2}]
     set_io_pin_constraint -pin_names [list "scan_in\[$bit\]" "scan_out\[$bit\]"] \
-        -region [format "top:%.3f-%.3f" $start [expr {$start + $stretch}]] -group -order
-    set start [expr {$start + $stretch}]
+        -region [format "top:%.3f-%.3f" [expr {max($die_left, $middle - 4.0)}] [expr {min($die_right, $middle + 4.0)}]] -group -order
+    incr chains
 }
-puts "[llength $chains] chains of the top on the north edge"
+puts "$chains chains of the top on the north edge"
