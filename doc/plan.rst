@@ -392,11 +392,12 @@ The top
 The first estimates below came from the architecture plan. The measured
 figures are from synthesis of each unit alone at the slow corner, before
 scan, and the totals from synthesis of each level (runs ``tile-place-2``
-and ``top-place-1``). The CORDIC unit carries four passes through one
+and ``top-place-2``). The CORDIC unit carries four passes through one
 pipeline and two exact 20 x 20 products, and the divider holds its 40-bit
 operand through 16 pipeline stages, which the first estimates left out.
-The sizes stand as measured; the planned size of a tile is now 29,600
-cells and of the top's own logic 40,300.
+The pipeline registers across the die added about 3,500 flops to the
+top. The sizes stand as measured; the planned size of a tile is now
+29,700 cells and of the top's own logic 46,000.
 
 =======================  ============================================  ========  ========
 Unit                     Content                                       Planned   Measured
@@ -418,9 +419,9 @@ sequencer                job phases, operation issue, gather lanes,    1,500    
                          coefficient store
 registers                AHB-Lite slave on ``hclk``, handshake to      1,500     1,000
                          ``clk``
-top, whole level                                                       17,400    40,349
-tile, whole level                                                      23,000    29,614
-all levels                                                             386,000   514,173
+top, whole level                                                       17,400    45,962
+tile, whole level                                                      23,000    29,743
+all levels                                                             386,000   521,850
 =======================  ============================================  ========  ========
 
 SRAMs, clock gates and synchronizers sit behind wrappers

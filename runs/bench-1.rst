@@ -25,3 +25,12 @@ precoder rows after an abort, the CORDIC product load, a staged D-beat
 address bit and a Gram-slot flag. Each gets a better test. The relay
 figure leaves 19 cycles of margin, because the tile's Y and P formation
 and the UADD round trip cost about 150 cycles more than the plan's table.
+
+bench-2
+-------
+
+After the survivors' tests and the pipelining of the paths across the die
+(commit ef39f5d), all twelve runs pass again with ``tail_cycles`` = 10,578
+and ``relay_cycles`` = 792. A new mutant draw on commit 68207b9 caught 29
+of 30 over all modules and 19 of 20 in control logic, with line coverage
+at 95.7% and branch coverage at 94.5%.
