@@ -90,3 +90,13 @@ does not give.
      - -
      - -
      - -
+   * - `ci-1 <ci-1.rst>`_
+     - both
+     - 346da47
+     - CI: bench, mutants, tile placement, equivalence, early sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -1,0 +1,22 @@
+ci-1: the CI script in a clean clone
+====================================
+
+``bash .ci/run`` ran in a fresh clone of commit 346da47 with an empty
+``HOME``, in three lanes of four threads. Every step passed::
+
+   ci: tile-place passed in 149 s
+   ci: tile-equivalence passed in 20 s
+   ci: early-tile passed in 215 s
+   ci: early-top passed in 166 s
+   ci: bench-top passed in 773 s
+   ci: 778 s in total
+   16 passed, 0 failed
+
+The top's bench step includes the mutant check (29 of 30 and 19 of 20
+caught, 770 s), which sets the length of the run. The early sign-off of
+the tile read its placed DEF (22,978 timed endpoints, two exceptions) and
+that of the top its synthesized netlist (14 exceptions, all on the
+``hclk``/``clk`` crossings, the reset and ``scan_en``). An earlier trial
+of the script failed on the tile's eight scan chains and the tile's
+parameter override, both mended before this run. Coverage is not in CI
+yet; it joins at RTL freeze.
