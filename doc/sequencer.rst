@@ -8,7 +8,7 @@ the eigenvalues to the divider, collects results from the tiles' gather
 outputs, and exchanges beats with the strip controller. The controller
 decides which job runs next and moves the link and row data. The
 sequencer holds the CORDIC unit and the divider, which "CORDIC unit and
-divider" describes, and five helper modules:
+divider" describes, and five submodules:
 
 ==================  =========================================================
 Module              Content
