@@ -5,7 +5,8 @@ The architecture plan was reviewed against the requirements before any
 design work. Each finding below is a concrete case that failed on the
 plan, with its fix in the specification and the test or run that must show
 the fix. Findings R16 to R21 came from a second reading of the plan and
-are handled the same way.
+are handled the same way. R22 was found by the chain bench and is still
+open.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +127,7 @@ are handled the same way.
      - serious
      - A head starts a subband only while fewer than two earlier ones have
        yet to load their eigenvectors. Eigenvector work goes first.
-     - workload and stalls runs; not shown on a multi-node chain
+     - workload and stalls runs; chain bench run ``chain``
    * - R17
      - The D beats of a staged eigenvector message did not fit in its
        staging slot and were overwritten by the next message.
@@ -140,13 +141,13 @@ are handled the same way.
      - serious
      - A node whose peer's ready falls drops its own ready on the opposite
        link for 16 cycles, so the abort travels along the chain.
-     - reset runs with a peer reset; not shown on a multi-node chain
+     - reset runs with a peer reset; chain bench run ``chain_reset``
    * - R19
      - A message dropped for a layer-count mismatch left its subband
        waiting in every other node.
      - serious
      - An abort message for that subband is sent both ways.
-     - messages run
+     - mismatch run; chain bench run ``chain_mismatch``
    * - R20
      - The asynchronously asserted core reset reached synchronous resets
        and clock-gate enables at no fixed time.
@@ -160,3 +161,13 @@ are handled the same way.
      - Entries of layer L and above are forced to zero as they are read
        from the channel-row buffer.
      - layer runs at odd L with non-zero unused lanes
+   * - R22
+     - A core reset of one node restarts its subband count at 0 while its
+       neighbours keep theirs, so later messages pair with the wrong
+       channel rows unless every node is reset.
+     - serious
+     - None yet. The specification must give a way to realign the count,
+       for example the subband number of the first Gram header after a
+       link comes up. Listed in ``signoff/pending``.
+     - chain bench run ``chain_reset`` avoids it by a full turn of 18
+       subbands before the reset

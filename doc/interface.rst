@@ -71,7 +71,9 @@ Q1.15). Subbands arrive in order and are numbered 0 to 17 cyclically from
 the first beat after reset. Lanes of layers L and above are ignored.
 
 ``chan_in_ready`` is low while the buffer slot of the next subband still
-holds rows that have not yet formed their precoder, and during reset.
+holds rows that have not yet formed their precoder, during reset and until
+the core has loaded its register copies, and for single cycles while the
+tiles read the same channel-row SRAM, because reads take the port first.
 Eighteen subbands fit.
 
 Precoder rows

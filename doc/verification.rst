@@ -314,3 +314,183 @@ Build and run in Verilator from the project's root:
 the project's simulator, whose command stands in ``tools/``. The SRAM and
 clock-gate models in ``tb/models/`` are needed only for these builds, as
 sign-off supplies its own.
+
+Chain bench
+-----------
+
+Some rules of the specification show only on a real chain: the head's
+start rule with eigenvector work served first (R16), the ready drop that
+carries an abort along the chain (R18), and the abort message of a layer
+mismatch (R19). The chain testbench ``epc_chain_tb`` connects four
+``epc_top`` instances as head, first middle node (``middle1``), second
+middle node (``middle2``) and tail, with ``up_*`` of each node wired to
+``dn_*`` of the node before it. The head's upstream link and the tail's
+downstream link stay idle and down. Each node has its own AHB-Lite master,
+channel-row source and precoder sink, and each link has a monitor.
+
+=================================  ==============================================
+File                               Content
+=================================  ==============================================
+``tests/chain/epc_chain_tb.sv``    nodes, link relay, scoreboard, register
+                                   checks, the runs
+``tests/chain/epc_chain_pkg.sv``   link monitor, row feeder, precoder sink
+``tests/chain/run.sh``             case check, build and runs
+``tb/epc_ahb_master.sv``           AHB-Lite master, one for each node
+``model/make_chain_case.tcl``      the chain case in ``tests/cases/chain``
+=================================  ==============================================
+
+The bench steps on the falling edge of ``clk`` as the top-level bench does,
+and it passes every link signal from node to node in that step. A port
+register changes only at the rising edge, so the neighbour sees it in the
+same cycle as over a wire, and no simulator can order a gated clock in one
+node against a flop of the next.
+
+The chain case holds 48 subbands run through the whole chain by the model,
+with every node's rows, precoder rows and sent link messages. Its
+``README.rst`` gives the format and the layer counts. A run uses a window
+of consecutive subbands and numbers them from 0, as every node does after
+its reset, and the bench rewrites the subband field of each expected
+header to that number.
+
+Checks
+~~~~~~
+
+========================  ======================================================
+Stream or port            Check
+========================  ======================================================
+``prec_out``, every node  Every beat equals the model's, in subband order.
+                          Valid and data hold until the beat is taken.
+every link, both ways     A header must equal a pending expected message of its
+                          link and direction, and every following beat must
+                          match exactly. Messages of one kind keep their order.
+link credits              No beat without a credit, never more than 8 credits
+                          held, no beat or credit while the link is down. All 8
+                          credits are back in both directions after each group
+                          of subbands.
+link readies              After a node's peer ready falls, the node's ready on
+                          the other link falls within 8 cycles and stays low
+                          for 16 to 20 cycles. The ready on the same link stays
+                          high.
+core reset                From the fourth cycle after ``rst_n`` falls until it
+                          rises, the node's ready, valid and credit outputs are
+                          low. Out of reset no control output is unknown. The
+                          head's upstream and the tail's downstream link stay
+                          idle.
+head start rule           The head sends the Gram message of a subband only
+                          while fewer than two earlier subbands have neither
+                          eigenvectors nor an abort back on its ``dn_rx``.
+watchdog                  No beat on any port for 8,000 cycles, while work is
+                          outstanding and no port is held by the bench, is a
+                          deadlock. Each group of subbands has a time-out.
+registers after a run     STATUS at every node (core ready, its links up, not
+                          busy, no subband held), CTRL, LAYERS and SIGMA2 as
+                          written, ERROR (then cleared), DONE, and DONE plus
+                          ABORTS after aborts.
+========================  ======================================================
+
+Runs
+~~~~
+
+========================  ====================================================  ======
+Plusargs                  What the run does                                     Covers
+========================  ====================================================  ======
+``+test=chain``           Subbands 0 to 5 of the case at L = 8, the rows of     R16
+                          all six offered at once to every node. The
+                          precoder output of ``middle1`` stalls half of the
+                          time and is held for 5,000 cycles from its first
+                          beat, so that the eigenvectors of subband 1 and the
+                          Gram message of subband 2 both wait for its tiles.
+                          Its precoder rows of subband 1 must then start
+                          before it passes on the Gram message of subband 2.
+``+test=chain_reset``     Sixteen subbands at L = 2, then two at L = 8. The     R18
+                          head's core is reset while the Gram message of the
+                          second one is under way from ``middle1`` through
+                          ``middle2`` to the tail. ``middle2`` and the tail
+                          must drop their partial messages, the ready drop
+                          must pass from node to node, and the two subbands
+                          are aborted at every node. Two more at L = 8 must
+                          then complete exactly everywhere.
+``+test=chain_mismatch``  A change of L that reaches one node before a          R19
+                          subband starts and the others after it, first from
+                          8 to 2 with ``middle1`` written first, then from 2
+                          to 1 with ``middle2`` written first. Each
+                          mismatched subband must be aborted at every node
+                          and leave no subband held. Then eighteen subbands
+                          at L = 1, whose rows must take the slots of the two
+                          aborted subbands again without a cycle of waiting.
+========================  ====================================================  ======
+
+A core reset restarts the node's subband count at 0 while its neighbours
+keep theirs, and the specification gives no way to bring the counts
+together again. The reset run therefore brings every node to eighteen
+subbands before the reset, so that the counts agree after it.
+
+Readings of the specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chain bench takes the readings of the top-level bench and the
+following ones.
+
+* Every subband offered to a node ends in DONE or in ABORTS, so after
+  aborts the two counts add up to the subbands offered. No rows wait in a
+  buffer when a run resets a node.
+* The interface description leaves open what a node sends for a message
+  that is under way when its subband is aborted. Once an abort header for
+  the subband has been seen, the bench takes a zero beat in place of the
+  model's, as the strip controller guide gives it (section "Mismatch and
+  aborts"). Precoder rows cut by an abort are treated the same way.
+
+Results
+~~~~~~~
+
+=====================  =======  ======  ======
+Run                    Cycles   Time    Result
+=====================  =======  ======  ======
+``chain``              25,993   56 s    pass
+``chain_reset``        22,484   52 s    pass
+``chain_mismatch``     21,443   42 s    pass
+=====================  =======  ======  ======
+
+The times are those of the Verilator build at about 450 to 520 cycles a
+second for the four nodes, and the build itself takes about 8 minutes.
+
+In the chain run at most one earlier subband waited for eigenvectors when
+the head started a subband. ``middle1`` had the Gram message of subband 2
+from cycle 4,490 and the eigenvectors of subband 1 from cycle 7,906, both
+before its output was released at 9,065. Its precoder rows of subband 1
+began at 9,442 and the Gram message left at 9,748. Apart from the hold, no
+port was idle for more than 3,512 cycles.
+
+In the reset run ``middle1``, ``middle2`` and the tail each dropped their
+ready on the opposite link 6 cycles after their upstream peer's ready
+fell, for 16 cycles. ``middle2`` dropped a partial Gram message of 6 of
+its 33 beats and the tail one of 1 beat. Afterwards the three nodes read
+ERROR.abort, DONE 18 and ABORTS 2, the head DONE 2, and both later
+subbands matched the model at every node.
+
+In the mismatch run both middle nodes read ERROR 0x5 (mismatch and abort
+message) and the head and tail 0x4, with DONE 20 and ABORTS 2 at every
+node. The head and ``middle1`` filled the Gram messages of the aborted
+subbands with 34 and 2 zero beats, and the rows of subbands 19 and 21 were
+taken without a wait at every node.
+
+The interface description lets ``chan_in_ready`` fall only while the
+slot of the next subband is held and during reset. In every run the row
+beats of a subband offered while the node reads the channel-row buffer
+for another subband wait, for example 64 cycles at every node for
+subband 1 of the chain run, whose slot had never been used. The bench
+prints these waits and fails only on a wait of the rows that reuse the
+slot of an aborted subband. The order of jobs in the tiles is checked
+only in the case that the chain run sets up.
+
+Running the chain bench
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``tests/chain/run.sh`` from the project's root, or give it the names
+of the runs you want. It regenerates the chain case into
+``build/chain/case`` and stops if that differs from ``tests/cases/chain``,
+builds the bench in ``build/chain/vlt`` with Verilator (about 8 minutes on
+4 threads, skipped when nothing has changed), and runs each test with its
+progress lines. The last line gives the number of runs passed and failed,
+and each run's log is ``build/chain/TEST.log``. The chain bench runs in
+Verilator only.

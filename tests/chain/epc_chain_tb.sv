@@ -1,0 +1,1472 @@
+// Parakeet-EPC four-node chain testbench
+
+`timescale 1ns/1ps
+
+module epc_chain_tb;
+
+  import epc_chain_pkg::*;
+
+  localparam int NODES = 4;
+  localparam int LINKS = NODES - 1;
+  localparam int STREAMS = 2 * LINKS;
+
+  // register map
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_CTRL = 12'h004;
+  localparam bit [11:0] REG_LAYERS = 12'h008;
+  localparam bit [11:0] REG_SIGMA2 = 12'h00c;
+  localparam bit [11:0] REG_STATUS = 12'h010;
+  localparam bit [11:0] REG_ERROR = 12'h014;
+  localparam bit [11:0] REG_DONE = 12'h018;
+  localparam bit [11:0] REG_ABORTS = 12'h01c;
+  localparam bit [31:0] ID_VALUE = 32'h4550_4301;
+
+  // ERROR bits
+  localparam bit [31:0] ERROR_MISMATCH = 32'h1;
+  localparam bit [31:0] ERROR_ABORT = 32'h2;
+  localparam bit [31:0] ERROR_ABORT_MESSAGE = 32'h4;
+
+  localparam int ROLE_MIDDLE = 0;
+  localparam int ROLE_HEAD = 1;
+  localparam int ROLE_TAIL = 2;
+
+  localparam int KIND_GRAM = 1;
+  localparam int KIND_EIGEN = 2;
+  localparam int KIND_ABORT = 3;
+
+  // expected message states
+  localparam int PENDING = 0;
+  localparam int SEEN = 1;
+  localparam int VOID = 2;
+  localparam int DROPPED = 3;
+
+  localparam int SUBBAND_BEATS = 64;
+  localparam int BUFFER_SUBBANDS = 18;
+  localparam int MAX_SUBBANDS = 64;
+  localparam int MAX_CHAN = MAX_SUBBANDS * SUBBAND_BEATS;
+  localparam int MAX_STREAM = 2048;
+  localparam int MAX_MESSAGES = 64;
+  localparam int MAX_SLOTS = 32;
+  localparam int LINK_CREDITS = 8;
+  localparam bit [127:0] SENTINEL = {4{32'hbadc_0de5}};
+
+  // bench timing, in core clock cycles
+  localparam int RESET_LATENCY = 4;
+  localparam int CORE_RESET_CYCLES = 6;
+  localparam int CONFIG_SETTLE = 64;
+  localparam int QUIET_CYCLES = 100;
+  localparam int COPY_SETTLE_HCLK = 40;
+  localparam int STALL_LIMIT = 8000;
+  localparam int READY_DROP_CYCLES = 16;
+  localparam int READY_WATCH_CYCLES = 40;
+  localparam int HOLD_CYCLES = 5000;
+  localparam int REPORT_LIMIT = 30;
+
+  string       node_name [NODES] = '{"head", "middle1", "middle2", "tail"};
+  int          node_role [NODES] = '{ROLE_HEAD, ROLE_MIDDLE, ROLE_MIDDLE, ROLE_TAIL};
+
+  //--------------------------------------------------------------------------
+  // Clocks
+
+  string       test_name;
+  real         period_ns = 1.01725;
+  real         hclk_half_ns = 2.0;
+
+  logic        clk = 1'b0;
+  logic        hclk = 1'b0;
+
+  initial begin : core_clock
+    real high_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = period_ns / 2.0;
+    forever begin
+      #(high_ns) clk = 1'b1;
+      #(period_ns - high_ns) clk = 1'b0;
+    end
+  end
+
+  // Start hclk off the core clock's grid so that its phase drifts.
+  initial begin : fabric_clock
+    #(1.3);
+    forever begin
+      #(hclk_half_ns) hclk = 1'b1;
+      #(hclk_half_ns) hclk = 1'b0;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Nodes and links
+
+  logic [NODES-1:0] rst_n = '0;
+
+  logic [127:0] chan_in_data [NODES];
+  logic         chan_in_valid [NODES];
+  wire          chan_in_ready [NODES];
+  wire  [127:0] prec_out_data [NODES];
+  wire          prec_out_valid [NODES];
+  logic         prec_out_ready [NODES];
+  logic [127:0] up_rx_data [NODES];
+  logic         up_rx_valid [NODES];
+  wire          up_rx_credit [NODES];
+  wire  [127:0] up_tx_data [NODES];
+  wire          up_tx_valid [NODES];
+  logic         up_tx_credit [NODES];
+  wire          up_node_ready [NODES];
+  logic         up_peer_ready [NODES];
+  wire  [127:0] dn_tx_data [NODES];
+  wire          dn_tx_valid [NODES];
+  logic         dn_tx_credit [NODES];
+  logic [127:0] dn_rx_data [NODES];
+  logic         dn_rx_valid [NODES];
+  wire          dn_rx_credit [NODES];
+  wire          dn_node_ready [NODES];
+  logic         dn_peer_ready [NODES];
+
+  initial begin
+    for (int n = 0; n < NODES; n++) begin
+      chan_in_data[n] = '0;
+      chan_in_valid[n] = 1'b0;
+      prec_out_ready[n] = 1'b0;
+      up_rx_data[n] = '0;
+      up_rx_valid[n] = 1'b0;
+      up_tx_credit[n] = 1'b0;
+      up_peer_ready[n] = 1'b0;
+      dn_rx_data[n] = '0;
+      dn_rx_valid[n] = 1'b0;
+      dn_tx_credit[n] = 1'b0;
+      dn_peer_ready[n] = 1'b0;
+    end
+  end
+
+  // Pass every link signal on at the falling edge, up_* of node n + 1 to
+  // dn_* of node n. A port register changes only at the rising edge, so the
+  // neighbour sees it in the same cycle as over a wire, and no simulator
+  // can order a gated clock in one node against a flop of the next. The
+  // head's upstream link and the tail's downstream link stay idle and down.
+  task automatic relay_links();
+    for (int n = 0; n < NODES - 1; n++) begin
+      up_rx_data[n + 1] = dn_tx_data[n];
+      up_rx_valid[n + 1] = dn_tx_valid[n];
+      up_peer_ready[n + 1] = dn_node_ready[n];
+      dn_tx_credit[n] = up_rx_credit[n + 1];
+      dn_rx_data[n] = up_tx_data[n + 1];
+      dn_rx_valid[n] = up_tx_valid[n + 1];
+      dn_peer_ready[n] = up_node_ready[n + 1];
+      up_tx_credit[n + 1] = dn_rx_credit[n];
+    end
+  endtask
+
+  for (genvar n = 0; n < NODES; n++) begin : node
+    wire        hresetn;
+    wire        ahb_hsel;
+    wire [11:0] ahb_haddr;
+    wire [1:0]  ahb_htrans;
+    wire        ahb_hwrite;
+    wire [2:0]  ahb_hsize;
+    wire [2:0]  ahb_hburst;
+    wire [3:0]  ahb_hprot;
+    wire [31:0] ahb_hwdata;
+    wire        ahb_hready;
+    wire        ahb_hreadyout;
+    wire [31:0] ahb_hrdata;
+    wire        ahb_hresp;
+
+    epc_top dut (
+      .clk            (clk),
+      .hclk           (hclk),
+      .rst_n          (rst_n[n]),
+      .hresetn        (hresetn),
+      .chan_in_data   (chan_in_data[n]),
+      .chan_in_valid  (chan_in_valid[n]),
+      .chan_in_ready  (chan_in_ready[n]),
+      .prec_out_data  (prec_out_data[n]),
+      .prec_out_valid (prec_out_valid[n]),
+      .prec_out_ready (prec_out_ready[n]),
+      .up_rx_data     (up_rx_data[n]),
+      .up_rx_valid    (up_rx_valid[n]),
+      .up_rx_credit   (up_rx_credit[n]),
+      .up_tx_data     (up_tx_data[n]),
+      .up_tx_valid    (up_tx_valid[n]),
+      .up_tx_credit   (up_tx_credit[n]),
+      .up_node_ready  (up_node_ready[n]),
+      .up_peer_ready  (up_peer_ready[n]),
+      .dn_tx_data     (dn_tx_data[n]),
+      .dn_tx_valid    (dn_tx_valid[n]),
+      .dn_tx_credit   (dn_tx_credit[n]),
+      .dn_rx_data     (dn_rx_data[n]),
+      .dn_rx_valid    (dn_rx_valid[n]),
+      .dn_rx_credit   (dn_rx_credit[n]),
+      .dn_node_ready  (dn_node_ready[n]),
+      .dn_peer_ready  (dn_peer_ready[n]),
+      .ahb_hsel       (ahb_hsel),
+      .ahb_haddr      (ahb_haddr),
+      .ahb_htrans     (ahb_htrans),
+      .ahb_hwrite     (ahb_hwrite),
+      .ahb_hsize      (ahb_hsize),
+      .ahb_hburst     (ahb_hburst),
+      .ahb_hprot      (ahb_hprot),
+      .ahb_hwdata     (ahb_hwdata),
+      .ahb_hready     (ahb_hready),
+      .ahb_hreadyout  (ahb_hreadyout),
+      .ahb_hrdata     (ahb_hrdata),
+      .ahb_hresp      (ahb_hresp),
+      .scan_en        (1'b0),
+      .test_mode      (1'b0),
+      .scan_in        ('0),
+      .scan_out       ()
+    );
+
+    epc_ahb_master ahb (
+      .hclk      (hclk),
+      .hresetn   (hresetn),
+      .hsel      (ahb_hsel),
+      .haddr     (ahb_haddr),
+      .htrans    (ahb_htrans),
+      .hwrite    (ahb_hwrite),
+      .hsize     (ahb_hsize),
+      .hburst    (ahb_hburst),
+      .hprot     (ahb_hprot),
+      .hwdata    (ahb_hwdata),
+      .hready    (ahb_hready),
+      .hreadyout (ahb_hreadyout),
+      .hrdata    (ahb_hrdata),
+      .hresp     (ahb_hresp)
+    );
+  end
+
+  link_monitor  links [LINKS];
+  row_feeder    feeders [NODES];
+  precoder_sink sinks [NODES];
+
+  initial begin
+    for (int l = 0; l < LINKS; l++)
+      links[l] = new($sformatf("%s-%s", node_name[l], node_name[l + 1]));
+    for (int n = 0; n < NODES; n++) begin
+      feeders[n] = new();
+      sinks[n] = new(node_name[n], 32'(n + 1) * 32'h9e37_79b9);
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Register access by node
+
+  task automatic reg_write(input int n, input bit [11:0] addr, input bit [31:0] data);
+    case (n)
+      0: node[0].ahb.write(addr, data);
+      1: node[1].ahb.write(addr, data);
+      2: node[2].ahb.write(addr, data);
+      default: node[3].ahb.write(addr, data);
+    endcase
+  endtask
+
+  task automatic reg_read(input int n, input bit [11:0] addr, output bit [31:0] data);
+    case (n)
+      0: node[0].ahb.read(addr, data);
+      1: node[1].ahb.read(addr, data);
+      2: node[2].ahb.read(addr, data);
+      default: node[3].ahb.read(addr, data);
+    endcase
+  endtask
+
+  task automatic reg_check(input int n, input bit [11:0] addr, input bit [31:0] expected,
+                           input bit [31:0] mask, input string name);
+    string label;
+    label = $sformatf("%s %s", node_name[n], name);
+    case (n)
+      0: node[0].ahb.read_check(addr, expected, mask, label);
+      1: node[1].ahb.read_check(addr, expected, mask, label);
+      2: node[2].ahb.read_check(addr, expected, mask, label);
+      default: node[3].ahb.read_check(addr, expected, mask, label);
+    endcase
+  endtask
+
+  task automatic fabric_reset_release(input int n);
+    case (n)
+      0: node[0].ahb.release_reset();
+      1: node[1].ahb.release_reset();
+      2: node[2].ahb.release_reset();
+      default: node[3].ahb.release_reset();
+    endcase
+  endtask
+
+  task automatic wait_hclk(input int count);
+    node[0].ahb.wait_cycles(count);
+  endtask
+
+  function automatic int bus_errors(input int n, output string first);
+    case (n)
+      0: begin first = node[0].ahb.first_error; return node[0].ahb.errors; end
+      1: begin first = node[1].ahb.first_error; return node[1].ahb.errors; end
+      2: begin first = node[2].ahb.first_error; return node[2].ahb.errors; end
+      default: begin first = node[3].ahb.first_error; return node[3].ahb.errors; end
+    endcase
+  endfunction
+
+  function automatic longint bus_transfers(input int n);
+    case (n)
+      0: return node[0].ahb.transfers_done;
+      1: return node[1].ahb.transfers_done;
+      2: return node[2].ahb.transfers_done;
+      default: return node[3].ahb.transfers_done;
+    endcase
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Reporting
+
+  longint      cycle = 0;
+  longint      cycle_limit = 100000;
+  int          errors = 0;
+  string       first_error;
+
+  task automatic report(input string text, input bit always_print = 1'b0);
+    errors++;
+    if (errors == 1)
+      first_error = $sformatf("cycle %0d: %s", cycle, text);
+    if (errors <= REPORT_LIMIT || always_print)
+      $display("FAIL cycle %0d: %s", cycle, text);
+  endtask
+
+  task automatic note(input string text);
+    $display("[%0d] %s", cycle, text);
+  endtask
+
+  longint      longest_quiet = 0;
+
+
+  task automatic finish_run();
+    int total;
+    int count;
+    string reason;
+    string first;
+
+    for (int l = 0; l < LINKS; l++)
+      note($sformatf("%s link: %0d beats down, %0d up, %0d and %0d credits, %0d drops", links[l].name,
+                     links[l].beats[0], links[l].beats[1], links[l].credit_pulses[0],
+                     links[l].credit_pulses[1], links[l].link_drops));
+    for (int n = 0; n < NODES; n++)
+      note($sformatf("%s: %0d row beats (%0d cycles waiting), %0d precoder beats (%0d cycles stalled), %s",
+                     node_name[n], feeders[n].beats_taken, feeders[n].total_waits(), sinks[n].beats_taken,
+                     sinks[n].stalled_cycles, $sformatf("%0d register transfers", bus_transfers(n))));
+    for (int l = 0; l < LINKS; l++)
+      if (padded_beats[2 * l] + padded_beats[2 * l + 1] > 0)
+        note($sformatf("%s link: %0d and %0d zero beats after an abort", links[l].name,
+                       padded_beats[2 * l], padded_beats[2 * l + 1]));
+    for (int n = 0; n < NODES; n++)
+      if (feeders[n].total_waits() > 0)
+        note($sformatf("%s: row beats waited in subbands (cycles)%s", node_name[n], feeders[n].describe_waits()));
+    note($sformatf("longest time without a beat on any port: %0d cycles", longest_quiet));
+
+    total = errors;
+    reason = first_error;
+    for (int l = 0; l < LINKS; l++) begin
+      total += links[l].errors;
+      if (reason == "")
+        reason = links[l].first_error;
+    end
+    for (int n = 0; n < NODES; n++) begin
+      total += sinks[n].errors;
+      if (reason == "")
+        reason = sinks[n].first_error;
+      count = bus_errors(n, first);
+      total += count;
+      if (reason == "")
+        reason = first;
+    end
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d failed checks, first at %s", total, reason);
+    $finish;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Chain case
+
+  bit [31:0]   setup_word [NODES][0:15];
+  bit [31:0]   layer_word [NODES][0:MAX_SUBBANDS-1];
+  bit [127:0]  chan_file [NODES][0:MAX_CHAN-1];
+  bit [127:0]  prec_file [NODES][0:MAX_CHAN-1];
+  bit [127:0]  tx_file [NODES][0:1][0:MAX_STREAM-1];
+  int          prec_start [NODES][0:MAX_SUBBANDS-1];
+  int          case_subbands = 0;
+  bit [31:0]   case_sigma2 = '0;
+
+  // messages of each node's dn_tx (0) and up_tx (1) file
+  int          file_messages [NODES][0:1];
+  int          file_start [NODES][0:1][0:MAX_MESSAGES-1];
+  int          file_length [NODES][0:1][0:MAX_MESSAGES-1];
+  int          file_subband [NODES][0:1][0:MAX_MESSAGES-1];
+
+  bit [31:0]   scratch_word [0:MAX_SUBBANDS];
+  bit [127:0]  scratch_beat [0:MAX_CHAN];
+
+  function automatic int header_kind(input bit [127:0] header);
+    return int'(header[3:0]);
+  endfunction
+
+  function automatic int header_subband(input bit [127:0] header);
+    return int'(header[8:4]);
+  endfunction
+
+  function automatic int header_layers(input bit [127:0] header);
+    return int'(header[13:9]);
+  endfunction
+
+  function automatic int message_length(input bit [127:0] header);
+    int layers;
+    int width;
+    int quads;
+    layers = header_layers(header);
+    if (layers < 1 || layers > 16 || header[127:20] != '0)
+      return -1;
+    width = layers + layers % 2;
+    quads = (width + 3) / 4;
+    case (header_kind(header))
+      KIND_GRAM: return 1 + width * width / 2;
+      KIND_EIGEN: return 1 + width * quads + quads;
+      KIND_ABORT: return 1;
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic string describe_header(input bit [127:0] header);
+    string kind;
+    case (header_kind(header))
+      KIND_GRAM: kind = "Gram";
+      KIND_EIGEN: kind = "eigenvector";
+      KIND_ABORT: kind = "abort";
+      default: kind = $sformatf("kind %0d", header_kind(header));
+    endcase
+    return $sformatf("%s header of subband %0d, L=%0d, shift %0d", kind, header_subband(header),
+                     header_layers(header), $signed(header[19:14]));
+  endfunction
+
+  // Read a file and check its length
+  task automatic read_beats(input string path, input int count, input int size);
+    for (int i = 0; i <= size; i++)
+      scratch_beat[i] = SENTINEL;
+    $readmemh(path, scratch_beat);
+    if (count > size)
+      report($sformatf("%s has %0d beats, more than the bench holds", path, count));
+    else if (count == 0 && (scratch_beat[0] !== '0 || scratch_beat[1] !== SENTINEL))
+      report($sformatf("%s should hold the single line 0", path));
+    else if (count > 0 && (scratch_beat[count - 1] === SENTINEL || scratch_beat[count] !== SENTINEL))
+      report($sformatf("%s does not hold the %0d beats that setup.hex states", path, count));
+  endtask
+
+  task automatic load_case();
+    string folder;
+    int outputs;
+    int position;
+    int length;
+    int index;
+    bit [127:0] header;
+
+    for (int n = 0; n < NODES; n++) begin
+      folder = {"tests/cases/chain/", node_name[n]};
+
+      for (int i = 0; i <= MAX_SUBBANDS; i++)
+        scratch_word[i] = SENTINEL[31:0];
+      $readmemh({folder, "/setup.hex"}, scratch_word);
+      for (int i = 0; i < 16; i++)
+        setup_word[n][i] = scratch_word[i];
+      if (setup_word[n][7] === SENTINEL[31:0] || setup_word[n][8] !== SENTINEL[31:0])
+        report($sformatf("%s/setup.hex does not hold eight words", folder));
+      if (int'(setup_word[n][0]) != node_role[n])
+        report($sformatf("%s/setup.hex gives role %0d", folder, setup_word[n][0]));
+      if (n == 0) begin
+        case_subbands = int'(setup_word[n][2]);
+        case_sigma2 = setup_word[n][1];
+      end else if (int'(setup_word[n][2]) != case_subbands || setup_word[n][1] != case_sigma2) begin
+        report($sformatf("%s/setup.hex disagrees with the head's", folder));
+      end
+      if (case_subbands < 1 || case_subbands > MAX_SUBBANDS) begin
+        report($sformatf("%s/setup.hex gives %0d subbands", folder, case_subbands));
+        finish_run();
+      end
+
+      for (int i = 0; i <= MAX_SUBBANDS; i++)
+        scratch_word[i] = SENTINEL[31:0];
+      $readmemh({folder, "/layers.hex"}, scratch_word);
+      if (scratch_word[case_subbands - 1] === SENTINEL[31:0] || scratch_word[case_subbands] !== SENTINEL[31:0])
+        report($sformatf("%s/layers.hex does not hold %0d words", folder, case_subbands));
+      outputs = 0;
+      for (int s = 0; s < MAX_SUBBANDS; s++) begin
+        layer_word[n][s] = scratch_word[s];
+        prec_start[n][s] = -1;
+        if (s < case_subbands && scratch_word[s][8]) begin
+          prec_start[n][s] = outputs * SUBBAND_BEATS;
+          outputs++;
+        end
+      end
+
+      read_beats({folder, "/chan.hex"}, int'(setup_word[n][3]), MAX_CHAN);
+      if (int'(setup_word[n][3]) != case_subbands * SUBBAND_BEATS)
+        report($sformatf("%s/chan.hex holds %0d beats for %0d subbands", folder, setup_word[n][3],
+                         case_subbands));
+      for (int i = 0; i < MAX_CHAN; i++)
+        chan_file[n][i] = scratch_beat[i];
+      read_beats({folder, "/prec.hex"}, int'(setup_word[n][6]), MAX_CHAN);
+      if (int'(setup_word[n][6]) != outputs * SUBBAND_BEATS)
+        report($sformatf("%s/prec.hex holds %0d beats for %0d subbands with output", folder,
+                         setup_word[n][6], outputs));
+      for (int i = 0; i < MAX_CHAN; i++)
+        prec_file[n][i] = scratch_beat[i];
+
+      // split the link files into messages, each tied to its case subband
+      for (int which = 0; which < 2; which++) begin
+        read_beats({folder, which == 0 ? "/dn_tx.hex" : "/up_tx.hex"}, int'(setup_word[n][4 + which]),
+                   MAX_STREAM);
+        for (int i = 0; i < MAX_STREAM; i++)
+          tx_file[n][which][i] = scratch_beat[i];
+        file_messages[n][which] = 0;
+        position = 0;
+        index = 0;
+        while (position < int'(setup_word[n][4 + which])) begin
+          header = tx_file[n][which][position];
+          length = message_length(header);
+          if (length < 0 || file_messages[n][which] >= MAX_MESSAGES) begin
+            report($sformatf("%s link file %0d: beat %0d is not a header", folder, which, position));
+            break;
+          end
+          while (index % BUFFER_SUBBANDS != header_subband(header) && index < case_subbands)
+            index++;
+          if (index >= case_subbands)
+            report($sformatf("%s link file %0d: %s out of order", folder, which, describe_header(header)));
+          file_start[n][which][file_messages[n][which]] = position;
+          file_length[n][which][file_messages[n][which]] = length;
+          file_subband[n][which][file_messages[n][which]] = index;
+          file_messages[n][which]++;
+          position += length;
+        end
+        if (position != int'(setup_word[n][4 + which]))
+          report($sformatf("%s link file %0d ends inside a message", folder, which));
+      end
+    end
+    note($sformatf("chain case: %0d subbands, sigma2 0x%08h, seed 0x%08h", case_subbands, case_sigma2,
+                   setup_word[0][7]));
+  endtask
+
+  function automatic int case_layers(input int n, input int subband);
+    return int'(layer_word[n][subband][4:0]);
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Run window: slot k of a run is case subband run_first + k, and every
+  // node numbers it k mod 18.
+
+  int          run_first = 0;
+  int          run_slots = 0;
+  bit          slot_void [0:MAX_SLOTS-1];
+  bit          slot_fed [0:MAX_SLOTS-1];
+  longint      head_gram_cycle [0:MAX_SLOTS-1];
+  longint      head_resolved [0:MAX_SLOTS-1];
+  longint      prec_first [NODES][0:MAX_SLOTS-1];
+  longint      prec_last [NODES][0:MAX_SLOTS-1];
+  longint      rows_done [NODES][0:MAX_SLOTS-1];
+  int          head_most_waiting = 0;
+
+  // messages expected on each stream, 2 l for downstream and 2 l + 1 for
+  // upstream on link l
+  bit [127:0]  expect_beat [STREAMS][0:MAX_STREAM-1];
+  int          expect_beats [STREAMS];
+  int          expect_messages [STREAMS];
+  int          expect_start [STREAMS][0:MAX_MESSAGES-1];
+  int          expect_length [STREAMS][0:MAX_MESSAGES-1];
+  int          expect_kind [STREAMS][0:MAX_MESSAGES-1];
+  int          expect_slot [STREAMS][0:MAX_MESSAGES-1];
+  int          expect_state [STREAMS][0:MAX_MESSAGES-1];
+  longint      expect_first [STREAMS][0:MAX_MESSAGES-1];
+  longint      expect_last [STREAMS][0:MAX_MESSAGES-1];
+  bit          receive_active [STREAMS];
+  int          receive_message [STREAMS];
+  int          receive_position [STREAMS];
+  int          receive_length [STREAMS];
+  int          partial_drops [STREAMS];
+  int          padded_beats [STREAMS];
+  int          padded_message [STREAMS];
+  longint      abort_seen [0:MAX_SLOTS-1];
+  int          mismatch_reports = 0;
+
+  // precoder output order at each node
+  int          prec_order [NODES][0:MAX_SLOTS-1];
+  int          prec_slots [NODES];
+  int          prec_position [NODES];
+  int          prec_beat [NODES];
+
+  function automatic string stream_name(input int stream);
+    return {links[stream / 2].name, " ", links[stream / 2].direction_name(stream % 2)};
+  endfunction
+
+  task automatic add_expected(input int stream, input int n, input int which, input int message, input int slot);
+    int index;
+    bit [127:0] header;
+    index = expect_messages[stream];
+    if (index >= MAX_MESSAGES || expect_beats[stream] + file_length[n][which][message] > MAX_STREAM) begin
+      report("expected messages exceed the bench's tables");
+      return;
+    end
+    header = tx_file[n][which][file_start[n][which][message]];
+    header[8:4] = 5'(slot % BUFFER_SUBBANDS);
+    expect_start[stream][index] = expect_beats[stream];
+    expect_length[stream][index] = file_length[n][which][message];
+    expect_kind[stream][index] = header_kind(header);
+    expect_slot[stream][index] = slot;
+    expect_state[stream][index] = PENDING;
+    expect_first[stream][index] = -1;
+    expect_last[stream][index] = -1;
+    expect_beat[stream][expect_beats[stream]] = header;
+    for (int i = 1; i < file_length[n][which][message]; i++)
+      expect_beat[stream][expect_beats[stream] + i] = tx_file[n][which][file_start[n][which][message] + i];
+    expect_beats[stream] += file_length[n][which][message];
+    expect_messages[stream]++;
+  endtask
+
+  // Find the first or last beat of a message
+  function automatic longint message_cycle(input int stream, input int kind, input int slot, input bit last);
+    for (int m = 0; m < expect_messages[stream]; m++)
+      if (expect_kind[stream][m] == kind && expect_slot[stream][m] == slot && expect_state[stream][m] == SEEN)
+        return last ? expect_last[stream][m] : expect_first[stream][m];
+    return -1;
+  endfunction
+
+  // Prepare the expected streams of a window
+  task automatic start_window(input int first, input int count);
+    int slot;
+    if (first + count > case_subbands || count > MAX_SLOTS) begin
+      report($sformatf("window of %0d subbands from %0d is outside the case", count, first));
+      finish_run();
+    end
+    run_first = first;
+    run_slots = count;
+    for (int k = 0; k < MAX_SLOTS; k++) begin
+      slot_void[k] = 1'b0;
+      slot_fed[k] = 1'b0;
+      head_gram_cycle[k] = -1;
+      head_resolved[k] = -1;
+      abort_seen[k] = -1;
+      for (int n = 0; n < NODES; n++) begin
+        prec_first[n][k] = -1;
+        prec_last[n][k] = -1;
+        rows_done[n][k] = -1;
+      end
+    end
+
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      expect_beats[stream] = 0;
+      expect_messages[stream] = 0;
+      receive_active[stream] = 1'b0;
+      partial_drops[stream] = 0;
+      padded_beats[stream] = 0;
+    end
+    for (int l = 0; l < LINKS; l++) begin
+      for (int m = 0; m < file_messages[l][0]; m++) begin
+        slot = file_subband[l][0][m] - first;
+        if (slot >= 0 && slot < count)
+          add_expected(2 * l, l, 0, m, slot);
+      end
+      for (int m = 0; m < file_messages[l + 1][1]; m++) begin
+        slot = file_subband[l + 1][1][m] - first;
+        if (slot >= 0 && slot < count)
+          add_expected(2 * l + 1, l + 1, 1, m, slot);
+      end
+    end
+
+    for (int n = 0; n < NODES; n++) begin
+      prec_slots[n] = 0;
+      prec_position[n] = 0;
+      prec_beat[n] = 0;
+      for (int k = 0; k < count; k++)
+        if (prec_start[n][first + k] >= 0) begin
+          prec_order[n][prec_slots[n]] = k;
+          prec_slots[n]++;
+        end
+    end
+    note($sformatf("window: case subbands %0d to %0d, %0d/%0d/%0d/%0d precoder subbands at the nodes",
+                   first, first + count - 1, prec_slots[0], prec_slots[1], prec_slots[2], prec_slots[3]));
+  endtask
+
+  // Check the layer counts of a slot
+  task automatic require_layers(input int slot, input int head, input int middle1, input int middle2,
+                                input int tail);
+    int wanted [NODES];
+    wanted = '{head, middle1, middle2, tail};
+    for (int n = 0; n < NODES; n++)
+      if (case_layers(n, run_first + slot) != wanted[n])
+        report($sformatf("case subband %0d has L=%0d at %s, the run needs %0d", run_first + slot,
+                         case_layers(n, run_first + slot), node_name[n], wanted[n]));
+  endtask
+
+  // Offer rows at every node
+  task automatic feed(input int from, input int to);
+    for (int k = from; k <= to; k++) begin
+      if (slot_fed[k])
+        report($sformatf("slot %0d fed twice", k));
+      slot_fed[k] = 1'b1;
+      for (int n = 0; n < NODES; n++)
+        for (int i = 0; i < SUBBAND_BEATS; i++)
+          feeders[n].send(chan_file[n][(run_first + k) * SUBBAND_BEATS + i], k, i == SUBBAND_BEATS - 1);
+    end
+    note($sformatf("rows of subbands %0d to %0d offered at every node", from, to));
+  endtask
+
+  // Mark aborted slots
+  task automatic void_slots(input int from, input int to);
+    for (int k = from; k <= to; k++) begin
+      slot_void[k] = 1'b1;
+      for (int stream = 0; stream < STREAMS; stream++)
+        for (int m = 0; m < expect_messages[stream]; m++)
+          if (expect_slot[stream][m] == k && expect_state[stream][m] == PENDING)
+            expect_state[stream][m] = VOID;
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Scoreboard of link messages
+
+  bit          drops_allowed = 1'b0;
+  bit          trace = 1'b0;
+
+  task automatic receive_beat(input int stream, input bit [127:0] beat, input longint at);
+    int message;
+    int slot;
+    int waiting;
+    bit [127:0] expected;
+
+    if (!receive_active[stream]) begin
+      if (trace)
+        note($sformatf("%s: %s", stream_name(stream), describe_header(beat)));
+
+      // a header must match a pending message, or one of an aborted subband
+      message = -1;
+      for (int pass = 0; pass < 2 && message < 0; pass++)
+        for (int m = 0; m < expect_messages[stream] && message < 0; m++)
+          if (expect_state[stream][m] == (pass == 0 ? PENDING : VOID) &&
+              expect_beat[stream][expect_start[stream][m]] === beat)
+            message = m;
+      receive_active[stream] = 1'b1;
+      receive_message[stream] = message;
+      receive_position[stream] = 0;
+      if (message < 0) begin
+        report($sformatf("%s: unexpected message, %s (%032h)", stream_name(stream), describe_header(beat), beat));
+        receive_length[stream] = message_length(beat) > 0 ? message_length(beat) : 1;
+      end else begin
+        receive_length[stream] = expect_length[stream][message];
+        slot = expect_slot[stream][message];
+        expect_first[stream][message] = at;
+        for (int m = 0; m < message; m++)
+          if (expect_state[stream][m] == PENDING && expect_kind[stream][m] == expect_kind[stream][message])
+            report($sformatf("%s: %s came before an earlier message of its kind", stream_name(stream),
+                             describe_header(beat)));
+
+        // the head starts only while fewer than two subbands wait for eigenvectors
+        if (stream == 0 && header_kind(beat) == KIND_GRAM) begin
+          waiting = 0;
+          for (int k = 0; k < slot; k++)
+            if (!slot_void[k] && head_resolved[k] < 0)
+              waiting++;
+          if (waiting > head_most_waiting)
+            head_most_waiting = waiting;
+          head_gram_cycle[slot] = at;
+          if (waiting >= 2)
+            report($sformatf("head started subband %0d while %0d subbands waited for eigenvectors", slot, waiting));
+        end
+        if (stream == 1 && header_kind(beat) != KIND_GRAM && head_resolved[slot] < 0)
+          head_resolved[slot] = at;
+        if (header_kind(beat) == KIND_ABORT && abort_seen[slot] < 0)
+          abort_seen[slot] = at;
+      end
+    end else if (receive_message[stream] >= 0) begin
+      message = receive_message[stream];
+      slot = expect_slot[stream][message];
+      expected = expect_beat[stream][expect_start[stream][message] + receive_position[stream]];
+      if (expected !== beat && beat === '0 && abort_seen[slot] >= 0 && at > abort_seen[slot]) begin
+        if (padded_beats[stream] == 0 || padded_message[stream] != message)
+          note($sformatf("%s: message of subband %0d filled with zero beats after its abort", stream_name(stream),
+                         slot));
+        padded_beats[stream]++;
+        padded_message[stream] = message;
+      end else if (expected !== beat) begin
+        mismatch_reports++;
+        if (mismatch_reports <= 8)
+          report($sformatf("%s: beat %0d of %s: got %032h, expected %032h", stream_name(stream),
+                           receive_position[stream],
+                           describe_header(expect_beat[stream][expect_start[stream][message]]), beat, expected));
+        else
+          errors++;
+      end
+    end
+
+    receive_position[stream]++;
+    if (receive_position[stream] >= receive_length[stream]) begin
+      receive_active[stream] = 1'b0;
+      if (receive_message[stream] >= 0) begin
+        expect_state[stream][receive_message[stream]] = SEEN;
+        expect_last[stream][receive_message[stream]] = at;
+      end
+    end
+  endtask
+
+  task automatic receive_drop(input int stream);
+    int message;
+    if (!drops_allowed)
+      report($sformatf("%s went down", stream_name(stream)));
+    if (receive_active[stream]) begin
+      message = receive_message[stream];
+      partial_drops[stream]++;
+      note($sformatf("%s: partial message dropped as the link went down, %0d of %0d beats", stream_name(stream),
+                     receive_position[stream], receive_length[stream]));
+      if (message >= 0) begin
+        if (!slot_void[expect_slot[stream][message]])
+          report($sformatf("%s: a message of subband %0d was cut off, which was not aborted", stream_name(stream),
+                           expect_slot[stream][message]));
+        expect_state[stream][message] = DROPPED;
+      end
+      receive_active[stream] = 1'b0;
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Precoder scoreboard
+
+  task automatic accept_prec(input int n, input bit [127:0] beat, input longint at);
+    int slot;
+    bit [127:0] expected;
+    while (prec_position[n] < prec_slots[n] && prec_beat[n] == 0 && slot_void[prec_order[n][prec_position[n]]])
+      prec_position[n]++;
+    if (prec_position[n] >= prec_slots[n]) begin
+      report($sformatf("%s: unexpected precoder beat %032h", node_name[n], beat));
+      return;
+    end
+    slot = prec_order[n][prec_position[n]];
+    expected = prec_file[n][prec_start[n][run_first + slot] + prec_beat[n]];
+    if (beat !== expected && !(slot_void[slot] && beat === '0)) begin
+      mismatch_reports++;
+      if (mismatch_reports <= 8)
+        report($sformatf("%s: precoder beat %0d of subband %0d (antenna %0d): got %032h, expected %032h",
+                         node_name[n], prec_beat[n], slot, prec_beat[n] / 4, beat, expected));
+      else
+        errors++;
+    end
+    if (prec_beat[n] == 0)
+      prec_first[n][slot] = at;
+    prec_beat[n]++;
+    if (prec_beat[n] == SUBBAND_BEATS) begin
+      prec_last[n][slot] = at;
+      prec_beat[n] = 0;
+      prec_position[n]++;
+      if (slot_void[slot])
+        note($sformatf("%s: precoder rows of subband %0d cut by its abort and filled", node_name[n], slot));
+      else if (all_precoders_out(slot))
+        note($sformatf("subband %0d (case %0d, L=%0d): precoder rows out at every node", slot, run_first + slot,
+                       case_layers(0, run_first + slot)));
+    end
+  endtask
+
+  function automatic bit all_precoders_out(input int slot);
+    for (int n = 0; n < NODES; n++)
+      if (prec_start[n][run_first + slot] >= 0 && prec_last[n][slot] < 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Bench step on every falling clock edge
+
+  bit          checks_on = 1'b0;
+  int          reset_low_cycles [NODES] = '{default: 0};
+  bit          reset_reported [NODES] = '{default: 0};
+  bit          unknown_reported [NODES] = '{default: 0};
+  bit          open_end_reported = 1'b0;
+
+  // ready drop watches, side 0 upstream and 1 downstream
+  logic        peer_before [NODES][0:1];
+  int          watch_age [NODES][0:1];
+  int          watch_fall [NODES][0:1];
+  int          watch_rise [NODES][0:1];
+  bit          watch_same_reported [NODES][0:1];
+  int          watches_passed [NODES] = '{default: 0};
+
+  // progress watchdog and the precoder hold
+  bit          watching = 1'b0;
+  longint      last_progress = 0;
+  int          hold_node = -1;
+  int          hold_state = 0;
+  int          hold_left = 0;
+  longint      hold_release = -1;
+
+  event        bench_step;
+
+  initial begin
+    for (int n = 0; n < NODES; n++)
+      for (int side = 0; side < 2; side++) begin
+        peer_before[n][side] = 1'b0;
+        watch_age[n][side] = -1;
+      end
+  end
+
+  function automatic bit node_active(input int n);
+    return checks_on && rst_n[n] && reset_low_cycles[n] == 0;
+  endfunction
+
+  function automatic string side_name(input int side);
+    if (side == 0)
+      return "upstream";
+    return "downstream";
+  endfunction
+
+  // Watch the opposite ready after a peer falls
+  task automatic step_ready_watch(input int n);
+    logic peer [0:1];
+    logic opposite;
+    logic same;
+    peer[0] = up_peer_ready[n];
+    peer[1] = dn_peer_ready[n];
+    for (int side = 0; side < 2; side++) begin
+      if (node_active(n) && watch_age[n][side] < 0 && peer_before[n][side] === 1'b1 && peer[side] !== 1'b1 &&
+          up_node_ready[n] === 1'b1 && dn_node_ready[n] === 1'b1) begin
+        watch_age[n][side] = 0;
+        watch_fall[n][side] = -1;
+        watch_rise[n][side] = -1;
+        watch_same_reported[n][side] = 1'b0;
+        note($sformatf("%s: %s peer's ready fell", node_name[n], side_name(side)));
+      end
+      peer_before[n][side] = peer[side];
+      if (watch_age[n][side] < 0)
+        continue;
+
+      watch_age[n][side]++;
+      opposite = side == 0 ? dn_node_ready[n] : up_node_ready[n];
+      same = side == 0 ? up_node_ready[n] : dn_node_ready[n];
+      if (same !== 1'b1 && !watch_same_reported[n][side]) begin
+        report($sformatf("%s: ready on the link of the fallen peer dropped too", node_name[n]));
+        watch_same_reported[n][side] = 1'b1;
+      end
+      if (watch_fall[n][side] < 0 && opposite !== 1'b1)
+        watch_fall[n][side] = watch_age[n][side];
+      if (watch_fall[n][side] >= 0 && watch_rise[n][side] < 0 && opposite === 1'b1)
+        watch_rise[n][side] = watch_age[n][side];
+      if (watch_age[n][side] >= READY_WATCH_CYCLES) begin
+        if (watch_fall[n][side] < 0 || watch_fall[n][side] > 8)
+          report($sformatf("%s: opposite ready did not fall within 8 cycles of the peer's", node_name[n]));
+        else if (watch_rise[n][side] < 0 || watch_rise[n][side] - watch_fall[n][side] < READY_DROP_CYCLES ||
+                 watch_rise[n][side] - watch_fall[n][side] > READY_DROP_CYCLES + 4)
+          report($sformatf("%s: opposite ready was low for %0d cycles, expected %0d", node_name[n],
+                           watch_rise[n][side] - watch_fall[n][side], READY_DROP_CYCLES));
+        else begin
+          watches_passed[n]++;
+          note($sformatf("%s: opposite ready fell after %0d cycles and stayed low for %0d", node_name[n],
+                         watch_fall[n][side], watch_rise[n][side] - watch_fall[n][side]));
+        end
+        watch_age[n][side] = -1;
+      end
+    end
+  endtask
+
+  // Check the outputs around a core reset
+  task automatic step_reset_checks(input int n);
+    logic [7:0] controls;
+    controls = {chan_in_ready[n], prec_out_valid[n], up_tx_valid[n], dn_tx_valid[n], up_rx_credit[n],
+                dn_rx_credit[n], up_node_ready[n], dn_node_ready[n]};
+    if (!rst_n[n])
+      reset_low_cycles[n]++;
+    else
+      reset_low_cycles[n] = 0;
+    if (checks_on && reset_low_cycles[n] >= RESET_LATENCY && !reset_reported[n] && controls !== 8'b0) begin
+      report($sformatf("%s: during the core reset chan_in_ready, prec_out_valid, up_tx_valid, dn_tx_valid, %s",
+                       node_name[n], $sformatf("up_rx_credit, dn_rx_credit and both node readies = %b", controls)));
+      reset_reported[n] = 1'b1;
+    end
+    if (rst_n[n])
+      reset_reported[n] = 1'b0;
+    if (checks_on && rst_n[n] && !unknown_reported[n] && $isunknown(controls)) begin
+      report($sformatf("%s: a control output is unknown out of reset", node_name[n]));
+      unknown_reported[n] = 1'b1;
+    end
+  endtask
+
+  always @(negedge clk) begin
+    bit moved;
+    bit [127:0] beat;
+    longint at;
+    int slot;
+    bit dropped;
+
+    cycle++;
+    moved = 1'b0;
+
+    // drive the row and precoder ports and follow the links
+    relay_links();
+    for (int n = 0; n < NODES; n++) begin
+      feeders[n].step(cycle, chan_in_ready[n]);
+      chan_in_valid[n] = feeders[n].valid;
+      chan_in_data[n] = feeders[n].data;
+      prec_out_ready[n] = sinks[n].step(cycle, prec_out_valid[n], prec_out_data[n], node_active(n));
+      moved |= feeders[n].moved | sinks[n].moved;
+    end
+    for (int l = 0; l < LINKS; l++) begin
+      links[l].step(cycle, dn_tx_data[l], dn_tx_valid[l], up_rx_credit[l + 1], up_tx_data[l + 1],
+                    up_tx_valid[l + 1], dn_rx_credit[l], dn_node_ready[l], up_node_ready[l + 1]);
+      moved |= links[l].moved;
+    end
+
+    if (cycle > cycle_limit) begin
+      report($sformatf("watchdog: run passed %0d cycles", cycle_limit), 1'b1);
+      finish_run();
+    end
+
+    // reset rules and ready drops
+    if (!checks_on && reset_low_cycles[0] >= RESET_LATENCY) begin
+      checks_on = 1'b1;
+      for (int l = 0; l < LINKS; l++)
+        links[l].check_enable = 1'b1;
+      node[0].ahb.check_enable = 1'b1;
+      node[1].ahb.check_enable = 1'b1;
+      node[2].ahb.check_enable = 1'b1;
+      node[3].ahb.check_enable = 1'b1;
+    end
+    for (int n = 0; n < NODES; n++) begin
+      step_reset_checks(n);
+      step_ready_watch(n);
+    end
+    if (checks_on && !open_end_reported &&
+        ({up_tx_valid[0], up_rx_credit[0], dn_tx_valid[NODES - 1], dn_rx_credit[NODES - 1]} !== 4'b0)) begin
+      report("the head's upstream link or the tail's downstream link is not idle");
+      open_end_reported = 1'b1;
+    end
+
+    // logs of the sinks, the feeders and the links
+    for (int n = 0; n < NODES; n++) begin
+      while (sinks[n].take(beat, at))
+        accept_prec(n, beat, at);
+      while (feeders[n].take(slot, at))
+        rows_done[n][slot] = at;
+    end
+    for (int l = 0; l < LINKS; l++)
+      for (int direction = 0; direction < 2; direction++)
+        while (links[l].take(direction, beat, at, dropped))
+          if (dropped)
+            receive_drop(2 * l + direction);
+          else
+            receive_beat(2 * l + direction, beat, at);
+
+    // hold one node's precoder output from its first beat
+    if (hold_node >= 0) begin
+      if (hold_state == 0 && prec_out_valid[hold_node] === 1'b1) begin
+        sinks[hold_node].hold = 1'b1;
+        hold_left = HOLD_CYCLES;
+        hold_state = 1;
+        note($sformatf("%s: precoder output held for %0d cycles", node_name[hold_node], HOLD_CYCLES));
+      end else if (hold_state == 1) begin
+        hold_left--;
+        if (hold_left == 0) begin
+          sinks[hold_node].hold = 1'b0;
+          hold_state = 2;
+          hold_release = cycle;
+          note($sformatf("%s: precoder output released", node_name[hold_node]));
+        end
+      end
+    end
+
+    // A chain that moves no beat for this long, with no port held by the
+    // bench, has deadlocked.
+    if (moved || hold_state == 1 || !watching) begin
+      if (watching && cycle - last_progress > longest_quiet && hold_state != 1)
+        longest_quiet = cycle - last_progress;
+      last_progress = cycle;
+    end else if (cycle - last_progress > longint'(STALL_LIMIT)) begin
+      report($sformatf("watchdog: no beat moved on any port for %0d cycles, %s", STALL_LIMIT, progress()), 1'b1);
+      finish_run();
+    end
+    -> bench_step;
+  end
+
+  //--------------------------------------------------------------------------
+  // Completion
+
+  function automatic bit slots_complete(input int from, input int to);
+    for (int n = 0; n < NODES; n++) begin
+      if (!feeders[n].idle())
+        return 1'b0;
+      for (int k = from; k <= to; k++)
+        if (!slot_void[k] && prec_start[n][run_first + k] >= 0 && prec_last[n][k] < 0)
+          return 1'b0;
+    end
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      if (receive_active[stream])
+        return 1'b0;
+      for (int m = 0; m < expect_messages[stream]; m++)
+        if (expect_slot[stream][m] >= from && expect_slot[stream][m] <= to && expect_state[stream][m] == PENDING)
+          return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string progress();
+    string text;
+    int seen;
+    int pending;
+    text = "";
+    for (int n = 0; n < NODES; n++) begin
+      seen = 0;
+      for (int k = 0; k < run_slots; k++)
+        if (prec_last[n][k] >= 0)
+          seen++;
+      text = {text, $sformatf("%s %0d/%0d precoders, ", node_name[n], seen, prec_slots[n])};
+    end
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      seen = 0;
+      pending = 0;
+      for (int m = 0; m < expect_messages[stream]; m++)
+        if (expect_state[stream][m] == SEEN)
+          seen++;
+        else if (expect_state[stream][m] == PENDING)
+          pending++;
+      if (stream > 0)
+        text = {text, ", "};
+      text = {text, $sformatf("%s %0d seen %0d pending", stream_name(stream), seen, pending)};
+    end
+    return text;
+  endfunction
+
+  task automatic wait_slots(input int from, input int to, input longint timeout);
+    longint deadline;
+    deadline = cycle + timeout;
+    watching = 1'b1;
+    while (!slots_complete(from, to)) begin
+      @(bench_step);
+      if (cycle > deadline) begin
+        report($sformatf("watchdog: subbands %0d to %0d did not finish, %s", from, to, progress()), 1'b1);
+        finish_run();
+      end
+    end
+    watching = 1'b0;
+    repeat (QUIET_CYCLES)
+      @(bench_step);
+    for (int l = 0; l < LINKS; l++)
+      if (!links[l].credits_home())
+        report($sformatf("%s link: %0d and %0d credits held after subband %0d, expected all %0d", links[l].name,
+                         links[l].credits[0], links[l].credits[1], to, LINK_CREDITS));
+    note($sformatf("subbands %0d to %0d complete", from, to));
+  endtask
+
+  function automatic longint window_timeout(input int count);
+    return longint'(count) * 6000 + 20000;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Bring-up and registers
+
+  bit [31:0]   model_layers [NODES];
+
+  task automatic wait_chain_up(input string what);
+    longint deadline;
+    bit up;
+    deadline = cycle + 4000;
+    do begin
+      @(bench_step);
+      up = 1'b1;
+      for (int l = 0; l < LINKS; l++)
+        up &= links[l].credits_home();
+      for (int n = 0; n < NODES; n++)
+        up &= (up_node_ready[n] === 1'b1) && (dn_node_ready[n] === 1'b1);
+      if (cycle > deadline) begin
+        report($sformatf("chain not up with its credits %s", what));
+        finish_run();
+      end
+    end while (!up);
+  endtask
+
+  task automatic set_layers(input int n, input int layers);
+    model_layers[n] = 32'(layers);
+    reg_write(n, REG_LAYERS, model_layers[n]);
+  endtask
+
+  task automatic settle();
+    repeat (CONFIG_SETTLE)
+      @(bench_step);
+  endtask
+
+  task automatic power_up(input int layers);
+    repeat (3)
+      wait_hclk(1);
+    for (int n = 0; n < NODES; n++)
+      fabric_reset_release(n);
+    repeat (10)
+      @(bench_step);
+    #(period_ns * 0.3);
+    rst_n = '1;
+    for (int n = 0; n < NODES; n++) begin
+      reg_check(n, REG_ID, ID_VALUE, 32'hffff_ffff, "ID");
+      set_layers(n, layers);
+      reg_write(n, REG_SIGMA2, case_sigma2);
+      reg_write(n, REG_CTRL, {29'd0, 2'(node_role[n]), 1'b1});
+    end
+    wait_chain_up("after power-up");
+    settle();
+    note($sformatf("chain up at L=%0d", layers));
+  endtask
+
+  // Check STATUS at every node
+  task automatic check_idle_status(input string when);
+    bit [31:0] expected;
+    wait_hclk(COPY_SETTLE_HCLK);
+    for (int n = 0; n < NODES; n++) begin
+      expected = 32'h1;
+      expected[1] = (n > 0);
+      expected[2] = (n < NODES - 1);
+      reg_check(n, REG_STATUS, expected, 32'h1ff, {"STATUS ", when});
+    end
+  endtask
+
+  // Check the registers of a node, skipping negative counts
+  task automatic check_counts(input int n, input bit [31:0] error_expect, input bit [31:0] error_ignore,
+                              input int done_expect, input int aborts_expect, input int total_expect);
+    bit [31:0] error_value;
+    bit [31:0] done_value;
+    bit [31:0] aborts_value;
+    reg_check(n, REG_CTRL, {29'd0, 2'(node_role[n]), 1'b1}, 32'h7, "CTRL");
+    reg_check(n, REG_LAYERS, model_layers[n], 32'h1f, "LAYERS");
+    reg_check(n, REG_SIGMA2, case_sigma2, 32'hffff_ffff, "SIGMA2");
+    reg_read(n, REG_ERROR, error_value);
+    reg_read(n, REG_DONE, done_value);
+    reg_read(n, REG_ABORTS, aborts_value);
+    note($sformatf("%s: ERROR 0x%01h, DONE %0d, ABORTS %0d", node_name[n], error_value[3:0], done_value,
+                   aborts_value));
+    if ((error_value & 32'hf & ~error_ignore) != (error_expect & ~error_ignore))
+      report($sformatf("%s: ERROR reads 0x%08h, expected 0x%08h", node_name[n], error_value, error_expect));
+    if (done_expect >= 0 && done_value != 32'(done_expect))
+      report($sformatf("%s: DONE reads %0d, expected %0d", node_name[n], done_value, done_expect));
+    if (aborts_expect >= 0 && aborts_value != 32'(aborts_expect))
+      report($sformatf("%s: ABORTS reads %0d, expected %0d", node_name[n], aborts_value, aborts_expect));
+    if (total_expect >= 0 && done_value + aborts_value != 32'(total_expect))
+      report($sformatf("%s: DONE + ABORTS reads %0d, expected %0d subbands", node_name[n],
+                       done_value + aborts_value, total_expect));
+    if (error_value[3:0] != 0) begin
+      reg_write(n, REG_ERROR, error_value & 32'hf);
+      wait_hclk(COPY_SETTLE_HCLK);
+      reg_check(n, REG_ERROR, 32'h0, 32'hf, "ERROR after clearing");
+    end
+  endtask
+
+  task automatic print_timeline();
+    string text;
+    for (int k = 0; k < run_slots; k++) begin
+      text = $sformatf("subband %2d: head Gram at %0d, eigenvectors or abort back at %0d", k, head_gram_cycle[k],
+                       head_resolved[k]);
+      if (slot_void[k])
+        text = {text, ", aborted"};
+      else if (!all_precoders_out(k) || prec_last[0][k] < 0)
+        text = {text, ", no precoder rows"};
+      else
+        text = {text, $sformatf(", last precoder beat %0d/%0d/%0d/%0d", prec_last[0][k], prec_last[1][k],
+                                prec_last[2][k], prec_last[3][k])};
+      note(text);
+    end
+    note($sformatf("at most %0d earlier subbands waited for eigenvectors when the head started one",
+                   head_most_waiting));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Runs
+
+  // While the first middle node's output is held, the eigenvectors of
+  // subband 1 and the Gram message of subband 2 both reach it. Once its
+  // tiles are free it must serve the eigenvectors first, so its precoder
+  // rows of subband 1 start before it passes on the Gram message.
+  task automatic check_eigenvectors_first();
+    longint eigen_in;
+    longint gram_in;
+    longint gram_out;
+    eigen_in = message_cycle(3, KIND_EIGEN, 1, 1'b1);
+    gram_in = message_cycle(0, KIND_GRAM, 2, 1'b1);
+    gram_out = message_cycle(2, KIND_GRAM, 2, 1'b0);
+    if (eigen_in < 0 || gram_in < 0 || gram_out < 0 || eigen_in > hold_release || gram_in > hold_release) begin
+      report($sformatf("middle1 did not hold both messages when its output was released at %0d %s",
+                       hold_release, $sformatf("(eigenvectors in at %0d, Gram in at %0d)", eigen_in, gram_in)));
+    end else if (prec_first[1][1] < 0 || prec_first[1][1] > gram_out) begin
+      report($sformatf("middle1 passed on the Gram message of subband 2 at %0d before its precoder rows of %s",
+                       gram_out, $sformatf("subband 1 (first beat at %0d)", prec_first[1][1])));
+    end else begin
+      note($sformatf("middle1 served the eigenvectors of subband 1 (in at %0d) before the Gram message of %s",
+                     eigen_in, $sformatf("subband 2 (in at %0d): precoder rows from %0d, Gram out at %0d",
+                                         gram_in, prec_first[1][1], gram_out)));
+    end
+  endtask
+
+  // Six subbands at L=8 offered at once to every node. The first middle
+  // node's precoder output stalls half of the time and is held for 5,000
+  // cycles from its first beat, so that Gram and eigenvector messages queue
+  // behind its busy tiles.
+  task automatic run_chain();
+    cycle_limit = 80000;
+    start_window(0, 6);
+    for (int k = 0; k < 6; k++)
+      require_layers(k, 8, 8, 8, 8);
+    power_up(8);
+    sinks[1].stall_percent = 50;
+    hold_node = 1;
+    feed(0, 5);
+    wait_slots(0, 5, window_timeout(6) + longint'(HOLD_CYCLES));
+    if (hold_state != 2)
+      report("the precoder hold did not take place");
+    check_eigenvectors_first();
+    print_timeline();
+    check_idle_status("after the run");
+    for (int n = 0; n < NODES; n++)
+      check_counts(n, 32'h0, 32'h0, 6, 0, -1);
+  endtask
+
+  function automatic bit in_flight(input int stream, input int slot);
+    return receive_active[stream] && receive_message[stream] >= 0 &&
+           expect_slot[stream][receive_message[stream]] == slot;
+  endfunction
+
+  // Sixteen subbands at L=2 bring every node to eighteen subbands, so that
+  // the head's count after its core reset agrees with the others'. Two
+  // subbands at L=8 follow, and the head is reset while the Gram message of
+  // the second one passes from the first middle node to the second. Two
+  // more at L=8 must then complete at every node.
+  task automatic run_chain_reset();
+    longint deadline;
+    cycle_limit = 120000;
+    start_window(6, 20);
+    for (int k = 0; k < 16; k++)
+      require_layers(k, 2, 2, 2, 2);
+    for (int k = 16; k < 20; k++)
+      require_layers(k, 8, 8, 8, 8);
+    power_up(2);
+    feed(0, 15);
+    wait_slots(0, 15, window_timeout(16));
+    for (int n = 0; n < NODES; n++)
+      set_layers(n, 8);
+    settle();
+
+    // reset the head while the Gram message of subband 17 is under way on
+    // both links behind the first middle node
+    feed(16, 17);
+    deadline = cycle + 3000;
+    while (!(in_flight(2, 17) && receive_position[2] >= 4 && in_flight(4, 17))) begin
+      @(bench_step);
+      if (cycle > deadline) begin
+        report("the Gram message of subband 17 was never under way on both links behind middle1", 1'b1);
+        finish_run();
+      end
+    end
+    drops_allowed = 1'b1;
+    #(period_ns * 0.3);
+    rst_n[0] = 1'b0;
+    note("head core reset asserted");
+    void_slots(16, 17);
+    feeders[0].flush();
+    repeat (RESET_LATENCY + CORE_RESET_CYCLES)
+      @(bench_step);
+    @(posedge hclk);
+    wait_hclk(1);
+    rst_n[0] = 1'b1;
+    note("head core reset released");
+    wait_chain_up("after the head's reset");
+    repeat (READY_WATCH_CYCLES)
+      @(bench_step);
+    drops_allowed = 1'b0;
+    for (int n = 1; n < NODES; n++)
+      if (watches_passed[n] != 1)
+        report($sformatf("%s: %0d ready drops seen after the head's reset, expected 1", node_name[n],
+                         watches_passed[n]));
+    for (int stream = 2; stream < STREAMS; stream += 2)
+      if (partial_drops[stream] == 0)
+        report($sformatf("%s: no partial message was in flight at the reset", stream_name(stream)));
+    wait_slots(16, 17, 2000);
+    check_idle_status("after the abort");
+
+    // the next subbands run at every node
+    feed(18, 19);
+    wait_slots(18, 19, window_timeout(2));
+    print_timeline();
+    check_idle_status("after the run");
+    check_counts(0, 32'h0, 32'h0, 2, 0, -1);
+    for (int n = 1; n < NODES; n++)
+      check_counts(n, ERROR_ABORT, 32'h0, 18, -1, 20);
+  endtask
+
+  // A change of L that reaches one node before a subband starts and the
+  // others after it: first from 8 to 2 with the first middle node written
+  // first, then from 2 to 1 with the second. Each mismatched subband must be
+  // aborted at every node and free its slot, which eighteen subbands at L=1
+  // then use again.
+  task automatic run_chain_mismatch();
+    cycle_limit = 120000;
+    start_window(26, 22);
+    require_layers(0, 8, 8, 8, 8);
+    require_layers(1, 8, 2, 8, 8);
+    require_layers(2, 2, 2, 2, 2);
+    require_layers(3, 2, 2, 1, 2);
+    for (int k = 4; k < 22; k++)
+      require_layers(k, 1, 1, 1, 1);
+    power_up(8);
+    feed(0, 0);
+    wait_slots(0, 0, window_timeout(1));
+
+    // L=2 reaches the first middle node before subband 1
+    set_layers(1, 2);
+    settle();
+    feed(1, 1);
+    wait_slots(1, 1, window_timeout(1));
+    check_idle_status("after the first mismatch");
+    for (int n = 0; n < NODES; n++)
+      if (n != 1)
+        set_layers(n, 2);
+    settle();
+    feed(2, 2);
+    wait_slots(2, 2, window_timeout(1));
+
+    // L=1 reaches the second middle node before subband 3
+    set_layers(2, 1);
+    settle();
+    feed(3, 3);
+    wait_slots(3, 3, window_timeout(1));
+    check_idle_status("after the second mismatch");
+    for (int n = 0; n < NODES; n++)
+      if (n != 2)
+        set_layers(n, 1);
+    settle();
+
+    // eighteen subbands through the slots of the aborted ones
+    feed(4, 21);
+    wait_slots(4, 21, window_timeout(18));
+    for (int n = 0; n < NODES; n++)
+      for (int k = 19; k <= 21; k += 2)
+        if (feeders[n].wait_cycles.exists(k))
+          report($sformatf("%s: rows of subband %0d, in the slot of an aborted subband, waited %0d cycles",
+                           node_name[n], k, feeders[n].wait_cycles[k]));
+        else
+          note($sformatf("%s: rows of subband %0d taken without a wait", node_name[n], k));
+    print_timeline();
+    check_idle_status("after the run");
+    check_counts(0, ERROR_ABORT_MESSAGE, ERROR_ABORT, 20, -1, 22);
+    check_counts(1, ERROR_MISMATCH | ERROR_ABORT_MESSAGE, ERROR_ABORT, 20, -1, 22);
+    check_counts(2, ERROR_MISMATCH | ERROR_ABORT_MESSAGE, ERROR_ABORT, 20, -1, 22);
+    check_counts(3, ERROR_ABORT_MESSAGE, ERROR_ABORT, 20, -1, 22);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Main
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "chain";
+    trace = $test$plusargs("trace");
+    #0;
+    $display("[0] test %s, core clock %0.5f ns", test_name, period_ns);
+    load_case();
+    case (test_name)
+      "chain": run_chain();
+      "chain_reset": run_chain_reset();
+      "chain_mismatch": run_chain_mismatch();
+      default: report($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+# Chain testbench
+
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=$root/build/chain
+tests=${*:-chain chain_reset chain_mismatch}
+cd "$root"
+mkdir -p "$out"
+
+# check the committed case against the model
+echo "case: regenerating the chain case into $out/case"
+rm -rf "$out/case"
+if ! tclsh model/make_chain_case.tcl "$out/case" > "$out/case.log" 2>&1; then
+  tail -5 "$out/case.log"
+  echo "case: generator failed"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+for node in head middle1 middle2 tail; do
+  if ! diff -rq "$out/case/$node" "tests/cases/chain/$node" > /dev/null; then
+    echo "case: tests/cases/chain/$node differs from the generator's output"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+echo "case: tests/cases/chain matches the model"
+
+# build four nodes; Verilator skips the build when nothing has changed
+echo "build: Verilator, four epc_top instances, log in $out/build.log"
+started=$(date +%s)
+if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module epc_chain_tb \
+    -Mdir "$out/vlt" -o epc_chain_tb -j 4 \
+    rtl/common/*.v rtl/tile/*.v rtl/top/*.v tb/models/*.v tb/epc_ahb_master.sv \
+    tests/chain/epc_chain_pkg.sv tests/chain/epc_chain_tb.sv > "$out/build.log" 2>&1; then
+  grep -m 10 '%Error' "$out/build.log"
+  echo "build: failed"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+echo "build: done in $(( $(date +%s) - started )) s"
+
+# run each test, showing its progress lines
+passed=0
+failed=0
+for test in $tests; do
+  log=$out/$test.log
+  echo "run: +test=$test, log in $log"
+  started=$(date +%s)
+  : > "$log"
+  timeout 600 "$out/vlt/epc_chain_tb" +test="$test" +period_ns=1.01725 > "$log" 2>&1 &
+  pid=$!
+  tail -n +1 -f --pid=$pid "$log" | grep --line-buffered -E 'complete|core reset|ready fell|dropped|held|released|served|FAIL|BENCH' \
+    | sed 's/^/  /'
+  wait $pid
+  status=$?
+  seconds=$(( $(date +%s) - started ))
+  if [ $status -eq 0 ] && grep -qx 'BENCH PASS' "$log" && ! grep -q 'BENCH FAIL' "$log"; then
+    echo "run: $test passed in $seconds s"
+    passed=$((passed + 1))
+  else
+    echo "run: $test FAILED in $seconds s (exit status $status)"
+    failed=$((failed + 1))
+  fi
+done
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
