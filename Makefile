@@ -84,7 +84,8 @@ $(TILE_DIR)/synth/epc_tile.v: $(TILE_DIR)/stamps/synth
 	@cat $(TILE_DIR)/synth/results.txt
 
 TILE_FLOORPLAN_INPUTS = $(TILE_DIR)/stamps/synth $(TILE_CONFIG) flow/constraints/epc_tile.sdc \
-	flow/scripts/tile_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/tile_pdn.tcl tools/tools.mk
+	flow/scripts/tile_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/tile_pdn.tcl flow/scripts/dont_use.tcl \
+	tools/tools.mk
 tile-floorplan: $(TILE_DIR)/floorplan.odb
 $(TILE_DIR)/stamps/floorplan: $(TILE_DIR)/stamps/synth FORCE
 	$(call stamp,$(TILE_FLOORPLAN_INPUTS),$(DONT_USE) $(MAKEOVERRIDES))
@@ -95,7 +96,7 @@ $(TILE_DIR)/floorplan.odb: $(TILE_DIR)/stamps/floorplan $(TILE_DIR)/synth/epc_ti
 	cp $(TILE_RESULTS)/2_floorplan.odb $@
 
 TILE_PLACE_INPUTS = $(TILE_DIR)/stamps/floorplan flow/scripts/tile_pins.tcl flow/scripts/scan_stitch.tcl \
-	flow/scripts/check_constraints.tcl
+	flow/scripts/check_constraints.tcl flow/scripts/scan_enable_tree.tcl flow/scripts/place_repair.tcl
 tile-place: $(TILE_DIR)/placed.def
 $(TILE_DIR)/stamps/place: $(TILE_DIR)/stamps/floorplan FORCE
 	$(call stamp,$(TILE_PLACE_INPUTS),$(MAKEOVERRIDES))

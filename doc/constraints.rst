@@ -154,3 +154,11 @@ The tile's Liberty views for the top are written from its functional SDC
 with the ``set_driving_cell`` lines left out, because the timing model
 would count the driver of the clock port into every arc. Each corner is
 written in a session of its own, with that corner's libraries alone.
+
+Views written from the placed tile have no clock tree, so the tile's
+clock pin drives its clock gates and ungated flops through one net, and
+each gate drives its flops through another.
+The minimum pulse width that they give for ``clk`` (about 3.1 ns at the
+slow corner) comes from the slew of those nets and does not hold for the
+built tree. The top's pulse-width checks must wait for the views of the
+routed tile.

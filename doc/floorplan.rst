@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The top is a block of about 864 x 293 um. Two rows of eight tiles face a
+The top is a block of about 870 x 293 um. Two rows of eight tiles face a
 strip of top logic and SRAMs that runs along its middle. The top row,
 ``t0`` to ``t7`` from west to east, stands in orientation R0 with its pin
 edge to the south. The bottom row, ``b0`` to ``b7``, is turned by R180, so
@@ -10,12 +10,13 @@ Every tile-to-tile and tile-to-strip connection therefore leaves a tile at
 its strip-facing edge, and a hop between neighbours crosses one channel.
 
 Scripts build the floorplan and the scan chains as hooks of the layout
-flow. ``flow/epc_top/layout.mk`` sets the first three, and
+flow. ``flow/epc_top/layout.mk`` sets the first four, and
 ``flow/epc_top/config.mk`` the others:
 
 =======================================  ==================================  ============================================
 Script                                   Hook                                Work
 =======================================  ==================================  ============================================
+``flow/scripts/dont_use.tcl``            ``PRE_FLOORPLAN_TCL``               the cells that layout must not use
 ``flow/scripts/top_floorplan.tcl``       ``POST_FLOORPLAN_TCL``              scan flops, die and core, macros, blockages
 ``flow/scripts/top_pdn.tcl``             ``PDN_TCL``                         power grid
 ``flow/scripts/top_pins.tcl``            ``PRE_IO_PLACEMENT_TCL``            pin sides and groups
@@ -88,7 +89,7 @@ core, rounded up to whole rows                           292.41
 die, with two margins of 0.54 um                         293.49
 =======================================================  ==========
 
-The tile rows run to within 0.6 um of the west and east edges. The link
+The tile rows run to within 2.3 um of the west and east edges. The link
 pins stand beside the strip and need no room beside the tiles.
 
 The strip
@@ -122,8 +123,8 @@ Every SRAM's pins lie on one edge. Each faces the logic that it serves, so
 the two halves of the channel-row buffer face the centre, and both staging
 columns face the centre too, where their receive FIFO and the broadcast
 bus are placed. The two 256x64 macros of Gram staging are stacked into one
-84 um column, low half below, and so are the two 256x32 macros of
-eigenvector staging.
+column of about 85 um, low half below, and so are the two 256x32 macros
+of eigenvector staging.
 
 The gaps beside the SRAMs are:
 
@@ -143,19 +144,23 @@ across the strip, while the logic before the register has the whole
 period.
 
 The top's cells took about 7,900 um2 after placement with the provisional
-abstract, and take 11,600 um2 with the tile's own, after timing repair.
+abstract, and take 11,700 um2 with the tile's own, after timing repair.
 At the placer's density of 60% the centre logic alone needs about 120 um
 of the strip, and its wiring spreads further, since the gather and
 broadcast buses of all sixteen tiles meet there. With the two halves of
 the buffer 120 um or 200 um apart, global routing overflowed over the
-inner banks. At 280 um it did not with the provisional abstract. With the
-tile's own abstract, global routing of the placed top still overflows by
-about 5,100 tracks, on 0.7% of the die and by at most 9 tracks on one
-edge, nearly all along the pin edges of banks 1 and 2 and in the band
-south of them. The room at those pin edges is therefore still open, and
-between placements the overflow ranged from 550 to 5,100 tracks. Between a bank's pins and the next bank, 8 um leave the 1.1 um of row
-halo and endcap, the room for hold buffers, and about 6 um in which the
-bank's 266 signals turn onto M5 and M6.
+inner banks. At 280 um it did not with the provisional abstract. Between
+a bank's pins and the next bank, 8 um leave the 1.1 um of row halo and
+endcap, the room for hold buffers, and about 6 um in which the bank's 266
+signals turn onto M5 and M6.
+
+With the tile's own abstract, global routing of the placed top still
+overflows by about 2,400 tracks, on 0.3% of the die and by at most 5
+tracks on one edge. Nearly all of it lies at the west edge of bank 2,
+over the whole height of the strip and mostly on M6, where the buses to
+the eastern end of the strip enter the banks. Between placements of the
+same floorplan the overflow ranged from 550 to 5,100 tracks, so this part
+of the strip is still open.
 
 Each SRAM input needs about five hold buffers at every corner. A soft
 placement blockage along each pin edge, past the endcaps, keeps global
@@ -265,7 +270,7 @@ straight to the tiles' pins in the netlist.
 ``scan_en`` reaches about 13,800 loads, the scan flops, clock gates and
 the tiles' pins. It gets a buffer tree by location when the chains are
 stitched: a leaf buffer for each 8 um square of loads and a branch buffer
-for each 32 um square of leaves, 659 leaves and 120 branches in all. The
+for each 32 um square of leaves, 673 leaves and 126 branches in all. The
 tree's buffers are marked to stay, because global placement takes out
 every buffer that is free to go, and the flow buffers the net from the
 port to the branches.

@@ -45,8 +45,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 TOP_LEFS = $(SRAM_LEFS) $(CURDIR)/$(TILE_DIR)/epc_tile.lef
 
 TOP_FLOORPLAN_INPUTS = $(TOP_DIR)/stamps/synth $(TILE_VIEW_FILES) $(TOP_CONFIG) flow/epc_top/layout.mk \
-	flow/constraints/epc_top.sdc flow/scripts/top_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/top_pdn.tcl \
-	tools/tools.mk
+	flow/constraints/epc_top.sdc flow/scripts/dont_use.tcl flow/scripts/top_floorplan.tcl flow/scripts/scan_swap.tcl \
+	flow/scripts/top_pdn.tcl tools/tools.mk
 top-floorplan: $(TOP_DIR)/floorplan.def
 $(TOP_DIR)/stamps/floorplan: $(TOP_DIR)/stamps/synth $(TILE_VIEW_FILES) FORCE
 	$(call stamp,$(TOP_FLOORPLAN_INPUTS),$(DONT_USE) $(MAKEOVERRIDES))

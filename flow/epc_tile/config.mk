@@ -17,10 +17,11 @@ export SDC_FILE = $(PROJECT_FLOW)/constraints/epc_tile.sdc
 # synthesis, done beforehand
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/epc_tile.v
 
-# floorplan: about 88 x 63 um at 58%, scan flops counted
+# floorplan: about 104 x 87 um at 58%, scan flops counted
 export CORE_UTILIZATION = 58
 export CORE_ASPECT_RATIO = 0.83
 export CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(PROJECT_FLOW)/scripts/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_FLOW)/scripts/tile_floorplan.tcl
 export PDN_TCL = $(PROJECT_FLOW)/scripts/tile_pdn.tcl
 

@@ -4,6 +4,7 @@
 # every macro. The flow still needs an outline to start from, which the
 # script replaces.
 export CORE_UTILIZATION = 30
+export PRE_FLOORPLAN_TCL = $(PROJECT_FLOW)/scripts/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_FLOW)/scripts/top_floorplan.tcl
 
 # Rows stop about 1 um short of every macro, so that 4 um channels keep
