@@ -52,17 +52,17 @@ does not give.
      - -
    * - `tile-place-2 <tile-place-2.rst>`_
      - epc_tile
-     - 346da47
+     - 96b8c4e
      - placement
-     - +19.0
+     - +43.2
      - 0
      - -
      - -
      - -
-     - 5,022 cells, 8,658 core
+     - 5,183 cells, 8,658 core
    * - `top-place-1 <top-place-1.rst>`_
      - epc_top
-     - 346da47 less ef39f5d
+     - RTL before ef39f5d
      - placement
      - -241.8
      - -23,247
@@ -72,14 +72,14 @@ does not give.
      - 9,856 cells, 153,204 macros
    * - `top-place-2 <top-place-2.rst>`_
      - epc_top
-     - 346da47
-     - placement
-     - +57.5
+     - 96b8c4e
+     - placement, and a trial global route
+     - +63.3 (-330 with route wires)
      - 0
      - -
+     - 2,418
      - -
-     - -
-     - 11,661 cells, 154,178 macros
+     - 11,677 cells, 154,178 macros
    * - `bench-2 <bench-1.rst>`_
      - epc_top
      - ef39f5d
