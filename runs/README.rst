@@ -100,3 +100,13 @@ does not give.
      - -
      - -
      - -
+   * - `ci-2 <ci-1.rst>`_
+     - both
+     - 96b8c4e
+     - CI, as ci-1
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

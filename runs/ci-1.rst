@@ -20,3 +20,14 @@ that of the top its synthesized netlist (14 exceptions, all on the
 of the script failed on the tile's eight scan chains and the tile's
 parameter override, both mended before this run. Coverage is not in CI
 yet; it joins at RTL freeze.
+
+ci-2
+----
+
+After the dont-use fix, ``bash .ci/run`` on a fresh clone of commit
+96b8c4e passed all sixteen steps again in 732 s::
+
+   ci: tile-place passed in 150 s
+   ci: tile-equivalence passed in 18 s
+   ci: bench-top passed in 727 s
+   16 passed, 0 failed
