@@ -23,3 +23,8 @@ SIM = poppy sim --threads $(SIM_THREADS) -f $(2) --top $(1) $(3)
 EQUIV_THREADS := 4
 EQUIV_BUDGET := 1800
 EQUIV := tclsh tools/equiv.tcl -threads $(EQUIV_THREADS) -budget $(EQUIV_BUDGET)
+
+# simulator command lines for the scan and four-state checks, which add
+# -f LIST --top T and plusargs themselves; gate-level runs without timing
+SIM_RUN = poppy sim --threads $(SIM_THREADS)
+SIM_GATE = poppy sim --threads $(SIM_THREADS) -nospecify
