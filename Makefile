@@ -157,3 +157,6 @@ clean:
 
 # tile views, top layout and the checks of both levels
 include flow/levels.mk
+
+# the project's own simulation checks
+include flow/checks_sim.mk
