@@ -158,5 +158,6 @@ clean:
 # tile views, top layout and the checks of both levels
 include flow/levels.mk
 
-# the project's own simulation checks
+# the project's own simulation, timing and share checks
 include flow/checks_sim.mk
+include flow/checks_sta.mk
