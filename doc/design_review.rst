@@ -5,8 +5,7 @@ The architecture plan was reviewed against the requirements before any
 design work. Each finding below is a concrete case that failed on the
 plan, with its fix in the specification and the test or run that must show
 the fix. Findings R16 to R21 came from a second reading of the plan and
-are handled the same way. R22 was found by the chain bench and is still
-open.
+are handled the same way. R22 was found by the chain bench.
 
 .. list-table::
    :header-rows: 1
@@ -166,8 +165,12 @@ open.
        neighbours keep theirs, so later messages pair with the wrong
        channel rows unless every node is reset.
      - serious
-     - None yet. The specification must give a way to realign the count,
-       for example the subband number of the first Gram header after a
-       link comes up. Listed in ``signoff/pending``.
-     - chain bench run ``chain_reset`` avoids it by a full turn of 18
-       subbands before the reset
+     - NEXT_SUBBAND (0x024) gives the next subband to start its number.
+       The host reads it at a neighbour and writes it to the reset node
+       while its core is in reset. A Gram message for a free slot that is
+       not the next subband to arrive is a mismatch: dropped, ERROR bit 0,
+       aborted both ways.
+     - chain bench run ``chain_reset``: the head is reset while the
+       fourth subband's Gram message is under way, realigned from the
+       first middle node while in reset, and two more subbands match at
+       every node; strip and register unit tests

@@ -67,8 +67,10 @@ Channel rows
 
 A subband's channel rows are 64 beats: for antenna a = 0 to 15, beats
 b = 0 to 3 carry ``H[a][4b+n]`` in bits ``32n+31:32n`` (``{im, re}``,
-Q1.15). Subbands arrive in order and are numbered 0 to 17 cyclically from
-the first beat after reset. Lanes of layers L and above are ignored.
+Q1.15). Subbands arrive in order and are numbered 0 to 17 cyclically.
+The first subband after a core reset is numbered 0, and a write of
+NEXT_SUBBAND gives its value to the next subband that starts (section
+"Subband numbers"). Lanes of layers L and above are ignored.
 
 ``chan_in_ready`` is low while the buffer slot of the next subband still
 holds rows that have not yet formed their precoder, during reset and until
@@ -143,7 +145,36 @@ A head starts subband n once its rows are in the buffer, its tiles are
 free, and fewer than two earlier subbands have yet to load their
 eigenvectors. A middle or tail node takes a Gram message for subband n
 once its own rows of n are in the buffer; until then the message waits in
-the FIFO.
+the FIFO, as long as n is the subband whose rows arrive or arrive next.
+
+A Gram message is a mismatch when its L differs from LAYERS, or when the
+node holds no rows of its subband and the next subband to arrive has
+another number. The message is dropped with its credits returned,
+``ERROR.mismatch`` is set, and an abort message for its subband, with the
+node's L, is sent downstream and upstream on the links that the role uses.
+
+Subband numbers
+---------------
+
+Every node of a chain must give a subband the same number, because the
+Gram messages carry it. A core reset of one node restarts its count at 0
+while its neighbours keep theirs, so the node is realigned by a write of
+NEXT_SUBBAND before it takes the rows of its next subband:
+
+1. Reset the node's core. The reset aborts the subbands in flight at every
+   node.
+2. While ``rst_n`` is low, read NEXT_SUBBAND of a neighbour and write the
+   value to NEXT_SUBBAND of the reset node.
+3. Release ``rst_n``. The first subband whose rows the node takes gets the
+   written number, and the count goes on from it.
+
+Reads of NEXT_SUBBAND give the number of the next subband that will start
+at that node, so the value read from a neighbour is right as long as no
+subband starts between the read and the reset node's first row beat. A
+write while the core runs applies at the next subband boundary of the row
+stream: the subband whose rows are arriving keeps its number, and the next
+one to start takes the written value. Subbands numbered before such a
+write keep their numbers.
 
 Registers
 ---------
@@ -151,32 +182,39 @@ Registers
 Word registers at byte addresses. Other sizes, and addresses not listed,
 get an ERROR response and change nothing.
 
-=======  ===========  ====  =====================================================
-Offset   Name         Kind  Content
-=======  ===========  ====  =====================================================
-0x000    ID           RO    0x45504301
-0x004    CTRL         RW    [0] enable, [2:1] role (0 middle, 1 head, 2 tail,
-                            3 single). Reset 0.
-0x008    LAYERS       RW    [4:0] L. Reset 16. A write of 0 or above 16 gets ERROR.
-0x00C    SIGMA2       RW    Q9.23, unsigned. Reset 0x00000100. A write of 0 gets
-                            ERROR.
-0x010    STATUS       RO    [0] core ready, [1] up link up, [2] down link up,
-                            [3] tiles busy, [8:4] subbands held in the buffer
-0x014    ERROR        W1C   [0] layer mismatch, [1] abort, [2] abort message
-                            received, [3] message of unknown kind
-0x018    DONE         RO    subbands completed since reset, modulo 2^32
-0x01C    ABORTS       RO    subbands aborted since reset
-0x020    SHIFT        RO    [5:0] normalization shift of the last subband
-=======  ===========  ====  =====================================================
+=======  ============  ====  =====================================================
+Offset   Name          Kind  Content
+=======  ============  ====  =====================================================
+0x000    ID            RO    0x45504301
+0x004    CTRL          RW    [0] enable, [2:1] role (0 middle, 1 head, 2 tail,
+                             3 single). Reset 0.
+0x008    LAYERS        RW    [4:0] L. Reset 16. A write of 0 or above 16 gets ERROR.
+0x00C    SIGMA2        RW    Q9.23, unsigned. Reset 0x00000100. A write of 0 gets
+                             ERROR.
+0x010    STATUS        RO    [0] core ready, [1] up link up, [2] down link up,
+                             [3] tiles busy, [8:4] subbands held in the buffer
+0x014    ERROR         W1C   [0] mismatch of L or subband, [1] abort, [2] abort
+                             message received, [3] message of unknown kind
+0x018    DONE          RO    subbands completed since reset, modulo 2^32
+0x01C    ABORTS        RO    subbands aborted since reset
+0x020    SHIFT         RO    [5:0] normalization shift of the last subband
+0x024    NEXT_SUBBAND  RW    [4:0] number of the next subband to start. A write
+                             gives it to the next subband that starts after the
+                             write reaches the core. Reads return the core's
+                             number, 0 after a core reset. A write above 17
+                             gets ERROR.
+=======  ============  ====  =====================================================
 
 A write reaches the core within 16 ``clk`` cycles and takes effect at the
 next subband, because the sequencer copies CTRL, LAYERS and SIGMA2 when a
-subband starts. Reads of STATUS, ERROR, DONE, ABORTS and SHIFT return a
-copy that is at most 32 ``hclk`` cycles old. A write of 1 to an ERROR bit
-in the same core cycle as the core sets it leaves it set.
+subband starts, and the row buffer numbers the next subband from
+NEXT_SUBBAND. Reads of STATUS, ERROR, DONE, ABORTS, SHIFT and NEXT_SUBBAND
+return a copy that is at most 32 ``hclk`` cycles old. A write of 1 to an
+ERROR bit in the same core cycle as the core sets it leaves it set.
 
 The slave inserts one wait state on every read and on every write of
-LAYERS or SIGMA2, because the value must be checked before the response.
+LAYERS, SIGMA2 or NEXT_SUBBAND, because the value must be checked before
+the response.
 An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low.
 The slave is selected only while ``ahb_hsel`` and ``ahb_hready`` are high
 and ``ahb_htrans`` is NONSEQ or SEQ; IDLE and BUSY transfers are ignored.
@@ -192,9 +230,11 @@ Resets
 ------
 
 ``rst_n`` alone resets the core: tiles, sequencer, links, buffers'
-pointers and the core's copies of the registers. The AHB-Lite slave and
-its registers keep their values, and the core reloads its copies from them
-before it raises ``*_node_ready``. While ``rst_n`` is low,
+pointers, the subband count and the core's copies of the registers. The
+AHB-Lite slave and its registers keep their values, and the core reloads
+its copies from them before it raises ``*_node_ready``. A NEXT_SUBBAND
+write made while the core is in reset, or still on its way when the reset
+starts, numbers the first subband after the reset. While ``rst_n`` is low,
 ``chan_in_ready``, ``prec_out_valid``, ``up_tx_valid``, ``dn_tx_valid``,
 all credits and both node readies are low from the fourth ``clk`` cycle
 after ``rst_n`` falls, because the reset passes two synchronizer flops and
@@ -203,7 +243,8 @@ the port registers, and no beat is accepted.
 ``hresetn`` alone resets the AHB-Lite slave and its registers to their
 reset values. The core sees the reset values through the handshake and
 applies them at the next subband. The handshake is reset at both ends, so
-no write that was in flight is applied. A transfer in the first ``hclk``
+no write that was in flight is applied. The subband count is kept, because
+only a write of NEXT_SUBBAND changes it. A transfer in the first ``hclk``
 cycle after ``hresetn`` rises is accepted.
 
 Races
@@ -216,7 +257,17 @@ register write during a subband             applies at the next subband start
 write of L between two nodes' updates       the mismatch rule: drop, error, abort
 channel rows and link messages on the       rows have the write port; a message
 buffer                                      for a subband whose rows are missing
-                                            waits in the FIFO
+                                            waits in the FIFO if the subband
+                                            arrives next, else it is a mismatch
+write of NEXT_SUBBAND while rows of a       the arriving subband keeps its
+subband arrive                              number; the next one takes the value
+write of NEXT_SUBBAND as the first beat of  that subband or the next one takes
+a subband is taken                          the value, order free
+two writes of NEXT_SUBBAND before the next  the later value applies
+subband starts
+write of NEXT_SUBBAND while a Gram message  the message is judged against the
+waits for its rows                          new number, and is a mismatch if its
+                                            subband is no longer the next one
 eigenvector and Gram messages for the       eigenvector messages first
 tiles
 read of DONE while a subband completes      old or new value, order free

@@ -482,10 +482,17 @@ forward pass and 70 + 272 + 8 for the return, 618 cycles against 800.
 
 As built, the tile's Y and P formation, the UADD round trip through the
 MAC pipeline and the normalization walks cost more than this table, and
-``doc/sequencer.rst`` gives the phases. After the paths across the die
-were pipelined, the testbench measures ``tail_cycles`` = 10,578 and
-``relay_cycles`` = 792 (run ``bench-2``), so the relay bound has 8 cycles
-of margin.
+``doc/sequencer.rst`` gives the phases. The streams across the strip pass
+a register about halfway, so that none of them runs more than about
+250 um in a cycle, which puts two gather stages, a register behind each
+half of the channel-row buffer and register slices on the link streams
+into the loops (``doc/strip.rst``). With them the testbench measures ``tail_cycles`` =
+10,698 and ``relay_cycles`` = 790, a forward pass of 291 and a return
+pass of 499 cycles (run ``bench-3``), so the relay bound has 10 cycles of
+margin. The second gather stage alone would have slowed the upstream sum
+to m beats in 10 cycles. A two-entry queue behind the sequencer's gather
+register lets it issue a UADD every cycle at L = 16 instead, so the UADD
+operations of a forward job take 129 cycles where they took 144.
 
 The testbench prints both figures as FIGURE lines. ``tail_cycles`` is the
 longest interval between the last output beats of successive subbands in

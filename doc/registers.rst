@@ -26,6 +26,10 @@ Port                       Dir   Clock   Use
 ``cfg_role[1:0]``          out   clk     CTRL[2:1]
 ``cfg_layers[4:0]``        out   clk     LAYERS
 ``cfg_sigma2[31:0]``       out   clk     SIGMA2
+``cfg_realign``            out   clk     one-cycle pulse for each NEXT_SUBBAND
+                                         write that reaches the core
+``cfg_next_subband[4:0]``  out   clk     the value of that write, valid with
+                                         the pulse
 ``cfg_loaded``             out   clk     the copies hold the registers' values
                                          since the last core reset
 ``status_busy``            in    clk     STATUS[3]
@@ -36,6 +40,7 @@ Port                       Dir   Clock   Use
 ``done_count[31:0]``       in    clk     DONE
 ``abort_count[31:0]``      in    clk     ABORTS
 ``last_shift[5:0]``        in    clk     SHIFT
+``status_next[4:0]``       in    clk     NEXT_SUBBAND as read
 =========================  ====  ======  ==========================================
 
 STATUS[0] is ``cfg_loaded`` as the unit sees it. The core should raise its
@@ -53,13 +58,15 @@ Transfer                                           Data cycles  Response
 =================================================  ===========  ========
 read of a listed register                          2            OKAY
 write of CTRL, ERROR or a read-only register       1            OKAY
-write of LAYERS (1 to 16) or SIGMA2 (not 0)        2            OKAY
-write of LAYERS (0 or above 16) or SIGMA2 (0)      3            ERROR
+write of LAYERS (1 to 16), SIGMA2 (not 0) or       2            OKAY
+NEXT_SUBBAND (0 to 17)
+write of LAYERS (0 or above 16), SIGMA2 (0) or     3            ERROR
+NEXT_SUBBAND (above 17)
 other sizes, unlisted or unaligned addresses       2            ERROR
 =================================================  ===========  ========
 
-Writes of LAYERS and SIGMA2 take a wait state because their data decides
-the response. ``ahb_hwdata`` arrives 2.0 ns into the 4.0 ns cycle and the
+Writes of LAYERS, SIGMA2 and NEXT_SUBBAND take a wait state because their
+data decides the response. ``ahb_hwdata`` arrives 2.0 ns into the 4.0 ns cycle and the
 response must leave 2.0 ns before its end, so no logic fits between them.
 Every accepted write takes effect at the end of its first data cycle.
 ``ahb_hreadyout`` and ``ahb_hresp`` come straight from flops, and
@@ -71,9 +78,10 @@ Configuration path
 ------------------
 
 The fabric side has two slots, each holding a whole configuration word of
-44 bits: the enable, the role, L, ``sigma2`` and the ERROR bits that are to
-be cleared. When a register is written, the newest values go into the free
-slot whose turn it is, in the same cycle, and the slot's request toggle
+50 bits: the enable, the role, L, ``sigma2``, the ERROR bits that are to
+be cleared, and a NEXT_SUBBAND value with a flag that marks a write of
+it. When a register is written, the newest values go into the free slot
+whose turn it is, in the same cycle, and the slot's request toggle
 changes. The slot is held until the core side toggles the matching
 acknowledge. The core side takes the slots in turn and loads its copies
 through a clock gate that the synchronized request enables.
@@ -90,9 +98,9 @@ reached the copies within 6 cycles.
 Status path
 -----------
 
-The core side takes a status word of 83 bits (STATUS, ERROR, DONE, ABORTS
-and SHIFT) whenever its previous word has been acknowledged, and toggles
-its request. The fabric side loads the word through a clock gate within 3
+The core side takes a status word of 88 bits (STATUS, ERROR, DONE, ABORTS,
+SHIFT and NEXT_SUBBAND) whenever its previous word has been acknowledged,
+and toggles its request. The fabric side loads the word through a clock gate within 3
 ``hclk`` cycles, 4 with a late synchronizer stage, and acknowledges it. A
 new word follows within 5 ``clk`` cycles of the acknowledge, so the copy
 that a read returns was taken at most 9 ``hclk`` cycles before, against
@@ -108,6 +116,19 @@ pending clear mask on ``hclk``. The mask travels in the next configuration
 word and leaves the pending mask as the word is sent, so every clear is
 applied once. Reads of ERROR return the status copy, so a read that
 follows a clear can still show the bit for up to 9 ``hclk`` cycles.
+
+NEXT_SUBBAND writes
+-------------------
+
+A NEXT_SUBBAND write is an event, not a level, so that neither a fabric
+reset nor a later configuration word renumbers the subbands. The write
+sets a pending flag beside the written value on ``hclk``. The flag travels
+in the next configuration word and leaves the pending flag as the word is
+sent, and the core side turns a word with the flag into one pulse on
+``cfg_realign`` with the value on ``cfg_next_subband``. The row buffer
+holds the value until the next subband starts. Reads of NEXT_SUBBAND return
+``status_next`` through the status copy, which is the number that the row
+buffer will give the next subband, not the last value written.
 
 Resets
 ------
@@ -143,7 +164,10 @@ Reset                         Fabric side                                Core si
 
 A transfer in the first ``hclk`` cycle after ``hresetn`` rises is accepted,
 and a write made then or while the core is in reset reaches the copies
-after the exchange. A write that the core side took just before it saw
+after the exchange. A pending NEXT_SUBBAND flag is dropped by
+``hresetn``, and a flag in a slot that a core reset stops is put back into
+the pending flag like an error clear, so a NEXT_SUBBAND write made while
+the core is in reset numbers the first subband after it. A write that the core side took just before it saw
 ``hresetn`` can take effect for the few cycles until the reset values
 arrive. An error clear that is in flight when a core reset stops the
 handshake is put back into the pending mask and sent again, so it may be
@@ -161,10 +185,10 @@ configuration request toggles (2)      ``hclk`` to       two-flop synchronizer
 configuration acknowledges (2)         ``clk`` to        two-flop synchronizer
                                        ``hclk``
 status request, status acknowledge     both ways         two-flop synchronizer
-configuration slots (2 x 44 bits)      ``hclk`` to       held while their request is in
+configuration slots (2 x 50 bits)      ``hclk`` to       held while their request is in
                                        ``clk``           flight, loaded through the copy
                                                          clock gate
-status word (83 bits)                  ``clk`` to        held while its request is in
+status word (88 bits)                  ``clk`` to        held while its request is in
                                        ``hclk``          flight, loaded through the status
                                                          clock gate
 =====================================  ================  ===================================
@@ -217,8 +241,9 @@ Target          Content
 ``registers``   every register, ERROR responses, wait states, write latency,
                 status age, the set-and-clear race, each reset alone in
                 mid-traffic, both resets overlapping, a transfer in the first
-                cycle after each reset, and an error clear that meets a core
-                reset
+                cycle after each reset, an error clear that meets a core
+                reset, and NEXT_SUBBAND writes with one pulse each, refused
+                values and a write during a core reset
 ``four_state``  the three benches in four states, with no control output
                 unknown after reset
 ==============  =============================================================

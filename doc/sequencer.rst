@@ -62,26 +62,26 @@ accepted to the cycle ``job_done`` is high.
 ==============================================  =========  ============
 Phase                                           Cycles     Job
 ==============================================  =========  ============
-CONFIG and row-feeder fill                      6          forward, tail
+CONFIG and row-feeder fill                      7          forward, tail
 own Gram sum, 17 slots of 8 GRAM operations     136        forward, tail
 upstream sum, 128 UADD operations               129        tail
-upstream sum and the last ``gout`` beat         154        forward
-normalization                                   44         tail
-Jacobi step                                     108        tail
-90 steps                                        9,720      tail
-eigenvalues                                     21         tail
-V rows and VLOAD, 64 beats                      102        tail
+upstream sum and the last ``gout`` beat         140        forward
+normalization                                   45         tail
+Jacobi step                                     109        tail
+90 steps                                        9,810      tail
+eigenvalues                                     22         tail
+V rows and VLOAD, 64 beats                      118        tail
 D beats and DLOAD                               4          tail
 CONFIG, then V and D from ``ein``, 68 beats     70         return
-Y and P stages, first pair 53, then 7 of 48     389        tail, return
-last P beats                                    23         tail, return
-tail job                                        10,574
-forward job                                     296
-return job                                      482
+Y and P stages, first pair 55, then 7 of 49     398        tail, return
+last P beats                                    24         tail, return
+tail job                                        10,693
+forward job                                     283
+return job                                      492
 ==============================================  =========  ============
 
-At ``MAC_UNITS`` = 1 a tail job takes 15,278 cycles, a forward job 432
-and a return job 730.
+At ``MAC_UNITS`` = 1 a tail job takes 15,397 cycles, a forward job 419
+and a return job 740.
 
 Tile timing
 -----------
@@ -91,11 +91,11 @@ number of cycles after the one it depends on, so the tile latencies are
 parameters at the top of ``epc_sequencer.v``. An operation decided in cycle
 c is on the broadcast register in c + 1, in the fanout register of the top
 in c + 2 and in the tiles' input registers in c + 3. The table counts from
-that last cycle. The results come back through the gather registers of the
-top, one for each column pair of tiles, so the lane selection sees a
-result ``GATHER_STAGE`` = 1 cycle after the tile's gather output shows it.
-A result that the table puts on the gather outputs in cycle c + 3 + n is
-therefore captured in cycle c + 4 + n.
+that last cycle. The results come back through two gather registers of the
+top for each column pair of tiles, so the lane selection sees a result
+``GATHER_STAGE`` = 2 cycles after the tile's gather output shows it. A
+result that the table puts on the gather outputs in cycle c + 3 + n is
+therefore captured in cycle c + 5 + n.
 
 ================  =====  ======================================================
 Parameter         Value  Meaning
@@ -147,11 +147,11 @@ antennas. At ``MAC_UNITS`` = 1 a slot has L' operations of one entry each,
 in bits 31:0 and 95:64.
 
 The row feeder reads the two beats of a slot that an operation pair needs,
-the lower antenna first, one read a cycle. A beat arrives three cycles
+the lower antenna first, one read a cycle. A beat arrives four cycles
 after its read. The first beat waits in a hold register; the first
 operation takes the low half of the second beat as it arrives, and the
 next operation takes the high half from a second hold register. The
-feeder's operations leave five cycles after the pattern step that queues
+feeder's operations leave six cycles after the pattern step that queues
 them.
 
 Upstream sum
@@ -188,19 +188,19 @@ its column q.
 Cycle   Operation or event (m = 8, from the READ decision)
 ======  ========================================================================
 0       READ
-5-12    pivot k taken from b_k (A[p][q], A[q][q]) and t_k (A[p][p]) into the
+6-13    pivot k taken from b_k (A[p][q], A[q][q]) and t_k (A[p][p]) into the
         gather register, one pair a cycle
-6-13    pivots into the CORDIC unit
-46-53   coefficients out, one pair a cycle, into the coefficient store; PAIRS
+7-14    pivots into the CORDIC unit
+47-54   coefficients out, one pair a cycle, into the coefficient store; PAIRS
         with each odd pair, and with the last pair alone when m is odd
-54-101  APPLY, row pairs k = 0 to 7 of 6 sub-steps each, with c and s of pair
+55-102  APPLY, row pairs k = 0 to 7 of 6 sub-steps each, with c and s of pair
         k from the store, p' and q' from the tags of t_k and b_k, and the rows
         of row pair k + 1 as look-ahead
-107     TURN, 6 cycles after the last APPLY; ``data[0]`` is clear at L' = 2
-108     READ of the next step
+108     TURN, 6 cycles after the last APPLY; ``data[0]`` is clear at L' = 2
+109     READ of the next step
 ======  ========================================================================
 
-The step takes 108 cycles, of which 47 are the CORDIC burst. There are
+The step takes 109 cycles, of which 47 are the CORDIC burst. There are
 L' - 1 steps in each of six sweeps.
 
 Eigenvalues, V and D
@@ -217,7 +217,7 @@ takes the ceil(L'/4) beats of the row in turn, each a lane from each of four
 tiles. Each beat goes out on ``eout`` (with ``job_send``) and, in the next
 cycle, back into the tiles by VLOAD, which puts row i into the Gram
 registers of tile i. RDV of the next row goes out with the first beat of a
-row, so that a row takes six cycles. The D beats follow from the store,
+row, so that a row takes seven cycles. The D beats follow from the store,
 each on ``eout`` and by DLOAD.
 
 A return job loads the same beats from ``ein`` instead, one VLOAD or DLOAD
@@ -243,8 +243,8 @@ Cycle  Operation (L' = 16, from the last PACC of the previous pair)
 5      RDY of the previous pair's P values
 6-17   YACC 4-15
 27     RDY of the Y values
-32-47  Y values of tiles T(0) to T(15) into the gather register
-33-48  PACC 0-15
+33-48  Y values of tiles T(0) to T(15) into the gather register
+34-49  PACC 0-15
 =====  ======================================================================
 
 Each P value pair gives eight precoder beats. Beat b of antenna a takes
@@ -285,12 +285,18 @@ return loads depend on the streams. Everything else runs at fixed times.
 Stream    Handling
 ========  ==================================================================
 ``gin``   a UADD goes out only with ``gin_valid``
-``gout``  the gather register holds a beat until ``gout_ready``. A tile pair
-          gets the next UADD m beats later, which overwrites its result, so
-          at most m UADD sums may be issued and not yet taken, counting a
-          sum as taken in the cycle of its capture. The round trip of 9
-          cycles to that capture limits the rate to m beats in 9 cycles, and
-          the upstream sum of a forward job at L' = 16 takes 144 cycles
+``gout``  a beat that ``gout`` does not take in the cycle after its
+          capture moves from the gather register into a two-entry queue,
+          which ``gout`` empties first. A tile pair gets the next UADD m
+          beats later, and that sum overwrites the previous one on its way
+          to the lane selection. A UADD is therefore issued only while the
+          sums not yet passed to ``gout``, less any passed in the same
+          cycle, are at most m + 2, because the gather register and the
+          queue can then hold every sum that must be captured before the
+          UADD's own sum arrives, even if ``gout_ready`` stays low from
+          then on. The round trip from a UADD to its pass to ``gout`` is 11
+          cycles, so without stalls the upstream sum runs at m + 3 beats in
+          11 cycles, which is a beat every cycle at L' = 16
 ``ein``   a VLOAD or DLOAD goes out only with ``ein_valid``
 ``eout``  the gather register holds a V or D beat until ``eout_ready``; its
           VLOAD or DLOAD has gone out already. When a stall lets the next
@@ -321,12 +327,12 @@ Clock gates
 -----------
 
 The operand fields of the broadcast register, the gather register and its
-lane selection, the hold registers of the row feeder, the precoder
-register, the tag register and each half-entry of the coefficient store
-load through their own clock gates. They hold about 1,200 of the 1,481
-flip-flops of the sequencer outside the CORDIC unit and the divider. The
-port list has no ``scan_en``, so the gates take their test enable from a
-constant 0 for now.
+lane selection, the two entries of the Gram beat queue, the hold registers
+of the row feeder, the precoder register, the tag register and each
+half-entry of the coefficient store load through their own clock gates.
+They hold about 1,460 of the 1,764 flip-flops of the sequencer outside the
+CORDIC unit and the divider, as counted in the synthesized top. The gates
+take ``scan_en`` on their test enable.
 
 Synthesis
 ---------

@@ -25,9 +25,11 @@ Module                     Content
 ``epc_strip_gram_tx``      framer of ``dn_tx`` messages
 ``epc_strip_eigen_tx``     framer of ``up_tx`` messages
 ``epc_port_*``             port registers of the row streams and links
-``epc_strip_skid``         two-entry skid buffer with registered ready
+``epc_strip_skid``         two-entry skid buffer with registered ready,
+                           also used as a register slice along the strip
 ``epc_strip_broadcast``    one copy of the broadcast fanout register
-``epc_strip_gather``       gather registers of one column pair of tiles
+``epc_strip_gather``       one stage of gather registers for one column
+                           pair of tiles
 ``epc_strip_ring``         ring connections and the turn selection
 =========================  ===============================================
 
@@ -35,7 +37,13 @@ Subband slots
 -------------
 
 Subbands are numbered 0 to 17 from the first channel beat after reset, and
-subband n lives in slot n. Each slot steps through the states below.
+subband n lives in slot n. A NEXT_SUBBAND write reaches the channel-row
+buffer as a pulse with its value, which the buffer holds until the next
+subband starts and then gives to it. Every beat carries its slot and its
+place in the subband through the write skid, so a renumbered subband is
+written where it was counted. The buffer also shows the number of the next
+subband to start, which NEXT_SUBBAND reads and the mismatch rule uses.
+Each slot steps through the states below.
 
 ==========  ============================================  ===================
 State       Meaning                                       Left by
@@ -89,7 +97,8 @@ before its forward job.
 Every decision is registered and acted on in the next cycle, and the next
 decision waits until the act has taken effect. Aborts are decided in even
 cycles and jobs and staging in odd ones. A header reaches its job about
-five cycles after it enters the port register.
+five cycles after it enters the port register, and a Gram header one
+cycle more because of the register slice behind the ``up_rx`` FIFO.
 
 Channel-row buffer
 ------------------
@@ -107,12 +116,15 @@ Words        Content
 1279
 ===========  ========================================================
 
-The sequencer's row reads always win and return after exactly three cycles
-(request, macro, output register). The lanes of layers L and above of the
-running job are zeroed in the output register. A row write waits in a
-two-beat skid while a read or a spare-word access uses its macro, and
-``chan_in_ready`` falls early enough that no beat is lost. Spare-word
-accesses from eigenvector staging come second.
+The sequencer's row reads always win and return after exactly four cycles
+(request, macro, the register of the buffer's half, output register).
+Banks 0 and 1 west of the centre and banks 2 to 4 east of it each have a
+128-bit register beside them, which takes the read data of its half. The
+output register then selects one of the two. The lanes of layers L and
+above of the running job are zeroed in the output register. A row write
+waits in a two-beat skid while a read or a spare-word access uses its
+macro, and ``chan_in_ready`` falls early enough that no beat is lost.
+Spare-word accesses from eigenvector staging come second.
 
 Staging
 -------
@@ -177,13 +189,16 @@ Mismatch and aborts
 -------------------
 
 A Gram message whose L differs from LAYERS is judged when its slot is
-complete. It is dropped, ERROR bit 0 is set, and an abort message for
-its subband with the node's L is sent downstream and upstream, on the
-links that the role uses. An abort message received is passed on in the
-same direction on a link that the role uses and sets ERROR bit 2.
-Both kinds of abort wait while the slot still receives rows, then free
-the slot if it is complete, sent or final. An abort for a free slot
-changes no slot.
+complete. A Gram message whose slot is free is judged at once: it waits if
+its subband is the next one to start at the row port, and is a subband
+mismatch otherwise. Either mismatch drops the message, sets ERROR bit 0,
+and sends an abort message for its subband with the node's L downstream
+and upstream, on the links that the role uses. A subband mismatch frees no
+slot at the node itself, since it holds no rows of that subband. An abort
+message received is passed on in the same direction on a link that the
+role uses and sets ERROR bit 2. Both kinds of abort wait while the slot
+still receives rows, then free the slot if it is complete, sent or final.
+An abort for a free slot changes no slot.
 
 When either peer's ready falls, every complete, sent or final slot is
 freed, both receive FIFOs are emptied, all parsing and framing starts
@@ -205,14 +220,18 @@ The sequencer's broadcast register feeds four copies of one more register
 stage, one for each column pair of tiles (``t0``, ``t1``, ``b0``, ``b1``
 and so on), so that an operation reaches every tile two cycles after the
 sequencer's register. Each copy clocks its fields only with a valid
-operation. The gather buses return the same way, through four sets of
-gather registers of the same column pairs. Each register copies its tile's
-``gather_data`` in the cycle after the tile loads it, when
-``gather_valid`` is high, so the sequencer sees every result exactly one
-cycle late. The ring and the partner links connect the tiles as the
-specification's section "Tile operations" describes, and the turn of each
-bottom tile is selected by a register loaded from the sequencer's
-``ring_width``. Tile ``t0`` gets no ring input.
+operation. The gather buses return through two stages of gather registers
+for each of the same column pairs, the first beside the tiles
+(``g_gather[k].u_gather``) and the second halfway to the centre
+(``g_gather[k].u_relay``). The first copies its tile's ``gather_data`` in
+the cycle after the tile loads it, when ``gather_valid`` is high, and the
+second copies the first in the next cycle, so the sequencer sees every
+result exactly two cycles late. The inner column pairs would need only one
+stage, but take two as well, so that every result has the same latency.
+The ring and the partner links connect the tiles as the specification's
+section "Tile operations" describes, and the turn of each bottom tile is
+selected by a register loaded from the sequencer's ``ring_width``. Tile
+``t0`` gets no ring input.
 
 Paths across the strip
 ----------------------
@@ -220,38 +239,58 @@ Paths across the strip
 The link ports stand at the west and east ends of the strip and the
 sequencer at its centre, about 430 um from either end. Buffered wire over
 that distance takes about 400 ps at the slow corner, so a path that
-crosses it has room for a few gates of logic only, and no path crosses the
-whole strip in one cycle. Each stream between an end and the centre
-therefore passes a register on the far side of the crossing, and each
-ready comes from a register on the near side. The skid buffer of
-``epc_strip_skid`` gives both. Its output register drives the data and
-valid, and its ready is the empty flag of its second entry, so it takes a
-beat every cycle while its output is taken.
+crosses it has room for a few gates of logic only. No path therefore runs
+more than about 250 um in one cycle, and no flop drives more than about 64
+flops that lie far apart. Each stream between an end and the centre
+passes a register about halfway, and each ready comes back from a
+register. The skid buffer of ``epc_strip_skid`` gives both, so a second
+skid buffer serves as a register slice wherever one crossing is too long.
+Its output register drives the data and valid, and its ready is the empty
+flag of its second entry, so it takes a beat every cycle while its output
+is taken. The valid of the second entry selects between that entry and
+the input for every output bit, so the skid buffer keeps a copy of it for
+each 32 bits of its output register.
 
-=====================================  =====================================  =======
-Path                                   Registers                              Latency
-=====================================  =====================================  =======
-``gout`` to ``dn_tx``                  skid buffer between the framer and     1
-                                       the east sender
-``eout`` and forwarded beats to        skid buffer between the framer and     1
-``up_tx``                              the west sender
-forwarded beats from ``dn_rx`` to      skid buffer at the east end            1
+==========================================  ==========================================  =======
+Path                                        Registers                                   Latency
+==========================================  ==========================================  =======
+``gout`` to ``dn_tx``                       skid buffer beside the framer               2
+                                            (``u_dn_skid``) and a slice halfway to the
+                                            east end (``u_dn_slice``)
+``eout`` and forwarded beats to             skid buffer beside the framer               2
+``up_tx``                                   (``u_up_skid``) and a slice halfway to the
+                                            west end (``u_up_slice``)
+``up_rx`` FIFO to the Gram parser           slice halfway (``u_up_rx_slice``)           1
+forwarded beats from ``dn_rx`` to           skid buffer at the east end                 1
 the framer
-Gram queue to ``gin``, eigenvector     skid buffer at the centre              1
-queue to ``ein``
-tile gather outputs to the sequencer   gather registers near the tiles        1
-fall of a peer's ready to the control  register at the control's input        1
-=====================================  =====================================  =======
+Gram queue to ``gin``                       skid buffer of Gram staging and a slice     2
+                                            halfway (``u_gin_slice``)
+eigenvector queue to ``ein``                skid buffer at the centre                   1
+tile gather outputs to the sequencer        gather registers beside the tiles and       2
+                                            halfway to the centre
+channel-row banks to the row register       a register beside each half of the buffer   1
+fall of a peer's ready to the control       register at the control's input             1
+==========================================  ==========================================  =======
+
+Two kinds of path still run more than 250 um in the placement of run
+``top-place-2``: the address and control of each staging bank, which come
+from the staging control beside the parsers (about 410 um to Gram staging
+and 370 um to eigenvector staging), and the read data of eigenvector
+staging on its way to its queue (about 340 um). They have little logic
+and were not among the failing paths of the trial route of that
+placement. A request register beside each bank would take them apart at
+the cost of a cycle on every staged read.
 
 Both framers stand at the centre, next to the sequencer. A forwarded beat
 leaves the ``dn_rx`` FIFO only when it can also go upstream, which the
 parser judges by the ready of the east skid buffer, and the framer takes
-the beat from that buffer a cycle later. The skid buffers in front of the
-senders hold framed beats only. The framer pads an aborted message before
-its beats reach them, so a job abort leaves them as they are, and they are
-emptied with the framers when either peer falls. The skid buffers in front
+the beat from that buffer a cycle later. The skid buffers and slices in
+front of the senders hold framed beats only. The framer pads an aborted
+message before its beats reach them, so a job abort leaves them as they
+are, and they are emptied with the framers when either peer falls, as is
+the slice behind the ``up_rx`` FIFO. The skid buffers in front
 of ``gin`` and ``ein`` belong to the staging units and are emptied with
-their queues.
+their queues, and the slice in front of ``gin`` with them.
 
 The credit rules are those of the links. A sender counts its credits at
 the link and sends only with one, and a receive FIFO returns a credit for

@@ -8,8 +8,8 @@ module epc_reg_core (
   input         clear,
   input         host_reset_seen,
   input  [1:0]  config_request_sync,
-  input  [43:0] config_slot0,
-  input  [43:0] config_slot1,
+  input  [49:0] config_slot0,
+  input  [49:0] config_slot1,
   input         status_ack_sync,
   input         status_busy,
   input  [4:0]  status_held,
@@ -19,13 +19,16 @@ module epc_reg_core (
   input  [31:0] done_count,
   input  [31:0] abort_count,
   input  [5:0]  last_shift,
+  input  [4:0]  status_next,
   output [1:0]  config_ack,
   output        status_request,
-  output [82:0] status_word,
+  output [87:0] status_word,
   output        cfg_enable,
   output [1:0]  cfg_role,
   output [4:0]  cfg_layers,
   output [31:0] cfg_sigma2,
+  output        cfg_realign,
+  output [4:0]  cfg_next_subband,
   output        cfg_loaded
 );
 
@@ -34,12 +37,14 @@ module epc_reg_core (
   reg  [1:0]  ack;
   reg         next_slot;
   reg  [39:0] copy;
+  reg  [4:0]  next_subband;
+  reg         realign;
   reg         loaded;
   reg  [3:0]  error;
   reg         request;
-  reg  [82:0] held;
+  reg  [87:0] held;
   wire        active;
-  wire [43:0] slot;
+  wire [49:0] slot;
   wire [3:0]  error_clear;
   wire        config_capture;
   wire        copy_enable;
@@ -83,10 +88,22 @@ module epc_reg_core (
   );
 
   always @(posedge copy_clock) begin
-    if (!rst_n)
+    if (!rst_n) begin
       copy <= {32'h0000_0100, 5'd16, 2'd0, 1'b0};
-    else
+      next_subband <= 5'd0;
+    end else begin
       copy <= slot[39:0];
+      next_subband <= slot[48:44];
+    end
+  end
+
+  // Pass a NEXT_SUBBAND write on as a one-cycle pulse. Like the error
+  // clears it is an event, so it is never applied again from a later word.
+  always @(posedge clk) begin
+    if (!rst_n)
+      realign <= 1'b0;
+    else
+      realign <= config_capture & slot[49];
   end
 
   always @(posedge clk) begin
@@ -125,7 +142,7 @@ module epc_reg_core (
   );
 
   always @(posedge held_clock) begin
-    held <= {last_shift, abort_count, done_count, error, status_held, status_busy, status_dn_link, status_up_link, loaded};
+    held <= {status_next, last_shift, abort_count, done_count, error, status_held, status_busy, status_dn_link, status_up_link, loaded};
   end
 
   assign config_ack = ack;
@@ -135,6 +152,8 @@ module epc_reg_core (
   assign cfg_role = copy[2:1];
   assign cfg_layers = copy[7:3];
   assign cfg_sigma2 = copy[39:8];
+  assign cfg_realign = realign;
+  assign cfg_next_subband = next_subband;
   assign cfg_loaded = loaded;
 
 endmodule

@@ -9,17 +9,18 @@ module epc_reg_host (
   input         own_reset_request,
   input         core_reset_seen,
   input         config_written,
-  input  [43:0] config_next,
+  input  [49:0] config_next,
   input  [1:0]  config_ack_sync,
   input         status_request_sync,
-  input  [82:0] status_held,
+  input  [87:0] status_held,
   output [1:0]  config_request,
-  output [43:0] config_slot0,
-  output [43:0] config_slot1,
+  output [49:0] config_slot0,
+  output [49:0] config_slot1,
   output        config_issue,
   output [3:0]  clear_restore,
+  output        realign_restore,
   output        status_ack,
-  output [78:0] status_copy,
+  output [83:0] status_copy,
   output [3:0]  error_copy
 );
 
@@ -28,10 +29,10 @@ module epc_reg_host (
   reg  [1:0]  request;
   reg         turn;
   reg         dirty;
-  reg  [43:0] slot0;
-  reg  [43:0] slot1;
+  reg  [49:0] slot0;
+  reg  [49:0] slot1;
   reg         ack;
-  reg  [78:0] status_word;
+  reg  [83:0] status_word;
   reg  [3:0]  error_word;
   wire        active;
   wire [1:0]  slot_busy;
@@ -102,9 +103,14 @@ module epc_reg_host (
   // Return the error clears of slots in flight when a core reset stops the
   // handshake, so that the reload carries them. A slot that the core took
   // just before its reset is then applied twice, which leaves the bits
-  // cleared. After a fabric reset the bits are reset anyway.
+  // cleared. After a fabric reset the bits are reset anyway. A NEXT_SUBBAND
+  // write in flight returns the same way, so that it numbers the first
+  // subband after the core reset.
+  wire restore = clear & ~clear_q & ~own_reset_request;
+
   assign clear_restore = ((slot0[43:40] & {4{slot_busy[0]}}) | (slot1[43:40] & {4{slot_busy[1]}}))
-                       & {4{clear & ~clear_q & ~own_reset_request}};
+                       & {4{restore}};
+  assign realign_restore = ((slot0[49] & slot_busy[0]) | (slot1[49] & slot_busy[1])) & restore;
 
   // Take each status word that the core offers
   assign status_capture = active & (status_request_sync != ack);
@@ -129,9 +135,9 @@ module epc_reg_host (
 
   always @(posedge status_clock) begin
     if (core_reset_seen)
-      status_word <= 79'd0;
+      status_word <= 84'd0;
     else
-      status_word <= {status_held[82:13], status_held[8:0]};
+      status_word <= {status_held[87:13], status_held[8:0]};
   end
 
   always @(posedge hclk) begin

@@ -26,10 +26,13 @@ module epc_registers (
   input  [31:0] done_count,
   input  [31:0] abort_count,
   input  [5:0]  last_shift,
+  input  [4:0]  status_next,
   output        cfg_enable,
   output [1:0]  cfg_role,
   output [4:0]  cfg_layers,
   output [31:0] cfg_sigma2,
+  output        cfg_realign,
+  output [4:0]  cfg_next_subband,
   output        cfg_loaded
 );
 
@@ -39,14 +42,15 @@ module epc_registers (
   wire        host_reset_request;
   wire        host_reset_echo;
   wire        config_written;
-  wire [43:0] config_next;
+  wire [49:0] config_next;
   wire [1:0]  config_request;
-  wire [43:0] config_slot0;
-  wire [43:0] config_slot1;
+  wire [49:0] config_slot0;
+  wire [49:0] config_slot1;
   wire        config_issue;
   wire [3:0]  clear_restore;
+  wire        realign_restore;
   wire        status_ack;
-  wire [78:0] status_copy;
+  wire [83:0] status_copy;
   wire [3:0]  error_copy;
   wire [4:0]  from_core;
 
@@ -57,7 +61,7 @@ module epc_registers (
   wire        core_reset_echo;
   wire [1:0]  config_ack;
   wire        status_request;
-  wire [82:0] status_word;
+  wire [87:0] status_word;
   wire [4:0]  from_host;
 
   // Bring the handshake signals across
@@ -102,6 +106,7 @@ module epc_registers (
     .ahb_hready         (ahb_hready),
     .config_issue       (config_issue),
     .clear_restore      (clear_restore),
+    .realign_restore    (realign_restore),
     .status_copy        (status_copy),
     .error_copy         (error_copy),
     .ahb_hreadyout      (ahb_hreadyout),
@@ -129,6 +134,7 @@ module epc_registers (
     .config_slot1        (config_slot1),
     .config_issue        (config_issue),
     .clear_restore       (clear_restore),
+    .realign_restore     (realign_restore),
     .status_ack          (status_ack),
     .status_copy         (status_copy),
     .error_copy          (error_copy)
@@ -165,6 +171,7 @@ module epc_registers (
     .done_count          (done_count),
     .abort_count         (abort_count),
     .last_shift          (last_shift),
+    .status_next         (status_next),
     .config_ack          (config_ack),
     .status_request      (status_request),
     .status_word         (status_word),
@@ -172,6 +179,8 @@ module epc_registers (
     .cfg_role            (cfg_role),
     .cfg_layers          (cfg_layers),
     .cfg_sigma2          (cfg_sigma2),
+    .cfg_realign         (cfg_realign),
+    .cfg_next_subband    (cfg_next_subband),
     .cfg_loaded          (cfg_loaded)
   );
 

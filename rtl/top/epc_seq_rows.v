@@ -24,10 +24,10 @@ module epc_seq_rows #(
   output [127:0] op_data
 );
 
-  // Operations leave five cycles after the pattern step that queues them,
+  // Operations leave six cycles after the pattern step that queues them,
   // which lines the first operation of a beat up with its second row read.
-  localparam OP_DELAY = 5;
-  localparam READ_DELAY = 3;
+  localparam OP_DELAY = 6;
+  localparam READ_DELAY = 4;
   localparam [2:0] GRAM_PER_BEAT = (MAC_UNITS == 1) ? 3'd4 : 3'd2;
   localparam [3:0] Y_PERIOD = (MAC_UNITS == 1) ? 4'd8 : 4'd4;
   localparam       Y_PAIRED = (MAC_UNITS == 1);

@@ -64,8 +64,8 @@ module epc_sequencer #(
 
   // An operation decided in cycle c is on the broadcast register in c+1
   // and in the tiles' input registers in c+3. A gather result reaches the
-  // lane selection through one more register in the strip.
-  localparam GATHER_STAGE = 1;
+  // lane selection through two more registers in the strip.
+  localparam GATHER_STAGE = 2;
   localparam ARRIVAL = 3 + TILE_GATHER + GATHER_STAGE;
   localparam UADD_ARRIVAL = 3 + UADD_GATHER + GATHER_STAGE;
   localparam MAXC_ARRIVAL = 3 + MAXC_GATHER + GATHER_STAGE;
@@ -247,9 +247,20 @@ module epc_sequencer #(
   reg [UADD_ARRIVAL-1:0] uadd_flight;
   wire       uadd_arrive = uadd_flight[UADD_ARRIVAL-1];
 
+  // Gram beats behind the gather register. A beat that gout does not take
+  // at once moves on into a two-entry queue, so that the gather register
+  // is free for the next UADD sum. Beats leave the queue first.
+  wire [1:0]   spill_count;
+  wire         spill_valid;
+  wire [127:0] spill_data;
+  wire gout_take = gout_ready && !abort_q && (spill_valid || g_gout);
+  wire spill_pop = gout_take && spill_valid;
+  wire gout_direct = gout_take && !spill_valid;
+  wire spill_push = g_gout && !gout_direct && ((spill_count != 2'd2) || spill_pop);
+
   // Gather register consumers
   wire pout_take = !p_full || pout_ready;
-  wire gather_free = !(g_gout && !gout_ready) && !(g_eout && !eout_ready) && !(g_pout && !pout_take);
+  wire gather_free = !(g_gout && !gout_direct && !spill_push) && !(g_eout && !eout_ready) && !(g_pout && !pout_take);
   wire gather_busy = g_gout || g_eout || g_pout;
 
   // Row feeder
@@ -278,11 +289,14 @@ module epc_sequencer #(
   // RDY of the P values goes into a hole that the feeder leaves after the
   // first beat. At small widths that hole would come after the last YACC,
   // so the YACC operations then start after RDY instead, and RDY never
-  // follows the YACC that forms Y.
+  // follows the YACC that forms Y. The feeder starts a cycle before the
+  // pattern slot of its first operation, since its operations leave six
+  // cycles after the start.
   wire [7:0] pacc_end = ARRIVAL + SPACING * ({3'd0, width} - 8'd1);
   wire       narrow = (MAC_UNITS == 1) ? (half == 4'd1) : (half <= 4'd2);
-  wire [7:0] next_feed_count = narrow ? pacc_end + P_FORM - 5 : pacc_end + SPACING - 6;
-  wire [7:0] pacc_exit = (next_feed_count > pacc_end) ? next_feed_count : pacc_end;
+  wire [7:0] feed_slot = narrow ? pacc_end + P_FORM - 5 : pacc_end + SPACING - 6;
+  wire [7:0] next_feed_count = feed_slot - 8'd1;
+  wire [7:0] pacc_exit = (feed_slot > pacc_end) ? feed_slot : pacc_end;
 
   // Capture gathered results at fixed times after the gather operation, or
   // as the gather register frees
@@ -325,11 +339,15 @@ module epc_sequencer #(
   reg        flight_push;
   reg [3:0]  flight_push_row;
 
-  // A UADD may reuse the tile pair whose sum is captured in the same cycle,
-  // since its own sum arrives many cycles later. This keeps the rate at m
-  // beats in 9 cycles with the strip's gather register in the loop.
+  // A tile pair takes its next UADD m beats later, and that sum overwrites
+  // the previous one on the way to the lane selection. Issue a UADD only
+  // while the sums that must be captured before it arrives fit in the
+  // gather register and the queue, even if gout stops taking beats now:
+  // sums not yet passed to gout, less those passed in this cycle, at most
+  // m + 2. Without stalls this allows a UADD every cycle.
   wire uadd_taken = capture && (cap_mode == C_UADD);
-  wire uadd_room = (outstanding < half) || ((outstanding == half) && uadd_taken);
+  wire [4:0] uadd_pending = {1'b0, outstanding} + {4'd0, g_gout} + {3'd0, spill_count} - {4'd0, gout_take};
+  wire uadd_room = (uadd_pending <= {1'b0, half} + 5'd2);
   wire last_uadd = (uadd_row == width[3:0] - 4'd1) && (uadd_column == width[3:0] - 4'd2);
   wire uadd_go = (state == S_UADD) && (count != 8'd0) && (!upstream || gin_valid) && (!gout_capture || uadd_room);
   wire last_step = (step == width[3:0] - 4'd2) && (sweep == LAST_SWEEP);
@@ -558,7 +576,7 @@ module epc_sequencer #(
           end
         end
         S_SEND: begin
-          if (outstanding == 4'd0 && !g_gout)
+          if (outstanding == 4'd0 && !g_gout && !spill_valid)
             state <= S_IDLE;
         end
         S_NORM: begin
@@ -639,7 +657,7 @@ module epc_sequencer #(
     if (!rst_n)
       job_done <= 1'b0;
     else
-      job_done <= !halt && (((state == S_SEND) && outstanding == 4'd0 && !g_gout) ||
+      job_done <= !halt && (((state == S_SEND) && outstanding == 4'd0 && !g_gout && !spill_valid) ||
                             ((state == S_FINISH) && !rdyp_wanted && !p_pending && !gather_busy && !p_full));
   end
 
@@ -814,7 +832,7 @@ module epc_sequencer #(
       g_pout <= (cap_mode == C_PCAP);
     end else begin
       g_new <= 1'b0;
-      if (gout_ready)
+      if (gout_direct || spill_push)
         g_gout <= 1'b0;
       if (eout_ready)
         g_eout <= 1'b0;
@@ -945,6 +963,22 @@ module epc_sequencer #(
     .store_data    ({1'b0, odd_data[61:31], 1'b0, odd_data[30:0], 1'b0, even_data[61:31], 1'b0, even_data[30:0]}),
     .tile_data     (tile_gather_data),
     .data          (gathered)
+  );
+
+  epc_strip_fifo #(
+    .WIDTH (128),
+    .DEPTH (2)
+  ) u_spill (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .clear     (stop),
+    .push      (spill_push),
+    .push_data (gathered),
+    .pop       (spill_pop),
+    .out_valid (spill_valid),
+    .out_data  (spill_data),
+    .count     (spill_count)
   );
 
   // Fill the precoder register whole, or by halves for the second antenna
@@ -1093,8 +1127,8 @@ module epc_sequencer #(
   assign job_shift = shift;
   assign gin_pop = (state == S_UADD) && uadd_go && upstream && !halt;
   assign ein_pop = (state == S_VIN) && ein_valid && !halt;
-  assign gout_valid = g_gout && !abort_q;
-  assign gout_data = gathered;
+  assign gout_valid = (g_gout || spill_valid) && !abort_q;
+  assign gout_data = spill_valid ? spill_data : gathered;
   assign eout_valid = g_eout && !abort_q;
   assign eout_data = gathered;
   assign pout_valid = p_full && !abort_q;

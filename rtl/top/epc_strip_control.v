@@ -27,6 +27,7 @@ module epc_strip_control (
   input             sent_two,
   input      [4:0]  freed_count,
   input      [4:0]  fill_slot,
+  input      [4:0]  next_start,
   output            start_valid,
   output     [4:0]  start_slot,
   output            start_final,
@@ -168,6 +169,7 @@ module epc_strip_control (
   assign eigen_allowed = has_downstream;
 
   // Look up the slots of the held headers and of the head's next subband
+  wire gram_free = |(slot_free & gram_hot);
   wire gram_arriving = |(slot_arriving & gram_hot);
   wire gram_complete = |(slot_complete & gram_hot);
   wire gram_moved_on = !(|(slot_free & gram_hot)) && !gram_arriving && !gram_complete;
@@ -183,11 +185,14 @@ module epc_strip_control (
   // ones, which keeps the abort logic off the job path.
   wire quiet = !blocked && !up_fault && !dn_fault;
 
-  // Find one subband abort: a layer mismatch or an abort message from
-  // upstream, else an abort message from downstream. Each waits while its
-  // slot still receives rows and while the header it sends on is queued.
+  // Find one subband abort: a mismatch or an abort message from upstream,
+  // else an abort message from downstream. Each waits while its slot still
+  // receives rows and while the header it sends on is queued. A Gram
+  // message mismatches when its L differs from LAYERS, or when its slot
+  // holds no rows and is not the next subband to arrive either.
   wire gram_taken = gram_head && gram_complete;
-  wire mismatch = gram_taken && gram_layers != cfg_layers;
+  wire subband_mismatch = gram_head && gram_free && gram_subband != next_start;
+  wire mismatch = (gram_taken && gram_layers != cfg_layers) || subband_mismatch;
   wire mismatch_go = mismatch && !(has_downstream && dn_abort_busy) && !(has_upstream && up_abort_busy);
   wire gram_abort_go = gram_abort_head && !gram_arriving && !(has_downstream && dn_abort_busy);
   wire eigen_abort_go = eigen_abort_head && !eigen_arriving && !(has_upstream && up_abort_busy);

@@ -15,11 +15,14 @@ module epc_strip_skid #(
   input              out_ready
 );
 
+  localparam GROUPS = (WIDTH + 31) / 32;
+
   reg             out_valid_q;
   reg [WIDTH-1:0] out_data_q;
   reg             skid_valid_q;
   reg [WIDTH-1:0] skid_data_q;
   reg             ready_q;
+  reg [GROUPS-1:0] select_q;
   wire            out_clk;
   wire            skid_clk;
 
@@ -56,6 +59,17 @@ module epc_strip_skid #(
       ready_q <= 1'b0;
   end
 
+  // Keep a copy of the skid entry's valid for every 32 bits of the output
+  // register, so that no single flop selects the whole word
+  always @(posedge clk) begin
+    if (!rst_n || clear)
+      select_q <= {GROUPS{1'b0}};
+    else if (move)
+      select_q <= {GROUPS{1'b0}};
+    else if (accept)
+      select_q <= {GROUPS{1'b1}};
+  end
+
   // Load the data registers behind gates
   epc_clock_gate u_out_gate (
     .clk         (clk),
@@ -64,8 +78,16 @@ module epc_strip_skid #(
     .gated_clk   (out_clk)
   );
 
-  always @(posedge out_clk)
-    out_data_q <= skid_valid_q ? skid_data_q : in_data;
+  genvar group;
+  generate
+    for (group = 0; group < GROUPS; group = group + 1) begin : g_group
+      localparam LOW = group * 32;
+      localparam SIZE = (WIDTH - LOW < 32) ? WIDTH - LOW : 32;
+
+      always @(posedge out_clk)
+        out_data_q[LOW +: SIZE] <= select_q[group] ? skid_data_q[LOW +: SIZE] : in_data[LOW +: SIZE];
+    end
+  endgenerate
 
   epc_clock_gate u_skid_gate (
     .clk         (clk),

@@ -71,6 +71,9 @@ module epc_top #(
   wire [31:0] done_count;
   wire [31:0] abort_count;
   wire [5:0]  last_shift;
+  wire        cfg_realign;
+  wire [4:0]  cfg_next_subband;
+  wire [4:0]  next_start;
 
   epc_registers u_registers (
     .hclk           (hclk),
@@ -102,7 +105,10 @@ module epc_top #(
     .error_set      (error_set),
     .done_count     (done_count),
     .abort_count    (abort_count),
-    .last_shift     (last_shift)
+    .last_shift     (last_shift),
+    .status_next    (next_start),
+    .cfg_realign    (cfg_realign),
+    .cfg_next_subband (cfg_next_subband)
   );
 
   // Upstream link, west
@@ -119,12 +125,19 @@ module epc_top #(
   wire         up_fifo_valid;
   wire [127:0] up_fifo_data;
   wire         up_fifo_pop;
+  wire         up_fifo_ready;
+  wire         up_head_valid;
+  wire [127:0] up_head_data;
+  wire         up_head_pop;
   wire         up_in_valid;
   wire [127:0] up_in_data;
   wire         up_in_ready;
   wire         up_send_valid;
   wire [127:0] up_send_data;
   wire         up_send_ready;
+  wire         up_edge_valid;
+  wire [127:0] up_edge_data;
+  wire         up_edge_ready;
   wire         chain_abort;
 
   epc_port_link u_up_port (
@@ -175,6 +188,23 @@ module epc_top #(
     .out_data  (up_fifo_data)
   );
 
+  // Take the received beats out of the FIFO into a skid buffer halfway to
+  // the centre, where the parser reads their headers and decides on them
+  assign up_fifo_pop = up_fifo_valid && up_fifo_ready;
+
+  epc_strip_skid u_up_rx_slice (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .clear     (chain_abort),
+    .in_valid  (up_fifo_valid),
+    .in_data   (up_fifo_data),
+    .in_ready  (up_fifo_ready),
+    .out_valid (up_head_valid),
+    .out_data  (up_head_data),
+    .out_ready (up_head_pop)
+  );
+
   // Hold framed beats in a skid buffer at the centre, so that the west
   // sender's ready reaches the framer from a register
   epc_strip_skid u_up_skid (
@@ -190,14 +220,29 @@ module epc_top #(
     .out_ready (up_send_ready)
   );
 
+  // Pass them through a second skid buffer halfway to the west end, where
+  // the sender and the port registers stand
+  epc_strip_skid u_up_slice (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .clear     (chain_abort),
+    .in_valid  (up_send_valid),
+    .in_data   (up_send_data),
+    .in_ready  (up_send_ready),
+    .out_valid (up_edge_valid),
+    .out_data  (up_edge_data),
+    .out_ready (up_edge_ready)
+  );
+
   epc_link_tx u_up_tx (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .link_up   (up_link_up),
     .credit_in (up_tx_credit_core),
-    .in_valid  (up_send_valid),
-    .in_data   (up_send_data),
-    .in_ready  (up_send_ready),
+    .in_valid  (up_edge_valid),
+    .in_data   (up_edge_data),
+    .in_ready  (up_edge_ready),
     .tx_valid  (up_tx_valid_core),
     .tx_data   (up_tx_data_core)
   );
@@ -222,6 +267,9 @@ module epc_top #(
   wire         dn_send_valid;
   wire [127:0] dn_send_data;
   wire         dn_send_ready;
+  wire         dn_edge_valid;
+  wire [127:0] dn_edge_data;
+  wire         dn_edge_ready;
 
   epc_port_link u_dn_port (
     .clk            (clk),
@@ -271,7 +319,8 @@ module epc_top #(
     .out_data  (dn_fifo_data)
   );
 
-  // Hold the Gram beats likewise in front of the east sender
+  // Hold the Gram beats likewise in front of the east sender, with a
+  // second skid buffer halfway
   epc_strip_skid u_dn_skid (
     .clk       (clk),
     .rst_n     (core_rst_n),
@@ -285,14 +334,27 @@ module epc_top #(
     .out_ready (dn_send_ready)
   );
 
+  epc_strip_skid u_dn_slice (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .clear     (chain_abort),
+    .in_valid  (dn_send_valid),
+    .in_data   (dn_send_data),
+    .in_ready  (dn_send_ready),
+    .out_valid (dn_edge_valid),
+    .out_data  (dn_edge_data),
+    .out_ready (dn_edge_ready)
+  );
+
   epc_link_tx u_dn_tx (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .link_up   (dn_link_up),
     .credit_in (dn_tx_credit_core),
-    .in_valid  (dn_send_valid),
-    .in_data   (dn_send_data),
-    .in_ready  (dn_send_ready),
+    .in_valid  (dn_edge_valid),
+    .in_data   (dn_edge_data),
+    .in_ready  (dn_edge_ready),
     .tx_valid  (dn_tx_valid_core),
     .tx_data   (dn_tx_data_core)
   );
@@ -475,6 +537,9 @@ module epc_top #(
     .complete_valid (complete_valid),
     .complete_slot  (complete_slot),
     .fill_slot      (fill_slot),
+    .next_start     (next_start),
+    .realign        (cfg_realign),
+    .realign_slot   (cfg_next_subband),
     .read_slot      (job_subband),
     .read_lanes     (job_lanes),
     .row_req        (row_req),
@@ -516,6 +581,10 @@ module epc_top #(
   wire         gram_stage_alloc;
   wire         gram_stage_read_start;
   wire         stream_abort;
+  wire         gram_out_valid;
+  wire [127:0] gram_out_data;
+  wire         gram_out_ready;
+  wire         gin_clear;
 
   epc_strip_gram_rx u_gram_rx (
     .clk           (clk),
@@ -523,9 +592,9 @@ module epc_top #(
     .scan_en       (scan_en),
     .clear         (chain_abort),
     .gram_allowed  (gram_allowed),
-    .fifo_valid    (up_fifo_valid),
-    .fifo_data     (up_fifo_data),
-    .fifo_pop      (up_fifo_pop),
+    .fifo_valid    (up_head_valid),
+    .fifo_data     (up_head_data),
+    .fifo_pop      (up_head_pop),
     .head_gram     (gram_head),
     .head_abort    (gram_abort_head),
     .head_subband  (gram_subband),
@@ -568,9 +637,27 @@ module epc_top #(
     .direct_ready  (gram_rx_direct_ready),
     .read_start    (gram_stage_read_start),
     .stop          (stream_abort),
-    .out_valid     (gin_valid),
-    .out_data      (gin_data),
-    .out_pop       (gin_pop)
+    .out_valid     (gram_out_valid),
+    .out_data      (gram_out_data),
+    .out_pop       (gram_out_ready)
+  );
+
+  // Carry the Gram beats from the queue beside the bank to the sequencer
+  // through a slice halfway. The sequencer reads them only after its own
+  // Gram sum, so the slice costs no cycle.
+  assign gin_clear = chain_abort || stream_abort;
+
+  epc_strip_skid u_gin_slice (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .clear     (gin_clear),
+    .in_valid  (gram_out_valid),
+    .in_data   (gram_out_data),
+    .in_ready  (gram_out_ready),
+    .out_valid (gin_valid),
+    .out_data  (gin_data),
+    .out_ready (gin_pop)
   );
 
   // Downstream parser and eigenvector staging
@@ -800,6 +887,7 @@ module epc_top #(
     .sent_two          (sent_two),
     .freed_count       (freed_count),
     .fill_slot         (fill_slot),
+    .next_start        (next_start),
     .start_valid       (start_valid),
     .start_slot        (start_slot),
     .start_final       (start_final),
@@ -893,20 +981,41 @@ module epc_top #(
     end
   endgenerate
 
-  // Register the gather buses once near each column pair of tiles, so that
-  // no bus crosses to the sequencer and through its lane selection in one
-  // cycle
+  // Register the gather buses twice on their way to the sequencer, first
+  // beside each column pair of tiles and then halfway to the centre, so
+  // that no bus from the outer tiles crosses more than half of its run in
+  // one cycle. The inner pairs take the same two stages, which keeps the
+  // latency of every tile equal.
+  wire [16*128-1:0] gather_near;
+  wire [15:0]       gather_near_valid;
+
   generate
     for (copy = 0; copy < 4; copy = copy + 1) begin : g_gather
-      epc_strip_gather u_gather (
-        .clk      (clk),
-        .scan_en  (scan_en),
-        .in_valid ({tile_gather_valid[9 + 2*copy], tile_gather_valid[8 + 2*copy],
-                    tile_gather_valid[1 + 2*copy], tile_gather_valid[2*copy]}),
-        .in_data  ({tile_gather_data[128*(9 + 2*copy) +: 128], tile_gather_data[128*(8 + 2*copy) +: 128],
-                    tile_gather_data[128*(1 + 2*copy) +: 128], tile_gather_data[128*(2*copy) +: 128]}),
-        .out_data ({gather_data[128*(9 + 2*copy) +: 128], gather_data[128*(8 + 2*copy) +: 128],
-                    gather_data[128*(1 + 2*copy) +: 128], gather_data[128*(2*copy) +: 128]})
+      epc_strip_gather #(
+        .PASS_VALID (1)
+      ) u_gather (
+        .clk       (clk),
+        .scan_en   (scan_en),
+        .in_valid  ({tile_gather_valid[9 + 2*copy], tile_gather_valid[8 + 2*copy],
+                     tile_gather_valid[1 + 2*copy], tile_gather_valid[2*copy]}),
+        .in_data   ({tile_gather_data[128*(9 + 2*copy) +: 128], tile_gather_data[128*(8 + 2*copy) +: 128],
+                     tile_gather_data[128*(1 + 2*copy) +: 128], tile_gather_data[128*(2*copy) +: 128]}),
+        .out_valid ({gather_near_valid[9 + 2*copy], gather_near_valid[8 + 2*copy],
+                     gather_near_valid[1 + 2*copy], gather_near_valid[2*copy]}),
+        .out_data  ({gather_near[128*(9 + 2*copy) +: 128], gather_near[128*(8 + 2*copy) +: 128],
+                     gather_near[128*(1 + 2*copy) +: 128], gather_near[128*(2*copy) +: 128]})
+      );
+
+      epc_strip_gather u_relay (
+        .clk       (clk),
+        .scan_en   (scan_en),
+        .in_valid  ({gather_near_valid[9 + 2*copy], gather_near_valid[8 + 2*copy],
+                     gather_near_valid[1 + 2*copy], gather_near_valid[2*copy]}),
+        .in_data   ({gather_near[128*(9 + 2*copy) +: 128], gather_near[128*(8 + 2*copy) +: 128],
+                     gather_near[128*(1 + 2*copy) +: 128], gather_near[128*(2*copy) +: 128]}),
+        .out_valid (),
+        .out_data  ({gather_data[128*(9 + 2*copy) +: 128], gather_data[128*(8 + 2*copy) +: 128],
+                     gather_data[128*(1 + 2*copy) +: 128], gather_data[128*(2*copy) +: 128]})
       );
     end
   endgenerate

@@ -19,6 +19,7 @@ module epc_chain_tb;
   localparam bit [11:0] REG_ERROR = 12'h014;
   localparam bit [11:0] REG_DONE = 12'h018;
   localparam bit [11:0] REG_ABORTS = 12'h01c;
+  localparam bit [11:0] REG_NEXT_SUBBAND = 12'h024;
   localparam bit [31:0] ID_VALUE = 32'h4550_4301;
 
   // ERROR bits
@@ -1323,34 +1324,36 @@ module epc_chain_tb;
            expect_slot[stream][receive_message[stream]] == slot;
   endfunction
 
-  // Sixteen subbands at L=2 bring every node to eighteen subbands, so that
-  // the head's count after its core reset agrees with the others'. Two
-  // subbands at L=8 follow, and the head is reset while the Gram message of
-  // the second one passes from the first middle node to the second. Two
-  // more at L=8 must then complete at every node.
+  // Two subbands at L=2, then two at L=8, and the head is reset while the
+  // Gram message of the second of these passes from the first middle node
+  // to the second. While its core is in reset, the head is given the first
+  // middle node's NEXT_SUBBAND, so that it numbers its next subband as the
+  // others do. Two more subbands at L=8 must then complete exactly at every
+  // node.
   task automatic run_chain_reset();
     longint deadline;
-    cycle_limit = 120000;
-    start_window(6, 20);
-    for (int k = 0; k < 16; k++)
+    bit [31:0] next_value;
+    cycle_limit = 60000;
+    start_window(20, 6);
+    for (int k = 0; k < 2; k++)
       require_layers(k, 2, 2, 2, 2);
-    for (int k = 16; k < 20; k++)
+    for (int k = 2; k < 6; k++)
       require_layers(k, 8, 8, 8, 8);
     power_up(2);
-    feed(0, 15);
-    wait_slots(0, 15, window_timeout(16));
+    feed(0, 1);
+    wait_slots(0, 1, window_timeout(2));
     for (int n = 0; n < NODES; n++)
       set_layers(n, 8);
     settle();
 
-    // reset the head while the Gram message of subband 17 is under way on
+    // reset the head while the Gram message of subband 3 is under way on
     // both links behind the first middle node
-    feed(16, 17);
+    feed(2, 3);
     deadline = cycle + 3000;
-    while (!(in_flight(2, 17) && receive_position[2] >= 4 && in_flight(4, 17))) begin
+    while (!(in_flight(2, 3) && receive_position[2] >= 4 && in_flight(4, 3))) begin
       @(bench_step);
       if (cycle > deadline) begin
-        report("the Gram message of subband 17 was never under way on both links behind middle1", 1'b1);
+        report("the Gram message of subband 3 was never under way on both links behind middle1", 1'b1);
         finish_run();
       end
     end
@@ -1358,10 +1361,17 @@ module epc_chain_tb;
     #(period_ns * 0.3);
     rst_n[0] = 1'b0;
     note("head core reset asserted");
-    void_slots(16, 17);
+    void_slots(2, 3);
     feeders[0].flush();
     repeat (RESET_LATENCY + CORE_RESET_CYCLES)
       @(bench_step);
+
+    // realign the head's count while its core is in reset
+    reg_read(1, REG_NEXT_SUBBAND, next_value);
+    if (next_value != 32'd4)
+      report($sformatf("middle1 NEXT_SUBBAND reads %0d, expected 4", next_value));
+    reg_write(0, REG_NEXT_SUBBAND, next_value);
+    note($sformatf("head NEXT_SUBBAND written with %0d, as read from middle1", next_value));
     @(posedge hclk);
     wait_hclk(1);
     rst_n[0] = 1'b1;
@@ -1377,17 +1387,21 @@ module epc_chain_tb;
     for (int stream = 2; stream < STREAMS; stream += 2)
       if (partial_drops[stream] == 0)
         report($sformatf("%s: no partial message was in flight at the reset", stream_name(stream)));
-    wait_slots(16, 17, 2000);
+    wait_slots(2, 3, 2000);
     check_idle_status("after the abort");
+    for (int n = 0; n < NODES; n++)
+      reg_check(n, REG_NEXT_SUBBAND, 32'd4, 32'h1f, "NEXT_SUBBAND after the realignment");
 
-    // the next subbands run at every node
-    feed(18, 19);
-    wait_slots(18, 19, window_timeout(2));
+    // the next subbands run at every node, the head's numbered 4 and 5
+    feed(4, 5);
+    wait_slots(4, 5, window_timeout(2));
     print_timeline();
     check_idle_status("after the run");
+    for (int n = 0; n < NODES; n++)
+      reg_check(n, REG_NEXT_SUBBAND, 32'd6, 32'h1f, "NEXT_SUBBAND after the run");
     check_counts(0, 32'h0, 32'h0, 2, 0, -1);
     for (int n = 1; n < NODES; n++)
-      check_counts(n, ERROR_ABORT, 32'h0, 18, -1, 20);
+      check_counts(n, ERROR_ABORT, 32'h0, 4, -1, 6);
   endtask
 
   // A change of L that reaches one node before a subband starts and the

@@ -4,7 +4,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/chain
+out=${OUT:-$root/build/chain}
 tests=${*:-chain chain_reset chain_mismatch}
 cd "$root"
 mkdir -p "$out"

@@ -43,6 +43,9 @@ module tb_registers;
   logic [31:0] done_count;
   logic [31:0] abort_count;
   logic [5:0]  last_shift;
+  logic [4:0]  status_next;
+  logic        cfg_realign;
+  logic [4:0]  cfg_next_subband;
   logic        cfg_enable;
   logic [1:0]  cfg_role;
   logic [4:0]  cfg_layers;
@@ -75,10 +78,13 @@ module tb_registers;
     .done_count     (done_count),
     .abort_count    (abort_count),
     .last_shift     (last_shift),
+    .status_next    (status_next),
     .cfg_enable     (cfg_enable),
     .cfg_role       (cfg_role),
     .cfg_layers     (cfg_layers),
     .cfg_sigma2     (cfg_sigma2),
+    .cfg_realign    (cfg_realign),
+    .cfg_next_subband (cfg_next_subband),
     .cfg_loaded     (cfg_loaded)
   );
 
@@ -116,8 +122,22 @@ module tb_registers;
     done_count = core_cycle;
     abort_count = core_cycle >> 2;
     last_shift = core_cycle[9:4];
+    status_next = 5'((core_cycle >> 6) % 18);
     status_now = status_of(core_cycle);
     {status_held, status_busy, status_dn_link, status_up_link} = status_now[8:1];
+  end
+
+  // NEXT_SUBBAND writes as the core receives them
+  int         realign_pulses = 0;
+  logic [4:0] realign_value;
+  int unsigned realign_cycle;
+
+  always @(posedge clk) begin
+    if (cfg_realign === 1'b1) begin
+      realign_pulses++;
+      realign_value = cfg_next_subband;
+      realign_cycle = clk_cycle;
+    end
   end
 
   // Error bits as the core holds them, for checking reads against
@@ -310,6 +330,7 @@ module tb_registers;
         12'h010: expected = {23'd0, status_of(cycle)};
         12'h018: expected = cycle;
         12'h01c: expected = cycle >> 2;
+        12'h024: expected = (cycle >> 6) % 18;
         default: expected = {26'd0, cycle[9:4]};
       endcase
       if (value == expected)
@@ -326,7 +347,7 @@ module tb_registers;
     check(found, $sformatf("ERROR read %08h matches no value of the last 32 cycles", value));
   endtask
 
-  logic [11:0] bad_addresses [9] = '{12'h024, 12'h028, 12'h03c, 12'h040, 12'h100, 12'hffc, 12'h002, 12'h005, 12'h00e};
+  logic [11:0] bad_addresses [9] = '{12'h02c, 12'h028, 12'h03c, 12'h040, 12'h100, 12'hffc, 12'h002, 12'h005, 12'h00e};
   logic [31:0] bad_layers [6] = '{32'd0, 32'd17, 32'd31, 32'h20, 32'h110, 32'hffff_ffff};
 
   initial begin
@@ -384,7 +405,8 @@ module tb_registers;
     $display("status copies are at most 32 fabric cycles old");
     for (int round = 0; round < 60; round++) begin
       logic [11:0] address;
-      address = (round % 4 == 0) ? 12'h010 : (round % 4 == 1) ? 12'h018 : (round % 4 == 2) ? 12'h01c : 12'h020;
+      address = (round % 5 == 0) ? 12'h010 : (round % 5 == 1) ? 12'h018 : (round % 5 == 2) ? 12'h01c :
+                (round % 5 == 3) ? 12'h020 : 12'h024;
       transfers.delete();
       transfers.push_back(make(1'b0, address, '0, 3'b010, $urandom_range(0, 5)));
       run_transfers();
@@ -735,6 +757,48 @@ module tb_registers;
       wait_core_match(300, latency);
       settle_status();
       expect_read(12'h014, 32'h0);
+    end
+
+    $display("NEXT_SUBBAND writes, refused values and a write during a core reset");
+    begin
+      int pulses;
+      int unsigned written;
+      check(realign_pulses == 0, $sformatf("%0d NEXT_SUBBAND pulses before any write", realign_pulses));
+      for (int value = 0; value < 18; value += 5) begin
+        pulses = realign_pulses;
+        written = clk_cycle;
+        write_word(12'h024, 32'(value));
+        wait_clk(write_limit_clk);
+        check(realign_pulses == pulses + 1 && realign_value == 5'(value),
+              $sformatf("NEXT_SUBBAND write of %0d gave %0d pulses, value %0d", value, realign_pulses - pulses,
+                        realign_value));
+        check(realign_cycle - written <= write_limit_clk + 8, $sformatf("NEXT_SUBBAND write took %0d core cycles",
+                                                                       realign_cycle - written));
+      end
+      pulses = realign_pulses;
+      write_word(12'h024, 32'd18, 1'b1);
+      write_word(12'h024, 32'd31, 1'b1);
+      write_word(12'h024, 32'h25, 1'b1);
+      wait_clk(write_limit_clk);
+      check(realign_pulses == pulses, "a refused NEXT_SUBBAND write reached the core");
+      check(cfg_layers == host_registers()[7:3], "a NEXT_SUBBAND write changed LAYERS");
+      pulses = realign_pulses;
+      @(negedge clk);
+      rst_n = 1'b0;
+      wait_hclk(10);
+      write_word(12'h024, 32'd7);
+      wait_hclk(10);
+      check(realign_pulses == pulses, "NEXT_SUBBAND pulse during a core reset");
+      @(negedge clk);
+      rst_n = 1'b1;
+      wait_core_match(300, latency);
+      wait_clk(write_limit_clk);
+      check(realign_pulses == pulses + 1 && realign_value == 5'd7,
+            $sformatf("NEXT_SUBBAND write during a core reset gave %0d pulses, value %0d", realign_pulses - pulses,
+                      realign_value));
+      settle_status();
+      read_word(12'h024, data);
+      check_status_age(12'h024, data, core_cycle);
     end
 
     $display("core reset during a fabric reset, and the reverse");

@@ -53,7 +53,7 @@ echo "build: MAC_UNITS = $mac_units, CORDIC $cordic, tiles $tiles"
 verilator --binary -j 4 --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   -GMAC_UNITS="$mac_units" --top-module tb_sequencer -Mdir "$out/obj_${mac_units}_${cordic}_$tiles" \
   "$here/tb_sequencer.sv" $tile_files \
-  "$root"/rtl/top/epc_sequencer.v "$root"/rtl/top/epc_seq_*.v \
+  "$root"/rtl/top/epc_sequencer.v "$root"/rtl/top/epc_seq_*.v "$root/rtl/top/epc_strip_fifo.v" \
   $cordic_files \
   "$root/rtl/top/epc_divider.v" "$root/rtl/top/epc_divider_step.v" \
   "$root/rtl/common/epc_clock_gate.v" "$root/tb/models/ICGx2_ASAP7_75t_R.v" \

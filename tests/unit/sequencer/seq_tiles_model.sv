@@ -33,14 +33,22 @@ module seq_tiles #(
     tin_data <= fan_data;
   end
 
-  // gather outputs of the tiles, and the strip's copy a cycle later
+  // gather outputs of the tiles, and the strip's two copies a cycle and two
+  // cycles later
   logic [15:0]   tile_valid;
   logic [2047:0] tile_data;
+  logic [15:0]   near_valid;
+  logic [2047:0] near_data;
 
-  always_ff @(posedge clk)
-    for (int t = 0; t < 16; t++)
+  always_ff @(posedge clk) begin
+    near_valid <= tile_valid;
+    for (int t = 0; t < 16; t++) begin
       if (tile_valid[t])
-        gather_data[128 * t +: 128] <= tile_data[128 * t +: 128];
+        near_data[128 * t +: 128] <= tile_data[128 * t +: 128];
+      if (near_valid[t])
+        gather_data[128 * t +: 128] <= near_data[128 * t +: 128];
+    end
+  end
 
   // tile state, index t0..t7 = 0..7, b0..b7 = 8..15
   int     width;
@@ -260,9 +268,19 @@ module seq_tiles #(
       active[t] = 0;
   end
 
+  // UADD sums reach the gather outputs through the MAC pipeline, four
+  // cycles later than the other results, as in the RTL tile
+  localparam int UADD_EXTRA = 4;
+  logic [15:0]   uadd_valid [UADD_EXTRA];
+  logic [2047:0] uadd_data [UADD_EXTRA];
+  logic [15:0]   uadd_new_valid;
+  logic [2047:0] uadd_new_data;
+
   // Apply the operation in the tiles' input registers
   always @(posedge clk) begin
     tile_valid <= 16'd0;
+    uadd_new_valid = 16'd0;
+    uadd_new_data = '0;
     if (quiet > 0 && tin_valid)
       fail($sformatf("operation %0d during SHIFT", tin_op));
     if (quiet > 0)
@@ -334,8 +352,8 @@ module seq_tiles #(
               lo = (tag[t] == tin_sel) ? 0 : 64;
               gre[t][tin_idx] = sat(gre[t][tin_idx] + sx(tin_data, lo, 32), 32);
               gim[t][tin_idx] = sat(gim[t][tin_idx] + sx(tin_data, lo + 32, 32), 32);
-              tile_data[128 * t +: 128] <= {64'd0, pack32(gre[t][tin_idx], gim[t][tin_idx])};
-              tile_valid[t] <= 1'b1;
+              uadd_new_data[128 * t +: 128] = {64'd0, pack32(gre[t][tin_idx], gim[t][tin_idx])};
+              uadd_new_valid[t] = 1'b1;
             end
           end
           if (tin_sel[0])
@@ -525,6 +543,24 @@ module seq_tiles #(
         end
       endcase
     end
+
+    // step the UADD sums through their extra cycles
+    uadd_valid[0] <= uadd_new_valid;
+    uadd_data[0] <= uadd_new_data;
+    for (int k = 1; k < UADD_EXTRA; k++) begin
+      uadd_valid[k] <= uadd_valid[k - 1];
+      uadd_data[k] <= uadd_data[k - 1];
+    end
+    for (int t = 0; t < 16; t++) begin
+      if (uadd_valid[UADD_EXTRA - 1][t]) begin
+        tile_data[128 * t +: 128] <= uadd_data[UADD_EXTRA - 1][128 * t +: 128];
+        tile_valid[t] <= 1'b1;
+      end
+    end
   end
+
+  initial
+    for (int k = 0; k < UADD_EXTRA; k++)
+      uadd_valid[k] = 16'd0;
 
 endmodule

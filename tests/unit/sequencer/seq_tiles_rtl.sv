@@ -55,14 +55,31 @@ module seq_tiles #(
     .ring_in(ring_in)
   );
 
-  // gather registers of the strip, one for each column pair of tiles
+  // gather registers of the strip, two stages for each column pair of tiles
+  logic [2047:0] near_data;
+  logic [15:0]   near_valid;
+
   for (genvar c = 0; c < 4; c++) begin : g_gather
-    epc_strip_gather gather (
+    epc_strip_gather #(
+      .PASS_VALID(1)
+    ) gather (
       .clk(clk),
       .scan_en(1'b0),
       .in_valid({tile_valid[9 + 2*c], tile_valid[8 + 2*c], tile_valid[1 + 2*c], tile_valid[2*c]}),
       .in_data({tile_data[128*(9 + 2*c) +: 128], tile_data[128*(8 + 2*c) +: 128],
                 tile_data[128*(1 + 2*c) +: 128], tile_data[128*(2*c) +: 128]}),
+      .out_valid({near_valid[9 + 2*c], near_valid[8 + 2*c], near_valid[1 + 2*c], near_valid[2*c]}),
+      .out_data({near_data[128*(9 + 2*c) +: 128], near_data[128*(8 + 2*c) +: 128],
+                 near_data[128*(1 + 2*c) +: 128], near_data[128*(2*c) +: 128]})
+    );
+
+    epc_strip_gather relay (
+      .clk(clk),
+      .scan_en(1'b0),
+      .in_valid({near_valid[9 + 2*c], near_valid[8 + 2*c], near_valid[1 + 2*c], near_valid[2*c]}),
+      .in_data({near_data[128*(9 + 2*c) +: 128], near_data[128*(8 + 2*c) +: 128],
+                near_data[128*(1 + 2*c) +: 128], near_data[128*(2*c) +: 128]}),
+      .out_valid(),
       .out_data({gather_data[128*(9 + 2*c) +: 128], gather_data[128*(8 + 2*c) +: 128],
                  gather_data[128*(1 + 2*c) +: 128], gather_data[128*(2*c) +: 128]})
     );

@@ -123,9 +123,9 @@ module tb_sequencer;
   bit           check_shift;
   bit           shift_seen;
 
-  // Channel-row buffer, three cycles and lanes of layer L and above zero
-  logic [2:0]  row_pipe_valid;
-  logic [5:0]  row_pipe_word [3];
+  // Channel-row buffer, four cycles and lanes of layer L and above zero
+  logic [3:0]  row_pipe_valid;
+  logic [5:0]  row_pipe_word [4];
 
   function automatic logic [127:0] lanes(logic [127:0] beat, int beat_index, int layers);
     for (int n = 0; n < 4; n++) begin
@@ -136,14 +136,15 @@ module tb_sequencer;
   endfunction
 
   always @(posedge clk) begin
-    row_pipe_valid <= {row_pipe_valid[1:0], row_req};
+    row_pipe_valid <= {row_pipe_valid[2:0], row_req};
     row_pipe_word[0] <= {row_antenna, row_beat};
     row_pipe_word[1] <= row_pipe_word[0];
     row_pipe_word[2] <= row_pipe_word[1];
+    row_pipe_word[3] <= row_pipe_word[2];
   end
 
-  assign row_valid = row_pipe_valid[2];
-  assign row_data = row_valid ? lanes(chan[row_pipe_word[2]], int'(row_pipe_word[2][1:0]), int'(job_layers)) : 128'hx;
+  assign row_valid = row_pipe_valid[3];
+  assign row_data = row_valid ? lanes(chan[row_pipe_word[3]], int'(row_pipe_word[3][1:0]), int'(job_layers)) : 128'hx;
 
   // Offer and take beats with random gaps, every input changing as a
   // register would

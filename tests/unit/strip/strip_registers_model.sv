@@ -28,10 +28,13 @@ module epc_registers (
   input        [31:0] done_count,
   input        [31:0] abort_count,
   input        [5:0]  last_shift,
+  input        [4:0]  status_next,
   output logic        cfg_enable = 1'b0,
   output logic [1:0]  cfg_role = 2'd0,
   output logic [4:0]  cfg_layers = 5'd16,
   output logic [31:0] cfg_sigma2 = 32'h100,
+  output logic        cfg_realign = 1'b0,
+  output logic [4:0]  cfg_next_subband = 5'd0,
   output logic        cfg_loaded
 );
 

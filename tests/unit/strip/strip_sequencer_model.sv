@@ -94,7 +94,7 @@ module epc_sequencer #(
   // collect the rows and check their latency
   always @(posedge clk) begin
     if (row_valid) begin
-      if (cycle != request_cycle[rows_seen] + 3) begin
+      if (cycle != request_cycle[rows_seen] + 4) begin
         latency_errors++;
         $display("sequencer model: row %0d came after %0d cycles", rows_seen, cycle - request_cycle[rows_seen]);
       end

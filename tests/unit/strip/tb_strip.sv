@@ -510,6 +510,57 @@ module tb_strip;
     check_gram_out(1, 1, 8, row_sum(1, 8) + gram_sum(1, 8));
     end_scenario();
 
+    // middle, a Gram message for a subband that the node neither holds nor
+    // receives next, then a NEXT_SUBBAND write that renumbers the next
+    // subband to start
+    begin_scenario("middle, subband mismatch and renumbering", 0, 8);
+    dn_peer_ready = 1'b1;
+    up_peer_ready = 1'b1;
+    row_limit = 2;
+    rows_on = 1'b1;
+    `WAIT_FOR(rows_sent >= 2)
+    repeat (100)
+      @(posedge clk);
+    if (dut.next_start != 5'd2)
+      fail("next subband before the mismatch");
+    send_gram(5, 8);
+    repeat (200)
+      @(posedge clk);
+    if (dn_got_count != 1 || dn_got[0] !== header(3, 5, 8, 0))
+      fail("abort message downstream");
+    if (up_got_count != 1 || up_got[0] !== header(3, 5, 8, 0))
+      fail("abort message upstream");
+    if (!dut.u_registers.errors[0])
+      fail("ERROR bit 0");
+    if (dut.abort_count != 0)
+      fail("ABORTS");
+    if (dut.held_count != 2)
+      fail("held slots changed");
+    dut.u_registers.cfg_next_subband <= 5'd7;
+    dut.u_registers.cfg_realign <= 1'b1;
+    @(posedge clk);
+    dut.u_registers.cfg_realign <= 1'b0;
+    repeat (2)
+      @(posedge clk);
+    if (dut.next_start != 5'd7)
+      fail("next subband after the renumbering");
+    row_limit = 3;
+    `WAIT_FOR(rows_sent >= 3)
+    repeat (100)
+      @(posedge clk);
+    if (dut.next_start != 5'd8)
+      fail("next subband after the renumbered one");
+    send_gram(7, 8);
+    `WAIT_FOR(dn_got_count >= 1 + 33)
+    if (dn_got[1] !== header(1, 7, 8, 0))
+      fail("Gram header of the renumbered subband");
+    for (int n = 0; n < gram_count(8); n++)
+      if (dn_got[2 + n] !== row_sum(2, 8) + gram_sum(7, 8) + n) begin
+        fail($sformatf("Gram beat %0d of the renumbered subband", n));
+        break;
+      end
+    end_scenario();
+
     // head, the downstream peer falls with three subbands held
     begin_scenario("head, downstream peer falls", 1, 16);
     dn_peer_ready = 1'b1;
@@ -607,7 +658,7 @@ module tb_strip;
     end_scenario();
 
     if (dut.u_sequencer.latency_errors != 0) begin
-      $display("  FAIL: %0d rows missed the three-cycle latency", dut.u_sequencer.latency_errors);
+      $display("  FAIL: %0d rows missed the four-cycle latency", dut.u_sequencer.latency_errors);
       failed++;
     end
     $display("%0d passed, %0d failed", passed, failed);
