@@ -5,7 +5,8 @@ The architecture plan was reviewed against the requirements before any
 design work. Each finding below is a concrete case that failed on the
 plan, with its fix in the specification and the test or run that must show
 the fix. Findings R16 to R21 came from a second reading of the plan and
-are handled the same way. R22 was found by the chain bench.
+are handled the same way. R22 was found by the chain bench, and R23 by
+the four-state reset check of the top's netlist.
 
 .. list-table::
    :header-rows: 1
@@ -174,3 +175,20 @@ are handled the same way. R22 was found by the chain bench.
        fourth subband's Gram message is under way, realigned from the
        first middle node while in reset, and two more subbands match at
        every node; strip and register unit tests
+   * - R23
+     - Both resets held for their shortest 4 cycles from an unknown
+       power-up state: the core side of the register crossing left its
+       reset about one ``hclk`` edge in, while the fabric side's echo had
+       no reset value. The unknown echo reached the clear of the core
+       side's toggles and stayed in the toggle handshake, so STATUS,
+       ERROR, DONE, ABORTS and SHIFT read unknown. The RTL run hid it,
+       because an ``if`` on an unknown takes its else branch.
+     - serious
+     - Each side's reset holds its own echo low, so the other side reads
+       a known echo before it leaves a reset of the shortest length. The
+       handshake toggles stay cleared by the exchange alone, so a reset of
+       one side still shows no toggle moving back.
+     - four-state check of the top's netlist; register unit tests in four
+       states from the shortest resets, released together and in either
+       order, which fail on any unknown exchange or toggle bit read by a
+       side out of reset

@@ -135,11 +135,13 @@ Resets
 
 The two ends of the handshakes each hold a reset request and an echo,
 which cross through two-flop synchronizers. A side whose reset is asserted
-raises its request and stops, but keeps its handshake state until the
-other side echoes the request. The other side stops and clears its own
-state when it sees the request, and echoes it. The requesting side then
-clears its state and drops the request, the other side drops its echo, and
-both resume.
+raises its request, holds its echo low and stops, but keeps its handshake
+state until the other side echoes the request. The other side stops and
+clears its own state when it sees the request, and echoes it once it is
+out of its own reset. The requesting side then clears its state and drops
+the request, the other side drops its echo, and both resume. When both
+resets overlap, each side waits for the other's echo, so the exchange ends
+only after both resets have ended.
 
 A side never clears its state while the other side may still act on it,
 so no toggle is seen to move back and no older slot is applied again.
@@ -172,6 +174,54 @@ the core is in reset numbers the first subband after it. A write that the core s
 arrive. An error clear that is in flight when a core reset stops the
 handshake is put back into the pending mask and sent again, so it may be
 applied twice, which leaves the bits cleared.
+
+Power-up
+--------
+
+The synchronizers, the handshake toggles and the slots have no reset.
+Each side's own reset sets only its reset request to 1 and its echo to 0,
+and the exchange then clears the handshake toggles on each side from the
+other side's request. A side that leaves its reset reads known values only
+if the other side's request and echo have already passed its
+synchronizers. Both resets must therefore be asserted together at
+power-up, with both clocks running.
+
+The core side is the tighter case. Its flops first act out of reset at the
+seventh ``clk`` edge after ``rst_n`` falls at the top: four cycles of the
+shortest ``rst_n``, two in the reset synchronizer and one for the flops
+that it resets. The fabric side's request and echo must reach it through
+two synchronizer stages before that edge, so the first rising edge of
+``hclk`` with ``hresetn`` low must come within four ``clk`` cycles
+(4.07 ns) of the resets being asserted. A running ``hclk`` of 4.0 ns meets
+this at any phase, but only by 0.07 ns less the flop delays, so a slower
+fabric clock needs a longer ``rst_n``. In the other direction the core
+side's request and echo are set by the third ``clk`` edge, and a
+``hresetn`` of three ``hclk`` cycles is enough for the fabric side to read
+them through its synchronizers.
+
+The echo is held low during its own side's reset because the other side
+decides on it first as it leaves its reset, where its request falls on the
+echo. An echo without a reset value would let the core side leave a short
+reset on an unknown value, which then passes into the clear of its toggles
+and stays in the toggle handshake.
+
+Holding the echo low does not change a reset of one side alone. The other
+side has no request to echo then, so the echo of the side in reset is
+already low. When a reset starts while the other side is still requesting,
+the echo can fall before the other side has seen it. That side is then
+still stopped by its own request, and waits for the echo that follows the
+reset. If it saw the echo and dropped its request first, it resumes when
+the echo falls and stops again when the new request arrives, as if the
+reset had started a cycle after the exchange ended. The side in reset is
+stopped throughout and holds its state until it sees the echo, and any
+slot that the other side sent meanwhile is put back like every slot in
+flight, so no toggle is seen to move back.
+
+The handshake toggles are deliberately not reset by their own side's
+reset. A core reset that set ``ack`` to 0 at once would let the fabric
+side see an acknowledge fall before it sees the reset request, take the
+slot for delivered and lose the error clears and the NEXT_SUBBAND flag
+that it carries.
 
 Clock domain crossings
 ----------------------
@@ -243,9 +293,13 @@ Target          Content
                 mid-traffic, both resets overlapping, a transfer in the first
                 cycle after each reset, an error clear that meets a core
                 reset, and NEXT_SUBBAND writes with one pulse each, refused
-                values and a write during a core reset
+                values and a write during a core reset. A side out of its
+                reset must never read an unknown reset request or echo, nor
+                an unknown toggle while it is not stopped
 ``four_state``  the three benches in four states, with no control output
-                unknown after reset
+                unknown after reset, and the register bench again from
+                the shortest resets at power-up (4 cycles each), released
+                together and with either reset held longer
 ==============  =============================================================
 
 The register bench runs at the functional clocks, at equal clocks and with

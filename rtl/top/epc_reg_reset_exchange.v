@@ -23,9 +23,14 @@ module epc_reg_reset_exchange (
       request <= 1'b0;
   end
 
-  // Echo the other side's request
+  // Hold the echo low during this side's own reset. At power-up the other
+  // side can leave its reset before this side has seen its request, and
+  // must not read an unknown echo then.
   always @(posedge clk) begin
-    echo <= peer_request;
+    if (!own_rst_n)
+      echo <= 1'b0;
+    else
+      echo <= peer_request;
   end
 
   assign reset_request = request;

@@ -107,7 +107,14 @@ registers:
 	@grep -h -E '^  ' $(BUILD)/registers_functional_1.log
 	@echo "pass: registers"
 
-# Four-state runs, so that no output is unknown after reset
+# Four-state runs, so that no output is unknown after reset. The register
+# bench also starts from the shortest resets, asserted together at power-up
+# and released in either order.
+POWER_UP := together core_last fabric_last
+together_RESETS := +reset_clk=4 +reset_hclk=4
+core_last_RESETS := +reset_clk=160 +reset_hclk=4
+fabric_last_RESETS := +reset_clk=4 +reset_hclk=40
+
 four_state:
 	@mkdir -p $(BUILD)/four_state
 	@printf '%s\n' $(COMMON_FILES) > $(BUILD)/four_state/common.f
@@ -118,6 +125,13 @@ four_state:
 		log=$(BUILD)/four_state/$$bench.log; \
 		(cd $(BUILD)/four_state && timeout 600 $(call SIM,tb_$$bench,$$bench.f,)) > $$log 2>&1 || true; \
 		grep -q '^PASS' $$log || { grep -E 'FAIL|rror' $$log | head -20; echo "FAIL $$bench in four states"; exit 1; }; \
+	done
+	@for reset in $(POWER_UP); do \
+		case $$reset in together) args="$(together_RESETS)";; core_last) args="$(core_last_RESETS)";; *) args="$(fabric_last_RESETS)";; esac; \
+		echo "run: registers in four states, power-up reset $$reset"; \
+		log=$(BUILD)/four_state/registers_$$reset.log; \
+		(cd $(BUILD)/four_state && timeout 600 $(call SIM,tb_registers,registers.f,$$args)) > $$log 2>&1 || true; \
+		grep -q '^PASS' $$log || { grep -E 'FAIL|rror' $$log | head -20; echo "FAIL registers in four states, power-up reset $$reset"; exit 1; }; \
 	done
 	@echo "pass: four_state"
 

@@ -7,6 +7,8 @@ module tb_registers;
   int          hclk_half = 2000;
   int          status_age_clk;
   int          write_limit_clk = 16;
+  int          reset_clk = 0;
+  int          reset_hclk = 0;
 
   logic        clk = 1'b0;
   logic        hclk = 1'b0;
@@ -144,6 +146,31 @@ module tb_registers;
   logic [3:0] error_history [int unsigned];
 
   always @(posedge clk) error_history[clk_cycle] = u_dut.u_core.error;
+
+  // Once a side is out of its reset it must read known exchange bits, and
+  // known handshake bits whenever it is not frozen. Look just after the
+  // falling edge, where the bench changes the resets.
+  int unknown_reads = 0;
+
+  always @(negedge clk) begin
+    #1;
+    if (rst_n === 1'b1 && ($isunknown({u_dut.from_host[1:0], u_dut.core_frozen})
+                           || (u_dut.core_frozen !== 1'b1 && $isunknown(u_dut.from_host[4:2])))) begin
+      if (unknown_reads == 0)
+        $display("FAIL %0t core side out of reset reads %b, frozen %b", $time, u_dut.from_host, u_dut.core_frozen);
+      unknown_reads++;
+    end
+  end
+
+  always @(negedge hclk) begin
+    #1;
+    if (hresetn === 1'b1 && ($isunknown({u_dut.from_core[1:0], u_dut.host_frozen})
+                             || (u_dut.host_frozen !== 1'b1 && $isunknown(u_dut.from_core[4:2])))) begin
+      if (unknown_reads == 0)
+        $display("FAIL %0t fabric side out of reset reads %b, frozen %b", $time, u_dut.from_core, u_dut.host_frozen);
+      unknown_reads++;
+    end
+  end
 
   // Stale copies after a fabric reset
   bit stale_watch = 1'b0;
@@ -290,6 +317,14 @@ module tb_registers;
     return {u_dut.u_slave.sigma2, u_dut.u_slave.layers, u_dut.u_slave.role, u_dut.u_slave.enable};
   endfunction
 
+  // Both ends of every handshake and of the reset exchange
+  function automatic logic [15:0] handshake_bits();
+    return {u_dut.u_host_reset.request, u_dut.u_host_reset.echo, u_dut.u_host.request, u_dut.u_host.turn,
+            u_dut.u_host.ack, u_dut.u_host.armed, u_dut.u_host.dirty,
+            u_dut.u_core_reset.request, u_dut.u_core_reset.echo, u_dut.u_core.ack, u_dut.u_core.next_slot,
+            u_dut.u_core.request, u_dut.u_core.armed, u_dut.u_core.loaded};
+  endfunction
+
   task automatic wait_clk(input int cycles);
     repeat (cycles) @(posedge clk);
   endtask
@@ -360,12 +395,31 @@ module tb_registers;
     int slowest_core_reload = 0;
 
     $display("power-up reset");
-    wait_clk(3);
-    wait_hclk(6);
-    @(negedge hclk);
-    hresetn = 1'b1;
-    @(negedge clk);
-    rst_n = 1'b1;
+    void'($value$plusargs("reset_clk=%d", reset_clk));
+    void'($value$plusargs("reset_hclk=%d", reset_hclk));
+    if (reset_clk > 0 || reset_hclk > 0) begin
+      // Release each reset after its own count of cycles from time zero
+      $display("  rst_n held for %0d core cycles, hresetn for %0d fabric cycles", reset_clk, reset_hclk);
+      fork
+        begin
+          wait_clk(reset_clk);
+          @(negedge clk);
+          rst_n = 1'b1;
+        end
+        begin
+          wait_hclk(reset_hclk);
+          @(negedge hclk);
+          hresetn = 1'b1;
+        end
+      join
+    end else begin
+      wait_clk(3);
+      wait_hclk(6);
+      @(negedge hclk);
+      hresetn = 1'b1;
+      @(negedge clk);
+      rst_n = 1'b1;
+    end
     wait_hclk(1);
     check(!$isunknown({ahb_hreadyout, ahb_hresp, ahb_hrdata}), "AHB outputs unknown after reset");
     check(!$isunknown({cfg_enable, cfg_role, cfg_layers, cfg_sigma2, cfg_loaded}), "core outputs unknown after reset");
@@ -373,6 +427,9 @@ module tb_registers;
     check(cfg_loaded, "core copies not loaded after reset");
     check(core_copy() == {32'h100, 5'd16, 2'd0, 1'b0}, "core copies not at reset values");
     $display("  copies loaded %0d cycles after the reset ended", latency);
+    settle_status();
+    check(!$isunknown(handshake_bits()), $sformatf("handshake bits %b after the power-up reset", handshake_bits()));
+    check(!$isunknown({u_dut.u_host.status_word, u_dut.u_host.error_word}), "status copy unknown after the power-up reset");
 
     $display("reset values and ID");
     expect_read(12'h000, 32'h4550_4301);
@@ -827,6 +884,7 @@ module tb_registers;
       check(cfg_layers == 5'(round + 1), "write after overlapping resets lost");
     end
 
+    check(unknown_reads == 0, $sformatf("unknown handshake bits read in %0d cycles", unknown_reads));
     if (errors == 0)
       $display("PASS tb_registers");
     else
