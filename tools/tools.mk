@@ -28,3 +28,7 @@ EQUIV := tclsh tools/equiv.tcl -threads $(EQUIV_THREADS) -budget $(EQUIV_BUDGET)
 # -f LIST --top T and plusargs themselves; gate-level runs without timing
 SIM_RUN = poppy sim --threads $(SIM_THREADS)
 SIM_GATE = poppy sim --threads $(SIM_THREADS) -nospecify
+
+# gate-level run that writes SAIF from one time in ps and stops at another:
+# $(call SIM_ACTIVITY,top,file list,plusargs,SAIF file,scope,from,to)
+SIM_ACTIVITY = $(SIM_GATE) -f $(2) --top $(1) --activity $(4) --activity-scope $(5) --activity-from $(6) -timeout $(7) $(3)
