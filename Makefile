@@ -161,3 +161,4 @@ include flow/levels.mk
 # the project's own simulation, timing and share checks
 include flow/checks_sim.mk
 include flow/checks_sta.mk
+include flow/checks_power.mk
