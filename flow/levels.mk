@@ -15,18 +15,8 @@ LIBRARY_CORNER_fast = FF
 # macro abstracts, for pictures
 SRAM_LEFS = $(addprefix $(ASAP7_PLATFORM)/lef/,fakeram_256x128.lef fakeram_256x64.lef fakeram7_256x32.lef)
 
-# tile abstract and timing views, from the placed tile for now
-TILE_VIEW_FILES = $(TILE_DIR)/epc_tile.lef $(foreach corner,slow typical fast,$(TILE_DIR)/epc_tile_$(corner).lib)
-tile-views: $(TILE_VIEW_FILES)
-$(TILE_DIR)/epc_tile.lef: $(TILE_DIR)/placed.odb flow/scripts/block_views.tcl
-	@echo "abstract: $@"
-	@VIEW=lef DATABASE=$< BLOCK_LAYERS='M1 M2 M3 M4 M5 M6' OUTPUT=$@ \
-		$(PNR) flow/scripts/block_views.tcl > $(TILE_DIR)/views_lef.log 2>&1 || { tail -20 $(TILE_DIR)/views_lef.log; exit 1; }
-$(TILE_DIR)/epc_tile_%.lib: $(TILE_DIR)/placed.odb flow/scripts/block_views.tcl flow/constraints/epc_tile.sdc
-	@echo "timing view: $@"
-	@VIEW=$* LIBERTY='$(call corner_libs,$(LIBRARY_CORNER_$*))' DATABASE=$< SDC=flow/constraints/epc_tile.sdc \
-		PLATFORM_DIR=$(ASAP7_PLATFORM) OUTPUT=$@ \
-		$(PNR) flow/scripts/block_views.tcl > $(TILE_DIR)/views_$*.log 2>&1 || { tail -20 $(TILE_DIR)/views_$*.log; exit 1; }
+# tile clock tree, routing, final layout and views
+include flow/tile.mk
 
 # share of flops behind clock gates, and timing at the slow corner
 tile-gating: $(TILE_DIR)/placed.odb

@@ -47,3 +47,25 @@ export SCAN_CHAINS = 12
 export SCAN_MAX_LENGTH = 550
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/scripts/check_constraints.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/scripts/place_repair.tcl
+
+# Clock tree. One tree runs from clk through the root clock gate to every
+# register and inner gate, in buffers of the first Vt. Its skew is bounded
+# at 40 ps, a share of the top's 100 ps, because the tree builder would
+# otherwise spend skew on setup. Timing is repaired after the tree by
+# cts_repair.tcl, which reads the constraints again so that the port
+# budgets count from the built tree's mean arrival.
+export PRE_CTS_TCL = $(PROJECT_FLOW)/scripts/cts_wires.tcl
+export CTS_ARGS = -repair_clock_nets -max_skew 40 \
+	-buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_FLOW)/scripts/cts_repair.tcl
+export REPAIR_SDC = $(SDC_FILE)
+
+# Repair margins in ps. Hold inside a block reads 4 to 6 ps worse in the
+# top's flat timing than alone, so the tile keeps 10 ps.
+export HOLD_SLACK_MARGIN = 10
+
+# Repair hold and setup once more on the extracted wires after detailed
+# routing, and route the changes.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_FLOW)/scripts/route_repair.tcl
+export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)

@@ -53,11 +53,20 @@ foreach line [split $text \n] {
     }
 }
 close $stream
-read_sdc $constraints
 
-# time the placed block and write the view
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# Extract the routed block, and keep the parasitics for the top's flat
+# timing. They are read ahead of the constraints, so that the port delays
+# take their reference from the extracted tree.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(SPEF)
+read_spef $::env(SPEF)
+puts "parasitics of $design written to $::env(SPEF)"
+
+# time the routed block with its clock tree and write the view
+set ::clock_tree_built 1
+read_sdc $constraints
+set_propagated_clock [all_clocks]
 report_checks -path_delay max -format end -group_path_count 3
+report_checks -path_delay min -format end -group_path_count 3
 write_timing_model -library_name ${design}_$view -cell_name $design $::env(OUTPUT)
 puts "$view timing view of $design written to $::env(OUTPUT)"
