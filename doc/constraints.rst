@@ -61,31 +61,46 @@ Tile
 Every tile port is registered at the tile's edge, so each path that leaves
 or enters a tile runs from a port register to a port register, in another
 tile or in the strip. Of the period, 1017.25 ps less 30 ps of setup
-uncertainty leaves 987.25 ps for such a path. Each tile keeps 200 ps of it:
+uncertainty leaves 987.25 ps for such a path. Each tile keeps 250 ps of it:
 
 - at the sending end, the clock-to-output delay of the register, the port
   buffer and the wire to the pin,
 - at the receiving end, the port buffer, the wire to the register and its
   setup time.
 
-That leaves 587.25 ps outside the tiles. It must cover the wire and
-repeaters between two tiles or between a tile and the strip, the ring-turn
-multiplexer in the strip, and the difference between the mean clock
-arrivals of the two ends, which the top's skew limit of 100 ps bounds. The
-longest such wire is the ring wrap from ``b0`` to ``t1``, about one tile
-width along the strip and the strip's height of about 100 um across it.
+The routed tile (run ``tile-route-1``) showed why 200 ps was too little.
+The 5% derates on its 300 ps clock tree take about 30 ps, and the hold
+buffers on the inputs take some of the rest, so the data ports missed by
+up to 25 ps.
 
-The delay outside each port is therefore 987.25 ps - 200 ps = 787.25 ps,
-for inputs and outputs alike:
+The valids ``bcast_valid``, ``ring_in_valid`` and ``pair_in_valid`` and
+the reset ``rst_n`` also enable the input clock gates. Those gates sit
+near the root of the tile's tree, so their clock pins lead the registers
+by about 100 ps, and the gate's own setup at the slow corner is about
+70 ps. These four ports keep 350 ps inside.
+
+That leaves 487.25 ps outside the tiles for a data port, and 387.25 ps
+from a tile's ring or partner output to a neighbour's valid. It must cover
+the wire and repeaters between two tiles or between a tile and the strip,
+the ring-turn multiplexer in the strip, and the difference between the
+mean clock arrivals of the two ends, which the top's skew limit of 100 ps
+bounds. The longest such wire is the ring wrap from ``b0`` to ``t1``,
+about one tile width along the strip and the strip's height of about
+100 um across it. The strip's broadcast registers sit beside their tiles,
+so the broadcast valid has the same room.
+
+The delay outside each port is therefore 987.25 ps less the share inside:
 
 ==================================================  ==========  ===============
 Ports                                               Direction   Delay outside
 ==================================================  ==========  ===============
-``bcast_*``, ``ring_in_*``, ``pair_in_*``           in          787.25 ps
-``gather_*``, ``ring_out_*``, ``pair_out_*``        out         787.25 ps
-``rst_n``, ``tile_index``                           in          787.25 ps
-``scan_in``                                         in          787.25 ps
-``scan_out``                                        out         787.25 ps
+``bcast_*``, ``ring_in_*``, ``pair_in_*`` data      in          737.25 ps
+``gather_*``, ``ring_out_*``, ``pair_out_*``        out         737.25 ps
+``tile_index``                                      in          737.25 ps
+``bcast_valid``, ``ring_in_valid``,                 in          637.25 ps
+``pair_in_valid``, ``rst_n``
+``scan_in``                                         in          737.25 ps
+``scan_out``                                        out         737.25 ps
 ``scan_en``                                         in          600 ps
 ==================================================  ==========  ===============
 
