@@ -52,11 +52,12 @@ precoder output when it has an eigenvector message in ``dn_rx.hex`` or
 ``up_tx.hex``, or always at a single node. The number of precoder beats
 must agree with that.
 
-The node numbers its subbands from 0 after each core reset, in the order
-in which their rows arrive. The bench rewrites the subband field of every
-header, sent and expected, to the node's own count. Cases can therefore
-follow one another without a reset, and a case can be repeated. A run can
-also use only the first subbands of a case.
+The node numbers its subbands in the order in which their rows arrive,
+from 0 after each core reset and from the written value after a write of
+NEXT_SUBBAND. The bench keeps the same count and rewrites the subband field
+of every header, sent and expected, to it. Cases can therefore follow one
+another without a reset, and a case can be repeated. A run can also use
+only the first subbands of a case.
 
 The neighbours follow simple rules. The upstream neighbour sends the Gram
 message of a subband once that subband's rows have been taken. The
@@ -93,16 +94,17 @@ core reset              From the fourth cycle after ``rst_n`` falls until it
                         both node readies are low. Out of reset no control
                         output is unknown.
 register responses      A read has exactly one wait state and a write at most
-                        one. ERROR takes two cycles, the first with
-                        ``ahb_hreadyout`` low. IDLE and BUSY get a zero-wait
-                        OKAY.
+                        one, a write of NEXT_SUBBAND exactly one. ERROR
+                        takes two cycles, the first with ``ahb_hreadyout``
+                        low. IDLE and BUSY get a zero-wait OKAY.
 registers after a case  STATUS (core ready, both link states, not busy, no
                         subbands held), CTRL, LAYERS and SIGMA2 as written,
                         ERROR as the case expects (then cleared by W1C),
-                        DONE and ABORTS advanced by the case, and SHIFT equal
-                        to the shift in the eigenvector header of the last
+                        DONE and ABORTS advanced by the case, SHIFT equal to
+                        the shift in the eigenvector header of the last
                         subband, as sent at a tail or received at a middle
-                        or head node.
+                        or head node, and NEXT_SUBBAND equal to the bench's
+                        next subband number modulo 18.
 head start rule         A head sends the Gram message of a subband only while
                         fewer than two earlier subbands wait for their
                         eigenvectors.
@@ -141,20 +143,32 @@ Plusargs                  What the run does                                     
                           message, then the rest of an 11,000-cycle period.
 ``+test=idle``            Tail, L = 16, links up, no subband for 5,000 cycles,  R9, idle power
                           with a register read or write every 250 cycles.
-``+test=registers``       Every register at reset, every writable value (with   R14, R15
-                          non-zero ``ahb_hburst`` and ``ahb_hprot``), refused
-                          values (LAYERS 0, 17 and 31, SIGMA2 0),
-                          writes to read-only registers, reserved and
-                          misaligned addresses, byte, halfword and doubleword
-                          transfers, IDLE, BUSY and unselected transfers,
-                          back-to-back transfers with an ERROR between them,
-                          and a read in the first cycle after ``hresetn``.
+``+test=registers``       Every register at reset, every writable value (with   R14, R15,
+                          non-zero ``ahb_hburst`` and ``ahb_hprot``), refused   R22
+                          values (LAYERS 0, 17 and 31, SIGMA2 0, NEXT_SUBBAND
+                          18 and 31), writes to read-only registers, unlisted
+                          and misaligned addresses (0x02C among them), byte,
+                          halfword and doubleword transfers, IDLE, BUSY and
+                          unselected transfers, back-to-back transfers with
+                          an ERROR between them, and a read in the first
+                          cycle after ``hresetn``. Each NEXT_SUBBAND value
+                          from 0 to 17 is written with one wait state and
+                          read back 40 ``hclk`` cycles later, and of two
+                          writes back to back the later one is read. Byte,
+                          halfword, doubleword and misaligned accesses to
+                          NEXT_SUBBAND get ERROR. NEXT_SUBBAND keeps its
+                          value through ``hresetn``, and reads 0 while the
+                          core is in reset and after it.
 ``+test=reset_core``      ``rst_n`` alone during a forward pass, and again      R6, R7, R8, reset
                           during precoder output, each followed by the same     rules
                           case with its first row beat in the first ready
                           cycle and a register write in the first ``hclk``
-                          cycle after ``rst_n`` rises. Then ``rst_n`` during
-                          an L = 8 subband, L = 16 written in the first cycle
+                          cycle after ``rst_n`` rises. The first case after
+                          the second reset follows a NEXT_SUBBAND write of 11
+                          while ``rst_n`` is low, so its first ``dn_tx`` and
+                          ``up_tx`` headers must carry 11, where those after
+                          the first reset carry 0. Then ``rst_n`` during an
+                          L = 8 subband, L = 16 written in the first cycle
                           after it, and a subband at L = 16.
 ``+test=reset_fabric``    Three register writes during a subband, the last      R6, R8
                           still crossing when ``hresetn`` falls. CTRL is
@@ -201,7 +215,17 @@ Plusargs                  What the run does                                     
                           subband (passed upstream), one from upstream for
                           the third (passed downstream), and the Gram message
                           of the first subband sent again after the node has
-                          passed it on.
+                          passed it on. Then NEXT_SUBBAND is written with 13,
+                          and one subband of ``relay`` runs. While the node
+                          passes its eigenvectors upstream, a Gram message
+                          for subband 4 arrives, which the node neither
+                          holds nor takes next. It must be dropped with its
+                          credits returned and aborted both ways
+                          (ERROR.mismatch). Last, NEXT_SUBBAND is written
+                          with 2 while the first subband of ``relay`` is
+                          under way and the rows of the second are held
+                          back. The first keeps its number and the second
+                          must run as subband 2.
 ========================  ====================================================  ==================
 
 Figures
@@ -237,11 +261,14 @@ following reading.
   in the data phase. An ERROR to a read may follow its wait state.
 * A write to a read-only register gets OKAY or ERROR and changes nothing.
   Reserved bits of CTRL and LAYERS are not checked.
-* After a layer mismatch ERROR.abort and ABORTS are not checked. After an
-  abort message ABORTS is not checked either.
+* After a layer or subband mismatch ERROR.abort and ABORTS are not
+  checked. After an abort message ABORTS is not checked either.
 * A header of unknown kind is a message of one beat.
-* A read of DONE or ABORTS after ``hresetn`` returns the core's count,
-  because the registers hold copies of it.
+* A read of DONE, ABORTS or NEXT_SUBBAND after ``hresetn`` returns the
+  core's value, because the registers hold copies of it. The bench reads
+  NEXT_SUBBAND only once a new copy has had time to arrive.
+* A written NEXT_SUBBAND word above 17 is refused. The bench tries 18 and
+  31, and no word with upper bits set.
 * "Paced at the tail's rate" is taken to mean that each subband arrives
   after the previous one has left the node.
 * A node passes an abort message on with the header it received.
@@ -255,15 +282,20 @@ following reading.
 * SHIFT at a middle or head node holds the shift field of the eigenvector
   message that formed its last precoder rows, as the strip controller
   guide gives it (section "Ports and counters").
-* A Gram message for a subband that the node has already passed on is
-  dropped with its credits returned, sets no ERROR bit and changes nothing
-  else, as the strip controller guide states for a message whose slot has
-  moved on (section "Messages").
+* A Gram message for a subband that the node has already passed on, and
+  whose rows it still holds, is dropped with its credits returned, sets no
+  ERROR bit and changes nothing else, as the strip controller guide states
+  for a message whose slot has moved on (section "Messages"). Once the rows
+  are freed, such a message is a subband mismatch unless its number is that
+  of the next subband to arrive. The ``mismatch`` run repeats the message
+  while the rows are still held.
 
 The bench does not cover a W1C write of ERROR in the same core cycle as the
 core sets the bit, the order in which the tiles serve eigenvector and Gram
 messages (only the results are compared), or the ``shift`` mode, which the
-scan simulation covers.
+scan simulation covers. It writes NEXT_SUBBAND only while no rows are
+offered, so a write that meets the first row beat of a subband, or a Gram
+message that waits for its rows, is not covered.
 
 Results
 -------
@@ -274,26 +306,24 @@ simulator, and the figures are the same in both.
 ====================  ================================  ======
 Figure                Value                             Limit
 ====================  ================================  ======
-``tail_cycles``       10,472                            11,000
-``relay_cycles``      780 (forward 301, return 479)     800
+``tail_cycles``       10,698                            11,000
+``relay_cycles``      790 (forward 291, return 499)     800
 ====================  ================================  ======
 
-Sign-off's mutant check catches 29 of 30 mutants over all modules and 19
-of 20 in control logic, and the runs reach 95.7% of the RTL's lines and
-94.5% of its branches. The two survivors of that draw cannot be seen at
-the ports:
-
-* In the CORDIC unit, loading the low imaginary partial product of s in
-  every cycle changes nothing, because the result register takes it only
-  in the cycle after a replay result, when it holds the same value either
-  way.
-* In the tile's product clamp, a wrong bit in the positive 33-bit clamp
-  value shows only where a product of 2^32 or more meets an accumulator
-  within 2^24 of -2^31. Such a product needs Y = -2^31 (1 + j) and an
-  eigenvector entry of -1 - j in the P stage, which no tail sends.
+Sign-off's mutant check catches 30 of 30 mutants over all modules and 19
+of 20 in control logic (run ``bench-4``). An earlier draw on the same RTL
+left a mutant in the up-link eigenvector sender that could lose an abort
+requested while a message was under way, so the ``mismatch`` run now sends
+its stray Gram message while the node passes eigenvectors upstream. The
+one survivor cannot be seen at the ports. In the CORDIC unit, loading the
+low imaginary partial product of s in every cycle changes nothing,
+because the result register takes it only in the cycle after a replay
+result, when it holds the same value either way. The coverage figures of
+the runs are in the run record ``bench-1`` and are measured again at RTL
+freeze.
 
 The design runs at about 4,000 to 5,000 cycles a second in sign-off's
-Verilator build, busy or idle, so the twelve runs take about 27 s of
+Verilator build, busy or idle, so the twelve runs take about 30 s of
 simulation (the figure ``rtl_simulation_s``) against the 40 s that
 sign-off allows. The workload (32,000 cycles), ``extremes`` (34,000),
 ``layers`` (32,000) and ``stalls`` (18,000) take two thirds of that.
@@ -402,14 +432,18 @@ Plusargs                  What the run does                                     
                           Gram message of subband 2 both wait for its tiles.
                           Its precoder rows of subband 1 must then start
                           before it passes on the Gram message of subband 2.
-``+test=chain_reset``     Sixteen subbands at L = 2, then two at L = 8. The     R18
-                          head's core is reset while the Gram message of the
-                          second one is under way from ``middle1`` through
+``+test=chain_reset``     Two subbands at L = 2, then two at L = 8. The head's  R18,
+                          core is reset while the Gram message of the fourth    R22
+                          subband is under way from ``middle1`` through
                           ``middle2`` to the tail. ``middle2`` and the tail
                           must drop their partial messages, the ready drop
                           must pass from node to node, and the two subbands
-                          are aborted at every node. Two more at L = 8 must
-                          then complete exactly everywhere.
+                          at L = 8 are aborted at every node. While its core
+                          is in reset, the head is given the NEXT_SUBBAND
+                          value read at ``middle1`` (4), which every node
+                          must then read. Two more subbands at L = 8 must
+                          complete exactly everywhere, after which every
+                          node reads 6.
 ``+test=chain_mismatch``  A change of L that reaches one node before a          R19
                           subband starts and the others after it, first from
                           8 to 2 with ``middle1`` written first, then from 2
@@ -421,9 +455,10 @@ Plusargs                  What the run does                                     
 ========================  ====================================================  ======
 
 A core reset restarts the node's subband count at 0 while its neighbours
-keep theirs, and the specification gives no way to bring the counts
-together again. The reset run therefore brings every node to eighteen
-subbands before the reset, so that the counts agree after it.
+keep theirs. The reset run realigns the head as the interface description
+gives it (section "Subband numbers"): NEXT_SUBBAND is read at ``middle1``
+while the head's core is in reset and written to the head, and no subband
+starts before the head takes its first row beat.
 
 Readings of the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -447,7 +482,7 @@ Results
 Run                    Cycles   Time    Result
 =====================  =======  ======  ======
 ``chain``              25,993   56 s    pass
-``chain_reset``        22,484   52 s    pass
+``chain_reset``        12,323   28 s    pass
 ``chain_mismatch``     21,443   42 s    pass
 =====================  =======  ======  ======
 
@@ -494,3 +529,502 @@ builds the bench in ``build/chain/vlt`` with Verilator (about 8 minutes on
 progress lines. The last line gives the number of runs passed and failed,
 and each run's log is ``build/chain/TEST.log``. The chain bench runs in
 Verilator only.
+
+Scan shift simulation
+---------------------
+
+``make tile-scan`` and ``make top-scan`` shift a pattern through every
+scan chain of a level's netlist. ``scripts/scan_shift.tcl`` first traces
+each chain from ``scan_in[n]`` through the SI pin and QN output of every
+scan flop, and through buffers and inverters, to ``scan_out[n]``. At the
+top, chains 0 to 191 pass through a tile, and the script follows the
+tile's own chain inside it. Each length must equal the layout's stitch
+report (the tile's report for chains 0 to 191). The ASAP7 scan flop has
+only a QN output, so every flop inverts, and a chain inverts when it holds
+an odd number of flops and inverters.
+
+The bench ``scripts/scan_shift_tb.sv`` then runs the netlist without
+timing, with ``scan_en`` and ``test_mode`` high and ``clk`` and ``hclk`` at
+100 MHz from one source. It drives a pseudo-random sequence of its own
+into every ``scan_in`` at once, for the longest chain plus 48 cycles. From
+the cycle that equals a chain's length on, every bit on ``scan_out`` must
+equal the bit sent that many cycles earlier, inverted where the chain
+inverts. A chain one flop short or long therefore fails on about half of
+its bits. A chain passes when its trace, its length and every checked bit
+are right, and the run ends with one PASS or FAIL line that names every
+failed chain.
+
+The kit ships Verilog models of its regular-Vt cells only. The script
+writes copies for the low and super-low Vt cells, with the cell names
+changed, into ``build/simchecks``. In every copy the flop and latch
+outputs get 10 ps of delay, because without timing a flop behind a deeper
+clock tree can otherwise take its neighbour's new value in the same edge.
+Icarus showed this on a pair of flops with 12 clock buffers in front of
+the second. A cell without a model fails the run. The SRAMs use the models
+in ``tb/models/``.
+
+====================  ==================================================
+Make target           Run
+====================  ==================================================
+``tile-scan``         ``build/epc_tile/placed.v`` (``SCAN_TILE_NETLIST``)
+``top-scan``          the top's netlist, written from a copy of
+                      ``build/epc_top/placed.odb`` (``SCAN_TOP_DATABASE``),
+                      with the tile's netlist in each of the 16 tiles
+``tile-scan-broken``  a copy of the tile with the SI pins of flop 11 of
+                      chain 0 and flop 21 of chain 11 swapped
+``top-scan-broken``   the same on the top's own chains 192 and 223
+====================  ==================================================
+
+Results on the placed netlists, with 4 threads:
+
+===================  ======  ====================================  ==============
+Level                Chains  Lengths                               Time
+===================  ======  ====================================  ==============
+``epc_tile``         12      11 of 464 flops and one of 458,       7 s, of which
+                             none inverting                        2 s simulation
+``epc_top``          224     192 tile chains as in the tile, 30    21 s, of which
+                             of 425 flops, one of 397 and one of   7 s simulation
+                             249 (``hclk``), all inverting
+===================  ======  ====================================  ==============
+
+The top holds about 520,000 cells with its tiles, and the simulation
+includes its compilation. Reading and tracing both netlists takes most of
+the rest. Both broken copies fail on exactly the two chains
+that were crossed::
+
+   scan shift: FAIL scan chain 0: 27 of 49 bits wrong, the first at cycle 464 (x where 1 was expected)
+   scan shift: FAIL scan chain 11: 28 of 55 bits wrong, the first at cycle 459 (1 where 0 was expected)
+   scan shift of epc_tile: FAIL (2 errors)
+
+Four-state reset check
+----------------------
+
+``make top-xcheck`` simulates the top's RTL in four states from an
+all-unknown start (``scripts/four_state.tcl`` and
+``scripts/four_state_tb.sv``). ``rst_n`` is low for the specification's 4
+``clk`` cycles from time zero and ``hresetn`` for 4 ``hclk`` cycles, and
+both rise on a falling edge. CTRL keeps its reset value, so no subband
+starts and the root clock gate of every tile stays closed once the reset
+ends, which is the power-up case of review finding R7. Both peer readies
+are high, so the links come up and return their credits.
+
+The bench checks the following outputs on every falling edge of ``clk``,
+from the fourth cycle after ``rst_n`` falls to at least 300 cycles after
+it rises, and every output must be 0 or 1:
+
+* ``chan_in_ready``, ``prec_out_valid``, ``up_rx_credit``, ``up_tx_valid``,
+  ``up_node_ready``, ``dn_tx_valid``, ``dn_rx_credit`` and
+  ``dn_node_ready``
+* ``gather_valid``, ``ring_out_valid`` and ``pair_out_valid`` of all 16
+  tiles
+* the data of ``prec_out``, ``up_tx`` and ``dn_tx`` in every cycle in
+  which its valid is high
+
+``ahb_hreadyout`` and ``ahb_hresp`` are checked on every falling edge of
+``hclk`` after ``hresetn`` rises. Every register is read in the first
+cycles after ``hresetn`` rises and again at the end of the window, and
+each read must end with known data and OKAY. The specification asks
+nothing of ``scan_out`` in functional mode, so the bench only counts the
+cycles in which it is unknown. Each unknown output is reported with its
+first cycle, and the run ends with one PASS or FAIL line.
+
+``make top-xcheck-broken`` runs the same check on a copy of the tile's RTL
+in which the ``gather_valid`` register has no reset, and must fail.
+``make top-xcheck-netlist`` runs it on the top's netlist with the tile's
+netlists in place of the RTL. ``PLUSARGS=+reset_cycles=N`` holds both
+resets for N cycles of their clocks.
+
+=========================  ======  ===================================================
+Run                        Result  Notes
+=========================  ======  ===================================================
+``top-xcheck``             PASS    56 control outputs on clk cycles 4 to 335, AHB-Lite
+                                   outputs on 81 ``hclk`` cycles, 0.3 s
+``top-xcheck-broken``      FAIL    ``gather_valid`` of all 16 tiles unknown from
+                                   cycle 4, as intended
+``top-xcheck-netlist``     FAIL    before review row R23 was fixed: STATUS, ERROR,
+                                   DONE, ABORTS and SHIFT read unknown bits, 6 s
+``top-xcheck-netlist``     PASS    after the fix, on a synthesized netlist of the
+                                   top with the placed tile, at 4, 5, 8 and 40-cycle
+                                   resets
+=========================  ======  ===================================================
+
+The netlist failure came from the register crossing (review row R23).
+The reset exchange's ``echo`` flop had no reset, so with the shortest
+resets the core side left reset while the fabric side's ``echo`` and the
+synchronizers still held unknown values. The unknown reached the core's
+``clear`` and stayed in the toggle handshake, and the status copy on
+``hclk`` was never loaded. The RTL run did not show it, because an ``if``
+on an unknown condition takes the ``else`` branch in RTL simulation. Each
+side now holds its ``echo`` low during its own reset. The register guide
+gives the reasoning for one-sided resets.
+
+Flat timing and clock checks
+----------------------------
+
+The sign-off command times each level on its own, with the tile in the top
+by its Liberty view, and counts only the top's own registers in its clock
+figures. Three scripts of the project therefore read both levels together,
+and the share check reads each level's final database:
+
+=============================  ===============================================
+Script                         Content
+=============================  ===============================================
+``scripts/read_flat.tcl``      links the top's final netlist with the tile's,
+                               reads the mode's SDC and the parasitics of both
+                               levels, a tile's once for each of its 16
+                               instances (``read_spef -path``)
+``scripts/flat_timing.tcl``    setup and hold of one corner and mode, the
+                               worst paths and the worst paths across tile
+                               edges
+``scripts/check_clocks.tcl``   insertion delay and skew of ``clk`` at every
+                               register and SRAM clock pin, at the slow
+                               corner in the functional mode
+``scripts/check_shares.tcl``   SLVT and clock-gated shares of one level, and
+                               of all levels once the tile's counts are given
+=============================  ===============================================
+
+Running the checks
+~~~~~~~~~~~~~~~~~~
+
+The checks run in the place-and-route tool (``$(PNR)``, see ``tools/``)
+and take about half a minute a session. Each prints its progress and ends
+with a PASS or FAIL line, and its report goes to ``build/stachecks/``.
+
+========================  ========================================================
+Target                    Runs
+========================  ========================================================
+``make flat-timing``      ``flat-timing-slow-func``, ``flat-timing-slow-shift``,
+                          ``flat-timing-fast-func`` and ``flat-timing-fast-shift``,
+                          one session each (use ``make -k`` to run all four after
+                          a failure)
+``make clock-check``      the clock check at the slow corner
+``make share-check``      the tile, then the top with the tile counted 16 times
+========================  ========================================================
+
+The slow corner takes the SS libraries and the parasitics of the maximum
+RC, the fast corner the FF libraries and those of the minimum RC. The SRAMs
+have a typical view only, which both corners use with the SDC's 10%
+derate. Only one corner is loaded in a session, because a second corner
+mixes clock latencies between them. The inputs are set by these make
+variables:
+
+==========================  ==============================================
+Variable                    Default
+==========================  ==============================================
+``FINAL_TILE_NETLIST``      ``build/epc_tile/final.v``
+``FINAL_TOP_NETLIST``       ``build/epc_top/final.v``
+``final_tile_spef``         ``build/epc_tile/final_CORNER.spef``
+``final_top_spef``          ``build/epc_top/final_CORNER.spef``
+``FINAL_TILE_DB``           ``build/epc_tile/final.odb``
+``FINAL_TOP_DB``            ``build/epc_top/final.odb``
+``CLOCK_TREE_BUILT``        1. With 0 the clocks stay ideal, for levels
+                            that have no tree yet.
+==========================  ==============================================
+
+The limits can be changed for a trial by environment variables, for
+example ``SKEW_LIMIT=50 make clock-check``:
+
+=========================  ========  =====================================
+Variable                   Default   Limit
+=========================  ========  =====================================
+``INSERTION_LIMIT``        595 ps    latest clock arrival at a sink
+``SKEW_LIMIT``             100 ps    spread of the sinks' clock arrivals
+``PORT_GROUP_LIMIT``       50 ps     port registers from their own mean
+``SLVT_LIMIT``             25%       SLVT cells of all cells
+``GATED_LIMIT``            92%       flops behind a clock gate, at least
+``UNANNOTATED_LIMIT``      10        loaded drivers without parasitics
+=========================  ========  =====================================
+
+What fails
+~~~~~~~~~~
+
+A flat timing run fails on negative setup or hold slack, and also when a
+netlist or SPEF file is missing, when a cell is in no netlist or library,
+when the top does not hold exactly 16 tiles, when more than 10 loaded
+drivers have no parasitics, or when an endpoint is unconstrained. Drivers
+without loads and tie cells are not counted as unannotated, because no
+transition is timed on their nets. The SDC is read with ``SIGNOFF_MODE``
+set, so ``scan_en`` is held at 0 in the functional mode as at sign-off.
+
+The clock check takes each sink's clock arrival midway between the early
+and the late arrival, so that the 5% derates do not appear as skew. The
+insertion delay is the latest late arrival, which is the stricter reading
+of the budget. The sinks are the rising-edge flops of ``clk`` at both
+levels and the SRAM clock pins. Clock gates are left out because they
+drive the tree. The port registers are the registers of ``clk`` at the
+ends of the timed paths from the top's inputs and to its outputs, with
+``clk``, ``hclk``, ``rst_n``, ``scan_en`` and ``test_mode`` left out.
+Only the top's own port registers are held to 50 ps, as at sign-off. The
+tile registers on top ports are the ends of the tile scan chains, and
+their arrivals are reported beside them. The check fails when no tree is
+built.
+
+Note that the SDC's port delays count from a register near the mean clock
+arrival of every register in the flat design, tiles included. While the
+tile registers are clocked later than the top's, that reference lies
+later than at sign-off of the top alone, and the top's port paths read
+worse in the flat runs.
+
+The share check counts every cell except taps, fill, decap and macros. A
+flop counts as gated when its clock pin is reached from a clock gate
+through buffers and inverters alone. A flop clocked through any other
+cell fails the check.
+
+Results on the placed levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Until the routed levels exist, the scripts were run on the placed
+databases of both levels, with netlists written from them and parasitics
+estimated from the placement. These figures are estimates. The placed
+levels have no clock tree, so flat timing ran with ideal clocks:
+
+===================  ==============  ===========  ================  ==============  ======
+Run                  Setup WNS       Hold WNS     Setup WNS across  Hold WNS        Result
+                                                  tile edges        across edges
+===================  ==============  ===========  ================  ==============  ======
+slow, functional     59.2 ps         31.8 ps      165.2 ps          48.0 ps         PASS
+slow, shift          7,137.3 ps      31.8 ps      7,169.4 ps        48.0 ps         PASS
+fast, functional     337.3 ps        1.2 ps       468.0 ps          15.8 ps         PASS
+fast, shift          7,448.9 ps      1.2 ps       7,448.9 ps        15.8 ps         PASS
+===================  ==============  ===========  ================  ==============  ======
+
+The clock check fails on the placed levels, as it must without a tree:
+the clock port drives the tile clock pins and the top's gates through
+unbuffered nets, which gives a latest arrival of 21.2 ns and a spread of
+11.2 ns over 102,148 sinks.
+
+=====================  ===============================  ============  ======
+Share                  Measured                         Limit         Result
+=====================  ===============================  ============  ======
+SLVT, tile             3,018 of 32,470 cells, 9.3%      at most 25%   pass
+SLVT, top              3,343 of 73,262 cells, 4.6%      at most 25%   pass
+SLVT, all levels       51,631 of 592,782 cells, 8.7%    at most 25%   pass
+gated flops, tile      5,559 of 5,562, 99.9%            at least 92%  pass
+gated flops, top       12,919 of 13,396, 96.4%          at least 92%  pass
+gated flops, all       101,863 of 102,388, 99.5%        at least 92%  pass
+=====================  ===============================  ============  ======
+
+A second set of runs took the databases of both levels after clock tree
+synthesis, again with parasitics estimated from the placement. The top's
+tree was built against the tile's timing view from placement, which
+leaves out the tile's own tree, so the tile registers are clocked about
+270 ps after the top's:
+
+=========================  ==================================  ========  ======
+Clock figure               Measured                            Limit     Result
+=========================  ==================================  ========  ======
+insertion delay            870.3 ps, a tile register           595 ps    FAIL
+skew                       302.0 ps over 102,148 sinks         100 ps    FAIL
+port registers of the top  837, 512.0 to 592.0 ps, 67.0 ps     50 ps     FAIL
+                           from their mean of 525.0 ps
+top registers              507.3 to 592.0 ps
+tile registers             782.1 to 809.4 ps, about 15 ps
+                           within each tile
+=========================  ==================================  ========  ======
+
+===================  ==========  ==========  ================  ==============  ======
+Run                  Setup WNS   Hold WNS    Setup WNS across  Hold WNS        Result
+                                             tile edges        across edges
+===================  ==========  ==========  ================  ==============  ======
+slow, functional     -433.5 ps   -223.1 ps   -433.5 ps         -132.4 ps       FAIL
+slow, shift          7,011.9 ps  -223.1 ps   7,141.8 ps        -132.4 ps       FAIL
+fast, functional     127.1 ps    -134.1 ps   143.4 ps          -81.6 ps        FAIL
+fast, shift          7,423.2 ps  -134.1 ps   7,464.6 ps        -81.6 ps        FAIL
+===================  ==========  ==========  ================  ==============  ======
+
+The worst setup paths run from ``rst_n`` through the reset bypass
+multiplexer into the tiles. Its input delay of 0 counts from the
+reference register's clock arrival (859.9 ps here), which the
+``-ignore_clock_latency`` of its one-period bound does not remove. The
+worst hold paths end at the ``prec_out_data`` ports, whose registers are
+clocked about 250 ps before that reference. Across tile edges, hold fails
+from the broadcast registers of the strip into the tiles, because the
+tile registers capture about 270 ps after the strip launches.
+
+Power at three loads
+--------------------
+
+The specification limits the standard-cell power of the node at idle to
+15% of its power at full load, and at partial load to 30%. ``make power``
+measures all three loads on the final netlists of both levels, with their
+extracted parasitics, at the typical corner (TT, 0.7 V, 25 C), and prints
+both ratios. The sign-off command reports the power of one workload only,
+so the ratios are a check of the project's own.
+
+Each load is a run of the top-level bench, and its power is taken over a
+window in which the node is in steady state:
+
+============  ======================  ===================================================  =============
+Load          Run                     Window                                               Length
+============  ======================  ===================================================  =============
+full          ``+test=workload``      from the last precoder beat of the first subband     one tail
+                                      to that of the second                                period
+partial       ``+test=partial``       from the start of the case to the end of its         11,000 cycles
+                                      11,000-cycle period
+idle          ``+test=idle``          the last 5,000 cycles, with a register access        5,000 cycles
+                                      every 250 cycles
+============  ======================  ===================================================  =============
+
+Method
+~~~~~~
+
+``tb/power/epc_power_window.sv`` is bound into ``epc_tb``. It reads the
+bench's own records of the run and prints the window as ``POWER window``
+with its first and last cycle and their times in picoseconds. It changes
+nothing in the bench.
+
+The target runs the bench twice for each load, on the netlists (the top,
+and the tile netlist for all sixteen instances) with the SRAM models of
+``tb/models/`` and the platform's cell models, in four-state, from unknown
+values and with zero delay. The first run goes to its end and finds the
+window, so the netlists must also pass the bench. In the second run the
+simulator writes the switching activity of ``epc_tb.dut`` as SAIF from the
+start of the window and stops at its end. Every tile instance therefore
+has its own activity. The window is taken from the netlists and not from
+the RTL, because the two can differ by some cycles while the RTL moves
+ahead of the last layout.
+
+``scripts/power_level.tcl`` reads one level with its parasitics, its SDC
+and the TT libraries. For each load and each instance of the level, it
+gives every pin of each net the toggle rate and the share of high time
+that the simulation recorded for that net, and reports the power. The
+tile is reported once for each of its 16 instances, and the top once,
+with the tile as its Liberty view. The simulator lists every net once, in
+the scope that holds it, while the timer's ``read_saif`` matches a name
+only to a pin of its scope, so the script sets the activity itself.
+Standard-cell power is the total less the power of the macro instances
+(the SRAMs, and the tiles in the top, whose view carries no power). The
+SRAMs' own power from their Liberty view is printed apart for
+information. Their 5 mW each is a figure for the IR-drop analysis and does
+not enter the ratios.
+
+``scripts/power_loads.tcl`` adds the tiles and the top for each load,
+checks the runs and the annotation, and writes ``build/power/power.txt``:
+
+=====================  ===========================================================
+Check                  Fails when
+=====================  ===========================================================
+window run             it does not end in ``BENCH PASS``, or prints no window
+activity run           it prints a failed check, does not reach the window's first
+                       cycle at the same time, or differs from the window run in
+                       any of the bench's notes before the window's end
+activity file          it covers a span that differs from the window by more than
+                       one clock period
+annotation             in any instance fewer than 99% of the level's nets receive
+                       simulated activity. Cell pins without activity, nets of the
+                       file that are not found in the level, and nets that were
+                       unknown for part of the window are counted.
+results                a file, a result of any of the 16 tiles or the top at any
+                       load, or a number is missing
+ratios                 idle is above 15% or partial load above 30% of full load
+=====================  ===========================================================
+
+The limits can be changed for a trial by environment variables
+(``IDLE_LIMIT``, ``PARTIAL_LIMIT`` and ``ANNOTATED_LIMIT``, as fractions).
+
+Running the check
+~~~~~~~~~~~~~~~~~
+
+Run ``make power`` once both levels are routed. The inputs are set by
+these make variables:
+
+========================  ===========================================================
+Variable                  Default
+========================  ===========================================================
+``POWER_TILE_NETLIST``    ``build/epc_tile/final.v``
+``POWER_TOP_NETLIST``     ``build/epc_top/final.v``
+``POWER_TILE_SPEF``       ``build/epc_tile/epc_tile_typical.spef``
+``POWER_TOP_SPEF``        ``build/epc_top/final_typical.spef``
+``POWER_TILE_LIBERTY``    ``build/epc_tile/epc_tile_typical.lib``
+``POWER_STAGE``           ``final``. With ``placed`` the target reads the copies of
+                          the placed databases and their netlists that ``make
+                          power-placed-netlists`` writes into ``build/power/placed/``,
+                          and estimates the wires from the placement.
+========================  ===========================================================
+
+The netlists must hold no fill, tap or decap cells, as the project's
+netlist export writes them. The platform's cell models name the
+regular-Vt cells only, so the target copies each model file once for every
+Vt flavour into ``build/power/cells/`` and names every primitive instance
+in them, which the simulator requires. The simulator's commands stand in
+``tools/`` (``SIM_GATE`` and ``SIM_ACTIVITY``).
+
+Limits of the method
+~~~~~~~~~~~~~~~~~~~~
+
+The gate-level runs have zero delay, so they record no glitches, and the
+combinational power is a lower bound. Glitches come mostly from the
+arithmetic, which is busiest at full load, so the ratios are more likely
+overstated than understated. Each level is analyzed on its own. A net
+that crosses a tile edge is charged to its driver, and the top sees the
+tile's pins through the tile's timing view. Only the typical corner is
+analyzed. The clock ports
+take the clock's activity, and output ports take their driver's, so both
+are listed as ports without activity of their own.
+
+Power on the placed levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Until both levels are routed, the check was run on the placed databases
+(``POWER_STAGE=placed``), with netlists written from them and wires
+estimated from the placement. These figures are estimates. The placed
+levels have no clock tree, so the power of the tree's buffers is missing
+at every load.
+
+========  ===============  ============  ============  =================
+Load      Tiles, all 16    Top           Total         Share of full
+========  ===============  ============  ============  =================
+full      108.98 mW        5.90 mW       114.88 mW     100%
+partial   3.59 mW          1.72 mW       5.31 mW       4.62%, limit 30%
+idle      0.80 mW          1.18 mW       1.98 mW       1.73%, limit 15%
+========  ===============  ============  ============  =================
+
+At full load each tile takes between 6.73 and 6.87 mW. At idle every tile
+takes 0.050 mW, nearly all of it leakage, because its root clock gate is
+closed. At partial load the eight active tiles take 0.36 to 0.37 mW and
+the eight gated ones 0.082 mW. The full-load window on these netlists is
+10,578 cycles long. The SRAMs' Liberty view gives 25.0 mW for the nine
+macros at idle and 25.7 mW at full load, outside the figures above.
+
+The routed tile was also analyzed with its own netlist, clock tree and
+typical parasitics, in the same runs with the placed top. The sixteen
+tiles then take 124.98 mW at full load (7.75 to 7.89 mW a tile), 5.16 mW
+at partial load and 1.93 mW at idle (0.12 mW a tile). With the placed top
+added, idle comes to 2.4% and partial load to 5.3% of full load. Every one
+of the routed tile's 39,171 nets received activity.
+
+Every signal net of both levels received simulated activity in every
+instance. The two nets left at each level are the supply nets of the
+database. The 348 tile ports and 652 top ports without activity of their
+own are the output ports and clock ports.
+
+The netlists start from unknown values, and a register that no clock has
+loaded since power-up stays unknown. A net that stays unknown does not
+switch and adds leakage only, taken at a duty of one half. A net that
+becomes known during the window loses at most its first transition. The
+nets unknown for part or all of the window are:
+
+========  ======================================  ============================
+Load      Tile nets, of 16 x 35,470               Top nets, of 81,466
+========  ======================================  ============================
+full      31,995                                  10,185
+partial   169,237                                 67,926
+idle      169,029                                 68,132
+========  ======================================  ============================
+
+The output of every clock gate, 68 in each tile and 388 in the top, is
+known throughout every window, so the clock activity is complete.
+
+The whole target took 16 to 18 minutes on 4 threads while the machine
+was shared. The gate-level runs without activity take 3 to 14 s each.
+Writing the activity dominates, at 19 s for idle, about 70 s to 270 s for partial
+load and 470 s to 540 s for full load, depending on the load on the
+machine. The analysis of both levels takes about 2 minutes.
+
+The check fails as it should on a bad input. With the top's scope given
+for the tiles, only 1,412 of the tile's 35,472 nets were found and the
+ratios read 60% and 71%. The check reported the annotation below 99% and
+one tile result in place of 16 at each load, and ended in ``POWER FAIL``.
+A later run of the same netlists failed on its window run, because the
+bench in the checkout now reads the ``NEXT_SUBBAND`` register, which the
+placed netlists predate. Its power figures were unchanged.

@@ -14,6 +14,7 @@ module epc_tb;
   localparam bit [11:0] REG_DONE = 12'h018;
   localparam bit [11:0] REG_ABORTS = 12'h01c;
   localparam bit [11:0] REG_SHIFT = 12'h020;
+  localparam bit [11:0] REG_NEXT_SUBBAND = 12'h024;
   localparam bit [31:0] ID_VALUE = 32'h4550_4301;
 
   // ERROR bits
@@ -42,6 +43,7 @@ module epc_tb;
   localparam int AFTER_ROWS = 0;
   localparam int AFTER_GRAM_OUT = 1;
   localparam int AT_ONCE = 2;
+  localparam int AFTER_EIGEN_IN = 3;
 
   localparam int SUBBAND_BEATS = 64;
   localparam int BUFFER_SUBBANDS = 18;
@@ -66,6 +68,7 @@ module epc_tb;
   localparam int PACE_CYCLES = 11000;
   localparam int PACED_REPLY_CYCLES = 9000;
   localparam int SHORT_REPLY_CYCLES = 16;
+  localparam int STRAY_DELAY_CYCLES = 8;
   localparam int PEER_RESET_CYCLES = 20;
   localparam int READY_DROP_CYCLES = 16;
   localparam int REPORT_LIMIT = 30;
@@ -602,6 +605,10 @@ module epc_tb;
   bit [MAX_SLOTS-1:0] option_abort_from_down = '0;
   bit [MAX_SLOTS-1:0] option_abort_from_up = '0;
   bit [MAX_SLOTS-1:0] option_repeat_gram = '0;
+  int          option_stray_offset = 0;
+
+  // subband of the first header from the node on dn_tx (0) and up_tx (1)
+  int          first_header_subband [0:1] = '{default: -1};
 
   // register expectations of the running case
   bit [31:0]   case_error_expect = '0;
@@ -713,6 +720,7 @@ module epc_tb;
 
   task automatic do_start_case();
     bit [127:0] unknown;
+    bit [127:0] stray;
 
     case_used = (option_subbands > 0 && option_subbands < case_subbands) ? option_subbands : case_subbands;
     case_serial = option_serial;
@@ -751,6 +759,8 @@ module epc_tb;
       receive_active[stream] = 1'b0;
     end
     mismatch_reports = 0;
+    first_header_subband[0] = -1;
+    first_header_subband[1] = -1;
 
     if (option_unknown_kind) begin
       unknown = '0;
@@ -765,8 +775,25 @@ module epc_tb;
       send_beats[0] = 1;
       send_messages[0] = 1;
     end
+
     for (int pass = 0; pass < option_repeats; pass++)
       build_pass(pass);
+
+    // A Gram message for a subband that is neither held nor next must be
+    // dropped and aborted on the links that the role uses. It follows the
+    // eigenvectors of the last slot, so that its abort meets them on up_tx.
+    if (option_stray_offset > 0) begin
+      stray = with_subband(up_rx_file[0], (case_base + option_stray_offset) % BUFFER_SUBBANDS);
+      if (header_kind(stray) != KIND_GRAM || header_layers(stray) != case_layers ||
+          !(case_role == ROLE_MIDDLE || case_role == ROLE_TAIL))
+        report($sformatf("%s cannot carry a stray Gram message", case_name));
+      add_send(0, FILE_UP_RX, 0, message_length(stray), slot_count - 1, stray,
+               case_role == ROLE_MIDDLE ? AFTER_EIGEN_IN : AT_ONCE);
+      if (case_role == ROLE_MIDDLE)
+        add_expected(0, FILE_DN_TX, 0, 1, slot_count - 1, abort_header(header_subband(stray), case_layers));
+      add_expected(1, FILE_UP_TX, 0, 1, slot_count - 1, abort_header(header_subband(stray), case_layers));
+      note($sformatf("stray Gram message for subband %0d, next subband %0d", header_subband(stray), case_base));
+    end
 
     prec_slots = 0;
     for (int s = 0; s < slot_count; s++)
@@ -792,6 +819,7 @@ module epc_tb;
     option_abort_from_down = '0;
     option_abort_from_up = '0;
     option_repeat_gram = '0;
+    option_stray_offset = 0;
 
     rows.first_accept_log.delete();
     rows.last_accept_log.delete();
@@ -852,6 +880,8 @@ module epc_tb;
         return slot_rows_done[slot] >= 0 && cycle >= slot_send_after[slot];
       AFTER_GRAM_OUT:
         return slot_gram_out[slot] >= 0 && cycle >= slot_gram_out[slot] + reply_delay;
+      AFTER_EIGEN_IN:
+        return slot_eigen_header[slot] >= 0 && cycle >= slot_eigen_header[slot] + STRAY_DELAY_CYCLES;
       default:
         return 1'b1;
     endcase
@@ -860,12 +890,42 @@ module epc_tb;
   // Subband numbers repeat after eighteen, so a header belongs to the first
   // slot of its number that has not yet been seen.
   function automatic int slot_of_header(input int subband, input bit eigen);
-    for (int slot = (subband - case_base + BUFFER_SUBBANDS) % BUFFER_SUBBANDS; slot < slot_count;
-         slot += BUFFER_SUBBANDS)
-      if ((eigen ? slot_eigen_header[slot] : slot_up_header[slot]) < 0)
+    for (int slot = 0; slot < slot_count; slot++)
+      if (slot_number[slot] == subband && (eigen ? slot_eigen_header[slot] : slot_up_header[slot]) < 0)
         return slot;
     return -1;
   endfunction
+
+  function automatic int next_subband_number();
+    return node_subbands % BUFFER_SUBBANDS;
+  endfunction
+
+  // Give the slots whose rows are not yet queued the numbers that follow a
+  // NEXT_SUBBAND write, in the headers still to be sent and expected.
+  task automatic renumber_slots(input int value);
+    int slot;
+    node_subbands = value;
+    if (!case_active)
+      return;
+    if (!rows.idle() || rows.holding)
+      report("NEXT_SUBBAND written while rows of a subband were still offered");
+    for (int s = rows_next_slot; s < MAX_SLOTS; s++)
+      slot_number[s] = (value + s - rows_next_slot) % BUFFER_SUBBANDS;
+    for (int stream = 0; stream < 2; stream++) begin
+      for (int m = send_next[stream]; m < send_messages[stream]; m++) begin
+        slot = send_slot[stream][m];
+        if (slot >= rows_next_slot)
+          send_beat[stream][send_start[stream][m]][8:4] = 5'(slot_number[slot]);
+      end
+      for (int m = 0; m < expect_messages[stream]; m++) begin
+        slot = expect_slot[stream][m];
+        if (slot >= rows_next_slot && expect_state[stream][m] == 0)
+          expect_beat[stream][expect_start[stream][m]][8:4] = 5'(slot_number[slot]);
+      end
+    end
+    if (rows_next_slot < slot_count)
+      note($sformatf("subbands from slot %0d renumbered from %0d", rows_next_slot, value));
+  endtask
 
   // The test posts loads and starts to the bench step, which runs them on
   // the next falling edge. This keeps their code out of every call site.
@@ -909,6 +969,8 @@ module epc_tb;
       receive_active[stream] = 1'b1;
       receive_message[stream] = message;
       receive_position[stream] = 0;
+      if (first_header_subband[stream] < 0)
+        first_header_subband[stream] = header_subband(beat);
       if (message < 0) begin
         report($sformatf("unexpected %s message: %s (%032h)", link, describe_header(beat), beat));
         receive_length[stream] = message_length(beat) > 0 ? message_length(beat) : 1;
@@ -1269,6 +1331,24 @@ module epc_tb;
     ahb.read_check(REG_SIGMA2, model_sigma2, 32'hffff_ffff, "SIGMA2");
   endtask
 
+  // Write NEXT_SUBBAND and follow it in the bench's count. An accepted value
+  // takes one wait state, and a refused one a wait state before its ERROR.
+  task automatic write_next_subband(input int value, input bit refused = 1'b0);
+    int cycles;
+    ahb.write(REG_NEXT_SUBBAND, 32'(value), refused ? ERROR_RESPONSE : OKAY);
+    cycles = ahb.result_cycles[0];
+    if (cycles != (refused ? 3 : 2))
+      report($sformatf("NEXT_SUBBAND write of %0d took %0d data cycles, expected %0d", value, cycles,
+                       refused ? 3 : 2));
+    if (!refused)
+      renumber_slots(value);
+  endtask
+
+  task automatic check_next_subband(input string what);
+    ahb.read_check(REG_NEXT_SUBBAND, 32'(next_subband_number()), 32'h1f, {"NEXT_SUBBAND ", what});
+    note($sformatf("NEXT_SUBBAND checked %s: %0d expected", what, next_subband_number()));
+  endtask
+
   task automatic do_read_baselines();
     ahb.read(REG_DONE, done_baseline);
     ahb.read(REG_ABORTS, aborts_baseline);
@@ -1294,6 +1374,7 @@ module epc_tb;
 
     do_check_status(1'b0, 0);
     do_check_config();
+    check_next_subband({"after ", case_name});
 
     ahb.read(REG_ERROR, value);
     if ((value & 32'hf & ~case_error_ignore) !== (case_error_expect & ~case_error_ignore))
@@ -1315,8 +1396,13 @@ module epc_tb;
         if (value != aborts_baseline + 32'(case_aborts_delta))
           report($sformatf("ABORTS reads %0d after %s, expected %0d", value, case_name,
                            aborts_baseline + 32'(case_aborts_delta)));
+      end else begin
+        ahb.read(REG_ABORTS, value);
+        note($sformatf("ABORTS not checked after %s, reads %0d from %0d", case_name, value, aborts_baseline));
       end
     end
+    if (case_error_ignore != 0)
+      note($sformatf("ERROR bits 0x%0h not checked after %s", case_error_ignore, case_name));
 
     // The tail sends the shift it used in its eigenvector header.
     if (case_role == ROLE_TAIL) begin
@@ -1684,6 +1770,7 @@ module epc_tb;
 
   task automatic expect_unchanged(input string what);
     check_config_registers();
+    check_next_subband({"after ", what});
     ahb.read_check(REG_ID, ID_VALUE, 32'hffff_ffff, {"ID after ", what});
   endtask
 
@@ -1708,6 +1795,7 @@ module epc_tb;
     ahb.read_check(REG_DONE, 32'h0, 32'hffff_ffff, "DONE at reset");
     ahb.read_check(REG_ABORTS, 32'h0, 32'hffff_ffff, "ABORTS at reset");
     ahb.read_check(REG_SHIFT, 32'h0, 32'h3f, "SHIFT at reset");
+    check_next_subband("at reset");
 
     // writable fields, with burst and protection values that the slave ignores
     note("registers: writes and read-back");
@@ -1733,6 +1821,22 @@ module epc_tb;
       ahb.write(REG_SIGMA2, model_sigma2);
       ahb.read_check(REG_SIGMA2, model_sigma2, 32'hffff_ffff, "SIGMA2");
     end
+
+    // No subband starts here, so every written value must read back once
+    // the status copy has caught up.
+    note("registers: NEXT_SUBBAND writes of 0 to 17");
+    for (int number = 0; number < BUFFER_SUBBANDS; number++) begin
+      write_next_subband(number);
+      repeat (COPY_SETTLE_HCLK)
+        @(ahb.engine_step);
+      check_next_subband($sformatf("after a write of %0d", number));
+    end
+    note("registers: two NEXT_SUBBAND writes back to back");
+    write_next_subband(4);
+    write_next_subband(9);
+    repeat (COPY_SETTLE_HCLK)
+      @(ahb.engine_step);
+    check_next_subband("after writes of 4 and 9");
     ahb.burst_value = 3'd0;
     ahb.protection_value = 4'b0011;
 
@@ -1744,6 +1848,10 @@ module epc_tb;
     ahb.write(REG_LAYERS, 32'd17, ERROR_RESPONSE);
     ahb.write(REG_LAYERS, 32'd31, ERROR_RESPONSE);
     ahb.write(REG_SIGMA2, 32'd0, ERROR_RESPONSE);
+    write_next_subband(18, 1'b1);
+    write_next_subband(31, 1'b1);
+    repeat (COPY_SETTLE_HCLK)
+      @(ahb.engine_step);
     expect_unchanged("refused values");
 
     // read-only registers keep their values
@@ -1764,7 +1872,7 @@ module epc_tb;
 
     // addresses not listed
     note("registers: reserved and misaligned addresses");
-    reserved[0] = 12'h024;
+    reserved[0] = 12'h02c;
     reserved[1] = 12'h028;
     reserved[2] = 12'h100;
     reserved[3] = 12'hffc;
@@ -1784,8 +1892,21 @@ module epc_tb;
       ahb.write(REG_LAYERS, 32'h0505_0505, ERROR_RESPONSE, 3'(size));
       ahb.write(REG_SIGMA2, 32'h0505_0505, ERROR_RESPONSE, 3'(size));
       ahb.read(REG_LAYERS, value, ERROR_RESPONSE, 3'(size));
+      ahb.write(REG_NEXT_SUBBAND, 32'h0505_0505, ERROR_RESPONSE, 3'(size));
+      ahb.read(REG_NEXT_SUBBAND, value, ERROR_RESPONSE, 3'(size));
     end
+    repeat (COPY_SETTLE_HCLK)
+      @(ahb.engine_step);
     expect_unchanged("other sizes");
+
+    note("registers: misaligned NEXT_SUBBAND accesses");
+    for (int offset = 1; offset < 4; offset++) begin
+      ahb.write(REG_NEXT_SUBBAND + 12'(offset), 32'h5, ERROR_RESPONSE);
+      ahb.read(REG_NEXT_SUBBAND + 12'(offset), value, ERROR_RESPONSE);
+    end
+    repeat (COPY_SETTLE_HCLK)
+      @(ahb.engine_step);
+    expect_unchanged("misaligned NEXT_SUBBAND accesses");
 
     // transfers that do not select the slave
     note("registers: idle, busy and unselected transfers");
@@ -1817,8 +1938,13 @@ module epc_tb;
     model_sigma2 = 32'h777;
     expect_unchanged("pipelined transfers");
 
-    // fabric reset returns every register to its reset value
+    // The fabric reset returns every register to its reset value, but the
+    // core keeps its subband count.
     note("registers: fabric reset with a read in its first cycle");
+    write_next_subband(6);
+    repeat (COPY_SETTLE_HCLK)
+      @(ahb.engine_step);
+    check_next_subband("before the fabric reset");
     ahb.write(REG_CTRL, 32'h5);
     ahb.assert_reset(3);
     ahb.set_transfer(0, REG_LAYERS, 1'b0, 32'd0, OKAY);
@@ -1826,11 +1952,38 @@ module epc_tb;
     if (ahb.result_rdata[0] != 32'd16)
       report($sformatf("LAYERS read in the first cycle after hresetn gave %0d, expected 16", ahb.result_rdata[0]));
     model_fabric_reset();
-    expect_unchanged("the fabric reset");
+    check_config_registers();
+    ahb.read_check(REG_ID, ID_VALUE, 32'hffff_ffff, "ID after the fabric reset");
     ahb.read_check(REG_ERROR, 32'h0, 32'hf, "ERROR after the fabric reset");
     repeat (COPY_SETTLE_HCLK)
       @(ahb.engine_step);
     check_status(1'b0, 0);
+    check_next_subband("after the fabric reset");
+
+    // A core reset alone restarts the count at 0 and keeps the registers.
+    note("registers: core reset after a NEXT_SUBBAND write of 14");
+    write_next_subband(14);
+    repeat (COPY_SETTLE_HCLK)
+      @(ahb.engine_step);
+    check_next_subband("before the core reset");
+    core_reset_begin();
+    repeat (COPY_SETTLE_HCLK)
+      @(ahb.engine_step);
+    check_next_subband("during the core reset");
+    core_reset_end();
+    wait_node_up("after the core reset");
+    repeat (COPY_SETTLE_HCLK)
+      @(ahb.engine_step);
+    check_status(1'b0, 0);
+    expect_unchanged("the core reset");
+  endtask
+
+  task automatic check_first_headers(input int expected, input string what);
+    for (int stream = 0; stream < 2; stream++)
+      if (first_header_subband[stream] != expected)
+        report($sformatf("first %s header %s carried subband %0d, expected %0d", stream == 0 ? "dn_tx" : "up_tx",
+                         what, first_header_subband[stream], expected));
+    note($sformatf("first dn_tx and up_tx headers %s checked for subband %0d", what, expected));
   endtask
 
   task automatic run_reset_core();
@@ -1850,6 +2003,7 @@ module epc_tb;
     check_config_registers();
     check_first_row_taken("after the core reset");
     finish_case(case_timeout());
+    check_first_headers(0, "after the core reset");
 
     // core reset while precoder rows leave
     note("core reset during precoder output");
@@ -1857,10 +2011,13 @@ module epc_tb;
     while (prec_position == 0 && prec_beat < 10)
       @(bench_step);
     core_reset_begin();
+    note("NEXT_SUBBAND write of 11 while rst_n is low");
+    write_next_subband(11);
     start_case();
     core_reset_end();
     check_first_row_taken("after the second core reset");
     finish_case(case_timeout());
+    check_first_headers(11, "after the second core reset");
 
     // core reset at L=8 followed by a subband at L=16
     note("core reset at L=8, then a subband at L=16");
@@ -2157,6 +2314,7 @@ module epc_tb;
     finish_case(case_timeout(), 1'b0);
     check_status(1'b0, 0);
     check_config_registers();
+    check_next_subband("after the layer mismatch");
     ahb.read(REG_DONE, value);
     if (value != done_baseline + 32'(outputs_done()))
       report($sformatf("DONE reads %0d after the mismatch case, expected %0d", value,
@@ -2191,6 +2349,37 @@ module epc_tb;
     start_case();
     case_error_expect = ERROR_ABORT_MESSAGE | ERROR_UNKNOWN_KIND;
     case_aborts_delta = -1;
+    finish_case(case_timeout());
+
+    // Renumber the node, then send a Gram message for a subband that it
+    // neither holds nor takes next.
+    note("subband mismatch after a NEXT_SUBBAND write of 13");
+    write_next_subband(13);
+    repeat (COPY_SETTLE_HCLK)
+      @(ahb.engine_step);
+    check_next_subband("after a write of 13");
+    read_baselines();
+    option_subbands = 1;
+    option_stray_offset = 9;
+    start_case();
+    case_error_expect = ERROR_MISMATCH;
+    case_error_ignore = ERROR_ABORT;
+    case_aborts_delta = -1;
+    finish_case(case_timeout());
+
+    // The subband under way keeps its number and the next one takes the
+    // written value.
+    note("NEXT_SUBBAND write of 2 during a subband");
+    read_baselines();
+    option_hold_rows_from = 1;
+    start_case();
+    while (slot_up_header[0] < 0 || cycle < slot_up_header[0] + 40)
+      @(bench_step);
+    write_next_subband(2);
+    repeat (COPY_SETTLE_HCLK)
+      @(ahb.engine_step);
+    check_next_subband("after a write of 2 during a subband");
+    release_rows(1);
     finish_case(case_timeout());
   endtask
 
