@@ -146,3 +146,43 @@ Not run or not checked
 The top's flat timing across the tile was not run, and the top was not
 placed again with the routed tile's views. Sign-off was run once, on the
 layout above, so no check was run again after a change.
+
+tile-route-2 and the second sign-off
+------------------------------------
+
+The tile's port budgets were then moved (commit 6da3929): 250 ps stay
+inside the tile for data ports, and 350 ps for ``rst_n`` and the three
+valids, which enable the input clock gates. The constraints guide gives
+the derivation. ``make tile`` rebuilt the tile from synthesis to views in
+about 10 minutes, and ``signoff run signoff/epc_tile.toml --record`` ran
+on the result:
+
+==========================================  ==================  ==================
+Figure                                      tile-route-1        tile-route-2
+==========================================  ==================  ==================
+setup slack, func, at SS                    -90.0 ps            +9.3 ps
+hold slack, func, worst corner              +1.7 ps             +10.5 ps
+mean clock arrival at SS, TT and FF         300.7, 206.5,       304.9, 209.2,
+                                            153.7 ps            155.5 ps
+clock skew, port registers from the mean    21.8 ps, 12.5 ps    22.0 ps, 11.0 ps
+power (top bench workload)                  7.47 mW             7.39 mW
+static IR drop                              0.17%               0.15%
+utilization                                 64.0%               63.0%
+router violations                           0                   0
+lines and branches covered                  -                   99.7%, 98.7%
+==========================================  ==================  ==================
+
+The verdict was SIGNOFF FAIL on one check::
+
+   PASS  slack        30 of 30 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   FAIL  mutants      fail all: 83.333 % (at least 85), 25 of 30 caught
+   SIGNOFF FAIL epc_tile (not signed off): 25 passed; failed: mutants
+
+Five mutants of the tile's RTL survive the top's bench: a bit of the
+rounding saturation test, a ring tag bit, the reset value of
+``gather_valid``, the Gram fill condition and the reset term of the ring
+input clock gate's enable. They need better tests in the bench. The
+figures went to ``runs/signoff.csv``.

@@ -1,0 +1,15 @@
+name,figure,value
+epc_tile,bench_relay_cycles,790
+epc_tile,bench_tail_cycles,10698
+epc_tile,cell_area_um2,5451.45
+epc_tile,core_area_um2,8716.94
+epc_tile,die_area_um2,9126.7
+epc_tile,excepted_endpoints,0
+epc_tile,exceptions,2
+epc_tile,hold_slack_ns,0.010508
+epc_tile,period_ns,1.01725
+epc_tile,power_mw,7.39378
+epc_tile,setup_slack_ns,0.009313
+epc_tile,synth_cells,30137
+epc_tile,timed_endpoints,22978
+epc_tile,wire_length_um,245274
