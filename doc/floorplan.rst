@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The top is a block of about 870 x 293 um. Two rows of eight tiles face a
+The top is a block of about 870 x 306 um. Two rows of eight tiles face a
 strip of top logic and SRAMs that runs along its middle. The top row,
 ``t0`` to ``t7`` from west to east, stands in orientation R0 with its pin
 edge to the south. The bottom row, ``b0`` to ``b7``, is turned by R180, so
@@ -9,27 +9,39 @@ that its pin edge faces north and ``t_k`` stands exactly over ``b_k``.
 Every tile-to-tile and tile-to-strip connection therefore leaves a tile at
 its strip-facing edge, and a hop between neighbours crosses one channel.
 
-Scripts build the floorplan and the scan chains as hooks of the layout
-flow. ``flow/epc_top/layout.mk`` sets the first four, and
-``flow/epc_top/config.mk`` the others:
+Scripts build the floorplan, the scan chains, the clock tree and the
+repairs as hooks of the layout flow. ``flow/epc_top/layout.mk`` sets the
+first five, and ``flow/epc_top/config.mk`` the others:
 
 =======================================  ==================================  ============================================
 Script                                   Hook                                Work
 =======================================  ==================================  ============================================
 ``flow/scripts/dont_use.tcl``            ``PRE_FLOORPLAN_TCL``               the cells that layout must not use
 ``flow/scripts/top_floorplan.tcl``       ``POST_FLOORPLAN_TCL``              scan flops, die and core, macros, blockages
+``flow/scripts/top_rows.tcl``            ``POST_TAPCELL_TCL``                no rows in the two middle channels
 ``flow/scripts/top_pdn.tcl``             ``PDN_TCL``                         power grid
 ``flow/scripts/top_pins.tcl``            ``PRE_IO_PLACEMENT_TCL``            pin sides and groups
 ``flow/scripts/scan_stitch.tcl``         ``POST_GLOBAL_PLACE_SKIP_IO_TCL``   scan chains and the ``scan_en`` tree
 ``flow/scripts/check_constraints.tcl``   ``POST_GLOBAL_PLACE_TCL``           stops on gaps in the constraints
 ``flow/scripts/place_repair.tcl``        ``POST_DETAIL_PLACE_TCL``           setup repair after placement
+``flow/scripts/top_cts_macros.tcl``      ``PRE_CTS_TCL``                     clock wire estimate, macro clock pins held
+                                                                             back
+``flow/scripts/top_cts.tcl``             ``POST_CTS_TCL``                    a clock buffer for each macro, setup and
+                                                                             hold repair (``cts_repair.tcl``)
+``flow/scripts/top_route_repair.tcl``    ``POST_GLOBAL_ROUTE_TCL``           setup and hold repair on the global routes
 ``flow/scripts/layer_rc.tcl``            ``PRE_FINAL_REPORT_TCL``            resistance of M8 and M9
 =======================================  ==================================  ============================================
 
-You build the top with ``make top-floorplan`` and ``make top-place``. Each
-writes its database, a DEF and a picture (``floorplan.png`` and
-``placed.png`` in ``build/epc_top``), and is done again only when one of
-its inputs changes, the tile's views among them.
+You build the top with ``make top-floorplan``, ``make top-place``,
+``make top-cts``, ``make top-grt``, ``make top-route`` and
+``make top-final``. Each writes its database in ``build/epc_top``, and is
+done again only when one of its inputs changes, the tile's views among
+them. The floorplan and placement also write a DEF and a picture
+(``floorplan.png``, ``placed.png``). The clock tree and both routes write
+their timing and clock figures at the slow and the fast corner
+(``cts_slow.txt`` and so on). The final stage writes ``final.def``,
+``final.gds`` (merged with the tile's layout),
+``final.v``, ``final_slow.spef``, ``final_fast.spef`` and ``final.png``.
 
 The scripts find the tiles and SRAMs by their masters and instance names,
 and read every size from the abstracts. The figures in this guide come
@@ -84,9 +96,9 @@ Height                                                   um
 two edge bands of eight rows                             4.32
 two row halos between the edge bands and the tiles       2.16
 two tile rows                                            173.88
-strip of an 84 um bank and two bands of 14 um            112.00
-core, rounded up to whole rows                           292.41
-die, with two margins of 0.54 um                         293.49
+strip of an 84 um bank and two bands of 20 um            124.00
+core, rounded up to whole rows                           304.56
+die, with two margins of 0.54 um                         305.64
 =======================================================  ==========
 
 The tile rows run to within 2.3 um of the west and east edges. The link
@@ -103,12 +115,21 @@ the gather buses of the five tiles beyond it (645 wires), one broadcast
 copy (141), the receive FIFO's output and the staging read data on their
 way to the broadcast bus (257), the sent link data (129) and the bus of
 the outer bank (266), about 1,440 wires. Over the bank, M6 has about 1,100
-free tracks, of which the router fills about three quarters. The other 600
-wires need about 17 um of M2, M4 and M6 in the bands. The bands are 14 um
-each, because the tiles' interface logic in the same rows takes part of
-their wiring. Global routing of a first placement with the provisional
-abstract overflowed over the banks with 10 um bands and was clear with
-14 um.
+free tracks, of which global routing counts about 880 after its reserve
+for detailed routing. The rest must pass in the bands, where global
+routing counts about 36 tracks for each um of height on M2, M4 and M6
+after the rails, the straps and the reserve.
+
+The bands are 20 um each. With bands of 14 um, global routing of the
+placed top lacked up to 250 tracks in the cuts across bank 2, the inner
+bank of the east half: about 75 over the bank on M6 and 175 in the bands,
+most of them in the lower band. Bank 2 carries the buses of banks 3 and 4
+as well as those of the tiles east of it, and an SRAM's 128 read outputs
+occupy the lower 37 um of its pin edge, so the read data of the outer
+banks runs low in the strip. The 250 tracks need 7 um of band, about 4 um
+on each. With 18 um bands a larger netlist still lacked 108 tracks at the
+same cut, which 2 um more on each band cover. The die grew by 12 um
+(4.1%).
 
 From west to east the strip holds:
 
@@ -154,14 +175,6 @@ a bank's pins and the next bank, 8 um leave the 1.1 um of row halo and
 endcap, the room for hold buffers, and about 6 um in which the bank's 266
 signals turn onto M5 and M6.
 
-With the tile's own abstract, global routing of the placed top still
-overflows by about 2,400 tracks, on 0.3% of the die and by at most 5
-tracks on one edge. Nearly all of it lies at the west edge of bank 2,
-over the whole height of the strip and mostly on M6, where the buses to
-the eastern end of the strip enter the banks. Between placements of the
-same floorplan the overflow ranged from 550 to 5,100 tracks, so this part
-of the strip is still open.
-
 Each SRAM input needs about five hold buffers at every corner. A soft
 placement blockage along each pin edge, past the endcaps, keeps global
 placement out of the area that five ``BUFx2_ASAP7_75t_R`` cells an input
@@ -190,23 +203,23 @@ die's corner:
 =========================================  ===================  ======  =========  =========
 Instance                                   Master               Orient  x          y
 =========================================  ===================  ======  =========  =========
-``u_tile_t0`` to ``u_tile_t7``             ``epc_tile``         R0      1.728      202.770
-                                                                        + 108.864 k
+``u_tile_t0`` to ``u_tile_t7``             ``epc_tile``         R0      1.728      214.920
+                                                                        +108.864k
 ``u_tile_b0`` to ``u_tile_b7``             ``epc_tile``         R180    1.782      3.780
-                                                                        + 108.864 k
-``u_gram_staging.u_sram_low.u_ram``        ``fakeram_256x64``   MY      20.540     105.840
-``u_gram_staging.u_sram_high.u_ram``       ``fakeram_256x64``   MY      20.540     149.040
-``u_chan_buffer.g_bank[0].u_sram.u_ram``   ``fakeram_256x128``  MY      253.766    105.840
-``u_chan_buffer.g_bank[1].u_sram.u_ram``   ``fakeram_256x128``  MY      278.444    105.840
-``u_chan_buffer.g_bank[2].u_sram.u_ram``   ``fakeram_256x128``  R0      575.208    105.840
-``u_chan_buffer.g_bank[3].u_sram.u_ram``   ``fakeram_256x128``  R0      599.886    105.840
-``u_chan_buffer.g_bank[4].u_sram.u_ram``   ``fakeram_256x128``  R0      624.618    105.840
-``u_eigen_staging.u_sram_low.u_ram``       ``fakeram7_256x32``  R0      841.428    105.840
-``u_eigen_staging.u_sram_high.u_ram``      ``fakeram7_256x32``  R0      841.428    149.040
+                                                                        +108.864k
+``u_gram_staging.u_sram_low.u_ram``        ``fakeram_256x64``   MY      20.540     112.320
+``u_gram_staging.u_sram_high.u_ram``       ``fakeram_256x64``   MY      20.540     155.520
+``u_chan_buffer.g_bank[0].u_sram.u_ram``   ``fakeram_256x128``  MY      253.766    112.320
+``u_chan_buffer.g_bank[1].u_sram.u_ram``   ``fakeram_256x128``  MY      278.444    112.320
+``u_chan_buffer.g_bank[2].u_sram.u_ram``   ``fakeram_256x128``  R0      575.208    112.320
+``u_chan_buffer.g_bank[3].u_sram.u_ram``   ``fakeram_256x128``  R0      599.886    112.320
+``u_chan_buffer.g_bank[4].u_sram.u_ram``   ``fakeram_256x128``  R0      624.618    112.320
+``u_eigen_staging.u_sram_low.u_ram``       ``fakeram7_256x32``  R0      841.428    112.320
+``u_eigen_staging.u_sram_high.u_ram``      ``fakeram7_256x32``  R0      841.428    155.520
 =========================================  ===================  ======  =========  =========
 
 A tile's x grows by the tile pitch of 108.864 um with its column k. The
-strip runs from y = 90.72 um to 202.77 um, and the die's centre line is at
+strip runs from y = 90.72 um to 214.92 um, and the die's centre line is at
 x = 435.159 um. The upper SRAM of each staging column stands 1.2 um above
 the lower one, where the pins of both meet the M4 tracks. The floorplan step writes the same table to
 ``macro_placement.txt`` among its reports.
@@ -224,9 +237,9 @@ and south edges and a group must fit between two of them.
 ==============================================================  =======  ==========================================
 Ports                                                           Edge     Place
 ==============================================================  =======  ==========================================
-``up_rx_*``, ``up_rx_credit``                                   west     y 92.72 to 146.33 um
-``up_node_ready``, ``up_peer_ready``                            west     y 146.33 to 147.16 um
-``up_tx_*``, ``up_tx_credit``                                   west     y 147.16 to 200.77 um
+``up_rx_*``, ``up_rx_credit``                                   west     y 92.72 to 152.36 um
+``up_node_ready``, ``up_peer_ready``                            west     y 152.36 to 153.28 um
+``up_tx_*``, ``up_tx_credit``                                   west     y 153.28 to 212.92 um
 ``dn_*``                                                        east     as the upstream link on the west edge
 ``chan_in_*``                                                   south    x 384.24 to 434.16 um, west of the middle
 ``prec_out_*``                                                  south    x 436.16 to 486.08 um, east of the middle
@@ -289,7 +302,7 @@ M1, M2  rails of every row                 0.018     0.54        on the rows of 
 M5      straps, pairs 0.072 um apart       0.12      6.804       a sixteenth of the tile pitch, a pair in the
                                                                  middle of every channel
 M5      straps over the SRAMs              0.12      1.701       a quarter of the strip's pitch
-M6      straps, pairs 0.096 um apart       0.288     5.375       about 5.4 um, so that a pair lies in the middle
+M6      straps, pairs 0.096 um apart       0.288     5.400       about 5.4 um, so that a pair lies in the middle
                                                                  of each edge band
 M7      straps, pairs 0.192 um apart       0.544     13.608      an eighth of the tile pitch, a pair over every
                                                                  channel
@@ -317,8 +330,8 @@ to the extraction rules' values:
 does so in ``flow/scripts/layer_rc.tcl``.
 
 The bumps are taken as a staggered array. VDD bumps stand at
-(435.159 + 50 i, 146.745 + 50 j) um and VSS bumps at
-(460.159 + 50 i, 171.745 + 50 j) um, so that each lies on an M9 strap of its
+(435.159 + 50 i, 152.820 + 50 j) um and VSS bumps at
+(460.159 + 50 i, 177.820 + 50 j) um, so that each lies on an M9 strap of its
 own net. Within the die that gives 85 VDD and 102 VSS bumps. Sign-off feeds
 the grid over its M9 pins unless it is given these bumps as sources, and
 only the bumps show the drop that the package gives. The ``[power]``
@@ -356,5 +369,106 @@ the west end, whose nearest VSS strap and bumps stand 31 um east of it at
 x = 60.2 um. On VDD it is the eigenvector staging column at the east end.
 The drop does not move with the power of the tiles or the strip, since
 the SRAMs' share is fixed. These figures rest on an abstract and on
-assumed powers, so they are estimates. Sign-off measures the drop at the
+assumed powers, so they are estimates. They were taken on the die before its bands
+grew by 6 um. Sign-off measures the drop at the
 workload's power.
+
+Clock tree
+----------
+
+The clock ``clk`` enters at the middle of the north edge and reaches the
+registers of the strip, the sixteen tile clock pins and the nine SRAMs.
+The tree builder builds the trees of ``clk`` and ``hclk`` from their
+ports, with LVT buffers from ``BUFx4`` to ``BUFx24`` and clock wires
+estimated as M5. The tiles stay in the tree. Each tile's timing view gives
+its own insertion delay as a clock tree path, about 295 ps at the slow
+corner for a sharp edge, so the tree builder clocks the tile's pin that
+much ahead of the strip's registers, and the tile's registers then see
+the clock with them.
+
+The SRAMs are taken off the clock while the tree is built, because the
+tree builder would put them on a tree of their own, clocked apart from the
+registers that read and write them. ``top_cts.tcl`` then gives each SRAM
+a ``BUFx12f`` of its own. Its input takes the tree net within 150 um
+whose arrival, one buffer and one wire later, meets the mean arrival at
+the registers. The buffer stands beside that net's driver, so that the
+net's other branches see only its input, and the script fits the delay
+of the buffer and its wire to the measured arrivals in three rounds.
+After the tree, ``cts_repair.tcl`` reads the constraints again, so that
+the port budgets count from the built tree's mean arrival, and repairs
+setup and hold at both corners with 10 ps of hold in hand.
+
+The specification bounds the insertion delay from ``clk`` to every
+register, the tiles' included, to 595 ps at the slow corner, and the skew
+over them to 100 ps. The ``clk`` port registers must lie within 50 ps of
+the registers' mean arrival. The routed top, with extracted wires and the
+routed tile's views, gives:
+
+=====================================================  ==========  ==========
+Arrival, ps                                            Slow        Fast
+=====================================================  ==========  ==========
+strip's registers, least to most                       526 to 581  328 to 367
+tile pins, least to most                               274 to 298  178 to 197
+tile's own insertion delay                             295         157
+SRAM clock pins, least to most                         496 to 556  326 to 341
+insertion delay, tiles included (limit 595)            593         367
+skew over all registers, tiles included (limit 100)    67          39
+port registers off the mean, most (limit 50)           17          14
+``hclk`` registers, least to most                      154 to 161  90 to 96
+=====================================================  ==========  ==========
+
+The insertion delay is within 2 ps of its limit at the slow corner, and
+the tile's own tree makes up half of it. A faster tree to the tile pins,
+or a tile with a shorter tree of its own, is the only room left. The SRAMs are clocked up to 55 ps
+before the mean of the registers, which costs hold buffers at their
+inputs but no setup.
+
+Routing
+-------
+
+Signals route on M2 to M7, clocks on M4 to M7. Global routing takes up to
+100 rounds to remove overflow, and the router stops early once every gcell
+edge has free tracks. The flow's own repair after global routing is left
+out, because it buffers every net into or over a tile against crosstalk,
+which no limit asks for: in one run it added 73,000 buffers and an
+overflow of 200,000 tracks. ``top_route_repair.tcl`` repairs setup and hold on the
+global routes instead and routes the changed nets again.
+
+The two channels at the die's middle, between columns 3 and 4, have no
+rows. The north and south ports stand over them, and their buffers,
+legalized into those channels, drew about 390 nets into 4.6 um, which
+global routing could not pass. ``top_rows.tcl`` removes the rows there
+with their end caps, so that the buffers stand in the edge bands and the
+strip, and the ports cross the tiles on M7.
+
+=====================================================  ==================
+Stage                                                  Result
+=====================================================  ==================
+global route, first pass                               487 tracks over the
+                                                       router's reserve,
+                                                       none over the tracks
+global route, after repair                             636 over the
+                                                       reserve, none over
+                                                       the tracks
+detailed route                                         0 violations,
+                                                       2,157 mm of wire,
+                                                       1.24 million vias
+=====================================================  ==================
+
+Timing of the routed top with extracted wires, from the flow's own final
+report:
+
+=====================================================  ==========  ==========
+Slack, ps                                              Slow        Fast
+=====================================================  ==========  ==========
+setup                                                  -47.2       284.6
+hold                                                   4.4         3.0
+=====================================================  ==========  ==========
+
+The setup misses (41 endpoints, -706 ps in all) lie inside the CORDIC
+unit, between the registers of its first iteration stages, whose logic
+depth the RTL sets. ``rst_n``
+misses its bound of one period by 7 ps on paths through the reset
+synchronizer's test bypass, which cannot occur in the functional mode:
+synthesis builds the bypass multiplexer with a consensus term whose
+``rst_n`` input the timer cannot see closed when ``test_mode`` is 0.

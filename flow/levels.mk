@@ -36,7 +36,7 @@ TOP_LEFS = $(SRAM_LEFS) $(CURDIR)/$(TILE_DIR)/epc_tile.lef
 
 TOP_FLOORPLAN_INPUTS = $(TOP_DIR)/stamps/synth $(TILE_VIEW_FILES) $(TOP_CONFIG) flow/epc_top/layout.mk \
 	flow/constraints/epc_top.sdc flow/scripts/dont_use.tcl flow/scripts/top_floorplan.tcl flow/scripts/scan_swap.tcl \
-	flow/scripts/top_pdn.tcl tools/tools.mk
+	flow/scripts/top_pdn.tcl flow/scripts/top_rows.tcl tools/tools.mk
 top-floorplan: $(TOP_DIR)/floorplan.def
 $(TOP_DIR)/stamps/floorplan: $(TOP_DIR)/stamps/synth $(TILE_VIEW_FILES) FORCE
 	$(call stamp,$(TOP_FLOORPLAN_INPUTS),$(DONT_USE) $(MAKEOVERRIDES))
@@ -78,3 +78,6 @@ top-timing: $(TOP_DIR)/placed.odb $(TILE_DIR)/epc_tile_slow.lib
 		$(PNR) flow/scripts/report_placed.tcl > $(TOP_DIR)/placed_timing.log 2>&1 \
 		|| { tail -20 $(TOP_DIR)/placed_timing.log; exit 1; }
 	@head -6 $(TOP_DIR)/placed_timing.txt
+
+# clock tree, routing and final layout of the top
+include flow/top.mk

@@ -92,6 +92,12 @@ foreach mode $modes {
 # loops, mode by mode.
 foreach mode $modes {
     set_mode $mode
+
+    # Time the mode before its check. The first timing update of a session
+    # prints its own warnings, such as the note on a hardened block's pins
+    # that the top ties off, and they belong in the log, not among the gaps
+    # that check_setup lists.
+    report_worst_slack -max
     set listing [file rootname $::env(REPORT)]_setup_$mode.txt
     check_setup -verbose > $listing
     set stream [open $listing]

@@ -73,195 +73,195 @@ reason = "scan flops are swapped in and stitched during layout"
 # 4 um apart along the strap.
 [power]
 sources.VDD = [
-    ["M9", 35.159, 38.745], ["M9", 35.159, 42.745], ["M9", 35.159, 46.745], ["M9", 35.159, 50.745], ["M9", 35.159, 54.745],
-    ["M9", 35.159, 88.745], ["M9", 35.159, 92.745], ["M9", 35.159, 96.745], ["M9", 35.159, 100.745], ["M9", 35.159, 104.745],
-    ["M9", 35.159, 138.745], ["M9", 35.159, 142.745], ["M9", 35.159, 146.745], ["M9", 35.159, 150.745], ["M9", 35.159, 154.745],
-    ["M9", 35.159, 188.745], ["M9", 35.159, 192.745], ["M9", 35.159, 196.745], ["M9", 35.159, 200.745], ["M9", 35.159, 204.745],
-    ["M9", 35.159, 238.745], ["M9", 35.159, 242.745], ["M9", 35.159, 246.745], ["M9", 35.159, 250.745], ["M9", 35.159, 254.745],
-    ["M9", 85.159, 38.745], ["M9", 85.159, 42.745], ["M9", 85.159, 46.745], ["M9", 85.159, 50.745], ["M9", 85.159, 54.745],
-    ["M9", 85.159, 88.745], ["M9", 85.159, 92.745], ["M9", 85.159, 96.745], ["M9", 85.159, 100.745], ["M9", 85.159, 104.745],
-    ["M9", 85.159, 138.745], ["M9", 85.159, 142.745], ["M9", 85.159, 146.745], ["M9", 85.159, 150.745], ["M9", 85.159, 154.745],
-    ["M9", 85.159, 188.745], ["M9", 85.159, 192.745], ["M9", 85.159, 196.745], ["M9", 85.159, 200.745], ["M9", 85.159, 204.745],
-    ["M9", 85.159, 238.745], ["M9", 85.159, 242.745], ["M9", 85.159, 246.745], ["M9", 85.159, 250.745], ["M9", 85.159, 254.745],
-    ["M9", 135.159, 38.745], ["M9", 135.159, 42.745], ["M9", 135.159, 46.745], ["M9", 135.159, 50.745], ["M9", 135.159, 54.745],
-    ["M9", 135.159, 88.745], ["M9", 135.159, 92.745], ["M9", 135.159, 96.745], ["M9", 135.159, 100.745], ["M9", 135.159, 104.745],
-    ["M9", 135.159, 138.745], ["M9", 135.159, 142.745], ["M9", 135.159, 146.745], ["M9", 135.159, 150.745], ["M9", 135.159, 154.745],
-    ["M9", 135.159, 188.745], ["M9", 135.159, 192.745], ["M9", 135.159, 196.745], ["M9", 135.159, 200.745], ["M9", 135.159, 204.745],
-    ["M9", 135.159, 238.745], ["M9", 135.159, 242.745], ["M9", 135.159, 246.745], ["M9", 135.159, 250.745], ["M9", 135.159, 254.745],
-    ["M9", 185.159, 38.745], ["M9", 185.159, 42.745], ["M9", 185.159, 46.745], ["M9", 185.159, 50.745], ["M9", 185.159, 54.745],
-    ["M9", 185.159, 88.745], ["M9", 185.159, 92.745], ["M9", 185.159, 96.745], ["M9", 185.159, 100.745], ["M9", 185.159, 104.745],
-    ["M9", 185.159, 138.745], ["M9", 185.159, 142.745], ["M9", 185.159, 146.745], ["M9", 185.159, 150.745], ["M9", 185.159, 154.745],
-    ["M9", 185.159, 188.745], ["M9", 185.159, 192.745], ["M9", 185.159, 196.745], ["M9", 185.159, 200.745], ["M9", 185.159, 204.745],
-    ["M9", 185.159, 238.745], ["M9", 185.159, 242.745], ["M9", 185.159, 246.745], ["M9", 185.159, 250.745], ["M9", 185.159, 254.745],
-    ["M9", 235.159, 38.745], ["M9", 235.159, 42.745], ["M9", 235.159, 46.745], ["M9", 235.159, 50.745], ["M9", 235.159, 54.745],
-    ["M9", 235.159, 88.745], ["M9", 235.159, 92.745], ["M9", 235.159, 96.745], ["M9", 235.159, 100.745], ["M9", 235.159, 104.745],
-    ["M9", 235.159, 138.745], ["M9", 235.159, 142.745], ["M9", 235.159, 146.745], ["M9", 235.159, 150.745], ["M9", 235.159, 154.745],
-    ["M9", 235.159, 188.745], ["M9", 235.159, 192.745], ["M9", 235.159, 196.745], ["M9", 235.159, 200.745], ["M9", 235.159, 204.745],
-    ["M9", 235.159, 238.745], ["M9", 235.159, 242.745], ["M9", 235.159, 246.745], ["M9", 235.159, 250.745], ["M9", 235.159, 254.745],
-    ["M9", 285.159, 38.745], ["M9", 285.159, 42.745], ["M9", 285.159, 46.745], ["M9", 285.159, 50.745], ["M9", 285.159, 54.745],
-    ["M9", 285.159, 88.745], ["M9", 285.159, 92.745], ["M9", 285.159, 96.745], ["M9", 285.159, 100.745], ["M9", 285.159, 104.745],
-    ["M9", 285.159, 138.745], ["M9", 285.159, 142.745], ["M9", 285.159, 146.745], ["M9", 285.159, 150.745], ["M9", 285.159, 154.745],
-    ["M9", 285.159, 188.745], ["M9", 285.159, 192.745], ["M9", 285.159, 196.745], ["M9", 285.159, 200.745], ["M9", 285.159, 204.745],
-    ["M9", 285.159, 238.745], ["M9", 285.159, 242.745], ["M9", 285.159, 246.745], ["M9", 285.159, 250.745], ["M9", 285.159, 254.745],
-    ["M9", 335.159, 38.745], ["M9", 335.159, 42.745], ["M9", 335.159, 46.745], ["M9", 335.159, 50.745], ["M9", 335.159, 54.745],
-    ["M9", 335.159, 88.745], ["M9", 335.159, 92.745], ["M9", 335.159, 96.745], ["M9", 335.159, 100.745], ["M9", 335.159, 104.745],
-    ["M9", 335.159, 138.745], ["M9", 335.159, 142.745], ["M9", 335.159, 146.745], ["M9", 335.159, 150.745], ["M9", 335.159, 154.745],
-    ["M9", 335.159, 188.745], ["M9", 335.159, 192.745], ["M9", 335.159, 196.745], ["M9", 335.159, 200.745], ["M9", 335.159, 204.745],
-    ["M9", 335.159, 238.745], ["M9", 335.159, 242.745], ["M9", 335.159, 246.745], ["M9", 335.159, 250.745], ["M9", 335.159, 254.745],
-    ["M9", 385.159, 38.745], ["M9", 385.159, 42.745], ["M9", 385.159, 46.745], ["M9", 385.159, 50.745], ["M9", 385.159, 54.745],
-    ["M9", 385.159, 88.745], ["M9", 385.159, 92.745], ["M9", 385.159, 96.745], ["M9", 385.159, 100.745], ["M9", 385.159, 104.745],
-    ["M9", 385.159, 138.745], ["M9", 385.159, 142.745], ["M9", 385.159, 146.745], ["M9", 385.159, 150.745], ["M9", 385.159, 154.745],
-    ["M9", 385.159, 188.745], ["M9", 385.159, 192.745], ["M9", 385.159, 196.745], ["M9", 385.159, 200.745], ["M9", 385.159, 204.745],
-    ["M9", 385.159, 238.745], ["M9", 385.159, 242.745], ["M9", 385.159, 246.745], ["M9", 385.159, 250.745], ["M9", 385.159, 254.745],
-    ["M9", 435.159, 38.745], ["M9", 435.159, 42.745], ["M9", 435.159, 46.745], ["M9", 435.159, 50.745], ["M9", 435.159, 54.745],
-    ["M9", 435.159, 88.745], ["M9", 435.159, 92.745], ["M9", 435.159, 96.745], ["M9", 435.159, 100.745], ["M9", 435.159, 104.745],
-    ["M9", 435.159, 138.745], ["M9", 435.159, 142.745], ["M9", 435.159, 146.745], ["M9", 435.159, 150.745], ["M9", 435.159, 154.745],
-    ["M9", 435.159, 188.745], ["M9", 435.159, 192.745], ["M9", 435.159, 196.745], ["M9", 435.159, 200.745], ["M9", 435.159, 204.745],
-    ["M9", 435.159, 238.745], ["M9", 435.159, 242.745], ["M9", 435.159, 246.745], ["M9", 435.159, 250.745], ["M9", 435.159, 254.745],
-    ["M9", 485.159, 38.745], ["M9", 485.159, 42.745], ["M9", 485.159, 46.745], ["M9", 485.159, 50.745], ["M9", 485.159, 54.745],
-    ["M9", 485.159, 88.745], ["M9", 485.159, 92.745], ["M9", 485.159, 96.745], ["M9", 485.159, 100.745], ["M9", 485.159, 104.745],
-    ["M9", 485.159, 138.745], ["M9", 485.159, 142.745], ["M9", 485.159, 146.745], ["M9", 485.159, 150.745], ["M9", 485.159, 154.745],
-    ["M9", 485.159, 188.745], ["M9", 485.159, 192.745], ["M9", 485.159, 196.745], ["M9", 485.159, 200.745], ["M9", 485.159, 204.745],
-    ["M9", 485.159, 238.745], ["M9", 485.159, 242.745], ["M9", 485.159, 246.745], ["M9", 485.159, 250.745], ["M9", 485.159, 254.745],
-    ["M9", 535.159, 38.745], ["M9", 535.159, 42.745], ["M9", 535.159, 46.745], ["M9", 535.159, 50.745], ["M9", 535.159, 54.745],
-    ["M9", 535.159, 88.745], ["M9", 535.159, 92.745], ["M9", 535.159, 96.745], ["M9", 535.159, 100.745], ["M9", 535.159, 104.745],
-    ["M9", 535.159, 138.745], ["M9", 535.159, 142.745], ["M9", 535.159, 146.745], ["M9", 535.159, 150.745], ["M9", 535.159, 154.745],
-    ["M9", 535.159, 188.745], ["M9", 535.159, 192.745], ["M9", 535.159, 196.745], ["M9", 535.159, 200.745], ["M9", 535.159, 204.745],
-    ["M9", 535.159, 238.745], ["M9", 535.159, 242.745], ["M9", 535.159, 246.745], ["M9", 535.159, 250.745], ["M9", 535.159, 254.745],
-    ["M9", 585.159, 38.745], ["M9", 585.159, 42.745], ["M9", 585.159, 46.745], ["M9", 585.159, 50.745], ["M9", 585.159, 54.745],
-    ["M9", 585.159, 88.745], ["M9", 585.159, 92.745], ["M9", 585.159, 96.745], ["M9", 585.159, 100.745], ["M9", 585.159, 104.745],
-    ["M9", 585.159, 138.745], ["M9", 585.159, 142.745], ["M9", 585.159, 146.745], ["M9", 585.159, 150.745], ["M9", 585.159, 154.745],
-    ["M9", 585.159, 188.745], ["M9", 585.159, 192.745], ["M9", 585.159, 196.745], ["M9", 585.159, 200.745], ["M9", 585.159, 204.745],
-    ["M9", 585.159, 238.745], ["M9", 585.159, 242.745], ["M9", 585.159, 246.745], ["M9", 585.159, 250.745], ["M9", 585.159, 254.745],
-    ["M9", 635.159, 38.745], ["M9", 635.159, 42.745], ["M9", 635.159, 46.745], ["M9", 635.159, 50.745], ["M9", 635.159, 54.745],
-    ["M9", 635.159, 88.745], ["M9", 635.159, 92.745], ["M9", 635.159, 96.745], ["M9", 635.159, 100.745], ["M9", 635.159, 104.745],
-    ["M9", 635.159, 138.745], ["M9", 635.159, 142.745], ["M9", 635.159, 146.745], ["M9", 635.159, 150.745], ["M9", 635.159, 154.745],
-    ["M9", 635.159, 188.745], ["M9", 635.159, 192.745], ["M9", 635.159, 196.745], ["M9", 635.159, 200.745], ["M9", 635.159, 204.745],
-    ["M9", 635.159, 238.745], ["M9", 635.159, 242.745], ["M9", 635.159, 246.745], ["M9", 635.159, 250.745], ["M9", 635.159, 254.745],
-    ["M9", 685.159, 38.745], ["M9", 685.159, 42.745], ["M9", 685.159, 46.745], ["M9", 685.159, 50.745], ["M9", 685.159, 54.745],
-    ["M9", 685.159, 88.745], ["M9", 685.159, 92.745], ["M9", 685.159, 96.745], ["M9", 685.159, 100.745], ["M9", 685.159, 104.745],
-    ["M9", 685.159, 138.745], ["M9", 685.159, 142.745], ["M9", 685.159, 146.745], ["M9", 685.159, 150.745], ["M9", 685.159, 154.745],
-    ["M9", 685.159, 188.745], ["M9", 685.159, 192.745], ["M9", 685.159, 196.745], ["M9", 685.159, 200.745], ["M9", 685.159, 204.745],
-    ["M9", 685.159, 238.745], ["M9", 685.159, 242.745], ["M9", 685.159, 246.745], ["M9", 685.159, 250.745], ["M9", 685.159, 254.745],
-    ["M9", 735.159, 38.745], ["M9", 735.159, 42.745], ["M9", 735.159, 46.745], ["M9", 735.159, 50.745], ["M9", 735.159, 54.745],
-    ["M9", 735.159, 88.745], ["M9", 735.159, 92.745], ["M9", 735.159, 96.745], ["M9", 735.159, 100.745], ["M9", 735.159, 104.745],
-    ["M9", 735.159, 138.745], ["M9", 735.159, 142.745], ["M9", 735.159, 146.745], ["M9", 735.159, 150.745], ["M9", 735.159, 154.745],
-    ["M9", 735.159, 188.745], ["M9", 735.159, 192.745], ["M9", 735.159, 196.745], ["M9", 735.159, 200.745], ["M9", 735.159, 204.745],
-    ["M9", 735.159, 238.745], ["M9", 735.159, 242.745], ["M9", 735.159, 246.745], ["M9", 735.159, 250.745], ["M9", 735.159, 254.745],
-    ["M9", 785.159, 38.745], ["M9", 785.159, 42.745], ["M9", 785.159, 46.745], ["M9", 785.159, 50.745], ["M9", 785.159, 54.745],
-    ["M9", 785.159, 88.745], ["M9", 785.159, 92.745], ["M9", 785.159, 96.745], ["M9", 785.159, 100.745], ["M9", 785.159, 104.745],
-    ["M9", 785.159, 138.745], ["M9", 785.159, 142.745], ["M9", 785.159, 146.745], ["M9", 785.159, 150.745], ["M9", 785.159, 154.745],
-    ["M9", 785.159, 188.745], ["M9", 785.159, 192.745], ["M9", 785.159, 196.745], ["M9", 785.159, 200.745], ["M9", 785.159, 204.745],
-    ["M9", 785.159, 238.745], ["M9", 785.159, 242.745], ["M9", 785.159, 246.745], ["M9", 785.159, 250.745], ["M9", 785.159, 254.745],
-    ["M9", 835.159, 38.745], ["M9", 835.159, 42.745], ["M9", 835.159, 46.745], ["M9", 835.159, 50.745], ["M9", 835.159, 54.745],
-    ["M9", 835.159, 88.745], ["M9", 835.159, 92.745], ["M9", 835.159, 96.745], ["M9", 835.159, 100.745], ["M9", 835.159, 104.745],
-    ["M9", 835.159, 138.745], ["M9", 835.159, 142.745], ["M9", 835.159, 146.745], ["M9", 835.159, 150.745], ["M9", 835.159, 154.745],
-    ["M9", 835.159, 188.745], ["M9", 835.159, 192.745], ["M9", 835.159, 196.745], ["M9", 835.159, 200.745], ["M9", 835.159, 204.745],
-    ["M9", 835.159, 238.745], ["M9", 835.159, 242.745], ["M9", 835.159, 246.745], ["M9", 835.159, 250.745], ["M9", 835.159, 254.745],
+    ["M9", 35.159, 44.820], ["M9", 35.159, 48.820], ["M9", 35.159, 52.820], ["M9", 35.159, 56.820], ["M9", 35.159, 60.820],
+    ["M9", 35.159, 94.820], ["M9", 35.159, 98.820], ["M9", 35.159, 102.820], ["M9", 35.159, 106.820], ["M9", 35.159, 110.820],
+    ["M9", 35.159, 144.820], ["M9", 35.159, 148.820], ["M9", 35.159, 152.820], ["M9", 35.159, 156.820], ["M9", 35.159, 160.820],
+    ["M9", 35.159, 194.820], ["M9", 35.159, 198.820], ["M9", 35.159, 202.820], ["M9", 35.159, 206.820], ["M9", 35.159, 210.820],
+    ["M9", 35.159, 244.820], ["M9", 35.159, 248.820], ["M9", 35.159, 252.820], ["M9", 35.159, 256.820], ["M9", 35.159, 260.820],
+    ["M9", 85.159, 44.820], ["M9", 85.159, 48.820], ["M9", 85.159, 52.820], ["M9", 85.159, 56.820], ["M9", 85.159, 60.820],
+    ["M9", 85.159, 94.820], ["M9", 85.159, 98.820], ["M9", 85.159, 102.820], ["M9", 85.159, 106.820], ["M9", 85.159, 110.820],
+    ["M9", 85.159, 144.820], ["M9", 85.159, 148.820], ["M9", 85.159, 152.820], ["M9", 85.159, 156.820], ["M9", 85.159, 160.820],
+    ["M9", 85.159, 194.820], ["M9", 85.159, 198.820], ["M9", 85.159, 202.820], ["M9", 85.159, 206.820], ["M9", 85.159, 210.820],
+    ["M9", 85.159, 244.820], ["M9", 85.159, 248.820], ["M9", 85.159, 252.820], ["M9", 85.159, 256.820], ["M9", 85.159, 260.820],
+    ["M9", 135.159, 44.820], ["M9", 135.159, 48.820], ["M9", 135.159, 52.820], ["M9", 135.159, 56.820], ["M9", 135.159, 60.820],
+    ["M9", 135.159, 94.820], ["M9", 135.159, 98.820], ["M9", 135.159, 102.820], ["M9", 135.159, 106.820], ["M9", 135.159, 110.820],
+    ["M9", 135.159, 144.820], ["M9", 135.159, 148.820], ["M9", 135.159, 152.820], ["M9", 135.159, 156.820], ["M9", 135.159, 160.820],
+    ["M9", 135.159, 194.820], ["M9", 135.159, 198.820], ["M9", 135.159, 202.820], ["M9", 135.159, 206.820], ["M9", 135.159, 210.820],
+    ["M9", 135.159, 244.820], ["M9", 135.159, 248.820], ["M9", 135.159, 252.820], ["M9", 135.159, 256.820], ["M9", 135.159, 260.820],
+    ["M9", 185.159, 44.820], ["M9", 185.159, 48.820], ["M9", 185.159, 52.820], ["M9", 185.159, 56.820], ["M9", 185.159, 60.820],
+    ["M9", 185.159, 94.820], ["M9", 185.159, 98.820], ["M9", 185.159, 102.820], ["M9", 185.159, 106.820], ["M9", 185.159, 110.820],
+    ["M9", 185.159, 144.820], ["M9", 185.159, 148.820], ["M9", 185.159, 152.820], ["M9", 185.159, 156.820], ["M9", 185.159, 160.820],
+    ["M9", 185.159, 194.820], ["M9", 185.159, 198.820], ["M9", 185.159, 202.820], ["M9", 185.159, 206.820], ["M9", 185.159, 210.820],
+    ["M9", 185.159, 244.820], ["M9", 185.159, 248.820], ["M9", 185.159, 252.820], ["M9", 185.159, 256.820], ["M9", 185.159, 260.820],
+    ["M9", 235.159, 44.820], ["M9", 235.159, 48.820], ["M9", 235.159, 52.820], ["M9", 235.159, 56.820], ["M9", 235.159, 60.820],
+    ["M9", 235.159, 94.820], ["M9", 235.159, 98.820], ["M9", 235.159, 102.820], ["M9", 235.159, 106.820], ["M9", 235.159, 110.820],
+    ["M9", 235.159, 144.820], ["M9", 235.159, 148.820], ["M9", 235.159, 152.820], ["M9", 235.159, 156.820], ["M9", 235.159, 160.820],
+    ["M9", 235.159, 194.820], ["M9", 235.159, 198.820], ["M9", 235.159, 202.820], ["M9", 235.159, 206.820], ["M9", 235.159, 210.820],
+    ["M9", 235.159, 244.820], ["M9", 235.159, 248.820], ["M9", 235.159, 252.820], ["M9", 235.159, 256.820], ["M9", 235.159, 260.820],
+    ["M9", 285.159, 44.820], ["M9", 285.159, 48.820], ["M9", 285.159, 52.820], ["M9", 285.159, 56.820], ["M9", 285.159, 60.820],
+    ["M9", 285.159, 94.820], ["M9", 285.159, 98.820], ["M9", 285.159, 102.820], ["M9", 285.159, 106.820], ["M9", 285.159, 110.820],
+    ["M9", 285.159, 144.820], ["M9", 285.159, 148.820], ["M9", 285.159, 152.820], ["M9", 285.159, 156.820], ["M9", 285.159, 160.820],
+    ["M9", 285.159, 194.820], ["M9", 285.159, 198.820], ["M9", 285.159, 202.820], ["M9", 285.159, 206.820], ["M9", 285.159, 210.820],
+    ["M9", 285.159, 244.820], ["M9", 285.159, 248.820], ["M9", 285.159, 252.820], ["M9", 285.159, 256.820], ["M9", 285.159, 260.820],
+    ["M9", 335.159, 44.820], ["M9", 335.159, 48.820], ["M9", 335.159, 52.820], ["M9", 335.159, 56.820], ["M9", 335.159, 60.820],
+    ["M9", 335.159, 94.820], ["M9", 335.159, 98.820], ["M9", 335.159, 102.820], ["M9", 335.159, 106.820], ["M9", 335.159, 110.820],
+    ["M9", 335.159, 144.820], ["M9", 335.159, 148.820], ["M9", 335.159, 152.820], ["M9", 335.159, 156.820], ["M9", 335.159, 160.820],
+    ["M9", 335.159, 194.820], ["M9", 335.159, 198.820], ["M9", 335.159, 202.820], ["M9", 335.159, 206.820], ["M9", 335.159, 210.820],
+    ["M9", 335.159, 244.820], ["M9", 335.159, 248.820], ["M9", 335.159, 252.820], ["M9", 335.159, 256.820], ["M9", 335.159, 260.820],
+    ["M9", 385.159, 44.820], ["M9", 385.159, 48.820], ["M9", 385.159, 52.820], ["M9", 385.159, 56.820], ["M9", 385.159, 60.820],
+    ["M9", 385.159, 94.820], ["M9", 385.159, 98.820], ["M9", 385.159, 102.820], ["M9", 385.159, 106.820], ["M9", 385.159, 110.820],
+    ["M9", 385.159, 144.820], ["M9", 385.159, 148.820], ["M9", 385.159, 152.820], ["M9", 385.159, 156.820], ["M9", 385.159, 160.820],
+    ["M9", 385.159, 194.820], ["M9", 385.159, 198.820], ["M9", 385.159, 202.820], ["M9", 385.159, 206.820], ["M9", 385.159, 210.820],
+    ["M9", 385.159, 244.820], ["M9", 385.159, 248.820], ["M9", 385.159, 252.820], ["M9", 385.159, 256.820], ["M9", 385.159, 260.820],
+    ["M9", 435.159, 44.820], ["M9", 435.159, 48.820], ["M9", 435.159, 52.820], ["M9", 435.159, 56.820], ["M9", 435.159, 60.820],
+    ["M9", 435.159, 94.820], ["M9", 435.159, 98.820], ["M9", 435.159, 102.820], ["M9", 435.159, 106.820], ["M9", 435.159, 110.820],
+    ["M9", 435.159, 144.820], ["M9", 435.159, 148.820], ["M9", 435.159, 152.820], ["M9", 435.159, 156.820], ["M9", 435.159, 160.820],
+    ["M9", 435.159, 194.820], ["M9", 435.159, 198.820], ["M9", 435.159, 202.820], ["M9", 435.159, 206.820], ["M9", 435.159, 210.820],
+    ["M9", 435.159, 244.820], ["M9", 435.159, 248.820], ["M9", 435.159, 252.820], ["M9", 435.159, 256.820], ["M9", 435.159, 260.820],
+    ["M9", 485.159, 44.820], ["M9", 485.159, 48.820], ["M9", 485.159, 52.820], ["M9", 485.159, 56.820], ["M9", 485.159, 60.820],
+    ["M9", 485.159, 94.820], ["M9", 485.159, 98.820], ["M9", 485.159, 102.820], ["M9", 485.159, 106.820], ["M9", 485.159, 110.820],
+    ["M9", 485.159, 144.820], ["M9", 485.159, 148.820], ["M9", 485.159, 152.820], ["M9", 485.159, 156.820], ["M9", 485.159, 160.820],
+    ["M9", 485.159, 194.820], ["M9", 485.159, 198.820], ["M9", 485.159, 202.820], ["M9", 485.159, 206.820], ["M9", 485.159, 210.820],
+    ["M9", 485.159, 244.820], ["M9", 485.159, 248.820], ["M9", 485.159, 252.820], ["M9", 485.159, 256.820], ["M9", 485.159, 260.820],
+    ["M9", 535.159, 44.820], ["M9", 535.159, 48.820], ["M9", 535.159, 52.820], ["M9", 535.159, 56.820], ["M9", 535.159, 60.820],
+    ["M9", 535.159, 94.820], ["M9", 535.159, 98.820], ["M9", 535.159, 102.820], ["M9", 535.159, 106.820], ["M9", 535.159, 110.820],
+    ["M9", 535.159, 144.820], ["M9", 535.159, 148.820], ["M9", 535.159, 152.820], ["M9", 535.159, 156.820], ["M9", 535.159, 160.820],
+    ["M9", 535.159, 194.820], ["M9", 535.159, 198.820], ["M9", 535.159, 202.820], ["M9", 535.159, 206.820], ["M9", 535.159, 210.820],
+    ["M9", 535.159, 244.820], ["M9", 535.159, 248.820], ["M9", 535.159, 252.820], ["M9", 535.159, 256.820], ["M9", 535.159, 260.820],
+    ["M9", 585.159, 44.820], ["M9", 585.159, 48.820], ["M9", 585.159, 52.820], ["M9", 585.159, 56.820], ["M9", 585.159, 60.820],
+    ["M9", 585.159, 94.820], ["M9", 585.159, 98.820], ["M9", 585.159, 102.820], ["M9", 585.159, 106.820], ["M9", 585.159, 110.820],
+    ["M9", 585.159, 144.820], ["M9", 585.159, 148.820], ["M9", 585.159, 152.820], ["M9", 585.159, 156.820], ["M9", 585.159, 160.820],
+    ["M9", 585.159, 194.820], ["M9", 585.159, 198.820], ["M9", 585.159, 202.820], ["M9", 585.159, 206.820], ["M9", 585.159, 210.820],
+    ["M9", 585.159, 244.820], ["M9", 585.159, 248.820], ["M9", 585.159, 252.820], ["M9", 585.159, 256.820], ["M9", 585.159, 260.820],
+    ["M9", 635.159, 44.820], ["M9", 635.159, 48.820], ["M9", 635.159, 52.820], ["M9", 635.159, 56.820], ["M9", 635.159, 60.820],
+    ["M9", 635.159, 94.820], ["M9", 635.159, 98.820], ["M9", 635.159, 102.820], ["M9", 635.159, 106.820], ["M9", 635.159, 110.820],
+    ["M9", 635.159, 144.820], ["M9", 635.159, 148.820], ["M9", 635.159, 152.820], ["M9", 635.159, 156.820], ["M9", 635.159, 160.820],
+    ["M9", 635.159, 194.820], ["M9", 635.159, 198.820], ["M9", 635.159, 202.820], ["M9", 635.159, 206.820], ["M9", 635.159, 210.820],
+    ["M9", 635.159, 244.820], ["M9", 635.159, 248.820], ["M9", 635.159, 252.820], ["M9", 635.159, 256.820], ["M9", 635.159, 260.820],
+    ["M9", 685.159, 44.820], ["M9", 685.159, 48.820], ["M9", 685.159, 52.820], ["M9", 685.159, 56.820], ["M9", 685.159, 60.820],
+    ["M9", 685.159, 94.820], ["M9", 685.159, 98.820], ["M9", 685.159, 102.820], ["M9", 685.159, 106.820], ["M9", 685.159, 110.820],
+    ["M9", 685.159, 144.820], ["M9", 685.159, 148.820], ["M9", 685.159, 152.820], ["M9", 685.159, 156.820], ["M9", 685.159, 160.820],
+    ["M9", 685.159, 194.820], ["M9", 685.159, 198.820], ["M9", 685.159, 202.820], ["M9", 685.159, 206.820], ["M9", 685.159, 210.820],
+    ["M9", 685.159, 244.820], ["M9", 685.159, 248.820], ["M9", 685.159, 252.820], ["M9", 685.159, 256.820], ["M9", 685.159, 260.820],
+    ["M9", 735.159, 44.820], ["M9", 735.159, 48.820], ["M9", 735.159, 52.820], ["M9", 735.159, 56.820], ["M9", 735.159, 60.820],
+    ["M9", 735.159, 94.820], ["M9", 735.159, 98.820], ["M9", 735.159, 102.820], ["M9", 735.159, 106.820], ["M9", 735.159, 110.820],
+    ["M9", 735.159, 144.820], ["M9", 735.159, 148.820], ["M9", 735.159, 152.820], ["M9", 735.159, 156.820], ["M9", 735.159, 160.820],
+    ["M9", 735.159, 194.820], ["M9", 735.159, 198.820], ["M9", 735.159, 202.820], ["M9", 735.159, 206.820], ["M9", 735.159, 210.820],
+    ["M9", 735.159, 244.820], ["M9", 735.159, 248.820], ["M9", 735.159, 252.820], ["M9", 735.159, 256.820], ["M9", 735.159, 260.820],
+    ["M9", 785.159, 44.820], ["M9", 785.159, 48.820], ["M9", 785.159, 52.820], ["M9", 785.159, 56.820], ["M9", 785.159, 60.820],
+    ["M9", 785.159, 94.820], ["M9", 785.159, 98.820], ["M9", 785.159, 102.820], ["M9", 785.159, 106.820], ["M9", 785.159, 110.820],
+    ["M9", 785.159, 144.820], ["M9", 785.159, 148.820], ["M9", 785.159, 152.820], ["M9", 785.159, 156.820], ["M9", 785.159, 160.820],
+    ["M9", 785.159, 194.820], ["M9", 785.159, 198.820], ["M9", 785.159, 202.820], ["M9", 785.159, 206.820], ["M9", 785.159, 210.820],
+    ["M9", 785.159, 244.820], ["M9", 785.159, 248.820], ["M9", 785.159, 252.820], ["M9", 785.159, 256.820], ["M9", 785.159, 260.820],
+    ["M9", 835.159, 44.820], ["M9", 835.159, 48.820], ["M9", 835.159, 52.820], ["M9", 835.159, 56.820], ["M9", 835.159, 60.820],
+    ["M9", 835.159, 94.820], ["M9", 835.159, 98.820], ["M9", 835.159, 102.820], ["M9", 835.159, 106.820], ["M9", 835.159, 110.820],
+    ["M9", 835.159, 144.820], ["M9", 835.159, 148.820], ["M9", 835.159, 152.820], ["M9", 835.159, 156.820], ["M9", 835.159, 160.820],
+    ["M9", 835.159, 194.820], ["M9", 835.159, 198.820], ["M9", 835.159, 202.820], ["M9", 835.159, 206.820], ["M9", 835.159, 210.820],
+    ["M9", 835.159, 244.820], ["M9", 835.159, 248.820], ["M9", 835.159, 252.820], ["M9", 835.159, 256.820], ["M9", 835.159, 260.820],
 ]
 sources.VSS = [
-    ["M9", 60.159, 13.745], ["M9", 60.159, 17.745], ["M9", 60.159, 21.745], ["M9", 60.159, 25.745], ["M9", 60.159, 29.745],
-    ["M9", 60.159, 63.745], ["M9", 60.159, 67.745], ["M9", 60.159, 71.745], ["M9", 60.159, 75.745], ["M9", 60.159, 79.745],
-    ["M9", 60.159, 113.745], ["M9", 60.159, 117.745], ["M9", 60.159, 121.745], ["M9", 60.159, 125.745], ["M9", 60.159, 129.745],
-    ["M9", 60.159, 163.745], ["M9", 60.159, 167.745], ["M9", 60.159, 171.745], ["M9", 60.159, 175.745], ["M9", 60.159, 179.745],
-    ["M9", 60.159, 213.745], ["M9", 60.159, 217.745], ["M9", 60.159, 221.745], ["M9", 60.159, 225.745], ["M9", 60.159, 229.745],
-    ["M9", 60.159, 263.745], ["M9", 60.159, 267.745], ["M9", 60.159, 271.745], ["M9", 60.159, 275.745], ["M9", 60.159, 279.745],
-    ["M9", 110.159, 13.745], ["M9", 110.159, 17.745], ["M9", 110.159, 21.745], ["M9", 110.159, 25.745], ["M9", 110.159, 29.745],
-    ["M9", 110.159, 63.745], ["M9", 110.159, 67.745], ["M9", 110.159, 71.745], ["M9", 110.159, 75.745], ["M9", 110.159, 79.745],
-    ["M9", 110.159, 113.745], ["M9", 110.159, 117.745], ["M9", 110.159, 121.745], ["M9", 110.159, 125.745], ["M9", 110.159, 129.745],
-    ["M9", 110.159, 163.745], ["M9", 110.159, 167.745], ["M9", 110.159, 171.745], ["M9", 110.159, 175.745], ["M9", 110.159, 179.745],
-    ["M9", 110.159, 213.745], ["M9", 110.159, 217.745], ["M9", 110.159, 221.745], ["M9", 110.159, 225.745], ["M9", 110.159, 229.745],
-    ["M9", 110.159, 263.745], ["M9", 110.159, 267.745], ["M9", 110.159, 271.745], ["M9", 110.159, 275.745], ["M9", 110.159, 279.745],
-    ["M9", 160.159, 13.745], ["M9", 160.159, 17.745], ["M9", 160.159, 21.745], ["M9", 160.159, 25.745], ["M9", 160.159, 29.745],
-    ["M9", 160.159, 63.745], ["M9", 160.159, 67.745], ["M9", 160.159, 71.745], ["M9", 160.159, 75.745], ["M9", 160.159, 79.745],
-    ["M9", 160.159, 113.745], ["M9", 160.159, 117.745], ["M9", 160.159, 121.745], ["M9", 160.159, 125.745], ["M9", 160.159, 129.745],
-    ["M9", 160.159, 163.745], ["M9", 160.159, 167.745], ["M9", 160.159, 171.745], ["M9", 160.159, 175.745], ["M9", 160.159, 179.745],
-    ["M9", 160.159, 213.745], ["M9", 160.159, 217.745], ["M9", 160.159, 221.745], ["M9", 160.159, 225.745], ["M9", 160.159, 229.745],
-    ["M9", 160.159, 263.745], ["M9", 160.159, 267.745], ["M9", 160.159, 271.745], ["M9", 160.159, 275.745], ["M9", 160.159, 279.745],
-    ["M9", 210.159, 13.745], ["M9", 210.159, 17.745], ["M9", 210.159, 21.745], ["M9", 210.159, 25.745], ["M9", 210.159, 29.745],
-    ["M9", 210.159, 63.745], ["M9", 210.159, 67.745], ["M9", 210.159, 71.745], ["M9", 210.159, 75.745], ["M9", 210.159, 79.745],
-    ["M9", 210.159, 113.745], ["M9", 210.159, 117.745], ["M9", 210.159, 121.745], ["M9", 210.159, 125.745], ["M9", 210.159, 129.745],
-    ["M9", 210.159, 163.745], ["M9", 210.159, 167.745], ["M9", 210.159, 171.745], ["M9", 210.159, 175.745], ["M9", 210.159, 179.745],
-    ["M9", 210.159, 213.745], ["M9", 210.159, 217.745], ["M9", 210.159, 221.745], ["M9", 210.159, 225.745], ["M9", 210.159, 229.745],
-    ["M9", 210.159, 263.745], ["M9", 210.159, 267.745], ["M9", 210.159, 271.745], ["M9", 210.159, 275.745], ["M9", 210.159, 279.745],
-    ["M9", 260.159, 13.745], ["M9", 260.159, 17.745], ["M9", 260.159, 21.745], ["M9", 260.159, 25.745], ["M9", 260.159, 29.745],
-    ["M9", 260.159, 63.745], ["M9", 260.159, 67.745], ["M9", 260.159, 71.745], ["M9", 260.159, 75.745], ["M9", 260.159, 79.745],
-    ["M9", 260.159, 113.745], ["M9", 260.159, 117.745], ["M9", 260.159, 121.745], ["M9", 260.159, 125.745], ["M9", 260.159, 129.745],
-    ["M9", 260.159, 163.745], ["M9", 260.159, 167.745], ["M9", 260.159, 171.745], ["M9", 260.159, 175.745], ["M9", 260.159, 179.745],
-    ["M9", 260.159, 213.745], ["M9", 260.159, 217.745], ["M9", 260.159, 221.745], ["M9", 260.159, 225.745], ["M9", 260.159, 229.745],
-    ["M9", 260.159, 263.745], ["M9", 260.159, 267.745], ["M9", 260.159, 271.745], ["M9", 260.159, 275.745], ["M9", 260.159, 279.745],
-    ["M9", 310.159, 13.745], ["M9", 310.159, 17.745], ["M9", 310.159, 21.745], ["M9", 310.159, 25.745], ["M9", 310.159, 29.745],
-    ["M9", 310.159, 63.745], ["M9", 310.159, 67.745], ["M9", 310.159, 71.745], ["M9", 310.159, 75.745], ["M9", 310.159, 79.745],
-    ["M9", 310.159, 113.745], ["M9", 310.159, 117.745], ["M9", 310.159, 121.745], ["M9", 310.159, 125.745], ["M9", 310.159, 129.745],
-    ["M9", 310.159, 163.745], ["M9", 310.159, 167.745], ["M9", 310.159, 171.745], ["M9", 310.159, 175.745], ["M9", 310.159, 179.745],
-    ["M9", 310.159, 213.745], ["M9", 310.159, 217.745], ["M9", 310.159, 221.745], ["M9", 310.159, 225.745], ["M9", 310.159, 229.745],
-    ["M9", 310.159, 263.745], ["M9", 310.159, 267.745], ["M9", 310.159, 271.745], ["M9", 310.159, 275.745], ["M9", 310.159, 279.745],
-    ["M9", 360.159, 13.745], ["M9", 360.159, 17.745], ["M9", 360.159, 21.745], ["M9", 360.159, 25.745], ["M9", 360.159, 29.745],
-    ["M9", 360.159, 63.745], ["M9", 360.159, 67.745], ["M9", 360.159, 71.745], ["M9", 360.159, 75.745], ["M9", 360.159, 79.745],
-    ["M9", 360.159, 113.745], ["M9", 360.159, 117.745], ["M9", 360.159, 121.745], ["M9", 360.159, 125.745], ["M9", 360.159, 129.745],
-    ["M9", 360.159, 163.745], ["M9", 360.159, 167.745], ["M9", 360.159, 171.745], ["M9", 360.159, 175.745], ["M9", 360.159, 179.745],
-    ["M9", 360.159, 213.745], ["M9", 360.159, 217.745], ["M9", 360.159, 221.745], ["M9", 360.159, 225.745], ["M9", 360.159, 229.745],
-    ["M9", 360.159, 263.745], ["M9", 360.159, 267.745], ["M9", 360.159, 271.745], ["M9", 360.159, 275.745], ["M9", 360.159, 279.745],
-    ["M9", 410.159, 13.745], ["M9", 410.159, 17.745], ["M9", 410.159, 21.745], ["M9", 410.159, 25.745], ["M9", 410.159, 29.745],
-    ["M9", 410.159, 63.745], ["M9", 410.159, 67.745], ["M9", 410.159, 71.745], ["M9", 410.159, 75.745], ["M9", 410.159, 79.745],
-    ["M9", 410.159, 113.745], ["M9", 410.159, 117.745], ["M9", 410.159, 121.745], ["M9", 410.159, 125.745], ["M9", 410.159, 129.745],
-    ["M9", 410.159, 163.745], ["M9", 410.159, 167.745], ["M9", 410.159, 171.745], ["M9", 410.159, 175.745], ["M9", 410.159, 179.745],
-    ["M9", 410.159, 213.745], ["M9", 410.159, 217.745], ["M9", 410.159, 221.745], ["M9", 410.159, 225.745], ["M9", 410.159, 229.745],
-    ["M9", 410.159, 263.745], ["M9", 410.159, 267.745], ["M9", 410.159, 271.745], ["M9", 410.159, 275.745], ["M9", 410.159, 279.745],
-    ["M9", 460.159, 13.745], ["M9", 460.159, 17.745], ["M9", 460.159, 21.745], ["M9", 460.159, 25.745], ["M9", 460.159, 29.745],
-    ["M9", 460.159, 63.745], ["M9", 460.159, 67.745], ["M9", 460.159, 71.745], ["M9", 460.159, 75.745], ["M9", 460.159, 79.745],
-    ["M9", 460.159, 113.745], ["M9", 460.159, 117.745], ["M9", 460.159, 121.745], ["M9", 460.159, 125.745], ["M9", 460.159, 129.745],
-    ["M9", 460.159, 163.745], ["M9", 460.159, 167.745], ["M9", 460.159, 171.745], ["M9", 460.159, 175.745], ["M9", 460.159, 179.745],
-    ["M9", 460.159, 213.745], ["M9", 460.159, 217.745], ["M9", 460.159, 221.745], ["M9", 460.159, 225.745], ["M9", 460.159, 229.745],
-    ["M9", 460.159, 263.745], ["M9", 460.159, 267.745], ["M9", 460.159, 271.745], ["M9", 460.159, 275.745], ["M9", 460.159, 279.745],
-    ["M9", 510.159, 13.745], ["M9", 510.159, 17.745], ["M9", 510.159, 21.745], ["M9", 510.159, 25.745], ["M9", 510.159, 29.745],
-    ["M9", 510.159, 63.745], ["M9", 510.159, 67.745], ["M9", 510.159, 71.745], ["M9", 510.159, 75.745], ["M9", 510.159, 79.745],
-    ["M9", 510.159, 113.745], ["M9", 510.159, 117.745], ["M9", 510.159, 121.745], ["M9", 510.159, 125.745], ["M9", 510.159, 129.745],
-    ["M9", 510.159, 163.745], ["M9", 510.159, 167.745], ["M9", 510.159, 171.745], ["M9", 510.159, 175.745], ["M9", 510.159, 179.745],
-    ["M9", 510.159, 213.745], ["M9", 510.159, 217.745], ["M9", 510.159, 221.745], ["M9", 510.159, 225.745], ["M9", 510.159, 229.745],
-    ["M9", 510.159, 263.745], ["M9", 510.159, 267.745], ["M9", 510.159, 271.745], ["M9", 510.159, 275.745], ["M9", 510.159, 279.745],
-    ["M9", 560.159, 13.745], ["M9", 560.159, 17.745], ["M9", 560.159, 21.745], ["M9", 560.159, 25.745], ["M9", 560.159, 29.745],
-    ["M9", 560.159, 63.745], ["M9", 560.159, 67.745], ["M9", 560.159, 71.745], ["M9", 560.159, 75.745], ["M9", 560.159, 79.745],
-    ["M9", 560.159, 113.745], ["M9", 560.159, 117.745], ["M9", 560.159, 121.745], ["M9", 560.159, 125.745], ["M9", 560.159, 129.745],
-    ["M9", 560.159, 163.745], ["M9", 560.159, 167.745], ["M9", 560.159, 171.745], ["M9", 560.159, 175.745], ["M9", 560.159, 179.745],
-    ["M9", 560.159, 213.745], ["M9", 560.159, 217.745], ["M9", 560.159, 221.745], ["M9", 560.159, 225.745], ["M9", 560.159, 229.745],
-    ["M9", 560.159, 263.745], ["M9", 560.159, 267.745], ["M9", 560.159, 271.745], ["M9", 560.159, 275.745], ["M9", 560.159, 279.745],
-    ["M9", 610.159, 13.745], ["M9", 610.159, 17.745], ["M9", 610.159, 21.745], ["M9", 610.159, 25.745], ["M9", 610.159, 29.745],
-    ["M9", 610.159, 63.745], ["M9", 610.159, 67.745], ["M9", 610.159, 71.745], ["M9", 610.159, 75.745], ["M9", 610.159, 79.745],
-    ["M9", 610.159, 113.745], ["M9", 610.159, 117.745], ["M9", 610.159, 121.745], ["M9", 610.159, 125.745], ["M9", 610.159, 129.745],
-    ["M9", 610.159, 163.745], ["M9", 610.159, 167.745], ["M9", 610.159, 171.745], ["M9", 610.159, 175.745], ["M9", 610.159, 179.745],
-    ["M9", 610.159, 213.745], ["M9", 610.159, 217.745], ["M9", 610.159, 221.745], ["M9", 610.159, 225.745], ["M9", 610.159, 229.745],
-    ["M9", 610.159, 263.745], ["M9", 610.159, 267.745], ["M9", 610.159, 271.745], ["M9", 610.159, 275.745], ["M9", 610.159, 279.745],
-    ["M9", 660.159, 13.745], ["M9", 660.159, 17.745], ["M9", 660.159, 21.745], ["M9", 660.159, 25.745], ["M9", 660.159, 29.745],
-    ["M9", 660.159, 63.745], ["M9", 660.159, 67.745], ["M9", 660.159, 71.745], ["M9", 660.159, 75.745], ["M9", 660.159, 79.745],
-    ["M9", 660.159, 113.745], ["M9", 660.159, 117.745], ["M9", 660.159, 121.745], ["M9", 660.159, 125.745], ["M9", 660.159, 129.745],
-    ["M9", 660.159, 163.745], ["M9", 660.159, 167.745], ["M9", 660.159, 171.745], ["M9", 660.159, 175.745], ["M9", 660.159, 179.745],
-    ["M9", 660.159, 213.745], ["M9", 660.159, 217.745], ["M9", 660.159, 221.745], ["M9", 660.159, 225.745], ["M9", 660.159, 229.745],
-    ["M9", 660.159, 263.745], ["M9", 660.159, 267.745], ["M9", 660.159, 271.745], ["M9", 660.159, 275.745], ["M9", 660.159, 279.745],
-    ["M9", 710.159, 13.745], ["M9", 710.159, 17.745], ["M9", 710.159, 21.745], ["M9", 710.159, 25.745], ["M9", 710.159, 29.745],
-    ["M9", 710.159, 63.745], ["M9", 710.159, 67.745], ["M9", 710.159, 71.745], ["M9", 710.159, 75.745], ["M9", 710.159, 79.745],
-    ["M9", 710.159, 113.745], ["M9", 710.159, 117.745], ["M9", 710.159, 121.745], ["M9", 710.159, 125.745], ["M9", 710.159, 129.745],
-    ["M9", 710.159, 163.745], ["M9", 710.159, 167.745], ["M9", 710.159, 171.745], ["M9", 710.159, 175.745], ["M9", 710.159, 179.745],
-    ["M9", 710.159, 213.745], ["M9", 710.159, 217.745], ["M9", 710.159, 221.745], ["M9", 710.159, 225.745], ["M9", 710.159, 229.745],
-    ["M9", 710.159, 263.745], ["M9", 710.159, 267.745], ["M9", 710.159, 271.745], ["M9", 710.159, 275.745], ["M9", 710.159, 279.745],
-    ["M9", 760.159, 13.745], ["M9", 760.159, 17.745], ["M9", 760.159, 21.745], ["M9", 760.159, 25.745], ["M9", 760.159, 29.745],
-    ["M9", 760.159, 63.745], ["M9", 760.159, 67.745], ["M9", 760.159, 71.745], ["M9", 760.159, 75.745], ["M9", 760.159, 79.745],
-    ["M9", 760.159, 113.745], ["M9", 760.159, 117.745], ["M9", 760.159, 121.745], ["M9", 760.159, 125.745], ["M9", 760.159, 129.745],
-    ["M9", 760.159, 163.745], ["M9", 760.159, 167.745], ["M9", 760.159, 171.745], ["M9", 760.159, 175.745], ["M9", 760.159, 179.745],
-    ["M9", 760.159, 213.745], ["M9", 760.159, 217.745], ["M9", 760.159, 221.745], ["M9", 760.159, 225.745], ["M9", 760.159, 229.745],
-    ["M9", 760.159, 263.745], ["M9", 760.159, 267.745], ["M9", 760.159, 271.745], ["M9", 760.159, 275.745], ["M9", 760.159, 279.745],
-    ["M9", 810.159, 13.745], ["M9", 810.159, 17.745], ["M9", 810.159, 21.745], ["M9", 810.159, 25.745], ["M9", 810.159, 29.745],
-    ["M9", 810.159, 63.745], ["M9", 810.159, 67.745], ["M9", 810.159, 71.745], ["M9", 810.159, 75.745], ["M9", 810.159, 79.745],
-    ["M9", 810.159, 113.745], ["M9", 810.159, 117.745], ["M9", 810.159, 121.745], ["M9", 810.159, 125.745], ["M9", 810.159, 129.745],
-    ["M9", 810.159, 163.745], ["M9", 810.159, 167.745], ["M9", 810.159, 171.745], ["M9", 810.159, 175.745], ["M9", 810.159, 179.745],
-    ["M9", 810.159, 213.745], ["M9", 810.159, 217.745], ["M9", 810.159, 221.745], ["M9", 810.159, 225.745], ["M9", 810.159, 229.745],
-    ["M9", 810.159, 263.745], ["M9", 810.159, 267.745], ["M9", 810.159, 271.745], ["M9", 810.159, 275.745], ["M9", 810.159, 279.745],
-    ["M9", 860.159, 13.745], ["M9", 860.159, 17.745], ["M9", 860.159, 21.745], ["M9", 860.159, 25.745], ["M9", 860.159, 29.745],
-    ["M9", 860.159, 63.745], ["M9", 860.159, 67.745], ["M9", 860.159, 71.745], ["M9", 860.159, 75.745], ["M9", 860.159, 79.745],
-    ["M9", 860.159, 113.745], ["M9", 860.159, 117.745], ["M9", 860.159, 121.745], ["M9", 860.159, 125.745], ["M9", 860.159, 129.745],
-    ["M9", 860.159, 163.745], ["M9", 860.159, 167.745], ["M9", 860.159, 171.745], ["M9", 860.159, 175.745], ["M9", 860.159, 179.745],
-    ["M9", 860.159, 213.745], ["M9", 860.159, 217.745], ["M9", 860.159, 221.745], ["M9", 860.159, 225.745], ["M9", 860.159, 229.745],
-    ["M9", 860.159, 263.745], ["M9", 860.159, 267.745], ["M9", 860.159, 271.745], ["M9", 860.159, 275.745], ["M9", 860.159, 279.745],
+    ["M9", 60.159, 19.820], ["M9", 60.159, 23.820], ["M9", 60.159, 27.820], ["M9", 60.159, 31.820], ["M9", 60.159, 35.820],
+    ["M9", 60.159, 69.820], ["M9", 60.159, 73.820], ["M9", 60.159, 77.820], ["M9", 60.159, 81.820], ["M9", 60.159, 85.820],
+    ["M9", 60.159, 119.820], ["M9", 60.159, 123.820], ["M9", 60.159, 127.820], ["M9", 60.159, 131.820], ["M9", 60.159, 135.820],
+    ["M9", 60.159, 169.820], ["M9", 60.159, 173.820], ["M9", 60.159, 177.820], ["M9", 60.159, 181.820], ["M9", 60.159, 185.820],
+    ["M9", 60.159, 219.820], ["M9", 60.159, 223.820], ["M9", 60.159, 227.820], ["M9", 60.159, 231.820], ["M9", 60.159, 235.820],
+    ["M9", 60.159, 269.820], ["M9", 60.159, 273.820], ["M9", 60.159, 277.820], ["M9", 60.159, 281.820], ["M9", 60.159, 285.820],
+    ["M9", 110.159, 19.820], ["M9", 110.159, 23.820], ["M9", 110.159, 27.820], ["M9", 110.159, 31.820], ["M9", 110.159, 35.820],
+    ["M9", 110.159, 69.820], ["M9", 110.159, 73.820], ["M9", 110.159, 77.820], ["M9", 110.159, 81.820], ["M9", 110.159, 85.820],
+    ["M9", 110.159, 119.820], ["M9", 110.159, 123.820], ["M9", 110.159, 127.820], ["M9", 110.159, 131.820], ["M9", 110.159, 135.820],
+    ["M9", 110.159, 169.820], ["M9", 110.159, 173.820], ["M9", 110.159, 177.820], ["M9", 110.159, 181.820], ["M9", 110.159, 185.820],
+    ["M9", 110.159, 219.820], ["M9", 110.159, 223.820], ["M9", 110.159, 227.820], ["M9", 110.159, 231.820], ["M9", 110.159, 235.820],
+    ["M9", 110.159, 269.820], ["M9", 110.159, 273.820], ["M9", 110.159, 277.820], ["M9", 110.159, 281.820], ["M9", 110.159, 285.820],
+    ["M9", 160.159, 19.820], ["M9", 160.159, 23.820], ["M9", 160.159, 27.820], ["M9", 160.159, 31.820], ["M9", 160.159, 35.820],
+    ["M9", 160.159, 69.820], ["M9", 160.159, 73.820], ["M9", 160.159, 77.820], ["M9", 160.159, 81.820], ["M9", 160.159, 85.820],
+    ["M9", 160.159, 119.820], ["M9", 160.159, 123.820], ["M9", 160.159, 127.820], ["M9", 160.159, 131.820], ["M9", 160.159, 135.820],
+    ["M9", 160.159, 169.820], ["M9", 160.159, 173.820], ["M9", 160.159, 177.820], ["M9", 160.159, 181.820], ["M9", 160.159, 185.820],
+    ["M9", 160.159, 219.820], ["M9", 160.159, 223.820], ["M9", 160.159, 227.820], ["M9", 160.159, 231.820], ["M9", 160.159, 235.820],
+    ["M9", 160.159, 269.820], ["M9", 160.159, 273.820], ["M9", 160.159, 277.820], ["M9", 160.159, 281.820], ["M9", 160.159, 285.820],
+    ["M9", 210.159, 19.820], ["M9", 210.159, 23.820], ["M9", 210.159, 27.820], ["M9", 210.159, 31.820], ["M9", 210.159, 35.820],
+    ["M9", 210.159, 69.820], ["M9", 210.159, 73.820], ["M9", 210.159, 77.820], ["M9", 210.159, 81.820], ["M9", 210.159, 85.820],
+    ["M9", 210.159, 119.820], ["M9", 210.159, 123.820], ["M9", 210.159, 127.820], ["M9", 210.159, 131.820], ["M9", 210.159, 135.820],
+    ["M9", 210.159, 169.820], ["M9", 210.159, 173.820], ["M9", 210.159, 177.820], ["M9", 210.159, 181.820], ["M9", 210.159, 185.820],
+    ["M9", 210.159, 219.820], ["M9", 210.159, 223.820], ["M9", 210.159, 227.820], ["M9", 210.159, 231.820], ["M9", 210.159, 235.820],
+    ["M9", 210.159, 269.820], ["M9", 210.159, 273.820], ["M9", 210.159, 277.820], ["M9", 210.159, 281.820], ["M9", 210.159, 285.820],
+    ["M9", 260.159, 19.820], ["M9", 260.159, 23.820], ["M9", 260.159, 27.820], ["M9", 260.159, 31.820], ["M9", 260.159, 35.820],
+    ["M9", 260.159, 69.820], ["M9", 260.159, 73.820], ["M9", 260.159, 77.820], ["M9", 260.159, 81.820], ["M9", 260.159, 85.820],
+    ["M9", 260.159, 119.820], ["M9", 260.159, 123.820], ["M9", 260.159, 127.820], ["M9", 260.159, 131.820], ["M9", 260.159, 135.820],
+    ["M9", 260.159, 169.820], ["M9", 260.159, 173.820], ["M9", 260.159, 177.820], ["M9", 260.159, 181.820], ["M9", 260.159, 185.820],
+    ["M9", 260.159, 219.820], ["M9", 260.159, 223.820], ["M9", 260.159, 227.820], ["M9", 260.159, 231.820], ["M9", 260.159, 235.820],
+    ["M9", 260.159, 269.820], ["M9", 260.159, 273.820], ["M9", 260.159, 277.820], ["M9", 260.159, 281.820], ["M9", 260.159, 285.820],
+    ["M9", 310.159, 19.820], ["M9", 310.159, 23.820], ["M9", 310.159, 27.820], ["M9", 310.159, 31.820], ["M9", 310.159, 35.820],
+    ["M9", 310.159, 69.820], ["M9", 310.159, 73.820], ["M9", 310.159, 77.820], ["M9", 310.159, 81.820], ["M9", 310.159, 85.820],
+    ["M9", 310.159, 119.820], ["M9", 310.159, 123.820], ["M9", 310.159, 127.820], ["M9", 310.159, 131.820], ["M9", 310.159, 135.820],
+    ["M9", 310.159, 169.820], ["M9", 310.159, 173.820], ["M9", 310.159, 177.820], ["M9", 310.159, 181.820], ["M9", 310.159, 185.820],
+    ["M9", 310.159, 219.820], ["M9", 310.159, 223.820], ["M9", 310.159, 227.820], ["M9", 310.159, 231.820], ["M9", 310.159, 235.820],
+    ["M9", 310.159, 269.820], ["M9", 310.159, 273.820], ["M9", 310.159, 277.820], ["M9", 310.159, 281.820], ["M9", 310.159, 285.820],
+    ["M9", 360.159, 19.820], ["M9", 360.159, 23.820], ["M9", 360.159, 27.820], ["M9", 360.159, 31.820], ["M9", 360.159, 35.820],
+    ["M9", 360.159, 69.820], ["M9", 360.159, 73.820], ["M9", 360.159, 77.820], ["M9", 360.159, 81.820], ["M9", 360.159, 85.820],
+    ["M9", 360.159, 119.820], ["M9", 360.159, 123.820], ["M9", 360.159, 127.820], ["M9", 360.159, 131.820], ["M9", 360.159, 135.820],
+    ["M9", 360.159, 169.820], ["M9", 360.159, 173.820], ["M9", 360.159, 177.820], ["M9", 360.159, 181.820], ["M9", 360.159, 185.820],
+    ["M9", 360.159, 219.820], ["M9", 360.159, 223.820], ["M9", 360.159, 227.820], ["M9", 360.159, 231.820], ["M9", 360.159, 235.820],
+    ["M9", 360.159, 269.820], ["M9", 360.159, 273.820], ["M9", 360.159, 277.820], ["M9", 360.159, 281.820], ["M9", 360.159, 285.820],
+    ["M9", 410.159, 19.820], ["M9", 410.159, 23.820], ["M9", 410.159, 27.820], ["M9", 410.159, 31.820], ["M9", 410.159, 35.820],
+    ["M9", 410.159, 69.820], ["M9", 410.159, 73.820], ["M9", 410.159, 77.820], ["M9", 410.159, 81.820], ["M9", 410.159, 85.820],
+    ["M9", 410.159, 119.820], ["M9", 410.159, 123.820], ["M9", 410.159, 127.820], ["M9", 410.159, 131.820], ["M9", 410.159, 135.820],
+    ["M9", 410.159, 169.820], ["M9", 410.159, 173.820], ["M9", 410.159, 177.820], ["M9", 410.159, 181.820], ["M9", 410.159, 185.820],
+    ["M9", 410.159, 219.820], ["M9", 410.159, 223.820], ["M9", 410.159, 227.820], ["M9", 410.159, 231.820], ["M9", 410.159, 235.820],
+    ["M9", 410.159, 269.820], ["M9", 410.159, 273.820], ["M9", 410.159, 277.820], ["M9", 410.159, 281.820], ["M9", 410.159, 285.820],
+    ["M9", 460.159, 19.820], ["M9", 460.159, 23.820], ["M9", 460.159, 27.820], ["M9", 460.159, 31.820], ["M9", 460.159, 35.820],
+    ["M9", 460.159, 69.820], ["M9", 460.159, 73.820], ["M9", 460.159, 77.820], ["M9", 460.159, 81.820], ["M9", 460.159, 85.820],
+    ["M9", 460.159, 119.820], ["M9", 460.159, 123.820], ["M9", 460.159, 127.820], ["M9", 460.159, 131.820], ["M9", 460.159, 135.820],
+    ["M9", 460.159, 169.820], ["M9", 460.159, 173.820], ["M9", 460.159, 177.820], ["M9", 460.159, 181.820], ["M9", 460.159, 185.820],
+    ["M9", 460.159, 219.820], ["M9", 460.159, 223.820], ["M9", 460.159, 227.820], ["M9", 460.159, 231.820], ["M9", 460.159, 235.820],
+    ["M9", 460.159, 269.820], ["M9", 460.159, 273.820], ["M9", 460.159, 277.820], ["M9", 460.159, 281.820], ["M9", 460.159, 285.820],
+    ["M9", 510.159, 19.820], ["M9", 510.159, 23.820], ["M9", 510.159, 27.820], ["M9", 510.159, 31.820], ["M9", 510.159, 35.820],
+    ["M9", 510.159, 69.820], ["M9", 510.159, 73.820], ["M9", 510.159, 77.820], ["M9", 510.159, 81.820], ["M9", 510.159, 85.820],
+    ["M9", 510.159, 119.820], ["M9", 510.159, 123.820], ["M9", 510.159, 127.820], ["M9", 510.159, 131.820], ["M9", 510.159, 135.820],
+    ["M9", 510.159, 169.820], ["M9", 510.159, 173.820], ["M9", 510.159, 177.820], ["M9", 510.159, 181.820], ["M9", 510.159, 185.820],
+    ["M9", 510.159, 219.820], ["M9", 510.159, 223.820], ["M9", 510.159, 227.820], ["M9", 510.159, 231.820], ["M9", 510.159, 235.820],
+    ["M9", 510.159, 269.820], ["M9", 510.159, 273.820], ["M9", 510.159, 277.820], ["M9", 510.159, 281.820], ["M9", 510.159, 285.820],
+    ["M9", 560.159, 19.820], ["M9", 560.159, 23.820], ["M9", 560.159, 27.820], ["M9", 560.159, 31.820], ["M9", 560.159, 35.820],
+    ["M9", 560.159, 69.820], ["M9", 560.159, 73.820], ["M9", 560.159, 77.820], ["M9", 560.159, 81.820], ["M9", 560.159, 85.820],
+    ["M9", 560.159, 119.820], ["M9", 560.159, 123.820], ["M9", 560.159, 127.820], ["M9", 560.159, 131.820], ["M9", 560.159, 135.820],
+    ["M9", 560.159, 169.820], ["M9", 560.159, 173.820], ["M9", 560.159, 177.820], ["M9", 560.159, 181.820], ["M9", 560.159, 185.820],
+    ["M9", 560.159, 219.820], ["M9", 560.159, 223.820], ["M9", 560.159, 227.820], ["M9", 560.159, 231.820], ["M9", 560.159, 235.820],
+    ["M9", 560.159, 269.820], ["M9", 560.159, 273.820], ["M9", 560.159, 277.820], ["M9", 560.159, 281.820], ["M9", 560.159, 285.820],
+    ["M9", 610.159, 19.820], ["M9", 610.159, 23.820], ["M9", 610.159, 27.820], ["M9", 610.159, 31.820], ["M9", 610.159, 35.820],
+    ["M9", 610.159, 69.820], ["M9", 610.159, 73.820], ["M9", 610.159, 77.820], ["M9", 610.159, 81.820], ["M9", 610.159, 85.820],
+    ["M9", 610.159, 119.820], ["M9", 610.159, 123.820], ["M9", 610.159, 127.820], ["M9", 610.159, 131.820], ["M9", 610.159, 135.820],
+    ["M9", 610.159, 169.820], ["M9", 610.159, 173.820], ["M9", 610.159, 177.820], ["M9", 610.159, 181.820], ["M9", 610.159, 185.820],
+    ["M9", 610.159, 219.820], ["M9", 610.159, 223.820], ["M9", 610.159, 227.820], ["M9", 610.159, 231.820], ["M9", 610.159, 235.820],
+    ["M9", 610.159, 269.820], ["M9", 610.159, 273.820], ["M9", 610.159, 277.820], ["M9", 610.159, 281.820], ["M9", 610.159, 285.820],
+    ["M9", 660.159, 19.820], ["M9", 660.159, 23.820], ["M9", 660.159, 27.820], ["M9", 660.159, 31.820], ["M9", 660.159, 35.820],
+    ["M9", 660.159, 69.820], ["M9", 660.159, 73.820], ["M9", 660.159, 77.820], ["M9", 660.159, 81.820], ["M9", 660.159, 85.820],
+    ["M9", 660.159, 119.820], ["M9", 660.159, 123.820], ["M9", 660.159, 127.820], ["M9", 660.159, 131.820], ["M9", 660.159, 135.820],
+    ["M9", 660.159, 169.820], ["M9", 660.159, 173.820], ["M9", 660.159, 177.820], ["M9", 660.159, 181.820], ["M9", 660.159, 185.820],
+    ["M9", 660.159, 219.820], ["M9", 660.159, 223.820], ["M9", 660.159, 227.820], ["M9", 660.159, 231.820], ["M9", 660.159, 235.820],
+    ["M9", 660.159, 269.820], ["M9", 660.159, 273.820], ["M9", 660.159, 277.820], ["M9", 660.159, 281.820], ["M9", 660.159, 285.820],
+    ["M9", 710.159, 19.820], ["M9", 710.159, 23.820], ["M9", 710.159, 27.820], ["M9", 710.159, 31.820], ["M9", 710.159, 35.820],
+    ["M9", 710.159, 69.820], ["M9", 710.159, 73.820], ["M9", 710.159, 77.820], ["M9", 710.159, 81.820], ["M9", 710.159, 85.820],
+    ["M9", 710.159, 119.820], ["M9", 710.159, 123.820], ["M9", 710.159, 127.820], ["M9", 710.159, 131.820], ["M9", 710.159, 135.820],
+    ["M9", 710.159, 169.820], ["M9", 710.159, 173.820], ["M9", 710.159, 177.820], ["M9", 710.159, 181.820], ["M9", 710.159, 185.820],
+    ["M9", 710.159, 219.820], ["M9", 710.159, 223.820], ["M9", 710.159, 227.820], ["M9", 710.159, 231.820], ["M9", 710.159, 235.820],
+    ["M9", 710.159, 269.820], ["M9", 710.159, 273.820], ["M9", 710.159, 277.820], ["M9", 710.159, 281.820], ["M9", 710.159, 285.820],
+    ["M9", 760.159, 19.820], ["M9", 760.159, 23.820], ["M9", 760.159, 27.820], ["M9", 760.159, 31.820], ["M9", 760.159, 35.820],
+    ["M9", 760.159, 69.820], ["M9", 760.159, 73.820], ["M9", 760.159, 77.820], ["M9", 760.159, 81.820], ["M9", 760.159, 85.820],
+    ["M9", 760.159, 119.820], ["M9", 760.159, 123.820], ["M9", 760.159, 127.820], ["M9", 760.159, 131.820], ["M9", 760.159, 135.820],
+    ["M9", 760.159, 169.820], ["M9", 760.159, 173.820], ["M9", 760.159, 177.820], ["M9", 760.159, 181.820], ["M9", 760.159, 185.820],
+    ["M9", 760.159, 219.820], ["M9", 760.159, 223.820], ["M9", 760.159, 227.820], ["M9", 760.159, 231.820], ["M9", 760.159, 235.820],
+    ["M9", 760.159, 269.820], ["M9", 760.159, 273.820], ["M9", 760.159, 277.820], ["M9", 760.159, 281.820], ["M9", 760.159, 285.820],
+    ["M9", 810.159, 19.820], ["M9", 810.159, 23.820], ["M9", 810.159, 27.820], ["M9", 810.159, 31.820], ["M9", 810.159, 35.820],
+    ["M9", 810.159, 69.820], ["M9", 810.159, 73.820], ["M9", 810.159, 77.820], ["M9", 810.159, 81.820], ["M9", 810.159, 85.820],
+    ["M9", 810.159, 119.820], ["M9", 810.159, 123.820], ["M9", 810.159, 127.820], ["M9", 810.159, 131.820], ["M9", 810.159, 135.820],
+    ["M9", 810.159, 169.820], ["M9", 810.159, 173.820], ["M9", 810.159, 177.820], ["M9", 810.159, 181.820], ["M9", 810.159, 185.820],
+    ["M9", 810.159, 219.820], ["M9", 810.159, 223.820], ["M9", 810.159, 227.820], ["M9", 810.159, 231.820], ["M9", 810.159, 235.820],
+    ["M9", 810.159, 269.820], ["M9", 810.159, 273.820], ["M9", 810.159, 277.820], ["M9", 810.159, 281.820], ["M9", 810.159, 285.820],
+    ["M9", 860.159, 19.820], ["M9", 860.159, 23.820], ["M9", 860.159, 27.820], ["M9", 860.159, 31.820], ["M9", 860.159, 35.820],
+    ["M9", 860.159, 69.820], ["M9", 860.159, 73.820], ["M9", 860.159, 77.820], ["M9", 860.159, 81.820], ["M9", 860.159, 85.820],
+    ["M9", 860.159, 119.820], ["M9", 860.159, 123.820], ["M9", 860.159, 127.820], ["M9", 860.159, 131.820], ["M9", 860.159, 135.820],
+    ["M9", 860.159, 169.820], ["M9", 860.159, 173.820], ["M9", 860.159, 177.820], ["M9", 860.159, 181.820], ["M9", 860.159, 185.820],
+    ["M9", 860.159, 219.820], ["M9", 860.159, 223.820], ["M9", 860.159, 227.820], ["M9", 860.159, 231.820], ["M9", 860.159, 235.820],
+    ["M9", 860.159, 269.820], ["M9", 860.159, 273.820], ["M9", 860.159, 277.820], ["M9", 860.159, 281.820], ["M9", 860.159, 285.820],
 ]
 
 # SRAMs, with their typical view only

@@ -78,7 +78,14 @@ set_output_delay {*}$fabric -min 0 [get_ports {ahb_hreadyout ahb_hrdata* ahb_hre
 # stage is an endpoint; the bound of one period replaces that path check.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $period
-set_false_path -hold -from [get_ports rst_n]
+
+# The layout flow reads this file alone, so it keeps the hold check from
+# rst_n: its hold repair then pads the path into the synchronizer's first
+# stage for the shift mode, where test_mode lets rst_n through as a timed
+# input. Sign-off drops it, because the reset is asynchronous here.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_false_path -hold -from [get_ports rst_n]
+}
 
 # Scan ports, at the row streams' budget. scan_en also reaches the tiles.
 # The top's last chain (bit 223) links the flops of hclk, so its ports are

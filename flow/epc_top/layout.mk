@@ -15,6 +15,9 @@ export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.08
 export MACRO_PLACE_HALO = 0 0
 
+# no rows in the channels under the north and south ports
+export POST_TAPCELL_TCL = $(PROJECT_FLOW)/scripts/top_rows.tcl
+
 # power grid
 export PDN_TCL = $(PROJECT_FLOW)/scripts/top_pdn.tcl
 

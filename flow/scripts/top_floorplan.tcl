@@ -78,8 +78,9 @@ set channel [expr {$tile_pitch - $tile_width}]
 
 # The strip holds the upright 256x128 banks and a band above and below
 # them. The bands carry the tiles' interface logic and the buses that
-# pass the SRAMs, which leave them only M6 to cross.
-set band 14.0
+# pass the SRAMs, which leave them only M6 to cross. At 14 um the buses
+# that cross bank 2 lacked up to 250 tracks, so each band takes 6 um more.
+set band 20.0
 set strip [expr {$bank_height + 2 * $band}]
 
 # Along the north and south edges, 8 rows outside the tile rows take the
@@ -324,7 +325,8 @@ foreach inst [concat $banks $gram $eigen] {
 }
 
 # Keep global placement out of the channels between tiles. Repair and
-# port buffers may still be legalized into their rows.
+# port buffers may still be legalized into their rows, except in the two
+# channels at the die's middle, which top_rows.tcl leaves without rows.
 foreach row {t b} {
     for {set column 0} {$column < 7} {incr column} {
         set left [[dict get $tiles $row$column] getBBox]

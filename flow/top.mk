@@ -1,0 +1,85 @@
+# Top clock tree, routing and final layout
+
+.PHONY: top-cts top-grt top-route top-final top-constraints
+
+TOP_LOGS = $(TOP_DIR)/logs/asap7/epc_top/base
+TOP_SLOW_LIBERTY = $(call corner_libs,SS) $(TOP_MACRO_LIBS) $(TILE_DIR)/epc_tile_slow.lib
+TOP_FAST_LIBERTY = $(call corner_libs,FF) $(TOP_MACRO_LIBS) $(TILE_DIR)/epc_tile_fast.lib
+
+# timing and clock tree of a stage at the slow and the fast corner
+# $(call top_report,database,stage,parasitics)
+define top_report
+	@for corner in slow fast; do \
+		LIBERTY="$$(case $$corner in slow) echo '$(TOP_SLOW_LIBERTY)';; fast) echo '$(TOP_FAST_LIBERTY)';; esac)" \
+		DATABASE=$(1) SDC=flow/constraints/epc_top.sdc PLATFORM_DIR=$(ASAP7_PLATFORM) CORNER=$$corner \
+		PARASITICS=$(3) REPORT=$(TOP_DIR)/$(2)_$$corner.txt \
+		$(PNR) flow/scripts/top_report.tcl > $(TOP_DIR)/$(2)_$$corner.log 2>&1 \
+		|| { tail -20 $(TOP_DIR)/$(2)_$$corner.log; exit 1; }; \
+		head -9 $(TOP_DIR)/$(2)_$$corner.txt; \
+	done
+endef
+
+# clock trees of clk and hclk, with setup and hold repaired on them
+TOP_CTS_INPUTS = $(TOP_DIR)/stamps/place flow/scripts/cts_wires.tcl flow/scripts/cts_repair.tcl \
+	flow/scripts/top_cts_macros.tcl flow/scripts/top_cts.tcl flow/scripts/top_insertion.tcl flow/scripts/top_report.tcl
+top-cts: $(TOP_DIR)/cts.odb
+$(TOP_DIR)/stamps/cts: $(TOP_DIR)/stamps/place FORCE
+	$(call stamp,$(TOP_CTS_INPUTS),$(MAKEOVERRIDES))
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/stamps/cts $(TOP_DIR)/placed.odb
+	@echo "clock tree: epc_top"
+	$(TOP_ORFS) clean_cts
+	$(TOP_ORFS) do-cts
+	cp $(TOP_RESULTS)/4_cts.odb $@
+	$(call top_report,$@,cts,placement)
+
+# global route, judged for overflow and timing before detailed routing
+top-grt: $(TOP_DIR)/grt.odb
+$(TOP_DIR)/stamps/grt: $(TOP_DIR)/stamps/cts FORCE
+	$(call stamp,$(TOP_DIR)/stamps/cts flow/scripts/top_route_repair.tcl,$(MAKEOVERRIDES))
+$(TOP_DIR)/grt.odb: $(TOP_DIR)/stamps/grt $(TOP_DIR)/cts.odb
+	@echo "global route: epc_top"
+	$(TOP_ORFS) clean_route
+	$(TOP_ORFS) do-5_1_grt
+	cp $(TOP_RESULTS)/5_1_grt.odb $@
+	@grep -E "GRT-0096|GRT-0115|Total" $(TOP_LOGS)/5_1_grt.log | tail -4
+	$(call top_report,$@,grt,global)
+
+# detailed route and fill
+top-route: $(TOP_DIR)/routed.odb
+$(TOP_DIR)/stamps/route: $(TOP_DIR)/stamps/grt FORCE
+	$(call stamp,$(TOP_DIR)/stamps/grt,$(MAKEOVERRIDES))
+$(TOP_DIR)/routed.odb: $(TOP_DIR)/stamps/route $(TOP_DIR)/grt.odb
+	@echo "detailed route: epc_top"
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TOP_RESULTS)/5_route.odb $@
+	@grep -E "DRC violations|Total wire length" $(TOP_LOGS)/5_2_route.log | tail -3
+
+# Final report, layout merged with the tile's GDS, netlist, parasitics
+# of each corner and a picture. Sign-off reads the DEF and the GDS.
+top-final: $(TOP_DIR)/final.def
+$(TOP_DIR)/final.odb: $(TOP_DIR)/routed.odb $(TILE_DIR)/final.gds
+	@echo "final: epc_top"
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
+	cp $(TOP_RESULTS)/6_final.odb $@
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final.gds
+	$(call top_report,$@,final,extraction)
+$(TOP_DIR)/final.def: $(TOP_DIR)/final.odb
+	DATABASE=$< DEF=$@ $(PNR) flow/scripts/export_def.tcl > $(TOP_DIR)/export_final.log 2>&1
+	DATABASE=$< NETLIST=$(TOP_DIR)/final.v $(PNR) flow/scripts/export_netlist.tcl > $(TOP_DIR)/export_final_netlist.log 2>&1 \
+		|| { tail -20 $(TOP_DIR)/export_final_netlist.log; exit 1; }
+	SLOW_LIBERTY='$(TOP_SLOW_LIBERTY)' FAST_LIBERTY='$(TOP_FAST_LIBERTY)' DATABASE=$< PLATFORM_DIR=$(ASAP7_PLATFORM) \
+		SDC=flow/constraints/epc_top.sdc OUTPUT=$(TOP_DIR)/final $(PNR) flow/scripts/top_spef.tcl \
+		> $(TOP_DIR)/spef.log 2>&1 || { tail -20 $(TOP_DIR)/spef.log; exit 1; }
+	@grep -A8 "^Endpoint" $(TOP_DIR)/spef.log | head -20
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) MACRO_LEFS='$(TOP_LEFS)' DEF=$@ IMAGE=$(TOP_DIR)/final.png \
+		$(OPENROAD) -no_init -exit flow/scripts/picture.tcl > $(TOP_DIR)/picture_final.log 2>&1 \
+		|| { tail -20 $(TOP_DIR)/picture_final.log; exit 1; }
+	@echo "picture: $(TOP_DIR)/final.png"
+
+# constraints of both modes, macros and supplies of the placed top
+TOP_MODES = func=flow/constraints/epc_top.sdc shift=flow/constraints/epc_top_shift.sdc
+top-constraints: $(TOP_DIR)/placed.odb
+	@echo "constraint check: epc_top"
+	@DATABASE=$< MODES='$(TOP_MODES)' LIBERTY='$(TOP_SLOW_LIBERTY)' REPORT=$(TOP_DIR)/check_placed.txt \
+		$(PNR) scripts/check_placed.tcl
