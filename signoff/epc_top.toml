@@ -2,6 +2,10 @@
 include = "signoff/epc_top.limits.toml"
 design = "design.json"
 
+# The top holds sixteen routed tiles in its GDS, so its decks take longer
+# than a block of its own size.
+patience = 3
+
 [files]
 synth = "build/epc_top/synth/epc_top.v"
 def = "build/epc_top/final.def"
