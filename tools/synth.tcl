@@ -64,6 +64,13 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# keep the reset synchronizer's bypass select as instantiated
+set bypass [get_cells -hierarchical -filter {ref_name =~ AO22x1_ASAP7_75t_R || ref_name =~ INVx1_ASAP7_75t_R}]
+puts "instantiated cells kept: [llength $bypass]"
+if {[llength $bypass]} {
+    set_dont_touch $bypass
+}
+
 # Gate the clock of every register that has a load enable and no gate of
 # its own in the RTL, with the cell of the clock-gate wrapper. Their test
 # enables come out tied low, and layout connects them to scan_en.
