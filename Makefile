@@ -15,7 +15,7 @@ COMMON_RTL = $(sort $(wildcard rtl/common/*.v))
 TILE_RTL = $(sort $(wildcard rtl/tile/*.v))
 TOP_RTL = $(sort $(wildcard rtl/top/*.v))
 SRAM_MODELS = $(sort $(wildcard tb/models/fakeram*.v))
-CELL_MODELS = $(sort $(wildcard tb/models/ICG*.v))
+CELL_MODELS = $(sort $(wildcard tb/models/*_ASAP7_75t_R.v))
 BENCH = $(sort $(wildcard tb/*.sv))
 
 # Cells that layout must not use: the platform's list, and flops without a

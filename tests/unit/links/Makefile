@@ -13,7 +13,7 @@ SHELL := /bin/bash
 VERILATOR ?= verilator
 JOBS ?= 4
 
-CELL_MODELS := $(ROOT)/tb/models/ICGx2_ASAP7_75t_R.v
+CELL_MODELS := $(wildcard $(ROOT)/tb/models/*_ASAP7_75t_R.v)
 SRAM_MODELS := $(addprefix $(ROOT)/tb/models/,fakeram_256x128.v fakeram_256x64.v fakeram7_256x32.v)
 COMMON_RTL := $(sort $(wildcard $(ROOT)/rtl/common/*.v))
 GATE_RTL := $(ROOT)/rtl/common/epc_clock_gate.v

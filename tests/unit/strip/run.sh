@@ -25,7 +25,7 @@ done
 
 echo "build: strip bench"
 iverilog -g2012 -o "$out/tb_strip.vvp" -s tb_strip \
-  "$root"/rtl/common/*.v "$root/tb/models/ICGx2_ASAP7_75t_R.v" "$root"/tb/models/fakeram*.v \
+  "$root"/rtl/common/*.v "$root"/tb/models/*_ASAP7_75t_R.v "$root"/tb/models/fakeram*.v \
   "${rtl[@]}" "$here"/strip_*_model.sv "$here/tb_strip.sv" \
   > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
 
