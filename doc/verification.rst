@@ -322,6 +322,47 @@ result, when it holds the same value either way. The coverage figures of
 the runs are in the run record ``bench-1`` and are measured again at RTL
 freeze.
 
+The tile is tested where it stands, by this bench, and sign-off draws its
+30 mutants from the tile's RTL. This bench catches 25 of them. None of the
+five survivors changes a value at the node's ports, and the bench observes
+nothing else, because sign-off's design check fails a bench that reaches
+or binds into the design. Three of them show only at the tile's own pins
+or clock gates:
+
+* A gather valid that leaves reset high stays high until the tile's first
+  READ, RDV, RDY, UADD or MAXC. The strip copies a tile's gather data in
+  every cycle with the valid high, and the data does not change before
+  that operation, so the copy holds the same value either way.
+* An inverted bit 2 of the incoming ring tag gives a column the wrong tag
+  at every TURN that moves it and the right one at the next. There are
+  6 (L' - 1) TURNs in a subband, an even number, so every tag is right
+  again after the sweeps. During the sweeps a tag only travels with the
+  ring rows.
+* A ring input clock gate whose enable ignores the reset pin is open in
+  every cycle out of reset. The ring input register then loads data that
+  nothing reads, which costs power only.
+
+The tile bench ``epc_tile_tb`` (``tb/epc_tile_tb.sv``) catches the first
+two, because there the tile's pins are the ports of the design. It drives t1
+alone at L' = 4 as a tail, with its partner and ring outputs looped back to
+its inputs and the ring tag of b0 (2) on ``ring_in_tag``. It resets the
+tile, waits 20 cycles, sends CONFIG and a READ, and then runs two Jacobi
+steps with c = 1 and s = 0 and a TURN between them. No output may be valid
+from the third cycle of reset until an operation asks for it, the READ must
+answer exactly 2 cycles later, and every ring row must carry tag 1 before
+the TURN and tag 2 after it. The run takes about 120 cycles and ends with
+``BENCH PASS``. The third survivor can only be seen in the tile's clock
+gate cells, which sign-off allows no bench to observe.
+
+The other two survivors cannot be seen from anything that the
+specification defines. One moves the saturation threshold of the t20
+recoder for positive t from 2^29 - 2^9 to 2^29 - 2^18 - 2^9. But t sums 16
+products of Q1.15 entries, each below 2^24 in magnitude once rounded, so
+t stays below 2^28 in magnitude and neither threshold is reached. The
+other treats the fill before antenna 0 as an ordinary GRAM operation. The
+fill carries zero in its lower half, because unused fields are zero, so
+the product that it adds to G is zero and no value changes.
+
 The design runs at about 4,000 to 5,000 cycles a second in sign-off's
 Verilator build, busy or idle, so the twelve runs take about 30 s of
 simulation (the figure ``rtl_simulation_s``) against the 40 s that
