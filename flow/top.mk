@@ -1,6 +1,6 @@
 # Top clock tree, routing and final layout
 
-.PHONY: top-cts top-grt top-route top-final top-constraints
+.PHONY: top-cts top-grt top-route top-final top-eco top-constraints
 
 TOP_LOGS = $(TOP_DIR)/logs/asap7/epc_top/base
 TOP_SLOW_LIBERTY = $(call corner_libs,SS) $(TOP_MACRO_LIBS) $(TILE_DIR)/epc_tile_slow.lib
@@ -76,6 +76,49 @@ $(TOP_DIR)/final.def: $(TOP_DIR)/final.odb
 		$(OPENROAD) -no_init -exit flow/scripts/picture.tcl > $(TOP_DIR)/picture_final.log 2>&1 \
 		|| { tail -20 $(TOP_DIR)/picture_final.log; exit 1; }
 	@echo "picture: $(TOP_DIR)/final.png"
+
+# ECO on the routed top. Cells on the worst setup paths move to a faster
+# threshold voltage of the same footprint, so no wire changes and the
+# final layout's parasitics stay valid for the swap. The slow corner
+# chooses the swaps and the fast one checks hold, each in its own session.
+# The flow's final report and GDS merge then run on the result as a
+# variant of their own, and the parasitics are extracted again.
+TOP_ECO_RESULTS = $(TOP_DIR)/results/asap7/epc_top/eco
+TOP_ECO_SETUP_MARGIN = 20
+TOP_ECO_HOLD_MARGIN = 0
+TOP_ECO_INPUTS = flow/scripts/top_eco.tcl flow/scripts/export_def.tcl flow/scripts/export_netlist.tcl \
+	flow/scripts/top_spef.tcl flow/scripts/top_report.tcl
+top-eco: $(TOP_DIR)/eco.def
+$(TOP_DIR)/stamps/eco: FORCE
+	$(call stamp,$(TOP_ECO_INPUTS),$(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(MAKEOVERRIDES))
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/stamps/eco $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TILE_DIR)/final.gds
+	@echo "eco: epc_top"
+	@mkdir -p $(TOP_ECO_RESULTS)
+	@for corner in slow fast; do \
+		LIBERTY="$$(case $$corner in slow) echo '$(TOP_SLOW_LIBERTY)';; fast) echo '$(TOP_FAST_LIBERTY)';; esac)" \
+		DATABASE=$(TOP_DIR)/final.odb SPEF=$(TOP_DIR)/final_$$corner.spef SDC=flow/constraints/epc_top.sdc \
+		CORNER=$$corner SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+		SWAPS=$(TOP_DIR)/eco_swaps.txt OUTPUT=$$(test $$corner = fast && echo $(TOP_ECO_RESULTS)/6_1_fill.odb) \
+		$(PNR) flow/scripts/top_eco.tcl > $(TOP_DIR)/eco_swap_$$corner.log 2>&1 \
+		|| { tail -20 $(TOP_DIR)/eco_swap_$$corner.log; exit 1; }; \
+		grep "^eco:" $(TOP_DIR)/eco_swap_$$corner.log; \
+	done
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(TOP_ECO_RESULTS)/6_final.odb $@
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_DIR)/eco.gds
+
+# DEF, netlist and parasitics of the ECO. The platform has one set of
+# extraction rules, so the typical corner's parasitics are the slow ones.
+$(TOP_DIR)/eco.def: $(TOP_DIR)/eco.odb
+	DATABASE=$< DEF=$@ $(PNR) flow/scripts/export_def.tcl > $(TOP_DIR)/export_eco.log 2>&1
+	DATABASE=$< NETLIST=$(TOP_DIR)/eco.v $(PNR) flow/scripts/export_netlist.tcl > $(TOP_DIR)/export_eco_netlist.log 2>&1 \
+		|| { tail -20 $(TOP_DIR)/export_eco_netlist.log; exit 1; }
+	SLOW_LIBERTY='$(TOP_SLOW_LIBERTY)' FAST_LIBERTY='$(TOP_FAST_LIBERTY)' DATABASE=$< PLATFORM_DIR=$(ASAP7_PLATFORM) \
+		SDC=flow/constraints/epc_top.sdc OUTPUT=$(TOP_DIR)/eco $(PNR) flow/scripts/top_spef.tcl \
+		> $(TOP_DIR)/eco_spef.log 2>&1 || { tail -20 $(TOP_DIR)/eco_spef.log; exit 1; }
+	cp $(TOP_DIR)/eco_slow.spef $(TOP_DIR)/eco_typical.spef
+	$(call top_report,$<,eco,extraction)
 
 # constraints of both modes, macros and supplies of the placed top
 TOP_MODES = func=flow/constraints/epc_top.sdc shift=flow/constraints/epc_top_shift.sdc
