@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The top is a block of about 870 x 306 um. Two rows of eight tiles face a
+The top is a block of about 871 x 306 um. Two rows of eight tiles face a
 strip of top logic and SRAMs that runs along its middle. The top row,
 ``t0`` to ``t7`` from west to east, stands in orientation R0 with its pin
 edge to the south. The bottom row, ``b0`` to ``b7``, is turned by R180, so
@@ -45,16 +45,14 @@ their timing and clock figures at the slow and the fast corner
 
 The scripts find the tiles and SRAMs by their masters and instance names,
 and read every size from the abstracts. The figures in this guide come
-from the abstract of the placed tile, 104.274 x 86.940 um, which
-``make tile-views`` writes. The routed tile will keep that outline, so the
-positions below hold, but timing through the tiles is an estimate until
-the views come from the routed tile.
+from the abstract of the routed tile of run ``tile-route-2``, 104.652 x
+87.210 um, which ``make tile-views`` writes.
 
 Outline
 -------
 
 The width is set by the tile rows. A channel must be at least 4 um wide.
-It is widened to 4.590 um, so that the tile pitch of 108.864 um is a
+It is widened to 4.212 um, so that the tile pitch of 108.864 um is a
 whole number of sites (0.054 um) and of M3, M5 and M7 track pitches,
 whose common period is 1.728 um. Every tile then stands on the rows' site
 grid and meets the routing tracks and the top's supply straps in the same
@@ -78,11 +76,11 @@ shift within 200 sites or rows does.
 Width                                                    um
 =======================================================  ==========
 first tile offset                                        1.188
-eight tiles                                              834.192
-seven channels of 4.590 um                               32.130
+eight tiles                                              837.216
+seven channels of 4.212 um                               29.484
 spare period                                             1.728
-core, rounded up to whole sites                          869.238
-die, with two margins of 0.54 um                         870.318
+core, rounded up to whole sites                          869.616
+die, with two margins of 0.54 um                         870.696
 =======================================================  ==========
 
 The height is set by the tile rows and the strip. Eight rows (2.16 um)
@@ -95,10 +93,10 @@ Height                                                   um
 =======================================================  ==========
 two edge bands of eight rows                             4.32
 two row halos between the edge bands and the tiles       2.16
-two tile rows                                            173.88
+two tile rows                                            174.42
 strip of an 84 um bank and two bands of 20 um            124.00
-core, rounded up to whole rows                           304.56
-die, with two margins of 0.54 um                         305.64
+core, rounded up to whole rows                           305.10
+die, with two margins of 0.54 um                         306.18
 =======================================================  ==========
 
 The tile rows run to within 2.3 um of the west and east edges. The link
@@ -203,24 +201,24 @@ die's corner:
 =========================================  ===================  ======  =========  =========
 Instance                                   Master               Orient  x          y
 =========================================  ===================  ======  =========  =========
-``u_tile_t0`` to ``u_tile_t7``             ``epc_tile``         R0      1.728      214.920
+``u_tile_t0`` to ``u_tile_t7``             ``epc_tile``         R0      1.728      215.190
                                                                         +108.864k
-``u_tile_b0`` to ``u_tile_b7``             ``epc_tile``         R180    1.782      3.780
+``u_tile_b0`` to ``u_tile_b7``             ``epc_tile``         R180    1.836      3.780
                                                                         +108.864k
 ``u_gram_staging.u_sram_low.u_ram``        ``fakeram_256x64``   MY      20.540     112.320
 ``u_gram_staging.u_sram_high.u_ram``       ``fakeram_256x64``   MY      20.540     155.520
-``u_chan_buffer.g_bank[0].u_sram.u_ram``   ``fakeram_256x128``  MY      253.766    112.320
-``u_chan_buffer.g_bank[1].u_sram.u_ram``   ``fakeram_256x128``  MY      278.444    112.320
-``u_chan_buffer.g_bank[2].u_sram.u_ram``   ``fakeram_256x128``  R0      575.208    112.320
-``u_chan_buffer.g_bank[3].u_sram.u_ram``   ``fakeram_256x128``  R0      599.886    112.320
-``u_chan_buffer.g_bank[4].u_sram.u_ram``   ``fakeram_256x128``  R0      624.618    112.320
-``u_eigen_staging.u_sram_low.u_ram``       ``fakeram7_256x32``  R0      841.428    112.320
-``u_eigen_staging.u_sram_high.u_ram``      ``fakeram7_256x32``  R0      841.428    155.520
+``u_chan_buffer.g_bank[0].u_sram.u_ram``   ``fakeram_256x128``  MY      253.928    112.320
+``u_chan_buffer.g_bank[1].u_sram.u_ram``   ``fakeram_256x128``  MY      278.660    112.320
+``u_chan_buffer.g_bank[2].u_sram.u_ram``   ``fakeram_256x128``  R0      575.370    112.320
+``u_chan_buffer.g_bank[3].u_sram.u_ram``   ``fakeram_256x128``  R0      600.102    112.320
+``u_chan_buffer.g_bank[4].u_sram.u_ram``   ``fakeram_256x128``  R0      624.834    112.320
+``u_eigen_staging.u_sram_low.u_ram``       ``fakeram7_256x32``  R0      841.806    112.320
+``u_eigen_staging.u_sram_high.u_ram``      ``fakeram7_256x32``  R0      841.806    155.520
 =========================================  ===================  ======  =========  =========
 
 A tile's x grows by the tile pitch of 108.864 um with its column k. The
-strip runs from y = 90.72 um to 214.92 um, and the die's centre line is at
-x = 435.159 um. The upper SRAM of each staging column stands 1.2 um above
+strip runs from y = 90.99 um to 215.19 um, and the die's centre line is at
+x = 435.348 um. The upper SRAM of each staging column stands 1.2 um above
 the lower one, where the pins of both meet the M4 tracks. The floorplan step writes the same table to
 ``macro_placement.txt`` among its reports.
 
@@ -330,13 +328,19 @@ to the extraction rules' values:
 does so in ``flow/scripts/layer_rc.tcl``.
 
 The bumps are taken as a staggered array. VDD bumps stand at
-(435.159 + 50 i, 152.820 + 50 j) um and VSS bumps at
-(460.159 + 50 i, 177.820 + 50 j) um, so that each lies on an M9 strap of its
-own net. Within the die that gives 85 VDD and 102 VSS bumps. Sign-off feeds
-the grid over its M9 pins unless it is given these bumps as sources, and
-only the bumps show the drop that the package gives. The ``[power]``
-table of ``signoff/epc_top.toml`` lists them, each as five points 4 um
-apart along its strap, the 16 um that its pad covers.
+(435.348 + 50 i, 153.090 + 50 j) um and VSS bumps at
+(460.348 + 50 i, 178.090 + 50 j) um, the die's centre and half a bump
+pitch from it, so that each lies on an M9 strap of its own net. The M9
+pattern starts with a VSS strap at x = 10.348 um, west of the first VDD
+strap. Without that strap the two Gram staging SRAMs at the west end drew
+their ground current from the VSS column 60 um in, and the drop on VSS
+reached 2.47% there in run ``top-route-1``. Within the die that gives 85
+VDD and 108 VSS bumps whose 16 um pads lie inside it. Sign-off feeds the
+grid over its M9 pins unless it is given these bumps as sources, and only
+the bumps show the drop that the package gives. The ``[power]`` table of
+``signoff/epc_top.toml`` lists them, each as five points 4 um apart along
+its strap, the 16 um that its pad covers. ``tclsh scripts/bump_sources.tcl
+build/epc_top/final.def`` writes that table for the die of the DEF.
 
 IR drop
 -------

@@ -83,14 +83,17 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.192 -pitch $m7_pitch 
 
 # Run M9 under the bump columns, VDD through the die's middle and VSS
 # half a bump pitch away, and M8 across with the nets alternating every
-# eighth of the bump pitch.
+# eighth of the bump pitch. The M9 pattern starts with a VSS strap, so
+# that the VSS column west of the first VDD column gets its strap too:
+# without it the west end of the strip, with its two staging SRAMs, drew
+# its ground current from 60 um away and dropped 2.5%.
 set bump_pitch 50.0
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $micron - $core_x}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $micron - $core_y}]
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$bump_pitch / 8 - 1.6}] \
     -pitch [expr {$bump_pitch / 4}] -offset [expr {fmod($centre_y, $bump_pitch / 4)}]
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] \
-    -pitch $bump_pitch -offset [expr {fmod($centre_x, $bump_pitch)}]
+    -pitch $bump_pitch -offset [expr {fmod($centre_x - $bump_pitch / 2, $bump_pitch)}] -starts_with GROUND
 
 puts [format "straps: M5 at %.3f um, M6 at %.3f um, M7 at %.3f um, M8 and M9 from bumps %.0f um apart" \
     $m5_pitch $m6_pitch $m7_pitch $bump_pitch]
