@@ -396,8 +396,9 @@ and ``top-place-2``). The CORDIC unit carries four passes through one
 pipeline and two exact 20 x 20 products, and the divider holds its 40-bit
 operand through 16 pipeline stages, which the first estimates left out.
 The pipeline registers across the die added about 3,500 flops to the
-top. The sizes stand as measured; the planned size of a tile is now
-29,700 cells and of the top's own logic 46,000.
+top, and the strip pipelining of commit 71e07fa about 3,700 more. The
+sizes stand as measured; the planned size of a tile is now 30,100 cells
+and of the top's own logic 53,000 (the frozen RTL, below).
 
 =======================  ============================================  ========  ========
 Unit                     Content                                       Planned   Measured
@@ -419,9 +420,9 @@ sequencer                job phases, operation issue, gather lanes,    1,500    
                          coefficient store
 registers                AHB-Lite slave on ``hclk``, handshake to      1,500     1,000
                          ``clk``
-top, whole level                                                       17,400    45,962
-tile, whole level                                                      23,000    29,743
-all levels                                                             386,000   521,850
+top, whole level                                                       17,400    52,968
+tile, whole level                                                      23,000    30,137
+all levels                                                             386,000   535,160
 =======================  ============================================  ========  ========
 
 SRAMs, clock gates and synchronizers sit behind wrappers
@@ -456,7 +457,10 @@ their slots, records the abort, and drops its own ready on the opposite
 link for 16 cycles so that the abort travels along the chain. A Gram
 message whose L differs from the node's is dropped with its credits
 returned, a sticky error is set, and an abort message for its subband is
-sent both ways.
+sent both ways. A Gram message for a subband that the node neither holds
+nor takes next is treated the same way. A core reset restarts the node's
+subband count at 0, so the host aligns a reset node to its neighbours by
+writing NEXT_SUBBAND while the reset is asserted (``doc/interface.rst``).
 
 Throughput
 ----------
@@ -502,3 +506,23 @@ the tail's rate with no stalls, the forward pass (from the first Gram
 operation of the subband in the tiles to the last ``dn_tx`` beat) plus the
 return pass (from the first eigenvector beat accepted to the last precoder
 beat sent).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f75a442. An RTL change after it needs a
+reason from a report, a review or a failing test, written in its commit
+message. The testbench, the tile's own bench and the layout scripts may
+still change.
+
+The tile at 58% utilization sets the die. Synthesis of the frozen tile
+gives 4,558.7 um2 of cells, and the floorplan counts the scan flops that
+replace its plain flops (4,966.8 um2 in all), so the core is
+4,966.8 / 0.57 = 8,716.9 um2, 102.492 x 85.050 um at the aspect ratio of
+0.83 on whole rows and sites. With its margin of 1.08 um on each side the
+tile is 104.652 x 87.210 um. The top places eight tiles a row at a pitch
+of 108.864 um, the nearest multiple of the 1.728 um common period of
+sites and tracks that leaves a channel of at least 4 um (4.212 um), and
+the strip of an 84 um bank and two 20 um bands lies between the rows.
+``doc/floorplan.rst`` adds up both dimensions. The die is 870.696 x
+306.180 um, 0.2666 mm2, an outline of 2.84:1.

@@ -4,8 +4,9 @@ Runs
 Every run that decided something has a record in this folder. The table
 gives the stage reached and the main figures; timing is at the slow corner
 (SS, 0.63 V, 100 C) with 5% derates and the specification's uncertainty,
-on ideal clocks before the clock tree. A dash is a figure that the stage
-does not give.
+on ideal clocks before the clock tree and on propagated clocks with
+extracted wires after routing. Hold is the worst over the corners. A dash
+is a figure that the stage does not give.
 
 .. list-table::
    :header-rows: 1
@@ -110,3 +111,83 @@ does not give.
      - -
      - -
      - -
+   * - `bench-3 <bench-3.rst>`_
+     - epc_top
+     - 71e07fa
+     - RTL bench after the strip pipelining
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `bench-4 <bench-3.rst>`_
+     - epc_top
+     - 91b0857
+     - RTL bench, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `tile-route-1 <tile-route-1.rst>`_
+     - epc_tile
+     - e69ae7f
+     - GDS, whole sign-off
+     - -90.1
+     - -1,571
+     - +1.4
+     - 5 edges
+     - 0
+     - 64.0% of 8,717 core
+   * - `tile-route-2 <tile-route-1.rst>`_
+     - epc_tile
+     - 6da3929
+     - GDS, whole sign-off
+     - +9.3
+     - 0
+     - +10.5
+     - -
+     - 0
+     - 5,451 cells, 63.0% of 8,717 core
+   * - `ci-3 <ci-1.rst>`_
+     - both
+     - 3b2983d
+     - CI with coverage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `top-route-1 <top-route-1.rst>`_
+     - epc_top
+     - 2c3aeae
+     - GDS (run B)
+     - -47.2
+     - -705.9
+     - +3.0
+     - 0 over tracks
+     - 0
+     - 169,329 cells and macros
+   * - `top-signoff-1 <top-signoff-1.rst>`_
+     - epc_top
+     - 2c3aeae
+     - whole sign-off, stopped in DRC
+     - -37.4
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `top-eco-1 <top-eco-1.rst>`_
+     - epc_top
+     - a77527f
+     - Vt-swap ECO on run B
+     - +1.3
+     - 0
+     - +3.0
+     - -
+     - 0
+     - 179 cells swapped

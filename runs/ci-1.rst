@@ -31,3 +31,15 @@ After the dont-use fix, ``bash .ci/run`` on a fresh clone of commit
    ci: tile-equivalence passed in 18 s
    ci: bench-top passed in 727 s
    16 passed, 0 failed
+
+ci-3
+----
+
+With the coverage check of the top's bench in the checks lane, ``bash
+.ci/run`` on a fresh clone of commit 3b2983d passed all seventeen steps
+in 756 s::
+
+   ci: coverage-top passed in 110 s
+   ci: bench-top passed in 750 s
+   ci: 756 s in total
+   17 passed, 0 failed
