@@ -186,3 +186,23 @@ rounding saturation test, a ring tag bit, the reset value of
 ``gather_valid``, the Gram fill condition and the reset term of the ring
 input clock gate's enable. They need better tests in the bench. The
 figures went to ``runs/signoff.csv``.
+
+tile-signoff-2: SIGNOFF PASS
+----------------------------
+
+The tile bench of the tile alone (commit b6cc927) catches two of the five
+mutants that survived the top's bench. The whole sign-off, run again on
+the layout of tile-route-2 with ``signoff run signoff/epc_tile.toml
+--record``, ended in::
+
+   PASS  mutants      2 of 2 items passed
+           note: all: 83.3% by the design's own bench alone, which is what binds at a release
+   SIGNOFF PASS epc_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt,
+   levels, goals, faults, record
+
+Mutants: 27 of 30 (90%) over all modules and 17 of 20 (85%) in control
+logic, with lines and branches covered at 99.7% and 99.0%. Sign-off counts
+the extra bench for the mutant check but not at a release, where the
+tile's own bench alone gives 83.3% against 85%. The layout figures are
+those of tile-route-2. ``runs/reports/epc_tile_signoff.txt`` keeps the
+verdict lines.
