@@ -162,3 +162,18 @@ include flow/levels.mk
 include flow/checks_sim.mk
 include flow/checks_sta.mk
 include flow/checks_power.mk
+
+# Every level from synthesis to GDS, the ECO included, then the sign-off
+# of each level and the project's own checks on the final layouts. A
+# failing step does not stop the others; the target fails if any did.
+FINAL_CHECKS = tile-scan top-scan top-xcheck top-xcheck-netlist flat-timing clock-check share-check power
+.PHONY: signoff
+signoff:
+	$(MAKE) tile top-eco
+	@status=0; \
+		signoff run signoff/epc_tile.toml --out build/signoff/epc_tile || status=1; \
+		signoff run signoff/epc_top.toml --out build/signoff/epc_top || status=1; \
+		$(MAKE) -k $(FINAL_CHECKS) SCAN_TILE_NETLIST=$(TILE_DIR)/final.v SCAN_TOP_DATABASE=$(TOP_DIR)/eco.odb \
+			|| status=1; \
+		exit $$status
+

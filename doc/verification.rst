@@ -637,6 +637,12 @@ that were crossed::
    scan shift: FAIL scan chain 11: 28 of 55 bits wrong, the first at cycle 459 (1 where 0 was expected)
    scan shift of epc_tile: FAIL (2 errors)
 
+On the final netlists (the tile of tile-route-2 and the top of
+top-route-2 after its ECO), ``make tile-scan top-scan`` passed: the tile's
+12 chains of at most 464 flops, and the top's 224 chains with 106,117
+flops in all, the longest of 544, each shifted and checked bit by bit.
+``make top-xcheck-netlist`` on the same netlists passed too.
+
 Four-state reset check
 ----------------------
 
@@ -882,6 +888,31 @@ clocked about 250 ps before that reference. Across tile edges, hold fails
 from the broadcast registers of the strip into the tiles, because the
 tile registers capture about 270 ps after the strip launches.
 
+On the routed levels (tile-route-2 and top-route-2 with its ECO, 16 tiles
+and the top, 666,782 cells), the flat checks gave:
+
+======================  ============================================  ======
+Check                   Result                                        Verdict
+======================  ============================================  ======
+flat, slow, func        setup +20.3 ps, hold +5.7 ps                  PASS
+flat, slow, shift       setup +7,109.8 ps, hold +5.7 ps               PASS
+flat, fast, func        setup +281.9 ps, hold -20.6 ps from           FAIL
+                        ``dn_peer_ready``, -9.8 ps on ``dn_rx_data``
+flat, fast, shift       hold -20.6 ps, the same paths                 FAIL
+insertion delay         596.9 ps nominal, 637.2 ps late at the        FAIL
+                        slowest register, at most 595 ps
+skew                    109.1 ps with the SRAM clock pins (59.9 ps    FAIL
+                        over the registers), at most 100 ps
+port registers          28.5 ps from their mean, at most 50 ps        PASS
+SLVT share              tile 10.7%, top 6.4%, all levels 10.1%        PASS
+clock-gated flops       tile 99.9%, top 96.7%, all levels 99.4%       PASS
+======================  ============================================  ======
+
+The fast-corner hold misses lie at the down link's input port registers,
+where the flat run counts the inputs from the mean arrival over both
+levels. The top's own sign-off, which counts them from the top's own
+registers, reads hold at those registers within 4 ps of zero.
+
 Power at three loads
 --------------------
 
@@ -1069,3 +1100,17 @@ one tile result in place of 16 at each load, and ended in ``POWER FAIL``.
 A later run of the same netlists failed on its window run, because the
 bench in the checkout now reads the ``NEXT_SUBBAND`` register, which the
 placed netlists predate. Its power figures were unchanged.
+
+On the routed levels (tile-route-2 and top-route-2 with its ECO, with
+extracted parasitics at the typical corner), ``make power`` gave:
+
+========  ===========  =========  ==========  ===============
+Load      Tiles (mW)   Top (mW)   Total (mW)  Share of full
+========  ===========  =========  ==========  ===============
+full      122.42       10.07      132.50      100%
+partial   5.14         5.13       10.26       7.74%, PASS
+idle      1.86         4.42       6.28        4.74%, PASS
+========  ===========  =========  ==========  ===============
+
+Every net of both levels was annotated, and the SRAMs' own 25.0 to 25.6 mW
+is apart from these figures.

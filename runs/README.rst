@@ -191,3 +191,24 @@ is a figure that the stage does not give.
      - -
      - 0
      - 179 cells swapped
+   * - `tile-signoff-2 <tile-route-1.rst>`_
+     - epc_tile
+     - b6cc927
+     - whole sign-off: SIGNOFF PASS
+     - +9.3
+     - 0
+     - +10.5
+     - -
+     - 0
+     - 5,451 cells
+   * - `top-route-2 <top-route-2.rst>`_
+     - epc_top
+     - 05a854b
+     - GDS, ECO, sign-off but DRC
+     - +20.3
+     - 0
+     - -3.9
+     - 0 over tracks
+     - 0
+     - 52,968 cells synthesized
+
