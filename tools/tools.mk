@@ -12,7 +12,11 @@ LINT = gatesyn lint --rules chip --no-async --rising-only --no-three-state \
 PNR_THREADS := 8
 PNR := laypnr -threads $(PNR_THREADS) -exit
 OPENROAD_EXE := /usr/local/bin/laypnr
-ORFS_TOOL_VARS := OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(PNR_THREADS) PNR_TOOL=laypnr
+# The router's tree builder spends skew on timing unless its own option
+# bounds it. The bound, 40 ps for the tile, reaches the flow's CTS_ARGS
+# as CTS_TOOL_ARGS.
+CTS_TOOL_ARGS := -max_skew 40
+ORFS_TOOL_VARS := OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(PNR_THREADS) PNR_TOOL=laypnr CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)'
 
 # simulation: $(call SIM,top,file list,plusargs)
 SIM_THREADS := 4
