@@ -51,11 +51,12 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/scripts/place_repair.tcl
 # Clock tree. One tree runs from clk through the root clock gate to every
 # register and inner gate, in buffers of the first Vt. Its skew is bounded
 # at 40 ps, a share of the top's 100 ps, because the tree builder would
-# otherwise spend skew on setup. Timing is repaired after the tree by
+# otherwise spend skew on setup; the bound is the tool's own option, so
+# it comes from tools/ as CTS_TOOL_ARGS. Timing is repaired after the tree by
 # cts_repair.tcl, which reads the constraints again so that the port
 # budgets count from the built tree's mean arrival.
 export PRE_CTS_TCL = $(PROJECT_FLOW)/scripts/cts_wires.tcl
-export CTS_ARGS = -repair_clock_nets -max_skew 40 \
+export CTS_ARGS = -repair_clock_nets $(CTS_TOOL_ARGS) \
 	-buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_FLOW)/scripts/cts_repair.tcl
