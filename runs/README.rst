@@ -204,11 +204,21 @@ is a figure that the stage does not give.
    * - `top-route-2 <top-route-2.rst>`_
      - epc_top
      - 05a854b
-     - GDS, ECO, sign-off but DRC
-     - +20.3
+     - GDS, ECO, sign-off but DRC: 26 passed, slack and electrical fail
+     - +30.6
      - 0
      - -3.9
      - 0 over tracks
      - 0
      - 52,968 cells synthesized
+   * - `ci-4 <ci-1.rst>`_
+     - both
+     - 9058d3d
+     - CI on the landing's code
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 

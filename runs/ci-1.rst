@@ -43,3 +43,14 @@ in 756 s::
    ci: bench-top passed in 750 s
    ci: 756 s in total
    17 passed, 0 failed
+
+ci-4
+----
+
+On a fresh clone of commit 9058d3d, the code of the landing, ``bash
+.ci/run`` passed all seventeen steps in 742 s (the top's bench with its
+mutants, 738 s, sets the length)::
+
+   ci: bench-top passed in 738 s
+   ci: 742 s in total
+   17 passed, 0 failed

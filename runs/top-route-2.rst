@@ -41,28 +41,32 @@ mode and times it in the shift mode.
 Sign-off, every group but DRC
 -----------------------------
 
-``signoff run signoff/epc_top.toml -D top_dir=build/epc_top_r3 --only``
-with every group but ``drc`` gave, at the time of this record::
+``signoff run signoff/epc_top.toml -D top_dir=build/epc_top_r3 --record
+--only`` with every group but ``drc`` took 73 minutes and ended in::
 
    PASS  lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl
-   PASS  structure, crossings, placement, macros, grid, power, ir, lvs
-   PASS  corners, parasitics
+   PASS  structure, crossings, placement, macros, grid, power, ir, lvs, routing
+   PASS  corners, parasitics, exceptions, clocks, constrained, sdc, levels, goals
    FAIL  slack        fail hold/func/FF: -0.003893 ns, dn_peer_ready to
                       u_dn_port.peer_ready_q$_SDFF_PP0_/D; 1 of 41166 endpoints miss
                       (the same in the shift mode)
    FAIL  electrical   fail slew/func/SS: 3 pins over; worst
                       g_gather[2].u_relay.g_tile[3].u_gate.u_icg/ENA 0.3742 ns (at most 0.32),
                       rebuffer10730/A 0.3481 ns
+   SIGNOFF FAIL epc_top (not signed off): 26 passed; failed: slack, electrical;
+   not applicable: antenna, record; not run: frozen, drc, rebuilt, faults
+
+The levels check passed, because the tile's whole run on the same GDS and
+RTL (tile-signoff-2) passed. Sign-off's clock figures for the top's own
+registers: latency 567 ps, skew 57 ps, port registers 30 ps from their
+mean, clock slew 35.6 ps. Power on the top's workload, the sixteen tiles
+included, is 198.0 mW.
 
 Setup passes in both modes at every corner. The static drop is 12.0 mV
 (1.71%) on VDD and 9.3 mV (1.33%) on VSS, both at the east staging SRAMs,
 against the top's 2%; with the tile's 0.15% the two levels stay under the
 specification's 3%. The VSS strap at the west end took the drop there
-from 2.47% to below the east end's. The checks that rest on the timing
-audit (clocks, sdc, constrained, exceptions) and routing, levels and
-record had not reported when this record was written; the audit of the
-functional and shift modes took over 50 minutes in earlier runs.
-``runs/reports/epc_top_signoff.txt`` keeps the verdict lines.
+from 2.47% to below the east end's. ``runs/reports/epc_top_signoff.txt`` keeps the verdict lines.
 
 Both misses are small and local. The hold path from ``dn_peer_ready`` to
 its port register wants a few ps of delay, and the two slow transitions
