@@ -169,11 +169,11 @@ include flow/checks_power.mk
 FINAL_CHECKS = tile-scan top-scan top-xcheck top-xcheck-netlist flat-timing clock-check share-check power
 .PHONY: signoff
 signoff:
-	$(MAKE) tile top-eco
+	$(MAKE) tile top-eco-route
 	@status=0; \
 		signoff run signoff/epc_tile.toml --out build/signoff/epc_tile || status=1; \
 		signoff run signoff/epc_top.toml --out build/signoff/epc_top || status=1; \
-		$(MAKE) -k $(FINAL_CHECKS) SCAN_TILE_NETLIST=$(TILE_DIR)/final.v SCAN_TOP_DATABASE=$(TOP_DIR)/eco.odb \
+		$(MAKE) -k $(FINAL_CHECKS) SCAN_TILE_NETLIST=$(TILE_DIR)/final.v SCAN_TOP_DATABASE=$(TOP_DIR)/$(TOP_FINAL).odb \
 			|| status=1; \
 		exit $$status
 

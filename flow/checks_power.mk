@@ -9,9 +9,9 @@ POWER_RUNS = idle partial workload
 # tile's typical timing view for the top. The level recipes check that
 # they exist, so that none of them is rebuilt from here.
 POWER_TILE_NETLIST ?= $(TILE_DIR)/final.v
-POWER_TOP_NETLIST ?= $(TOP_DIR)/eco.v
+POWER_TOP_NETLIST ?= $(TOP_DIR)/$(TOP_FINAL).v
 POWER_TILE_SPEF ?= $(TILE_DIR)/epc_tile_typical.spef
-POWER_TOP_SPEF ?= $(TOP_DIR)/eco_typical.spef
+POWER_TOP_SPEF ?= $(TOP_DIR)/$(TOP_FINAL)_typical.spef
 POWER_TILE_LIBERTY ?= $(TILE_DIR)/epc_tile_typical.lib
 
 # POWER_STAGE=placed takes copies of the placed databases instead, with

@@ -6,11 +6,11 @@ STA_DIR = build/stachecks
 
 # final netlists, parasitics and databases of both levels
 FINAL_TILE_NETLIST ?= $(TILE_DIR)/final.v
-FINAL_TOP_NETLIST ?= $(TOP_DIR)/eco.v
+FINAL_TOP_NETLIST ?= $(TOP_DIR)/$(TOP_FINAL).v
 FINAL_TILE_DB ?= $(TILE_DIR)/final.odb
-FINAL_TOP_DB ?= $(TOP_DIR)/eco.odb
+FINAL_TOP_DB ?= $(TOP_DIR)/$(TOP_FINAL).odb
 final_tile_spef = $(TILE_DIR)/epc_tile_$(1).spef
-final_top_spef = $(TOP_DIR)/eco_$(1).spef
+final_top_spef = $(TOP_DIR)/$(TOP_FINAL)_$(1).spef
 
 # Set to 0 for levels without a clock tree, which are then timed with
 # ideal clocks.

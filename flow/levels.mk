@@ -33,6 +33,9 @@ TOP_RESULTS = $(TOP_DIR)/results/asap7/epc_top/base
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(TOP_DIR) FLOW_HOME=$(FLOW_HOME) $(ORFS_TOOL_VARS) DONT_USE_CELLS='$(DONT_USE)'
 TOP_LEFS = $(SRAM_LEFS) $(CURDIR)/$(TILE_DIR)/epc_tile.lef
+# the top's last stage, whose layout, netlist and parasitics are judged:
+# the second ECO round, with routing (flow/top.mk)
+TOP_FINAL = eco_route
 
 TOP_FLOORPLAN_INPUTS = $(TOP_DIR)/stamps/synth $(TILE_VIEW_FILES) $(TOP_CONFIG) flow/epc_top/layout.mk \
 	flow/constraints/epc_top.sdc flow/scripts/dont_use.tcl flow/scripts/top_floorplan.tcl flow/scripts/scan_swap.tcl \

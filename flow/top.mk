@@ -1,6 +1,6 @@
 # Top clock tree, routing and final layout
 
-.PHONY: top-cts top-grt top-route top-final top-eco top-constraints
+.PHONY: top-cts top-grt top-route top-final top-eco top-eco-route top-constraints
 
 TOP_LOGS = $(TOP_DIR)/logs/asap7/epc_top/base
 TOP_SLOW_LIBERTY = $(call corner_libs,SS) $(TOP_MACRO_LIBS) $(TILE_DIR)/epc_tile_slow.lib
@@ -119,6 +119,63 @@ $(TOP_DIR)/eco.def: $(TOP_DIR)/eco.odb
 		> $(TOP_DIR)/eco_spef.log 2>&1 || { tail -20 $(TOP_DIR)/eco_spef.log; exit 1; }
 	cp $(TOP_DIR)/eco_slow.spef $(TOP_DIR)/eco_typical.spef
 	$(call top_report,$<,eco,extraction)
+
+# Second ECO round on the routed top, with the touched nets routed again
+# (top_eco_route.tcl). Clock cells ahead of only the latest sinks move to
+# a faster flavour, and those ahead of only the earliest SRAM clock pins
+# to a slower one, for insertion delay and skew; the slow corner chooses
+# them. Nets over the slew limit, less a margin, get a repeater halfway
+# to their farthest load. The fast corner takes back swaps that make a
+# hold path miss and puts buffers ahead of registers fed from ports whose
+# hold slack stays under the margin. The flow's final report and GDS
+# merge run on the result as a variant of their own.
+TOP_ECO_ROUTE_RESULTS = $(TOP_DIR)/results/asap7/epc_top/eco_route
+TOP_ECO_ROUTE_VARS = LATE_TARGET=580 LATE_FLOOR=572 EARLY_TARGET=520 EARLY_CEILING=540 \
+	SLEW_LIMIT=320 SLEW_MARGIN=30 HOLD_MARGIN=15 HOLD_STEP=10 CLEAR=3 \
+	REPEATER_CELL=BUFx4_ASAP7_75t_R HOLD_CELL=BUFx2_ASAP7_75t_R \
+	MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7
+# decaps and fillers of every flavour, as the rows take them beside each Vt
+TOP_FILL_MASTERS = $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,\
+	$(cell)_ASAP7_75t_$(vt)))
+top-eco-route: $(TOP_DIR)/eco_route.def
+$(TOP_DIR)/stamps/eco_route: FORCE
+	$(call stamp,flow/scripts/top_eco_route.tcl flow/scripts/top_insertion.tcl $(TOP_ECO_INPUTS),$(TOP_ECO_ROUTE_VARS) $(TOP_FILL_MASTERS) $(MAKEOVERRIDES))
+$(TOP_DIR)/eco_route.odb: $(TOP_DIR)/stamps/eco_route $(TOP_DIR)/eco.def
+	@echo "eco with routing: epc_top"
+	@mkdir -p $(TOP_ECO_ROUTE_RESULTS)
+	LIBERTY='$(TOP_SLOW_LIBERTY)' STEP=choose CORNER=slow DATABASE=$(TOP_DIR)/eco.odb SPEF=$(TOP_DIR)/eco_slow.spef \
+		SDC=flow/constraints/epc_top.sdc PLAN=$(TOP_DIR)/eco_route_plan.txt $(TOP_ECO_ROUTE_VARS) \
+		$(PNR) flow/scripts/top_eco_route.tcl > $(TOP_DIR)/eco_route_choose.log 2>&1 \
+		|| { tail -20 $(TOP_DIR)/eco_route_choose.log; exit 1; }
+	LIBERTY='$(TOP_FAST_LIBERTY)' STEP=check CORNER=fast DATABASE=$(TOP_DIR)/eco.odb SPEF=$(TOP_DIR)/eco_fast.spef \
+		SDC=flow/constraints/epc_top.sdc PLAN=$(TOP_DIR)/eco_route_plan.txt $(TOP_ECO_ROUTE_VARS) \
+		$(PNR) flow/scripts/top_eco_route.tcl > $(TOP_DIR)/eco_route_check.log 2>&1 \
+		|| { tail -20 $(TOP_DIR)/eco_route_check.log; exit 1; }
+	@grep -h "^eco: [a-z]* *[a-z]* *setup\|^eco: clk\|kept\|planned" $(TOP_DIR)/eco_route_choose.log $(TOP_DIR)/eco_route_check.log
+	LIBERTY='$(TOP_SLOW_LIBERTY)' STEP=apply CORNER=slow DATABASE=$(TOP_DIR)/eco.odb \
+		SDC=flow/constraints/epc_top.sdc PLAN=$(TOP_DIR)/eco_route_plan.txt $(TOP_ECO_ROUTE_VARS) \
+		PLATFORM_DIR=$(ASAP7_PLATFORM) FILL_MASTERS='$(TOP_FILL_MASTERS)' DRC_REPORT=$(TOP_DIR)/eco_route_drc.rpt \
+		OUTPUT=$(TOP_ECO_ROUTE_RESULTS)/6_1_fill.odb \
+		$(PNR) flow/scripts/top_eco_route.tcl > $(TOP_DIR)/eco_route_apply.log 2>&1 \
+		|| { tail -20 $(TOP_DIR)/eco_route_apply.log; exit 1; }
+	@grep -h "^eco:\|violations" $(TOP_DIR)/eco_route_apply.log | tail -8
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_ROUTE_RESULTS)/6_1_fill.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco_route do-6_report do-gds
+	cp $(TOP_ECO_ROUTE_RESULTS)/6_final.odb $@
+	cp $(TOP_ECO_ROUTE_RESULTS)/6_final.gds $(TOP_DIR)/eco_route.gds
+
+$(TOP_DIR)/eco_route.def: $(TOP_DIR)/eco_route.odb
+	DATABASE=$< DEF=$@ $(PNR) flow/scripts/export_def.tcl > $(TOP_DIR)/export_eco_route.log 2>&1
+	DATABASE=$< NETLIST=$(TOP_DIR)/eco_route.v $(PNR) flow/scripts/export_netlist.tcl \
+		> $(TOP_DIR)/export_eco_route_netlist.log 2>&1 || { tail -20 $(TOP_DIR)/export_eco_route_netlist.log; exit 1; }
+	SLOW_LIBERTY='$(TOP_SLOW_LIBERTY)' FAST_LIBERTY='$(TOP_FAST_LIBERTY)' DATABASE=$< PLATFORM_DIR=$(ASAP7_PLATFORM) \
+		SDC=flow/constraints/epc_top.sdc OUTPUT=$(TOP_DIR)/eco_route $(PNR) flow/scripts/top_spef.tcl \
+		> $(TOP_DIR)/eco_route_spef.log 2>&1 || { tail -20 $(TOP_DIR)/eco_route_spef.log; exit 1; }
+	cp $(TOP_DIR)/eco_route_slow.spef $(TOP_DIR)/eco_route_typical.spef
+	$(call top_report,$<,eco_route,extraction)
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) MACRO_LEFS='$(TOP_LEFS)' DEF=$@ IMAGE=$(TOP_DIR)/eco_route.png \
+		$(OPENROAD) -no_init -exit flow/scripts/picture.tcl > $(TOP_DIR)/picture_eco_route.log 2>&1 \
+		|| { tail -20 $(TOP_DIR)/picture_eco_route.log; exit 1; }
 
 # constraints of both modes, macros and supplies of the placed top
 TOP_MODES = func=flow/constraints/epc_top.sdc shift=flow/constraints/epc_top_shift.sdc

@@ -1,0 +1,450 @@
+# Second ECO round on the routed top: clock-path flavours, repeaters on
+# long nets and hold buffers, with the touched nets routed again.
+#
+# STEP=choose  (slow corner) chooses the clock-path swaps and the nets
+#              that break the slew limit, and writes them to PLAN.
+# STEP=check   (fast corner) applies the swaps, takes back those that
+#              make a hold path miss, and adds the inputs whose hold
+#              slack stays under HOLD_MARGIN.
+# STEP=apply   applies PLAN to the database, places the new cells, routes
+#              their nets and fills the rows again; OUTPUT gets the result.
+#
+# Clock paths. The top's registers that the tree reaches last set the
+# insertion delay, and the SRAM clock pins that it reaches first set the
+# skew. A clock buffer or gate whose every sink arrives after LATE_FLOOR
+# moves one flavour faster (RVT to LVT, LVT to SLVT) while a sink arrives
+# after LATE_TARGET; one whose every sink arrives before EARLY_CEILING
+# moves one flavour slower while a sink arrives before EARLY_TARGET. The
+# cells keep their footprint, so no wire changes. Arrivals are those of
+# top_report.tcl: midway between early and late, and a tile's clock pin
+# counts with the insertion delay of its timing view.
+
+foreach library $::env(LIBERTY) {
+    read_liberty $library
+}
+read_db $::env(DATABASE)
+set step $::env(STEP)
+set block [ord::get_db_block]
+if {$step ne "apply"} {
+    read_spef $::env(SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source [file dirname [info script]]/top_insertion.tcl
+
+set tile_insertion 0.0
+foreach library $::env(LIBERTY) {
+    if {[string match *epc_tile_* [file tail $library]]} {
+        set tile_insertion [insertion_delay $library 20]
+    }
+}
+
+proc ps {seconds} {
+    return [expr {$seconds * 1e12}]
+}
+
+proc report_slack {when} {
+    puts [format "eco: %s %-6s setup %6.1f ps worst, %4d endpoints failing, hold %5.1f ps worst, %d endpoints failing" \
+        $::env(CORNER) $when [ps [sta::worst_slack_cmd max]] [sta::endpoint_violation_count max] \
+        [ps [sta::worst_slack_cmd min]] [sta::endpoint_violation_count min]]
+}
+
+# the same cell one flavour faster or slower, or nothing
+proc flavour {name direction} {
+    set order {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_SL}
+    foreach suffix $order {
+        if {[string match *$suffix $name]} {
+            set index [expr {[lsearch $order $suffix] + $direction}]
+            if {$index < 0 || $index >= [llength $order]} {
+                return ""
+            }
+            set other [string range $name 0 end-[string length $suffix]][lindex $order $index]
+            if {[llength [get_lib_cells -quiet */$other]] > 0} {
+                return $other
+            }
+            return ""
+        }
+    }
+    return ""
+}
+
+# clock arrival of every sink of clk: the top's registers and SRAM clock
+# pins, and each tile's clock pin plus the tile's own insertion delay
+proc sinks {} {
+    global block tile_insertion
+    set found {}
+    dict for {corner pins} [::clock_arrival::sinks clk] {
+        dict for {pin time} $pins {
+            dict set found [get_full_name $pin] $time
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "epc_tile"} {
+            set pin [get_pins [$inst getName]/clk]
+            dict set found [get_full_name $pin] [expr {([get_property $pin arrival_min_rise] \
+                + [get_property $pin arrival_max_rise]) / 2 + $tile_insertion}]
+        }
+    }
+    return $found
+}
+
+# clock cells between the clock port and a sink pin, nearest first
+proc clock_path {pin} {
+    global block
+    set cells {}
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set term [string range $pin [expr {[string last / $pin] + 1}] end]
+    while {1} {
+        set net [[[$block findInst $name] findITerm $term] getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return $cells
+        }
+        lappend cells [$driver getName]
+        set name [$driver getName]
+        set term [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    }
+}
+
+proc summary {arrivals} {
+    set values [dict values $arrivals]
+    return [format "latest %.1f ps, earliest %.1f ps, skew %.1f ps" [tcl::mathfunc::max {*}$values] \
+        [tcl::mathfunc::min {*}$values] [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+}
+
+# original master of each swapped cell
+set swapped {}
+proc swap {name master} {
+    global swapped block
+    set inst [$block findInst $name]
+    if {![dict exists $swapped $name]} {
+        dict set swapped $name [[$inst getMaster] getName]
+    }
+    replace_cell $name $master
+}
+
+# endpoints under a hold margin in ps, worst path each
+proc hold_ends {margin} {
+    return [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
+}
+
+if {$step ne "apply"} {
+    report_slack before
+}
+
+if {$step eq "choose"} {
+    set arrivals [sinks]
+    puts "eco: clk before, [summary $arrivals]"
+    set paths {}
+    dict for {pin time} $arrivals {
+        dict set paths $pin [clock_path $pin]
+    }
+    # faster cells ahead of late sinks, then slower ones ahead of early sinks
+    foreach {direction target bound} [list 1 $::env(LATE_TARGET) $::env(LATE_FLOOR) \
+            -1 $::env(EARLY_TARGET) $::env(EARLY_CEILING)] {
+        for {set round 1} {$round <= 5} {incr round} {
+            set extreme {}
+            dict for {pin time} $arrivals {
+                foreach cell [dict get $paths $pin] {
+                    if {![dict exists $extreme $cell]
+                            || $direction * $time < $direction * [dict get $extreme $cell]} {
+                        dict set extreme $cell $time
+                    }
+                }
+            }
+            set chosen {}
+            dict for {pin time} $arrivals {
+                if {$direction * $time <= $direction * $target} {
+                    continue
+                }
+                foreach cell [dict get $paths $pin] {
+                    if {$direction * [dict get $extreme $cell] >= $direction * $bound} {
+                        set other [flavour [[[$block findInst $cell] getMaster] getName] $direction]
+                        if {$other ne ""} {
+                            dict set chosen $cell $other
+                        }
+                    }
+                }
+            }
+            if {[dict size $chosen] == 0} {
+                break
+            }
+            dict for {cell master} $chosen {
+                swap $cell $master
+            }
+            set arrivals [sinks]
+            puts "eco: clk round $round, [dict size $chosen] cells [expr {$direction > 0 ? "faster" : "slower"}], [summary $arrivals]"
+        }
+    }
+
+    # nets whose pins break the slew limit, less a margin: a repeater at
+    # the middle of the line from the driver to the farthest load
+    set limit [expr {$::env(SLEW_LIMIT) - $::env(SLEW_MARGIN)}]
+    set nets {}
+    foreach pin [get_pins -hierarchical *] {
+        # in ps; pins that the timer has no slew for (supplies,
+        # unconnected) are passed over
+        if {[catch {get_property $pin slew_max} slew] || $slew eq ""} {
+            continue
+        }
+        if {$slew > $limit} {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net ne ""} {
+                dict set nets [get_full_name $net] 1
+            }
+        }
+    }
+    set repeaters {}
+    foreach name [dict keys $nets] {
+        set net [$block findNet $name]
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+            continue
+        }
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [llength $loads] == 0} {
+            puts "eco: net $name has no driver or no load and gets no repeater"
+            continue
+        }
+        lassign [$driver getAvgXY] - dx dy
+        set far 0
+        foreach load $loads {
+            lassign [$load getAvgXY] - lx ly
+            set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+            if {$distance >= $far} {
+                set far $distance
+                set fx $lx
+                set fy $ly
+            }
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        lappend repeaters [list $name [expr {($dx + $fx) / 2.0 / $dbu}] [expr {($dy + $fy) / 2.0 / $dbu}] \
+            [expr {$far / double($dbu)}]]
+        puts [format "eco: repeater on %s, %.1f um from driver to farthest load" $name [expr {$far / double($dbu)}]]
+    }
+    report_slack after
+
+    set plan [open $::env(PLAN) w]
+    dict for {name from} $swapped {
+        puts $plan [list swap $name $from [[[$block findInst $name] getMaster] getName]]
+    }
+    foreach repeater $repeaters {
+        puts $plan [list repeat {*}$repeater]
+    }
+    close $plan
+    puts "eco: [dict size $swapped] swaps and [llength $repeaters] repeaters planned"
+    exit
+}
+
+# read the plan
+set plan [open $::env(PLAN)]
+set lines [split [string trim [read $plan]] \n]
+close $plan
+set repeaters {}
+set holds {}
+foreach line $lines {
+    switch [lindex $line 0] {
+        swap {
+            dict set swapped [lindex $line 1] [lindex $line 2]
+            replace_cell [lindex $line 1] [lindex $line 3]
+        }
+        repeat {
+            lappend repeaters [lrange $line 1 end]
+        }
+        hold {
+            lappend holds [lrange $line 1 end]
+        }
+    }
+}
+puts "eco: plan of [dict size $swapped] swaps, [llength $repeaters] repeaters and [llength $holds] hold buffers"
+
+if {$step eq "check"} {
+    report_slack swapped
+    report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+    # Take back the swaps that make a hold path miss: a faster cell that
+    # only the launching register's clock passes, or a slower one that
+    # only the capturing register's clock passes.
+    for {set round 1} {$round <= 10} {incr round} {
+        set undone {}
+        foreach end [hold_ends 0] {
+            set path [$end path]
+            set capture [get_full_name [$path pin]]
+            set start [get_full_name [get_property $end startpoint]]
+            puts [format "eco: hold %.1f ps from %s to %s" [ps [$end slack]] $start $capture]
+            set launch_cells {}
+            set capture_cells {}
+            foreach {pin var} [list $start launch_cells $capture capture_cells] {
+                set clock_pin [string range $pin 0 [string last / $pin]]CLK
+                if {[string first / $pin] >= 0 && [llength [get_pins -quiet $clock_pin]] > 0} {
+                    set $var [clock_path $clock_pin]
+                }
+            }
+            foreach cell $launch_cells {
+                if {[dict exists $swapped $cell] && $cell ni $capture_cells
+                        && [flavour [dict get $swapped $cell] 1] eq [[[$block findInst $cell] getMaster] getName]} {
+                    dict set undone $cell 1
+                }
+            }
+            foreach cell $capture_cells {
+                if {[dict exists $swapped $cell] && $cell ni $launch_cells
+                        && [flavour [dict get $swapped $cell] -1] eq [[[$block findInst $cell] getMaster] getName]} {
+                    dict set undone $cell 1
+                }
+            }
+        }
+        if {[dict size $undone] == 0} {
+            break
+        }
+        foreach cell [dict keys $undone] {
+            replace_cell $cell [dict get $swapped $cell]
+            dict unset swapped $cell
+        }
+        puts "eco: took back [dict size $undone] swaps on hold paths"
+    }
+    report_slack checked
+
+    # hold buffers ahead of register inputs fed from ports whose hold
+    # slack stays under the margin
+    set holds {}
+    foreach end [hold_ends $::env(HOLD_MARGIN)] {
+        set path [$end path]
+        set start [get_full_name [get_property $end startpoint]]
+        if {[string first / $start] >= 0 || [llength [get_ports -quiet $start]] == 0} {
+            continue
+        }
+        set pin [get_full_name [$path pin]]
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        lassign [$inst getLocation] x y
+        set dbu [$block getDbUnitsPerMicron]
+        # one buffer for each HOLD_STEP ps short of the margin
+        set count [expr {max(1, int(ceil(($::env(HOLD_MARGIN) - [ps [$end slack]]) / $::env(HOLD_STEP))))}]
+        lappend holds [list $pin [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [ps [$end slack]] $count]
+        puts [format "eco: %d hold buffers ahead of %s, %.1f ps" $count $pin [ps [$end slack]]]
+    }
+    set plan [open $::env(PLAN) w]
+    dict for {name from} $swapped {
+        puts $plan [list swap $name $from [[[$block findInst $name] getMaster] getName]]
+    }
+    foreach repeater $repeaters {
+        puts $plan [list repeat {*}$repeater]
+    }
+    foreach hold $holds {
+        puts $plan [list hold {*}$hold]
+    }
+    close $plan
+    puts "eco: [dict size $swapped] swaps, [llength $repeaters] repeaters and [llength $holds] hold buffers kept"
+    exit
+}
+
+# STEP=apply: new cells, placed among locked ones, and their nets routed
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set dbu [$block getDbUnitsPerMicron]
+
+# free the rows around each new cell: fillers and decaps within CLEAR um
+set clear [expr {round($::env(CLEAR) * $dbu)}]
+proc clear_around {x y} {
+    global block clear dbu
+    set cx [expr {round($x * $dbu)}]
+    set cy [expr {round($y * $dbu)}]
+    set removed 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match FILLER* $master] && ![string match DECAP* $master]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box xMax] > $cx - $clear && [$box xMin] < $cx + $clear
+                && [$box yMax] > $cy - $clear && [$box yMin] < $cy + $clear} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    return $removed
+}
+
+# insert_buffer may give the timer's instance or the database's
+proc instance_name {inst} {
+    if {[catch {get_full_name $inst} name]} {
+        set name [$inst getName]
+    }
+    return $name
+}
+
+global_route -start_incremental
+set touched {}
+set added {}
+set count 0
+foreach repeater $repeaters {
+    lassign $repeater name x y length
+    clear_around $x $y
+    set net [get_nets $name]
+    set inst [insert_buffer -buffer_cell $::env(REPEATER_CELL) -net $net -location [list $x $y] \
+        -buffer_name eco_rep[incr count] -net_name eco_rep_net$count]
+    lappend added [instance_name $inst]
+    dict set touched $name 1
+}
+foreach hold $holds {
+    lassign $hold pin x y slack buffers
+    dict set touched [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
+    clear_around $x $y
+    for {set index 0} {$index < $buffers} {incr index} {
+        set inst [insert_buffer -buffer_cell $::env(HOLD_CELL) -load_pins [get_pins $pin] -location [list $x $y] \
+            -buffer_name eco_hold[incr count] -net_name eco_hold_net$count]
+        lappend added [instance_name $inst]
+    }
+}
+# the new cells' nets
+foreach inst $added {
+    set db_inst [$block findInst $inst]
+    foreach iterm [$db_inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+# every cell but the new ones is locked while the new ones are legalised
+set fixed {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $added} {
+        lappend fixed $inst
+    }
+}
+foreach inst $fixed {
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [llength $added] cells added, [dict size $touched] nets to route again"
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $::env(DRC_REPORT) -verbose 1
+filler_placement $::env(FILL_MASTERS)
+global_connect
+check_placement
+write_db $::env(OUTPUT)
+puts "eco: database written to $::env(OUTPUT)"
