@@ -421,11 +421,38 @@ port registers off the mean, most (limit 50)           17          14
 ``hclk`` registers, least to most                      154 to 161  90 to 96
 =====================================================  ==========  ==========
 
-The insertion delay is within 2 ps of its limit at the slow corner, and
-the tile's own tree makes up half of it. A faster tree to the tile pins,
-or a tile with a shorter tree of its own, is the only room left. The SRAMs are clocked up to 55 ps
-before the mean of the registers, which costs hold buffers at their
-inputs but no setup.
+These figures are those of run B of top-route-1. The insertion delay is
+within 2 ps of its limit at the slow corner, and the tile's own tree
+makes up half of it. A faster tree to the tile pins, or a tile with a
+shorter tree of its own, is the only room left. The SRAMs are clocked up
+to 55 ps before the mean of the registers, which costs hold buffers at
+their inputs but no setup.
+
+On the frozen RTL (top-route-2) the down link's port registers at the
+east end came out latest, 596.9 ps midway between early and late
+arrival, behind a BUFx4 that drives 117 um of wire and five balancing
+buffers, and three channel-buffer SRAM clock pins earliest, at 487.8 ps.
+The second ECO on the routed top (``make top-eco-route``, run top-eco-2)
+moves the clock cells ahead of only the latest sinks to a faster flavour
+and the buffers of five SRAM clock pins to a slower one, which needs no
+new wire:
+
+=====================================================  ==========  ==========
+Arrival, ps (top-eco-2)                                Slow        Fast
+=====================================================  ==========  ==========
+strip's registers, least to most                       537 to 585  325 to 368
+tile pins, least to most                               256 to 285  159 to 188
+tile's own insertion delay                             295         157
+SRAM clock pins, least to most                         497 to 562  315 to 357
+insertion delay, tiles included (limit 595)            585         368
+skew over registers and SRAM clock pins (limit 100)    88.5        53.8
+port registers off the mean, most (limit 50)           24          28
+=====================================================  ==========  ==========
+
+Midway between early and late arrival the insertion delay meets its
+limit by 10 ps. The project's clock check judges the latest late
+arrival, with the 5% derate, which is 623.8 ps, so the target stays open
+in ``signoff/pending``.
 
 Routing
 -------

@@ -759,11 +759,11 @@ variables:
 Variable                    Default
 ==========================  ==============================================
 ``FINAL_TILE_NETLIST``      ``build/epc_tile/final.v``
-``FINAL_TOP_NETLIST``       ``build/epc_top/final.v``
-``final_tile_spef``         ``build/epc_tile/final_CORNER.spef``
-``final_top_spef``          ``build/epc_top/final_CORNER.spef``
+``FINAL_TOP_NETLIST``       ``build/epc_top/eco_route.v``
+``final_tile_spef``         ``build/epc_tile/epc_tile_CORNER.spef``
+``final_top_spef``          ``build/epc_top/eco_route_CORNER.spef``
 ``FINAL_TILE_DB``           ``build/epc_tile/final.odb``
-``FINAL_TOP_DB``            ``build/epc_top/final.odb``
+``FINAL_TOP_DB``            ``build/epc_top/eco_route.odb``
 ``CLOCK_TREE_BUILT``        1. With 0 the clocks stay ideal, for levels
                             that have no tree yet.
 ==========================  ==============================================
@@ -888,8 +888,9 @@ clocked about 250 ps before that reference. Across tile edges, hold fails
 from the broadcast registers of the strip into the tiles, because the
 tile registers capture about 270 ps after the strip launches.
 
-On the routed levels (tile-route-2 and top-route-2 with its ECO, 16 tiles
-and the top, 666,782 cells), the flat checks gave:
+On the routed levels (tile-route-2 and top-route-2 with its
+threshold-voltage ECO, 16 tiles and the top, 666,782 cells), the flat
+checks gave:
 
 ======================  ============================================  ======
 Check                   Result                                        Verdict
@@ -908,10 +909,32 @@ SLVT share              tile 10.7%, top 6.4%, all levels 10.1%        PASS
 clock-gated flops       tile 99.9%, top 96.7%, all levels 99.4%       PASS
 ======================  ============================================  ======
 
-The fast-corner hold misses lie at the down link's input port registers,
+The fast-corner hold misses lay at the down link's input port registers,
 where the flat run counts the inputs from the mean arrival over both
-levels. The top's own sign-off, which counts them from the top's own
-registers, reads hold at those registers within 4 ps of zero.
+levels, and which the tree clocked 34 ps after the mean of the top's
+registers. The second ECO on the routed top (``runs/top-eco-2.rst``)
+clocks them earlier and puts buffers ahead of the port inputs with
+little hold. On its layout the flat checks gave:
+
+======================  ============================================  ======
+Check                   Result                                        Verdict
+======================  ============================================  ======
+flat, slow, func        setup +20.3 ps, hold +5.7 ps                  PASS
+flat, slow, shift       setup +7,098.7 ps, hold +5.7 ps               PASS
+flat, fast, func        setup +280.0 ps, hold +0.2 ps                 PASS
+flat, fast, shift       setup +7,448.1 ps, hold +0.2 ps               PASS
+insertion delay         585.4 ps midway, 623.8 ps late at             FAIL
+                        ``u_dn_port.rx_valid_q``, at most 595 ps
+skew                    88.5 ps over 105,852 sinks with the SRAM      PASS
+                        clock pins, at most 100 ps
+port registers          22.8 ps from their mean, at most 50 ps        PASS
+SLVT share              tile 10.7%, top 6.5%, all levels 10.1%        PASS
+clock-gated flops       tile 99.9%, top 96.7%, all levels 99.4%       PASS
+======================  ============================================  ======
+
+The insertion delay is judged by the latest late arrival, which carries
+the 5% derate; taken midway between early and late arrival it meets
+595 ps.
 
 Power at three loads
 --------------------
@@ -1006,7 +1029,7 @@ Variable                  Default
 ``POWER_TILE_NETLIST``    ``build/epc_tile/final.v``
 ``POWER_TOP_NETLIST``     ``build/epc_top/final.v``
 ``POWER_TILE_SPEF``       ``build/epc_tile/epc_tile_typical.spef``
-``POWER_TOP_SPEF``        ``build/epc_top/final_typical.spef``
+``POWER_TOP_SPEF``        ``build/epc_top/eco_route_typical.spef``
 ``POWER_TILE_LIBERTY``    ``build/epc_tile/epc_tile_typical.lib``
 ``POWER_STAGE``           ``final``. With ``placed`` the target reads the copies of
                           the placed databases and their netlists that ``make
@@ -1114,3 +1137,7 @@ idle      1.86         4.42       6.28        4.74%, PASS
 
 Every net of both levels was annotated, and the SRAMs' own 25.0 to 25.6 mW
 is apart from these figures.
+
+On the layout of the second ECO (top-eco-2), whose 36 new buffers and 140
+clock-cell swaps change the top alone, ``make power`` gave 6.305, 10.289
+and 132.524 mW: idle 4.76% and partial load 7.76% of full load, PASS.

@@ -222,3 +222,13 @@ is a figure that the stage does not give.
      - -
      - -
 
+   * - `top-eco-2 <top-eco-2.rst>`_
+     - epc_top
+     - 10c185f
+     - second ECO on top-route-2, routed; slack and electrical pass
+     - +20.3
+     - 0
+     - +0.2
+     - 0 over tracks
+     - 0
+     - 36 cells added, 140 swapped
