@@ -226,9 +226,19 @@ is a figure that the stage does not give.
      - epc_top
      - 10c185f
      - second ECO on top-route-2, routed; slack and electrical pass
-     - +20.3
+     - +30.6
      - 0
      - +0.2
      - 0 over tracks
      - 0
      - 36 cells added, 140 swapped
+   * - `top-signoff-2 <top-signoff-2.rst>`_
+     - epc_top
+     - 10c185f
+     - whole sign-off: SIGNOFF PASS, 29 passed
+     - +30.6
+     - 0
+     - +0.9
+     - 0 over tracks
+     - 0
+     - 14,800 um2 of cells

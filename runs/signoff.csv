@@ -15,16 +15,16 @@ epc_tile,timed_endpoints,22978
 epc_tile,wire_length_um,245274
 epc_top,bench_relay_cycles,790
 epc_top,bench_tail_cycles,10698
-epc_top,cell_area_um2,14796.9
+epc_top,cell_area_um2,14800.1
 epc_top,core_area_um2,265320
 epc_top,die_area_um2,266590
 epc_top,excepted_endpoints,596
 epc_top,exceptions,14
-epc_top,hold_slack_ns,-0.003893
+epc_top,hold_slack_ns,0.00087
 epc_top,max_delays_ns,11.0173
 epc_top,period_ns,1.01725
-epc_top,power_mw,197.994
-epc_top,setup_slack_ns,0.030576
+epc_top,power_mw,198.038
+epc_top,setup_slack_ns,0.030619
 epc_top,synth_cells,52943
 epc_top,timed_endpoints,83655
-epc_top,wire_length_um,2.23262e+06
+epc_top,wire_length_um,2.23239e+06

@@ -132,10 +132,14 @@ item of their own and failed only on the rows ``epc_top:slack`` and
 ``epc_top:electrical`` of ``signoff/pending``, which nothing failed
 under any more. The rows were removed.
 
+The whole sign-off of this layout then passed: see
+``runs/top-signoff-2.rst``.
+
 Not run or not checked
 ----------------------
 
-Equivalence of the new netlist, LVS and DRC of the new GDS and the other
-sign-off checks are left to the whole run below. The ECO's typical
-parasitics are a copy of the slow ones, because the platform has one set
-of extraction rules.
+The ECO's typical parasitics are a copy of the slow ones, because the
+platform has one set of extraction rules. The stage ran with
+``TOP_DIR=build/epc_top_r3`` and the earlier stages held as made
+(``-o build/epc_top_r3/eco.def``), because a clean ``make`` would have
+rebuilt the tile and the top from synthesis.
