@@ -242,3 +242,13 @@ is a figure that the stage does not give.
      - 0 over tracks
      - 0
      - 14,800 um2 of cells
+   * - `ci-5 <ci-1.rst>`_
+     - both
+     - fddbaf6
+     - CI on the landing's code
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

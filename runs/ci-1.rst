@@ -54,3 +54,19 @@ mutants, 738 s, sets the length)::
    ci: bench-top passed in 738 s
    ci: 742 s in total
    17 passed, 0 failed
+
+ci-5
+----
+
+On a fresh clone of commit fddbaf6, with the second ECO's flow and both
+levels signed off, ``bash .ci/run`` passed all seventeen steps in 734 s
+with an empty ``HOME``::
+
+   ci: early-top passed in 155 s
+   ci: bench-top passed in 728 s
+   ci: 734 s in total
+   17 passed, 0 failed
+
+A first try on commit 5dcf2cc ran beside the whole sign-off of the top
+on 14 cores, and its step unit-links ran into its 600 s time-out while
+building; it was stopped, and is not counted as a result of the code.
