@@ -503,3 +503,22 @@ misses its bound of one period by 7 ps on paths through the reset
 synchronizer's test bypass, which cannot occur in the functional mode:
 synthesis builds the bypass multiplexer with a consensus term whose
 ``rst_n`` input the timer cannot see closed when ``test_mode`` is 0.
+
+ECO rounds
+----------
+
+Two scripted ECO rounds run on the routed top, each on the database of
+the stage before it, so that ``make`` rebuilds them:
+
+* ``make top-eco`` (``top_eco.tcl``) moves cells on the worst setup paths
+  to a faster threshold voltage of the same footprint. No wire changes.
+* ``make top-eco-route`` (``top_eco_route.tcl``) moves clock cells ahead
+  of only the latest sinks to a faster flavour and those ahead of only
+  the earliest SRAM clock pins to a slower one, puts a repeater halfway
+  along each net within 30 ps of the slew limit and buffers ahead of
+  port-fed registers with under 15 ps of hold at FF. The new cells are
+  legalised among locked ones, their nets routed again and the rows
+  filled again. Its layout is the one that sign-off judges.
+
+``runs/top-eco-1.rst`` and ``runs/top-eco-2.rst`` give the figures
+before and after each round.
