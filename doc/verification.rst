@@ -318,7 +318,14 @@ its stray Gram message while the node passes eigenvectors upstream. The
 one survivor cannot be seen at the ports. In the CORDIC unit, loading the
 low imaginary partial product of s in every cycle changes nothing,
 because the result register takes it only in the cycle after a replay
-result, when it holds the same value either way. The coverage figures of
+result, when it holds the same value either way. ``python3
+tests/mutants/product_load.py`` proves this: it cuts the product and
+result stages out of ``rtl/top/epc_cordic.v`` with every signal that
+feeds them as a free input, builds the mutant beside them, and Yosys's
+temporal induction proves the outputs equal (induction length 2). With
+``--bad`` the script builds a mutant that an output sees (the result
+register loading in every cycle), and the proof fails on its base case,
+as it should. The coverage figures of
 the runs are in the run record ``bench-1`` and are measured again at RTL
 freeze.
 

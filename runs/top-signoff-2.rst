@@ -43,8 +43,10 @@ The control mutant that survives sets ``product_load`` to 1 in the load of
 ``u_sequencer.u_cordic.product_im_low``. That register is read only in
 the cycle after a load, when both versions hold the value of the load, so
 no output can see the mutant. Sign-off did not try survivors for that
-("the design is too large"); the reasoning above was not checked by a
-proof.
+("the design is too large"). ``python3 tests/mutants/product_load.py``
+proves it on the product and result stages cut out with free inputs
+(Yosys, temporal induction of length 2), and fails as it should with
+``--bad``.
 
 The DRC ran on the windows that the command draws. A run with another
 ``--seed`` would judge others; none was made.
