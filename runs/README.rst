@@ -255,7 +255,7 @@ is a figure that the stage does not give.
    * - `rebuild-1 <rebuild-1.rst>`_
      - both
      - 4bf9e4f
-     - clean rebuild to the second ECO: same DEF, netlist and views
+     - clean rebuild and make signoff: same layouts, both SIGNOFF PASS
      - +20.3
      - 0
      - +0.2

@@ -30,7 +30,19 @@ recorded runs: tile setup +7.5 ps and hold +18.3 ps at SS, hold +11.2 ps at
 FF; top setup +20.3 ps and hold +5.7 ps at SS, hold +0.2 ps at FF, clock
 insertion 585.4 ps midway.
 
-The rest of ``make signoff``, the two sign-off runs and the project's own
-checks, was not run on the rebuilt folder. Both sign-off runs and the
-checks were run on the recorded files, which the table shows to be the
-same layouts (tile-signoff-2, top-signoff-2 and ``runs/top-eco-2.rst``).
+make signoff
+------------
+
+``make signoff`` then ran in the same clone (commit 7e6bd14, which gives
+each sign-off run 14 cores). Its build stage found every stage up to
+date, and both sign-off runs passed on the rebuilt folder:
+
+   SIGNOFF PASS epc_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS epc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The lock check is not applicable there because the clone has no lock
+beside it. The top's run took 110 minutes, its DRC 6,564 s of it. The
+project's own checks, the last step of the target, were still running
+when this record was written, and have no result here; they were run on
+the recorded files, which the table shows to be the same layouts
+(``runs/top-eco-2.rst``).
