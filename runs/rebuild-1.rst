@@ -35,7 +35,7 @@ make signoff
 
 ``make signoff`` then ran in the same clone (commit 7e6bd14, which gives
 each sign-off run 14 cores). Its build stage found every stage up to
-date, and both sign-off runs passed on the rebuilt folder:
+date, and both sign-off runs passed on the rebuilt folder::
 
    SIGNOFF PASS epc_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
    SIGNOFF PASS epc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
