@@ -400,6 +400,11 @@ top, and the strip pipelining of commit 71e07fa about 3,700 more. The
 sizes stand as measured; the planned size of a tile is now 30,100 cells
 and of the top's own logic 53,000 (the frozen RTL, below).
 
+The limits hold each level's cell count under a ceiling of twice its
+planned size, 60,200 for the tile and 106,000 for the top, because
+synthesis settings alone move a count by about half. The size check of
+the sign-off command allows its own ratio on top of that ceiling.
+
 =======================  ============================================  ========  ========
 Unit                     Content                                       Planned   Measured
 =======================  ============================================  ========  ========
@@ -526,3 +531,11 @@ sites and tracks that leaves a channel of at least 4 um (4.212 um), and
 the strip of an 84 um bank and two 20 um bands lies between the rows.
 ``doc/floorplan.rst`` adds up both dimensions. The die is 870.696 x
 306.180 um, 0.2666 mm2, an outline of 2.84:1.
+
+The outline joined the limits at RTL freeze as a goal on each level's die
+area. The tile may take at most 9,220 um2 and the top at most
+269,500 um2, about 1% over the outlines that 58% utilization of the
+frozen tile gives (104.652 x 87.210 um = 9,126.7 um2 and 870.696 x
+306.180 um = 266,590 um2). A change of the tile's content that grows its
+core by more than that moves the top's outline with it and needs a new
+floorplan of both levels.

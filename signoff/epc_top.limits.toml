@@ -1,7 +1,8 @@
 # Parakeet-EPC top: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 36000
+# ceiling: twice the planned size of 53,000 own cells in the specification
+cells = 106000
 
 [limits]
 ir_drop_pct = 2.0
@@ -76,3 +77,8 @@ max = 11000
 [[goal]]
 figure = "bench_relay_cycles"
 max = 800
+
+# outline at RTL freeze: two rows of tiles at 58% around the strip
+[[goal]]
+figure = "die_area_um2"
+max = 269500
