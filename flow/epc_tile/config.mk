@@ -49,7 +49,11 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/scripts/check_constraints.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/scripts/place_repair.tcl
 
 # Clock tree. One tree runs from clk through the root clock gate to every
-# register and inner gate, in buffers of the first Vt. Its skew is bounded
+# register and inner gate, in LVT buffers up to BUFx24. Below two levels
+# of clock gates an RVT tree of buffers up to BUFx12f took 311 ps at the
+# slow corner, over half of the top's 595 ps; this one takes 236 ps, with
+# fewer and stronger stages from the root gate to the inner gates (about
+# a fifth fewer buffers) and faster cells in each. Its skew is bounded
 # at 40 ps, a share of the top's 100 ps, because the tree builder would
 # otherwise spend skew on setup; the bound is the tool's own option, so
 # it comes from tools/ as CTS_TOOL_ARGS. Timing is repaired after the tree by
@@ -57,7 +61,8 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/scripts/place_repair.tcl
 # budgets count from the built tree's mean arrival.
 export PRE_CTS_TCL = $(PROJECT_FLOW)/scripts/cts_wires.tcl
 export CTS_ARGS = -repair_clock_nets $(CTS_TOOL_ARGS) \
-	-buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+	-buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+	BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_FLOW)/scripts/cts_repair.tcl
 export REPAIR_SDC = $(SDC_FILE)
