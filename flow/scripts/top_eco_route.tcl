@@ -11,11 +11,14 @@
 #
 # Clock paths. The top's registers that the tree reaches last set the
 # insertion delay, and the SRAM clock pins that it reaches first set the
-# skew. A clock buffer or gate whose every sink arrives after LATE_FLOOR
-# moves one flavour faster (RVT to LVT, LVT to SLVT) while a sink arrives
-# after LATE_TARGET; one whose every sink arrives before EARLY_CEILING
-# moves one flavour slower while a sink arrives before EARLY_TARGET. The
-# cells keep their footprint, so no wire changes. Arrivals are those of
+# skew. The four bounds below are in ps from the mean arrival of all
+# sinks before any swap, so that they follow the tree when the tiles'
+# insertion delay changes. A clock buffer or gate whose every sink
+# arrives after LATE_FLOOR moves one flavour faster (RVT to LVT, LVT to
+# SLVT) while a sink arrives after LATE_TARGET; one whose every sink
+# arrives before EARLY_CEILING moves one flavour slower while a sink
+# arrives before EARLY_TARGET. The cells keep their footprint, so no wire
+# changes. Arrivals are those of
 # top_report.tcl: midway between early and late, and a tile's clock pin
 # counts with the insertion delay of its timing view.
 
@@ -140,14 +143,16 @@ if {$step ne "apply"} {
 
 if {$step eq "choose"} {
     set arrivals [sinks]
-    puts "eco: clk before, [summary $arrivals]"
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    puts [format "eco: clk before, %s, mean %.1f ps" [summary $arrivals] $mean]
     set paths {}
     dict for {pin time} $arrivals {
         dict set paths $pin [clock_path $pin]
     }
     # faster cells ahead of late sinks, then slower ones ahead of early sinks
-    foreach {direction target bound} [list 1 $::env(LATE_TARGET) $::env(LATE_FLOOR) \
-            -1 $::env(EARLY_TARGET) $::env(EARLY_CEILING)] {
+    foreach {direction target bound} [list \
+            1 [expr {$mean + $::env(LATE_TARGET)}] [expr {$mean + $::env(LATE_FLOOR)}] \
+            -1 [expr {$mean + $::env(EARLY_TARGET)}] [expr {$mean + $::env(EARLY_CEILING)}]] {
         for {set round 1} {$round <= 5} {incr round} {
             set extreme {}
             dict for {pin time} $arrivals {
@@ -394,8 +399,22 @@ foreach repeater $repeaters {
     lassign $repeater name x y length
     clear_around $x $y
     set net [get_nets $name]
+
+    # Release a driver marked to stay, such as a buffer of the scan_en
+    # tree, for the insertion alone, because insert_buffer refuses to
+    # touch it. It is marked again right after.
+    set kept {}
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] isDoNotTouch]} {
+            lappend kept [$iterm getInst]
+            [$iterm getInst] setDoNotTouch 0
+        }
+    }
     set inst [insert_buffer -buffer_cell $::env(REPEATER_CELL) -net $net -location [list $x $y] \
         -buffer_name eco_rep[incr count] -net_name eco_rep_net$count]
+    foreach driver $kept {
+        $driver setDoNotTouch 1
+    }
     lappend added [instance_name $inst]
     dict set touched $name 1
 }
