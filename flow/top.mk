@@ -21,7 +21,8 @@ endef
 
 # clock trees of clk and hclk, with setup and hold repaired on them
 TOP_CTS_INPUTS = $(TOP_DIR)/stamps/place flow/scripts/cts_wires.tcl flow/scripts/cts_repair.tcl \
-	flow/scripts/top_cts_macros.tcl flow/scripts/top_cts.tcl flow/scripts/top_insertion.tcl flow/scripts/top_report.tcl
+	flow/scripts/top_cts_macros.tcl flow/scripts/top_cts.tcl flow/scripts/top_insertion.tcl flow/scripts/top_report.tcl \
+	flow/scripts/scan_reorder.tcl
 top-cts: $(TOP_DIR)/cts.odb
 $(TOP_DIR)/stamps/cts: $(TOP_DIR)/stamps/place FORCE
 	$(call stamp,$(TOP_CTS_INPUTS),$(MAKEOVERRIDES))

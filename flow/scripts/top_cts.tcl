@@ -179,5 +179,8 @@ foreach entry $buffers {
         [arrival [$macro getName]/clk] [$buffer getName] [[[$buffer findITerm A] getNet] getName] $target]
 }
 
+# group the scan chains by leaf clock net
+source $::env(PROJECT_FLOW)/scripts/scan_reorder.tcl
+
 # repair setup and hold on the built tree
 source $::env(PROJECT_FLOW)/scripts/cts_repair.tcl
