@@ -163,6 +163,9 @@ include flow/checks_sim.mk
 include flow/checks_sta.mk
 include flow/checks_power.mk
 
+# hand-off views of both levels
+include flow/views.mk
+
 # Every level from synthesis to GDS, the ECO included, then the sign-off
 # of each level and the project's own checks on the final layouts. A
 # failing step does not stop the others; the target fails if any did.
