@@ -171,14 +171,16 @@ include flow/views.mk
 # failing step does not stop the others; the target fails if any did.
 # Each sign-off run has the machine to itself: SIGNOFF_CORES of its 15
 # cores, which the top's DRC windows fill for most of an hour.
+# SIGNOFF_FLAGS=--release applies the release bars to both runs.
 FINAL_CHECKS = tile-scan top-scan top-xcheck top-xcheck-netlist flat-timing clock-check share-check power
 SIGNOFF_CORES ?= 14
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) tile top-eco-route
 	@status=0; \
-		signoff run signoff/epc_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/epc_tile || status=1; \
-		signoff run signoff/epc_top.toml -j $(SIGNOFF_CORES) --out build/signoff/epc_top || status=1; \
+		signoff run signoff/epc_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/epc_tile || status=1; \
+		signoff run signoff/epc_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/epc_top || status=1; \
 		$(MAKE) -k $(FINAL_CHECKS) SCAN_TILE_NETLIST=$(TILE_DIR)/final.v SCAN_TOP_DATABASE=$(TOP_DIR)/$(TOP_FINAL).odb \
 			|| status=1; \
 		exit $$status
