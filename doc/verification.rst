@@ -329,46 +329,112 @@ as it should. The coverage figures of
 the runs are in the run record ``bench-1`` and are measured again at RTL
 freeze.
 
-The tile is tested where it stands, by this bench, and sign-off draws its
-30 mutants from the tile's RTL. This bench catches 25 of them. None of the
-five survivors changes a value at the node's ports, and the bench observes
-nothing else, because sign-off's design check fails a bench that reaches
-or binds into the design. Three of them show only at the tile's own pins
-or clock gates:
+The tile is tested where it stands, by this bench, with the mutant in
+t0 (``u_tile_t0``). Sign-off draws 30 mutants from the tile's RTL and 20
+more from its control logic. In run ``mutants-tile-3`` this bench alone
+catches 25 of the 30 and 17 of the 20, so the release bar of 26 of 30 is
+not met. No test of this bench can close the gap, because none of the
+eight survivors changes a value at the node's ports, and the bench
+observes nothing else (sign-off's design check fails a bench that reaches
+or binds into the design). Each of the five survivors of the 30 is
+answered by a proof instead, and each proof fails, as it must, when
+``--bad`` puts in a mutant that its outputs can see. Where a proof leaves
+a step to the formats or to the sequencer's schedule, the text below
+says so.
 
-* A gather valid that leaves reset high stays high until the tile's first
-  READ, RDV, RDY, UADD or MAXC. The strip copies a tile's gather data in
-  every cycle with the valid high, and the data does not change before
-  that operation, so the copy holds the same value either way.
-* An inverted bit 2 of the incoming ring tag gives a column the wrong tag
-  at every TURN that moves it and the right one at the next. There are
-  6 (L' - 1) TURNs in a subband, an even number, so every tag is right
-  again after the sweeps. During the sweeps a tag only travels with the
-  ring rows.
-* A ring input clock gate whose enable ignores the reset pin is open in
-  every cycle out of reset. The ring input register then loads data that
-  nothing reads, which costs power only.
+======  ============================================  ===========================  =======  ===========
+Mutant  Change                                        Proof in ``tests/mutants/``  Result   ``--bad``
+======  ============================================  ===========================  =======  ===========
+8       bit 18 held at 1 in the positive overflow     ``round_saturation.py``      proven   fails
+        test of the t20 recoder
+15      ``ring_tag_q[2]`` inverted                    ``ring_input.py``            proven   fails
+17      ``gather_valid_q`` set, not cleared, by       ``gather_valid.py``          proven   fails
+        reset
+20      ``gram_fill`` held at 0                       ``gram_fill.py``             proven   fails
+21      ``~rst_n`` inverted in the enable of          ``ring_input.py``            proven   fails
+        ``ring_in_gate``
+======  ============================================  ===========================  =======  ===========
 
-The tile bench ``epc_tile_tb`` (``tb/epc_tile_tb.sv``) catches the first
-two, because there the tile's pins are the ports of the design. It drives t1
-alone at L' = 4 as a tail, with its partner and ring outputs looped back to
-its inputs and the ring tag of b0 (2) on ``ring_in_tag``. It resets the
-tile, waits 20 cycles, sends CONFIG and a READ, and then runs two Jacobi
-steps with c = 1 and s = 0 and a TURN between them. No output may be valid
-from the third cycle of reset until an operation asks for it, the READ must
-answer exactly 2 cycles later, and every ring row must carry tag 1 before
-the TURN and tag 2 after it. The run takes about 120 cycles and ends with
-``BENCH PASS``. The third survivor can only be seen in the tile's clock
-gate cells, which sign-off allows no bench to observe.
+Run a proof from the project's root with ``python3 tests/mutants/NAME.py``
+and add ``--bad`` for its check. Each takes a few seconds, prints its
+progress and ends with ``PASS`` (exit 0) when the outcome is the expected
+one. The sequential proofs cut the logic out of the RTL files as they
+stand, model each clock gate as the enable of its clock, and ask ABC's PDR
+(through Yosys) whether the original and the mutant can differ from a
+start of zeros. The recoder proof is a SAT query.
 
-The other two survivors cannot be seen from anything that the
-specification defines. One moves the saturation threshold of the t20
-recoder for positive t from 2^29 - 2^9 to 2^29 - 2^18 - 2^9. But t sums 16
-products of Q1.15 entries, each below 2^24 in magnitude once rounded, so
-t stays below 2^28 in magnitude and neither threshold is reached. The
-other treats the fill before antenna 0 as an ordinary GRAM operation. The
-fill carries zero in its lower half, because unused fields are zero, so
-the product that it adds to G is zero and no value changes.
+Tile t0 has ``tile_index`` 0, so it keeps its column at every layer
+count. It never writes a ring word or commits a ring tag, and
+``ring_tag_q`` reaches nothing but ``tag_pending``, whose value reaches
+``tag_q`` only in reset. CONFIG sets the tag again before any operation
+reads it. Under mutant 21 the ring input registers load in every cycle,
+and a reset of at least 4 cycles, the interface's minimum, ends with the
+same values in both. ``ring_input.py`` cuts the tile's logic from its
+reset register to the column tag, with ``tile_index`` at 0 and the reset
+rule as a constraint. It compares everything that the rest of the tile
+reads, each under the condition in which it is read: the ring words while
+``ring_write`` is high, the tag once the tile has been active since the
+last reset, and tag bits 1 and 0 in the last cycle of reset, whose edge
+loads D and ``own_next`` with them. ``own_current`` is left to the
+schedule: reset loads it from ``own_next`` and the first GRAM operation
+of every job (``sel`` = 0) loads it again before any operation reads it.
+
+Under mutant 17 the gather valid leaves reset high and stays high until
+t0's next result. The valid only enables the strip's two copy registers,
+which then copy a word that has not changed. The sequencer takes a tile's
+gather word only at the fixed latency of an operation that it sent to
+that tile, and t0 is active at every layer count. ``gather_valid.py`` cuts
+the tile's gather stage and both strip stages out and proves that
+``gather_busy`` is the same and that the outer copy holds the same word
+whenever it holds the result of an operation that reached the tile after
+the last reset.
+
+Mutant 8 moves the saturation threshold of the t20 recoder for positive t
+from 2^29 - 2^9 to 2^29 - 2^18 - 2^9. t is the sum of at most 16 YACC
+terms, each the real or imaginary part of a product of two Q1.15 entries
+(at most 2^31 in magnitude) shifted right by 7, so abs(t) is at most
+2^28. ``round_saturation.py`` proves that the recoder gives the same t20
+with and without the mutant for every t in that range. The bound itself
+follows from the formats and is not proved by the script.
+
+Mutant 20 treats the fill before antenna 0 as an ordinary GRAM
+operation. ``gram_fill.py`` proves two facts: the row feeder
+(``rtl/top/epc_seq_rows.v``) sends every fill with zero in bits 63:0, the
+lanes that the MAC units multiply, and a GRAM operation on a zero lane
+writes back exactly the G entry that it read. The rest follows from the
+schedule and is not proved. The fill follows CONFIG with one operation a
+cycle, so no other write reaches the entry between the read and the
+write-back, and the next GRAM operation of the unit writes accumulator
+slot 0 again before any chain reads it.
+
+The same draw with the mutant in t1, which takes ring words and ring
+tags, was run as well (run ``mutants-tile-t1``), because t0 keeps its
+column and leaves the tile's ring input unused. The bench caught the same
+25 of 30 and 17 of 20 there, with the same survivors. An inverted bit 2
+of the incoming ring tag gives a column the wrong tag at every TURN that
+moves it and the right one at the next, and a subband has 6 (L' - 1)
+TURNs, an even number, so every tag is right again after the sweeps.
+
+The three control survivors show only in clock gating and are not
+proved. Mutant 106 keeps the root clock running for operations that an
+inactive tile ignores, and t0 is active at every layer count. Mutant 108
+keeps the root clock running in every cycle. Mutant 100 lets
+``walk_valid_q`` leave reset high, which after a finished MAXC gives one
+extra gather result and one update of the largest magnitude in the first
+cycles after reset. The sequencer does not take that result, and the
+next MAXC starts again at entry 0, which t0 always counts.
+
+The tile bench ``epc_tile_tb`` (``tb/epc_tile_tb.sv``) catches mutants 15
+and 17, because there the tile's pins are the ports of the design and t1
+takes ring tags, and raises the tile's figure to 27 of 30. It drives t1 alone at L' = 4 as a
+tail, with its partner and ring outputs looped back to its inputs and the
+ring tag of b0 (2) on ``ring_in_tag``. It resets the tile, waits 20
+cycles, sends CONFIG and a READ, and then runs two Jacobi steps with
+c = 1 and s = 0 and a TURN between them. No output may be valid from the
+third cycle of reset until an operation asks for it, the READ must answer
+exactly 2 cycles later, and every ring row must carry tag 1 before the
+TURN and tag 2 after it. The run takes about 120 cycles and ends with
+``BENCH PASS``. Sign-off does not count this bench at a release.
 
 The design runs at about 4,000 to 5,000 cycles a second in sign-off's
 Verilator build, busy or idle, so the twelve runs take about 30 s of
