@@ -192,3 +192,38 @@ the four-state reset check of the top's netlist.
        states from the shortest resets, released together and in either
        order, which fail on any unknown exchange or toggle bit read by a
        side out of reset
+   * - R24
+     - The top's insertion delay read 585.4 ps midway and 623.8 ps late
+       against 595 ps. The tile's own tree took about 295 ps of it, in
+       nine RVT stages of at most ``BUFx12f`` below two levels of clock
+       gates, and three attempts had changed only cell flavours on the
+       top's tree.
+     - serious
+     - The tile's tree is built of LVT buffers up to ``BUFx24``, with
+       fewer and stronger stages: the tile's insertion delay falls from
+       295 to 215 ps, the top's to 497.7 ps midway and 535.7 ps late.
+     - ``make clock-check`` in tile-route-3 and top-route-3, and in the
+       release run
+   * - R25
+     - The routed top held 20,484 hold buffers, 13,343 of them driving
+       another. The largest class was scan shift: the chains were stitched
+       by location before the tree, so 9,453 of 17,093 links joined flops
+       on different leaf clock nets with a common driver near the root.
+     - moderate
+     - The chains are reordered by leaf clock net after the tree and before
+       repair (``scan_reorder.tcl``). With the faster tile tree, the top
+       holds 6,231 hold buffers, 424 of them on scan paths.
+     - ``hold_classes.tcl`` on the routed top before and after
+       (top-route-3); scan shift check through all 224 chains in the
+       release run
+   * - R26
+     - At a release only the top-level testbench counts for the tile's
+       mutants, and it catches 25 of 30, under the bar of 26. None of the
+       five survivors changes a value at the node's ports.
+     - moderate
+     - None in the design: each survivor has a proof that no input at the
+       node's ports can show it, which fails on a visible mutant. The
+       sign-off command's own proof judges the tile's pins alone, so the
+       release bar stays open for the tile.
+     - ``tests/mutants/*.py`` (with and without ``--bad``); tile mutants
+       with the mutant in t0 and in t1 (mutants-tile-3, mutants-tile-t1)

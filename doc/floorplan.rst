@@ -270,18 +270,30 @@ on bit 223, and share the 32 ports by their flop counts:
 ========  =======  ======  ===============
 Clock     Flops    Chains  Longest chain
 ========  =======  ======  ===============
-``clk``   13,147   31      425
-``hclk``  249      1       249
+``clk``   16,851   31      544
+``hclk``  274      1       274
 ========  =======  ======  ===============
+
+Stitching by location cannot know the clock tree, which does not exist
+yet, and left only 7,640 of the 17,093 links between two flops on one
+leaf clock net. Each of the other links joins two leaves whose common
+driver lies near the root, and in shift mode nearly all of them needed
+hold buffers. ``scan_reorder.tcl`` therefore runs again over every chain
+after the tree is built and before timing repair. It keeps each chain's
+ports, length, first and last flop, clock and inversion, and visits its
+flops leaf net by leaf net in the order of the tree, the nearest flop
+next within a leaf. Links longer than 25 um get a buffer beside their
+driving flop. In top-route-3, 15,049 of the 17,093 links stay within one
+leaf net and 331 links are buffered.
 
 No chain ends on the first stage of a synchronizer, whose output would
 then reach a scan port. The tiles' own chains run from their top ports
 straight to the tiles' pins in the netlist.
 
-``scan_en`` reaches about 13,800 loads, the scan flops, clock gates and
-the tiles' pins. It gets a buffer tree by location when the chains are
+``scan_en`` reaches 17,558 loads, the scan flops, clock gates and the
+tiles' pins. It gets a buffer tree by location when the chains are
 stitched: a leaf buffer for each 8 um square of loads and a branch buffer
-for each 32 um square of leaves, 673 leaves and 126 branches in all. The
+for each 32 um square of leaves, 666 leaves and 107 branches in all. The
 tree's buffers are marked to stay, because global placement takes out
 every buffer that is free to go, and the flow buffers the net from the
 port to the branches.
@@ -385,10 +397,11 @@ registers of the strip, the sixteen tile clock pins and the nine SRAMs.
 The tree builder builds the trees of ``clk`` and ``hclk`` from their
 ports, with LVT buffers from ``BUFx4`` to ``BUFx24`` and clock wires
 estimated as M5. The tiles stay in the tree. Each tile's timing view gives
-its own insertion delay as a clock tree path, about 295 ps at the slow
-corner for a sharp edge, so the tree builder clocks the tile's pin that
-much ahead of the strip's registers, and the tile's registers then see
-the clock with them.
+its own insertion delay as a clock tree path, 215 ps at the slow corner
+for a sharp edge, so the tree builder clocks the tile's pin that much
+ahead of the strip's registers, and the tile's registers then see the
+clock with them. The tile's own tree runs through two levels of clock
+gates in LVT buffers up to ``BUFx24`` (``runs/tile-route-3.rst``).
 
 The SRAMs are taken off the clock while the tree is built, because the
 tree builder would put them on a tree of their own, clocked apart from the
@@ -405,54 +418,35 @@ setup and hold at both corners with 10 ps of hold in hand.
 The specification bounds the insertion delay from ``clk`` to every
 register, the tiles' included, to 595 ps at the slow corner, and the skew
 over them to 100 ps. The ``clk`` port registers must lie within 50 ps of
-the registers' mean arrival. The routed top, with extracted wires and the
-routed tile's views, gives:
+the registers' mean arrival. After the second ECO round (``make
+top-eco-route``), which moves the clock cells ahead of only the latest
+sinks one flavour faster and the buffers of the earliest SRAM clock pins
+one slower, the routed top with extracted wires and the routed tile's
+views gives (run top-route-3):
 
 =====================================================  ==========  ==========
-Arrival, ps                                            Slow        Fast
+Arrival, ps (top-route-3)                              Slow        Fast
 =====================================================  ==========  ==========
-strip's registers, least to most                       526 to 581  328 to 367
-tile pins, least to most                               274 to 298  178 to 197
-tile's own insertion delay                             295         157
-SRAM clock pins, least to most                         496 to 556  326 to 341
-insertion delay, tiles included (limit 595)            593         367
-skew over all registers, tiles included (limit 100)    67          39
-port registers off the mean, most (limit 50)           17          14
-``hclk`` registers, least to most                      154 to 161  90 to 96
-=====================================================  ==========  ==========
-
-These figures are those of run B of top-route-1. The insertion delay is
-within 2 ps of its limit at the slow corner, and the tile's own tree
-makes up half of it. A faster tree to the tile pins, or a tile with a
-shorter tree of its own, is the only room left. The SRAMs are clocked up
-to 55 ps before the mean of the registers, which costs hold buffers at
-their inputs but no setup.
-
-On the frozen RTL (top-route-2) the down link's port registers at the
-east end came out latest, 596.9 ps midway between early and late
-arrival, behind a BUFx4 that drives 117 um of wire and five balancing
-buffers, and three channel-buffer SRAM clock pins earliest, at 487.8 ps.
-The second ECO on the routed top (``make top-eco-route``, run top-eco-2)
-moves the clock cells ahead of only the latest sinks to a faster flavour
-and the buffers of five SRAM clock pins to a slower one, which needs no
-new wire:
-
-=====================================================  ==========  ==========
-Arrival, ps (top-eco-2)                                Slow        Fast
-=====================================================  ==========  ==========
-strip's registers, least to most                       537 to 585  325 to 368
-tile pins, least to most                               256 to 285  159 to 188
-tile's own insertion delay                             295         157
-SRAM clock pins, least to most                         497 to 562  315 to 357
-insertion delay, tiles included (limit 595)            585         368
-skew over registers and SRAM clock pins (limit 100)    88.5        53.8
-port registers off the mean, most (limit 50)           24          28
+strip's registers, least to most                       455 to 498  287 to 324
+tile pins, least to most                               268 to 282  181 to 193
+tile's own insertion delay                             215         125
+SRAM clock pins, least to most                         405 to 472  276 to 309
+insertion delay, midway, tiles included (limit 595)    498         324
+skew over registers and SRAM clock pins (limit 100)    93.1        48.0
+port registers off the mean, most (limit 50)           18          16
+``hclk`` registers, least to most                      152 to 159  88 to 92
 =====================================================  ==========  ==========
 
-Midway between early and late arrival the insertion delay meets its
-limit by 10 ps. The project's clock check judges the latest late
-arrival, with the 5% derate, which is 623.8 ps, so the target stays open
-in ``signoff/pending``.
+The project's clock check (``make clock-check``) judges the latest late
+arrival, with the 5% derate, against the limit: 535.7 ps. The SRAM clock
+pins set the skew. The tree step aims their buffers with placement
+parasitics, and the extracted wires bring them in about 70 ps earlier
+than aimed, so only 6.9 ps of the skew limit is left.
+
+Before the tile's tree was rebuilt, the top's insertion delay read
+585.4 ps midway and 623.8 ps late (top-eco-2), and three attempts on the
+top's own tree had not brought it under the limit. The history is in
+``runs/top-route-3.rst``.
 
 Routing
 -------

@@ -262,3 +262,34 @@ is a figure that the stage does not give.
      - -
      - -
      - -
+   * - `mutants-tile-3 <mutants-tile-3.rst>`_
+     - epc_tile
+     - d48bda4
+     - mutants by the top-level bench alone: 25 of 30, 17 of 20; five
+       survivors proved unobservable
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `tile-route-3 <tile-route-3.rst>`_
+     - epc_tile
+     - 6041280
+     - routed, LVT clock tree up to BUFx24
+     - +16.7
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 5,452 design
+   * - `top-route-3 <top-route-3.rst>`_
+     - epc_top
+     - 9aca155
+     - routed with both ECO rounds; scan chains reordered after the tree
+     - +33.2
+     - 0
+     - +6.8
+     - 3,310 at global route
+     - 0
+     - 169,085 design
