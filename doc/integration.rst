@@ -83,10 +83,11 @@ Target                          Check
 ==============================  =============================================================
 ``make views-check-timing``     At each corner, every port arc of the top's Liberty view
                                 against flat timing of the routed top, under the same plain
-                                constraints (each input at 0 ps from its clock, driven by a
-                                ``BUFx2_ASAP7_75t_R``, each output at 0 ps with 4 fF). It
-                                fails on any value more than 2 ps apart and on an arc that
-                                only one of the two gives.
+                                constraints (clocks of the handed-off SDC, propagated, each
+                                input at 0 ps with no driver, each output at 0 ps with 4 fF,
+                                5% derates on both sides). It fails on a setup or hold value
+                                more than 0.5 ps apart, a clock-to-output delay more than
+                                2 ps apart, and an arc that only one of the two gives.
 ``make views-check-abstract``   The abstract of each level against its routed die and its
                                 floorplan: size, the edge and layer of every pin, a pin for
                                 every port, and the layer and pitch of the supply pins.
@@ -94,6 +95,30 @@ Target                          Check
 
 Both print one PASS or FAIL line for each corner or level. Their reports go
 to ``build/views/checks/``.
+
+Note these limits of the views when you use them:
+
+* The top's setup and hold values already hold the 5% derate, but its
+  clock-to-output delays do not. Derate the macro's delays in the chip's
+  timing as for any cell, or the late clock-to-output reads about 45 ps
+  under flat timing at the slow corner.
+* The views are written from the flow's branch of the constraints, in
+  which ``scan_en`` is free, so they give ``scan_en`` arcs to ``clk`` and
+  ``hclk``. The handed-off functional SDC holds it at 0.
+* Some ports have no arc: ``ahb_hburst``, ``ahb_hprot`` and bit 0 of
+  ``ahb_htrans``, which the register port does not read, ``test_mode``,
+  which the functional constraints hold at 0, and the tile's
+  ``pair_in_idx``, which the tile does not read.
+* Each view lumps the wire behind an input into its pin capacitance. Under
+  a real driver, the longest input wires (``chan_in_data``, up to 15 fF)
+  read about 4 ps pessimistic for setup and 5 ps optimistic for hold at
+  the slow corner, so keep about 5 ps of hold margin on those ports.
+* The handed-off SDC gives each port delay against a register of the
+  level (``-reference_pin``), so it reads with the level's netlist and a
+  propagated tree, and not against the Liberty view alone.
+* The top's abstract blocks M9 over the whole die, its supply pins
+  included, so the chip reaches those pins only from bumps above them. It has no
+  SYMMETRY statement and is placed unrotated.
 
 Outline and pins
 ----------------
@@ -278,26 +303,25 @@ arrival unless the row says otherwise:
 ===================================================  ============  ===========  ======================================
 Figure                                               Slow (SS)     Fast (FF)    Run
 ===================================================  ============  ===========  ======================================
-``clk`` insertion delay, tiles included              585.4         368          top-eco-2
-``clk`` insertion delay, latest late arrival with    623.8                      top-eco-2
+``clk`` insertion delay, tiles included              497.7         324.3        top-route-3
+``clk`` insertion delay, latest late arrival with    535.7                      top-route-3
 the 5% derate
-skew over all registers and SRAM clock pins          88.5          53.8         top-eco-2
-top's ``clk`` port registers from their mean         22.8          24.8         top-eco-2 (SS), top-signoff-2 (FF)
-strip registers, least to most                       537 to 585    325 to 368   top-eco-2
-tile clock pins, least to most                       256 to 285    159 to 188   top-eco-2
-SRAM clock pins, least to most                       497 to 562    315 to 357   top-eco-2
-tile's mean register arrival from its own pin        304.9         155.5        tile-route-2 (209.2 at TT)
-tile's skew, tile port registers from their mean     22.0, 11.0                 tile-route-2, corner not recorded
-``hclk`` registers, least to most                    154 to 161    90 to 96     top-route-1 (run B), not measured
-                                                                                since
+skew over all registers and SRAM clock pins          93.1          48.0         top-route-3
+top's ``clk`` port registers from their mean         18.1          16.4         top-route-3
+strip registers, least to most                       455 to 498    287 to 324   top-route-3
+tile clock pins, least to most                       268 to 282    181 to 193   top-route-3
+SRAM clock pins, least to most                       405 to 472    276 to 309   top-route-3
+tile's mean register arrival from its own pin        233.3         126.5        tile-route-3
+tile's spread of register arrivals                   17.9          10.9         tile-route-3
+``hclk`` registers, least to most                    152 to 159    88 to 92     top-route-3
 ===================================================  ============  ===========  ======================================
 
 The specification's limits for the rows above are 595 ps of insertion,
-100 ps of skew and 50 ps for the port registers from their mean. Midway
-between early and late arrival the insertion delay meets 595 ps. The
-project's clock check judges the latest late arrival, which misses, so
-the target stays open in ``signoff/pending``. Until it is closed, budget
-the late figure in your tree.
+100 ps of skew and 50 ps for the port registers from their mean. The
+project's clock check judges the latest late arrival, which meets the
+limit by 59 ps. The skew has 6.9 ps to spare, and the earliest SRAM clock
+pins set it, so an SRAM model with its own clock insertion would move it.
+Budget the late figure in your tree.
 
 Port budgets
 ------------
