@@ -96,7 +96,12 @@ all            20,484       12,355                   6,231
 The faster tile tree alone took most of the tile-pin and pipeline
 classes with it. The tree is 85 ps shorter, so the derated part of every
 clock path below the common point shrank with it, but the paths of those
-two classes were not examined one by one. The port-input class remains: the budgets allow an input to change
+two classes were not examined one by one. The pipeline paths that remain join registers on different branches,
+three quarters of whose clock paths lie below the common point. At the
+fast corner about 230 ps of clock path then carries the 5% early and
+late derates apart, some 20 ps, which a short path between neighbouring
+stages cannot cover. Placing such stages on one branch would remove it,
+and was not tried; the repair covers them. The port-input class remains: the budgets allow an input to change
 at the mean clock arrival, and the port registers sit up to 18 ps after
 it. Those buffers stay, as the budgets stand.
 
