@@ -128,12 +128,15 @@ $(TOP_DIR)/eco.def: $(TOP_DIR)/eco.odb
 # them. Nets over the slew limit, less a margin, get a repeater halfway
 # to their farthest load. The fast corner takes back swaps that make a
 # hold path miss and puts buffers ahead of registers fed from ports whose
-# hold slack stays under the margin. The flow's final report and GDS
+# hold slack stays under the margin. Input ports that reach logic with no
+# buffer get one; test_mode and scan_en are held constant in every
+# sign-off mode and are left out. The flow's final report and GDS
 # merge run on the result as a variant of their own.
 TOP_ECO_ROUTE_RESULTS = $(TOP_DIR)/results/asap7/epc_top/eco_route
 TOP_ECO_ROUTE_VARS = LATE_TARGET=17 LATE_FLOOR=9 EARLY_TARGET=-43 EARLY_CEILING=-23 \
 	SLEW_LIMIT=320 SLEW_MARGIN=30 HOLD_MARGIN=15 HOLD_STEP=10 CLEAR=3 \
 	REPEATER_CELL=BUFx4_ASAP7_75t_R HOLD_CELL=BUFx2_ASAP7_75t_R \
+	PORT_BUFFER_CELL=BUFx4_ASAP7_75t_R PORT_BUFFER_SKIP='test_mode scan_en' \
 	MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7
 # decaps and fillers of every flavour, as the rows take them beside each Vt
 TOP_FILL_MASTERS = $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,\

@@ -9,6 +9,13 @@
 # STEP=apply   applies PLAN to the database, places the new cells, routes
 #              their nets and fills the rows again; OUTPUT gets the result.
 #
+# Port buffers. Every input port that reaches logic with no buffer
+# between gets one, beside the load nearest to its pin. The flow's port
+# buffering passed over prec_out_ready without a message, and sign-off
+# asks for a buffer or pad at every port. Clock ports, and the ports in
+# PORT_BUFFER_SKIP, which sign-off holds constant in every mode, are left
+# as they are.
+#
 # Clock paths. The top's registers that the tree reaches last set the
 # insertion delay, and the SRAM clock pins that it reaches first set the
 # skew. The four bounds below are in ps from the mean arrival of all
@@ -240,6 +247,44 @@ if {$step eq "choose"} {
             [expr {$far / double($dbu)}]]
         puts [format "eco: repeater on %s, %.1f um from driver to farthest load" $name [expr {$far / double($dbu)}]]
     }
+
+    # input ports that reach logic with no buffer between
+    set clock_sources {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_sources [get_full_name $source]
+        }
+    }
+    set port_buffers {}
+    set dbu [$block getDbUnitsPerMicron]
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+                || $name in $clock_sources || $name in $::env(PORT_BUFFER_SKIP)} {
+            continue
+        }
+        set logic 0
+        set near {}
+        set box [$bterm getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach iterm [$net getITerms] {
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                incr logic
+            }
+            lassign [[$iterm getInst] getLocation] lx ly
+            set distance [expr {abs($lx - $px) + abs($ly - $py)}]
+            if {$near eq "" || $distance < [lindex $near 0]} {
+                set near [list $distance $lx $ly]
+            }
+        }
+        if {$logic == 0} {
+            continue
+        }
+        lappend port_buffers [list $name [expr {[lindex $near 1] / double($dbu)}] [expr {[lindex $near 2] / double($dbu)}]]
+        puts "eco: port buffer on $name, which reaches $logic logic inputs with no buffer"
+    }
     report_slack after
 
     set plan [open $::env(PLAN) w]
@@ -249,8 +294,11 @@ if {$step eq "choose"} {
     foreach repeater $repeaters {
         puts $plan [list repeat {*}$repeater]
     }
+    foreach port $port_buffers {
+        puts $plan [list port {*}$port]
+    }
     close $plan
-    puts "eco: [dict size $swapped] swaps and [llength $repeaters] repeaters planned"
+    puts "eco: [dict size $swapped] swaps, [llength $repeaters] repeaters and [llength $port_buffers] port buffers planned"
     exit
 }
 
@@ -260,8 +308,12 @@ set lines [split [string trim [read $plan]] \n]
 close $plan
 set repeaters {}
 set holds {}
+set port_buffers {}
 foreach line $lines {
     switch [lindex $line 0] {
+        port {
+            lappend port_buffers [lrange $line 1 end]
+        }
         swap {
             dict set swapped [lindex $line 1] [lindex $line 2]
             replace_cell [lindex $line 1] [lindex $line 3]
@@ -274,7 +326,7 @@ foreach line $lines {
         }
     }
 }
-puts "eco: plan of [dict size $swapped] swaps, [llength $repeaters] repeaters and [llength $holds] hold buffers"
+puts "eco: plan of [dict size $swapped] swaps, [llength $repeaters] repeaters, [llength $port_buffers] port buffers and [llength $holds] hold buffers"
 
 if {$step eq "check"} {
     report_slack swapped
@@ -346,11 +398,14 @@ if {$step eq "check"} {
     foreach repeater $repeaters {
         puts $plan [list repeat {*}$repeater]
     }
+    foreach port $port_buffers {
+        puts $plan [list port {*}$port]
+    }
     foreach hold $holds {
         puts $plan [list hold {*}$hold]
     }
     close $plan
-    puts "eco: [dict size $swapped] swaps, [llength $repeaters] repeaters and [llength $holds] hold buffers kept"
+    puts "eco: [dict size $swapped] swaps, [llength $repeaters] repeaters, [llength $port_buffers] port buffers and [llength $holds] hold buffers kept"
     exit
 }
 
@@ -417,6 +472,15 @@ foreach repeater $repeaters {
     }
     lappend added [instance_name $inst]
     dict set touched $name 1
+}
+foreach port $port_buffers {
+    lassign $port name x y
+    clear_around $x $y
+    set net [get_nets -of_objects [get_ports $name]]
+    set inst [insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net $net -location [list $x $y] \
+        -buffer_name eco_port[incr count] -net_name eco_port_net$count]
+    lappend added [instance_name $inst]
+    dict set touched [get_full_name $net] 1
 }
 foreach hold $holds {
     lassign $hold pin x y slack buffers
