@@ -6,7 +6,9 @@ design work. Each finding below is a concrete case that failed on the
 plan, with its fix in the specification and the test or run that must show
 the fix. Findings R16 to R21 came from a second reading of the plan and
 are handled the same way. R22 was found by the chain bench, and R23 by
-the four-state reset check of the top's netlist.
+the four-state reset check of the top's netlist. R24 to R26 come from the
+records of the routed levels, and R27 from sign-off's electrical check of
+the release build.
 
 .. list-table::
    :header-rows: 1
@@ -227,3 +229,16 @@ the four-state reset check of the top's netlist.
        release bar stays open for the tile.
      - ``tests/mutants/*.py`` (with and without ``--bad``); tile mutants
        with the mutant in t0 and in t1 (mutants-tile-3, mutants-tile-t1)
+   * - R27
+     - Sign-off's electrical check of the clean build of d57d2a4 found the
+       input ``prec_out_ready`` driving a ``NOR2x1`` with no buffer
+       between. The flow's port buffering had inserted 669 input buffers
+       at placement and passed over this port without a message; the
+       cause inside that step was not found.
+     - minor
+     - The second ECO round on the routed top buffers every input port
+       that reaches a cell other than a buffer, clock ports and the
+       constant ``test_mode`` and ``scan_en`` aside, beside the load
+       nearest to the pin (commit 761db32).
+     - sign-off's electrical check in the record and release runs of
+       release-1

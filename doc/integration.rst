@@ -5,10 +5,14 @@ Parakeet-EPC reaches the chip as two hard macros. ``epc_top`` is the block
 that the chip instantiates. It holds sixteen instances of ``epc_tile`` in
 two rows, a strip of top logic between them and nine SRAMs. ``epc_tile``
 is handed off as well, as the macro that the top was built with, so that
-the top can be built again around it. Both levels passed sign-off on the
-layouts of runs ``tile-route-2`` and ``top-eco-2`` (``tile-signoff-2``,
-``top-signoff-2``). The one open target, the late reading of the clock's
-insertion delay, is described under Clocks.
+the top can be built again around it. The layouts are those of release
+1.0, built from a clean checkout in run ``release-1``, which also holds
+their sign-off runs. That run reproduced the layouts of runs
+``tile-route-3`` and ``top-route-3``, so figures that name those runs are
+figures of the released layouts. The tile passed its normal sign-off
+run; at the release bars the tile fails on its mutants alone and the top
+on ``levels`` alone, which reads the tile's release run
+(``runs/release-1.rst``). Neither concerns a figure in these notes.
 
 The figures below name the run that made them, or are marked as the
 specification's. Figures that rest on the SRAMs' typical-only timing
@@ -126,9 +130,9 @@ Outline and pins
 =============  ==========================  ==========  ====================================  ===============
 Level          Die, um                     Area, um2   Placed as                             Run
 =============  ==========================  ==========  ====================================  ===============
-``epc_tile``   104.652 x 87.210            9,126.7     R0 in the top row, R180 in the        tile-route-2
+``epc_tile``   104.652 x 87.210            9,126.7     R0 in the top row, R180 in the        release-1
                                                        bottom row, pin edge to the strip
-``epc_top``    870.696 x 306.180 (2.84:1)  266,590     by the chip                           top-eco-2
+``epc_top``    870.696 x 306.180 (2.84:1)  266,590     by the chip                           release-1
 =============  ==========================  ==========  ====================================  ===============
 
 The specification asks for an outline of about 3:1, with the upstream
@@ -254,10 +258,10 @@ and above the bumps is not in these figures.
 =============  ===================  ===========================================  ============================
 Level          Share                Measured                                     Run
 =============  ===================  ===========================================  ============================
-``epc_tile``   1% (7 mV at 0.7 V)   0.15%, the figure that sign-off reports      tile-route-2
-``epc_top``    2% (14 mV)           1.71% (12.0 mV) on VDD and 1.33% (9.3 mV)    top-route-2, again in
-                                    on VSS, estimates                            top-signoff-2
-both levels    3%                   1.86%, estimate                              tile-route-2 and top-route-2
+``epc_tile``   1% (7 mV at 0.7 V)   0.17%, the figure that sign-off reports      release-1
+``epc_top``    2% (14 mV)           1.71% (12.0 mV), the figure that sign-off    release-1
+                                    reports, an estimate
+both levels    3%                   1.88%, estimate                              release-1
 =============  ===================  ===========================================  ============================
 
 The top's worst drop is at the eigenvector staging SRAMs at the east end.
@@ -470,24 +474,24 @@ there as an input on ``clk``. In functional use both are low.
 ==================  ========================================  =========  ==============================  ============
 Chains              Ports                                     Clock      Flops                           Run
 ==================  ========================================  =========  ==============================  ============
-0 to 191            tile t on bits 12t to 12t+11, from the    ``clk``    11 of 464 and one of 458 in     tile-route-2
+0 to 191            tile t on bits 12t to 12t+11, from the    ``clk``    11 of 464 and one of 458 in     release-1
                     top's port straight to the tile's pin                each tile
-192 to 222          the top's own, north edge                 ``clk``    30 of 544 and one of 531        top-route-2
-223                 the top's own, north edge                 ``hclk``   274                             top-route-2
+192 to 222          the top's own, north edge                 ``clk``    30 of 544 and one of 531        release-1
+223                 the top's own, north edge                 ``hclk``   274                             release-1
 ==================  ========================================  =========  ==============================  ============
 
 The specification allows 550 flops a chain. The top holds 106,117 scan
 flops with its tiles, and every chain shifted bit by bit in simulation of
-the netlists (top-eco-2). The kit's scan flop has only an inverting
+the netlists (release-1). The kit's scan flop has only an inverting
 output, so a chain inverts when it holds an odd number of flops and
 inverters. ``scan_en`` is not registered. It reaches every scan flop and
 clock gate, the tiles' included, through a buffer tree built by location.
 
 ``<level>_shift.sdc`` times the shift mode with a 10 ns period on both
 clocks and 2.0 ns outside every top port (2.5 ns at a tile port).
-Flat timing of both levels in the shift mode gave setup +7,098.7 ps and
-hold +5.7 ps at SS, and setup +7,448.1 ps and hold +0.2 ps at FF
-(top-eco-2). As in the functional mode, the earliest delay outside is
+Flat timing of both levels in the shift mode gave setup +7,001.6 ps and
+hold +31.6 ps at SS, and setup +7,430.3 ps and hold +6.8 ps at FF
+(release-1). As in the functional mode, the earliest delay outside is
 0 ps, so no input may change before the clock reaches the block's
 registers.
 

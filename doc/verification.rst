@@ -1009,6 +1009,28 @@ The insertion delay is judged by the latest late arrival, which carries
 the 5% derate; taken midway between early and late arrival it meets
 595 ps.
 
+The released layouts (run ``release-1``, which rebuilt those of
+``tile-route-3`` and ``top-route-3`` from a clean checkout) have the
+tile's faster clock tree and the top's scan chains reordered after the
+tree. On them the flat checks gave:
+
+======================  ============================================  ======
+Check                   Result                                        Verdict
+======================  ============================================  ======
+flat, slow, func        setup +33.2 ps, hold +31.6 ps                 PASS
+flat, slow, shift       setup +7,001.6 ps, hold +31.6 ps              PASS
+flat, fast, func        setup +296.7 ps, hold +6.8 ps                 PASS
+flat, fast, shift       setup +7,430.3 ps, hold +6.8 ps               PASS
+insertion delay         535.7 ps late at                              PASS
+                        ``u_sequencer.u_cordic.input_re[0]``, 497.7
+                        ps midway, at most 595 ps
+skew                    93.1 ps over 105,852 sinks with the SRAM      PASS
+                        clock pins, at most 100 ps
+port registers          18.1 ps from their mean, at most 50 ps        PASS
+SLVT share              tile 7.6%, top 6.7%, all levels 7.5%          PASS
+clock-gated flops       tile 99.9%, top 96.7%, all levels 99.4%       PASS
+======================  ============================================  ======
+
 Power at three loads
 --------------------
 
@@ -1214,3 +1236,7 @@ is apart from these figures.
 On the layout of the second ECO (top-eco-2), whose 36 new buffers and 140
 clock-cell swaps change the top alone, ``make power`` gave 6.305, 10.289
 and 132.524 mW: idle 4.76% and partial load 7.76% of full load, PASS.
+
+On the released layouts (run ``release-1``) ``make power`` gave 5.917,
+9.769 and 130.341 mW: idle 4.54% and partial load 7.49% of full load,
+PASS. The SRAMs' own 25.0 to 25.6 mW is again apart from these figures.

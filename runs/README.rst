@@ -293,3 +293,24 @@ is a figure that the stage does not give.
      - 3,310 at global route
      - 0
      - 169,085 design
+   * - `release-1 <release-1.rst>`_
+     - both
+     - d57d2a4, 761db32
+     - release 1.0 from a clean checkout: own checks and views pass; tile
+       SIGNOFF PASS, tile release FAIL on mutants alone; top release FAIL on levels alone (the tile's release run)
+     - +55.4
+     - 0
+     - +8.0
+     - -
+     - 0
+     - 13,301 um2 of top cells
+   * - `ci-6 <ci-1.rst>`_
+     - both
+     - 761db32
+     - CI on the release's code
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -70,3 +70,16 @@ with an empty ``HOME``::
 A first try on commit 5dcf2cc ran beside the whole sign-off of the top
 on 14 cores, and its step unit-links ran into its 600 s time-out while
 building; it was stopped, and is not counted as a result of the code.
+
+ci-6
+----
+
+On a fresh clone of commit 761db32, the code of release 1.0, ``bash
+.ci/run`` passed all seventeen steps in 837 s, started with an empty
+environment but ``PATH``, an empty ``HOME`` and ``TERM=dumb``. It ran
+beside the top's record run of release-1 on 10 cores::
+
+   ci: early-top passed in 200 s
+   ci: bench-top passed in 828 s
+   ci: 837 s in total
+   17 passed, 0 failed

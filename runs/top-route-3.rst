@@ -124,6 +124,7 @@ The global route again left an overflow, spread over the die, which the
 detailed router cleared. The second ECO round swapped 54 clock cells,
 added 2 repeaters and 11 hold buffers, and routed them with no violation.
 
-The sign-off of this layout is the release run (``runs/release-1.rst``).
+The sign-off of this layout, with one port buffer more, is in the
+release run (``runs/release-1.rst``).
 Not checked here: the scan reorder changes each chain's order, so test
 patterns written for the earlier order do not apply.
