@@ -279,8 +279,11 @@ the tile's latest run, the release run above, which fails on the tile's
 mutants. So both release verdicts come from one cause, the tile's 25 of
 30 mutants by the top-level testbench alone. No normal run of the whole
 top was made: its checks are those of the release run, and all passed
-there but ``levels``; which of the tile's runs ``levels`` reads in a
-normal run was not tried.
+there but ``levels``. A normal run of ``levels`` alone
+(``--only levels``, 40 s) then read the same release report of the tile
+and failed in the same way, so the check reads the tile's latest run
+whatever the mode: after the tile's normal run, which passed, it would
+have read that one. The tile's normal run was not repeated to show it.
 
 The release run took 127 minutes on 13 cores. DRC ended last, at 7,590
 s, and judged the 546 windows of the command's default draw, as in
