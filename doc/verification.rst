@@ -336,7 +336,10 @@ catches 25 of the 30 and 17 of the 20, so the release bar of 26 of 30 is
 not met. No test of this bench can close the gap, because none of the
 eight survivors changes a value at the node's ports, and the bench
 observes nothing else (sign-off's design check fails a bench that reaches
-or binds into the design). Each of the five survivors of the 30 is
+or binds into the design). A monitor of the tile pins in this bench
+(run ``mutants-tile-4``) caught mutant 17 and reached 26 of 30, but it
+failed that design check at both levels and could not be built on the
+top's netlists, so it was not taken. Each of the five survivors of the 30 is
 answered by a proof instead, and each proof fails, as it must, when
 ``--bad`` puts in a mutant that its outputs can see. Where a proof leaves
 a step to the formats or to the sequencer's schedule, the text below
@@ -422,7 +425,9 @@ keeps the root clock running in every cycle. Mutant 100 lets
 ``walk_valid_q`` leave reset high, which after a finished MAXC gives one
 extra gather result and one update of the largest magnitude in the first
 cycles after reset. The sequencer does not take that result, and the
-next MAXC starts again at entry 0, which t0 always counts.
+next MAXC starts again at entry 0, which t0 always counts. No run of the
+bench resets the core after a MAXC at a tail node, the one case in which
+mutant 100 gives that result, so the case is not exercised.
 
 The tile bench ``epc_tile_tb`` (``tb/epc_tile_tb.sv``) catches mutants 15
 and 17, because there the tile's pins are the ports of the design and t1

@@ -314,3 +314,15 @@ is a figure that the stage does not give.
      - -
      - -
      - -
+   * - `mutants-tile-4 <mutants-tile-4.rst>`_
+     - both
+     - 7001b2a and an unmerged bench change
+     - a tile-pin monitor in the top-level bench: tile mutants 26 of 30
+       by the bench alone, but sign-off's design check fails it at both
+       levels; not taken
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
