@@ -326,3 +326,15 @@ is a figure that the stage does not give.
      - -
      - -
      - -
+   * - `signoff-3 <signoff-3.rst>`_
+     - both
+     - 761db32, 7001b2a
+     - top DRC with ``--seed 2`` PASS on 546 more windows; ``make
+       signoff`` from a clean checkout: tile SIGNOFF PASS, top cut off by
+       a machine shutdown with every ended check passed
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
