@@ -338,3 +338,15 @@ is a figure that the stage does not give.
      - -
      - 0
      - -
+   * - `signoff-4 <signoff-4.rst>`_
+     - both
+     - 41907ff (layouts of 761db32)
+     - ``make signoff`` from a clean checkout to its end: tile and top
+       SIGNOFF PASS, own checks pass; release runs: tile FAIL on mutants
+       alone, top FAIL on levels alone (the tile's release run)
+     - +55.4
+     - 0
+     - +8.0
+     - -
+     - 0
+     - 13,301 um2 of top cells

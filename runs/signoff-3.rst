@@ -1,5 +1,5 @@
 signoff-3: a clean ``make signoff``, cut off, and a second DRC draw
-==================================================================
+===================================================================
 
 Two runs on the released layouts (those of commit 761db32), each in a
 fresh clone with ``build/`` linked to an empty folder:
@@ -66,5 +66,5 @@ sign-off run above, and passed (``runs/reports/epc_top_drc_seed2.txt``)::
 With the default draw of the release runs, which passed, DRC has judged
 two draws of 546 windows on the released top, at most 1,092 of 2,728.
 How many windows the two draws share was not computed. The markers left
-out are in rules that the kit's own blocks break as well, the same 14
-rules as in the default draw.
+out are in rules that the kit's own blocks break as well; the default
+draw on the same layout leaves out 388,664 in 14 rules (run signoff-4).
