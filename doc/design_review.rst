@@ -230,7 +230,8 @@ the release build.
      - ``tests/mutants/*.py`` (with and without ``--bad``); tile mutants
        with the mutant in t0 and in t1 (mutants-tile-3, mutants-tile-t1);
        a tile-pin monitor that reached 26 of 30 but failed sign-off's
-       design check (mutants-tile-4)
+       design check (mutants-tile-4); the tile's release run of
+       signoff-4, which fails on this item alone
    * - R27
      - Sign-off's electrical check of the clean build of d57d2a4 found the
        input ``prec_out_ready`` driving a ``NOR2x1`` with no buffer

@@ -12,7 +12,10 @@ their sign-off runs. That run reproduced the layouts of runs
 figures of the released layouts. The tile passed its normal sign-off
 run; at the release bars the tile fails on its mutants alone and the top
 on ``levels`` alone, which reads the tile's release run
-(``runs/release-1.rst``). Neither concerns a figure in these notes.
+(``runs/release-1.rst``). Neither concerns a figure in these notes. Run
+``signoff-4`` rebuilt the same layouts byte for byte from a clean
+checkout, and both levels passed their normal sign-off runs there
+(``runs/signoff-4.rst``).
 
 The figures below name the run that made them, or are marked as the
 specification's. Figures that rest on the SRAMs' typical-only timing
