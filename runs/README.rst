@@ -350,3 +350,13 @@ is a figure that the stage does not give.
      - -
      - 0
      - 13,301 um2 of top cells
+   * - `ci-7 <ci-1.rst>`_
+     - both
+     - fd923be
+     - CI on the release's code, after signoff-4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

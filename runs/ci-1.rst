@@ -83,3 +83,16 @@ beside the top's record run of release-1 on 10 cores::
    ci: bench-top passed in 828 s
    ci: 837 s in total
    17 passed, 0 failed
+
+ci-7
+----
+
+On a fresh clone of commit fd923be, whose code is that of release 1.0,
+``bash .ci/run`` passed all seventeen steps in 528 s, started with an
+empty environment but ``PATH``, an empty ``HOME`` and ``TERM=dumb``, with
+nothing else on the machine::
+
+   ci: early-top passed in 65 s
+   ci: bench-top passed in 524 s
+   ci: 528 s in total
+   17 passed, 0 failed

@@ -148,7 +148,8 @@ The nine ports without an arc are those of release-1 (``test_mode``,
 What was not run
 ----------------
 
-CI (``bash .ci/run``) was not run on 41907ff here; its last run on the
-release's code is ci-6, on 761db32. The chain bench
+CI (``bash .ci/run``) ran after these runs on a fresh clone of fd923be,
+which adds this record to 41907ff, and passed (ci-7, ``runs/ci-1.rst``).
+The chain bench
 (``tests/chain/run.sh``) and the mutant proofs in ``tests/mutants/`` are
 outside ``make signoff`` and were not run again.
