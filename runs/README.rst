@@ -343,7 +343,8 @@ is a figure that the stage does not give.
      - 41907ff (layouts of 761db32)
      - ``make signoff`` from a clean checkout to its end: tile and top
        SIGNOFF PASS, own checks pass; release runs: tile FAIL on mutants
-       alone, top FAIL on levels alone (the tile's release run)
+       alone, top FAIL on levels alone (the tile's release run); top DRC
+       with ``--seed 3`` and ``--seed 4`` PASS
      - +55.4
      - 0
      - +8.0

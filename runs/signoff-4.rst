@@ -145,6 +145,28 @@ an arc::
 The nine ports without an arc are those of release-1 (``test_mode``,
 ``ahb_hburst``, ``ahb_hprot`` and bit 0 of ``ahb_htrans``).
 
+More DRC draws
+--------------
+
+Two more DRC runs of the top, each alone on the machine after the views,
+drew other windows of the released layout with ``--seed 3`` and
+``--seed 4`` (``signoff run signoff/epc_top.toml --only drc --seed N -j
+14``, each with its own ``--out``). Both passed
+(``runs/reports/epc_top_drc_seed3.txt`` and ``_seed4.txt``):
+
+=========================  ==========  ==========  ===============================
+Draw                       Windows     Time        Markers left out (stock rules)
+=========================  ==========  ==========  ===============================
+default (normal run)       546         in the run  388,664 in 14 rules
+``--seed 2`` (signoff-3)   546         121 min     386,159 in 14 rules
+``--seed 3``               546         35 min      385,558 in 14 rules
+``--seed 4``               546         36 min      391,781 in 14 rules
+=========================  ==========  ==========  ===============================
+
+So four draws of 546 of the die's 2,728 windows have passed, at most
+2,184 windows. The draws may share windows, and how many they share was
+not computed, so the number of distinct windows judged is not known.
+
 What was not run
 ----------------
 
