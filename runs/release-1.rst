@@ -235,7 +235,6 @@ project's own check above (fast corner hold +6.8 ps).
 
 The top's release run::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
    N/A   antenna      the kit has no antenna rules
