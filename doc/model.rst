@@ -15,7 +15,9 @@ Running the model
 =====================================================  ==========================================
 Command                                                Result
 =====================================================  ==========================================
-``tclsh model/make_cases.tcl tests/cases``             writes every test case (about 20 s)
+``tclsh model/make_cases.tcl tests/cases``             writes every node case (about 20 s)
+``tclsh model/make_tile_workload.tcl tests/cases``     writes the tile case ``tile_workload`` from
+                                                       ``workload`` (about 2 s)
 ``tclsh model/make_cases.tcl DIR CASE ...``            writes the named cases into DIR
 ``tclsh model/trace.tcl tests/cases/CASE``             prints every rotation of a tail or single
                                                        case with the values of its CORDIC passes,
@@ -138,7 +140,7 @@ precoder           the same at L = 1, 2, 7, 8, 15                        6.3e-4 
 regularized        P against the regularized inverse, Gram block         1.1e-4              2^-8
                    [[2, 1], [1, 2]], sigma2 = 0.01
 regularized        signal to interference of layer 0 from P              49.6 dB             above 45 dB
-cases              committed vectors regenerated and replayed per node   18 of 18 equal      exact
+cases              committed vectors regenerated, and replayed per node  19 and 18 equal     exact
 =================  ====================================================  ==================  =================
 
 In the table, R is half the spread of the pair's eigenvalues,

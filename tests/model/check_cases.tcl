@@ -25,7 +25,11 @@ if {[catch {exec [info nameofexecutable] [file join $root model make_cases.tcl] 
     puts "generator failed: $message"
     set all_pass 0
 }
-# compare the node cases that the generator writes; the chain case has its own
+if {[catch {exec [info nameofexecutable] [file join $root model make_tile_workload.tcl] $fresh >@ stdout 2>@ stderr} message]} {
+    puts "tile workload generator failed: $message"
+    set all_pass 0
+}
+# compare the cases that the generators write; the chain case has its own
 set names [lsort [glob -nocomplain -tails -directory $fresh -type d *]]
 set committed_names {}
 foreach folder [glob -nocomplain -directory $committed -type d *] {
@@ -37,9 +41,14 @@ if {[llength $names] == 0 || $names ne [lsort $committed_names]} {
     puts "generated cases [llength $names] differ from committed cases [llength $committed_names]"
     set all_pass 0
 }
+set node_names [lsearch -all -inline -exact -not $names tile_workload]
 foreach name $names {
     set same 1
-    foreach stream {setup chan up_rx dn_rx dn_tx up_tx prec} {
+    set streams {setup chan up_rx dn_rx dn_tx up_tx prec}
+    if {$name eq "tile_workload"} {
+        set streams {setup ops gather pair_in ring_in pair_out ring_out}
+    }
+    foreach stream $streams {
         set old [file join $committed $name $stream.hex]
         set new [file join $fresh $name $stream.hex]
         if {![file exists $old] || ![file exists $new]} {
@@ -62,7 +71,7 @@ foreach name $names {
 
 # replay each node from its own inputs and compare its outputs
 set role_names {0 middle 1 head 2 tail 3 single}
-foreach name $names {
+foreach name $node_names {
     set folder [file join $committed $name]
     set setup [read_words [file join $folder setup.hex]]
     lassign $setup role layers sigma2 subbands
