@@ -152,7 +152,9 @@ CONFIG     none     Takes effect at once. Position 2k (t_k) or 2k + 1 (b_k)
                     keeps its value.
 GRAM       none     One operation a cycle. The sum lands in G in cycle 5,
                     and an operation that reads the entry may come from
-                    cycle 5 on.
+                    cycle 5 on. A GRAM or UADD on the same entry may come
+                    from cycle 2 on, because the unit reads the entry in
+                    cycle 3 and writes the sum in cycle 4.
 UADD       6        One operation a cycle, on unit ``idx`` mod 2 (unit 0 at
                     ``MAC_UNITS`` = 1). Same rule for reads as GRAM.
 READ       2        Port A reads the low row, port B the high row.
@@ -184,6 +186,40 @@ RDY        2        The Y holding register.
 Two results must not meet on ``gather_data``. The sequencer spaces
 operations with different latencies accordingly, for example a READ four
 cycles after a UADD.
+
+VLOAD writes the V entry into G sign-extended: each 16-bit component
+becomes a 32-bit component of the same integer value, with no shift.
+
+Outputs
+-------
+
+Each output valid is high for exactly one cycle for each result, and is
+low in every other cycle. Cycle 0 is again the cycle in which the
+operation is on the pins.
+
+==================  ==============================================================
+Output              Cycle and content
+==================  ==============================================================
+``gather_*``        the latency of the operation table. Bits that the result does
+                    not fill are zero: 127:64 for UADD, 127:32 for RDV, 127:31
+                    for MAXC, and 63:32 and 127:96 for RDY after PACC
+``pair_out_*``      cycle 2 of the APPLY that sends the row. ``idx`` is the row,
+                    ``data`` its ``{V, G}`` entry as it stood before the step
+``ring_out_*``      cycle 6 of the APPLY that carries the row's last term. ``idx``
+                    is the row, ``tag`` the tag that the tile holds until TURN, and
+                    ``data`` the row's ``{V, G}`` entry after the step
+==================  ==============================================================
+
+At L' = 2 the window of the row rotation starts in the cycle after the last
+APPLY, and its sub-step k counts as an APPLY in cycle k + 1 after it, so
+rows p' and q' leave in cycles 9 and 10. A tile that keeps its column sends
+its final rows on ``ring_out`` like any other.
+
+While its valid is low, each data output (``gather_data``,
+``ring_out_idx``, ``ring_out_tag``, ``ring_out_data``, ``pair_out_idx``
+and ``pair_out_data``) holds the value of its last result, also through a
+reset but for the case described under Clock gating and reset. Until its
+first result after power-up it is undefined.
 
 GRAM at ``MAC_UNITS`` = 2 takes 8 operations an antenna: operation n
 (``sel`` = n) carries ``H[a][2n]`` and ``H[a][2n+1]`` in bits 63:0 and the
@@ -328,6 +364,17 @@ follow the pin in the first, and everything else follows the registered
 reset in the second. The input valids take the reset from the pin, so that
 an operation in the first cycle after ``rst_n`` rises is kept. Every valid
 flag has a synchronous reset and the data registers have none.
+
+An output valid can still rise in the first two cycles with ``rst_n`` low,
+and is low from the third until an operation after the reset asks for a
+result, so work whose result is due later than that gives none. A result
+due in the third cycle still loads its data output, with the valid low. The reset
+makes the tile inactive, so the first operation after it that has any
+effect is a CONFIG. Because the reset opens every clock gate, the column,
+the tag, D and the other data registers load whatever their inputs hold
+while it lasts. CONFIG sets up the column, the tag and Y again, and D
+needs a DLOAD. The output data registers are the exception and hold, as
+described under Outputs.
 
 Readings of the specification
 -----------------------------
