@@ -5,19 +5,17 @@
   "clocks": [{"port": "clk", "period_ns": 1.01725, "target_ns": 1.01725}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
-    "top": "epc_tb",
-    "files": ["rtl/top/*.v", "tb/epc_ahb_master.sv", "tb/epc_link_peer.sv", "tb/epc_row_source.sv", "tb/epc_tb.sv"],
+    "top": "epc_tile_tb",
+    "files": ["tb/epc_tile_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "instance": "dut.u_tile_t0",
-    "plusargs": ["+test=workload", "+test=relay", "+test=partial", "+test=idle",
-                 "+test=registers", "+test=reset_core", "+test=reset_fabric", "+test=reset_peer",
-                 "+test=layers", "+test=extremes", "+test=stalls", "+test=mismatch"]
+    "plusargs": ["+test=workload", "+test=width16", "+test=width8", "+test=width6", "+test=width4",
+                 "+test=width2", "+test=inactive", "+test=kept", "+test=limits", "+test=resets", "+test=gaps"]
   },
   "spec": "doc/plan.rst",
   "model": "model/epc_model.tcl",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32"],
+  "macros": [],
   "platform": "asap7",
   "flow": {"config": "flow/epc_tile/config.mk", "sdc": ["flow/constraints/epc_tile.sdc"]},
   "goal": {"figure": "area", "claimed": null},

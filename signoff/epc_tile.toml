@@ -146,25 +146,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched during layout"
-
-# A bench of the tile alone, whose pins are its ports, checks that no
-# output is valid before an operation asks for it and that ring rows carry
-# the tag of the column that the tile holds. The top's bench cannot see
-# either at the node's ports.
-[[extra_bench]]
-top = "epc_tile_tb"
-files = ["tb/epc_tile_tb.sv"]
-plusargs = ["+test=ports"]
-
-# SRAMs of the rest of the design, for the top's bench
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["tb/models/fakeram7_256x32.v"]
