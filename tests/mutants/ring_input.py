@@ -39,6 +39,10 @@ mutant give the same outputs under every input sequence.
 With --bad the mutant writes ring words although the tile keeps its
 column, which ring_write shows, and the proof must fail.
 
+The tile's own testbench drives every tile position, where mutant 15 is
+seen. With --every-index the script proves mutant 21 alone for each
+tile_index from 0 to 15, and --bad then builds the bad mutant at index 1.
+
 Exit 0: the expected outcome for every mutant; 1: another outcome; 2: the
 script could not run.
 """
@@ -113,13 +117,13 @@ CHECK = """module check (
   wire [511:0] original;
   wire [511:0] mutant;
 
-  gold u_gold (.clk(clk), .rst_n(rst_n), .tile_index(4'd0), .busy(busy), .bcast_valid(bcast_valid),
+  gold u_gold (.clk(clk), .rst_n(rst_n), .tile_index(4'd{index}), .busy(busy), .bcast_valid(bcast_valid),
                .bcast_op(bcast_op), .bcast_idx(bcast_idx), .bcast_sel(bcast_sel), .bcast_data(bcast_data),
                .ring_in_valid(ring_in_valid), .ring_in_idx(ring_in_idx), .ring_in_tag(ring_in_tag),
                .ring_in_data(ring_in_data), .pair_in_valid(pair_in_valid), .pair_in_data(pair_in_data),
                .scan_en(1'b0), .seen(original));
 
-  gate u_gate (.clk(clk), .rst_n(rst_n), .tile_index(4'd0), .busy(busy), .bcast_valid(bcast_valid),
+  gate u_gate (.clk(clk), .rst_n(rst_n), .tile_index(4'd{index}), .busy(busy), .bcast_valid(bcast_valid),
                .bcast_op(bcast_op), .bcast_idx(bcast_idx), .bcast_sel(bcast_sel), .bcast_data(bcast_data),
                .ring_in_valid(ring_in_valid), .ring_in_idx(ring_in_idx), .ring_in_tag(ring_in_tag),
                .ring_in_data(ring_in_data), .pair_in_valid(pair_in_valid), .pair_in_data(pair_in_data),
@@ -151,13 +155,13 @@ def cut():
     return cutout.gates_to_enables(NAME, block, {"clk": "1'b1"})
 
 
-def prove(number, title, old, new, block):
-    print(f"{NAME}: mutant {number}, {title}")
+def prove(number, title, old, new, block, index=0):
+    print(f"{NAME}: mutant {number}, {title}, tile_index {index}")
     mutant = cutout.replace_once(NAME, block, old, new)
     files = {
         "gold.v": HEADER.format(name="gold") + block + FOOTER,
         "gate.v": HEADER.format(name="gate") + mutant + FOOTER,
-        "check.v": CHECK,
+        "check.v": CHECK.replace("{index}", str(index)),
     }
     return cutout.pdr(NAME, files, "check")
 
@@ -165,13 +169,21 @@ def prove(number, title, old, new, block):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--bad", action="store_true", help="a mutant that the outputs see")
+    parser.add_argument("--every-index", action="store_true", help="mutant 21 at every tile_index")
     arguments = parser.parse_args()
 
     block = cut()
     if arguments.bad:
-        proven = prove("bad", *BAD, block)
+        proven = prove("bad", *BAD, block, 1 if arguments.every_index else 0)
         print(f"{NAME}: the bad mutant {'proven equal to' if proven else 'differs from'} the original")
         expected = not proven
+    elif arguments.every_index:
+        expected = True
+        title, old, new = MUTANTS["21"]
+        for index in range(16):
+            proven = prove("21", title, old, new, block, index)
+            print(f"{NAME}: mutant 21 at tile_index {index} {'proven equal to' if proven else 'differs from'} the original")
+            expected = expected and proven
     else:
         expected = True
         for number, (title, old, new) in MUTANTS.items():
