@@ -7,8 +7,8 @@ plan, with its fix in the specification and the test or run that must show
 the fix. Findings R16 to R21 came from a second reading of the plan and
 are handled the same way. R22 was found by the chain bench, and R23 by
 the four-state reset check of the top's netlist. R24 to R26 come from the
-records of the routed levels, and R27 from sign-off's electrical check of
-the release build.
+records of the routed levels, R27 from sign-off's electrical check of
+the release build, and R28 from the tile's release run.
 
 .. list-table::
    :header-rows: 1
@@ -225,8 +225,7 @@ the release build.
      - moderate
      - None in the design: each survivor has a proof that no input at the
        node's ports can show it, which fails on a visible mutant. The
-       sign-off command's own proof judges the tile's pins alone, so the
-       release bar stays open for the tile.
+       tile level is now judged by a bench at its own pins (R28).
      - ``tests/mutants/*.py`` (with and without ``--bad``); tile mutants
        with the mutant in t0 and in t1 (mutants-tile-3, mutants-tile-t1);
        a tile-pin monitor that reached 26 of 30 but failed sign-off's
@@ -245,3 +244,17 @@ the release build.
        nearest to the pin (commit 761db32).
      - sign-off's electrical check in the record and release runs of
        release-1
+   * - R28
+     - The tile is handed off as a macro with its own views, yet its level
+       was verified only where it stands, through the node's ports. Five of
+       the tile's 30 mutants change values at its pins that the node
+       hides, so the tile's release run failed at 25 of 30 (signoff-4).
+     - moderate
+     - The tile testbench verifies the tile at its own pins, from its
+       description and the reference model, and judges the tile level. Its
+       writing also fixed four gaps in the tile's description: the cycle of
+       ring rows, outputs that hold, GRAM spacing on one entry, and what a
+       reset does to the data registers.
+     - tile testbench, eleven runs: 100% of lines and branches, mutants 29
+       of 30 and 18 of 20 (tile-bench-1); the tile's release run of
+       signoff-5

@@ -414,3 +414,7 @@ pair read first, a kept column at t0, VLOAD, DLOAD, YACC, PACC and RDY
 with and without saturation, tiles that are not active, a reset in
 mid-step, and the recoding of t20 against its definition. A run prints
 PASS at its end.
+
+The tile's sign-off testbench, ``tb/epc_tile_tb.sv``, holds one tile and
+checks every output in every cycle. ``doc/verification.rst`` describes it
+in the section Tile testbench.

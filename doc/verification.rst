@@ -329,21 +329,19 @@ as it should. The coverage figures of
 the runs are in the run record ``bench-1`` and are measured again at RTL
 freeze.
 
-The tile is tested where it stands, by this bench, with the mutant in
-t0 (``u_tile_t0``). Sign-off draws 30 mutants from the tile's RTL and 20
-more from its control logic. In run ``mutants-tile-3`` this bench alone
-catches 25 of the 30 and 17 of the 20, so the release bar of 26 of 30 is
-not met. No test of this bench can close the gap, because none of the
-eight survivors changes a value at the node's ports, and the bench
-observes nothing else (sign-off's design check fails a bench that reaches
-or binds into the design). A monitor of the tile pins in this bench
-(run ``mutants-tile-4``) caught mutant 17 and reached 26 of 30, but it
-failed that design check at both levels and could not be built on the
-top's netlists, so it was not taken. Each of the five survivors of the 30 is
-answered by a proof instead, and each proof fails, as it must, when
-``--bad`` puts in a mutant that its outputs can see. Where a proof leaves
-a step to the formats or to the sequencer's schedule, the text below
-says so.
+The top-level testbench also runs the tile where it stands, in all
+sixteen instances. Until release 1.1 it was the bench of the tile level
+as well, with the mutant in t0 (``u_tile_t0``). Sign-off draws 30 mutants
+from the tile's RTL and 20 more from its control logic, and in run
+``mutants-tile-3`` this bench caught 25 of the 30 and 17 of the 20. None
+of the five survivors of the 30 changes a value at the node's ports, and
+the bench observes nothing else. Each has a proof that no input at the
+node's ports can show it, and each proof fails, as it must, when
+``--bad`` puts in a mutant that its outputs can see. Since release 1.1
+the tile level is judged at its own pins by the tile testbench (section
+Tile testbench), which catches four of the five. The proofs stay as the
+reason why the top-level bench cannot. Where a proof leaves a step to
+the formats or to the sequencer's schedule, the text below says so.
 
 ======  ============================================  ===========================  =======  ===========
 Mutant  Change                                        Proof in ``tests/mutants/``  Result   ``--bad``
@@ -427,19 +425,9 @@ extra gather result and one update of the largest magnitude in the first
 cycles after reset. The sequencer does not take that result, and the
 next MAXC starts again at entry 0, which t0 always counts. No run of the
 bench resets the core after a MAXC at a tail node, the one case in which
-mutant 100 gives that result, so the case is not exercised.
-
-The tile bench ``epc_tile_tb`` (``tb/epc_tile_tb.sv``) catches mutants 15
-and 17, because there the tile's pins are the ports of the design and t1
-takes ring tags, and raises the tile's figure to 27 of 30. It drives t1 alone at L' = 4 as a
-tail, with its partner and ring outputs looped back to its inputs and the
-ring tag of b0 (2) on ``ring_in_tag``. It resets the tile, waits 20
-cycles, sends CONFIG and a READ, and then runs two Jacobi steps with
-c = 1 and s = 0 and a TURN between them. No output may be valid from the
-third cycle of reset until an operation asks for it, the READ must answer
-exactly 2 cycles later, and every ring row must carry tag 1 before the
-TURN and tag 2 after it. The run takes about 120 cycles and ends with
-``BENCH PASS``. Sign-off does not count this bench at a release.
+mutant 100 gives that result, so the case is not exercised there. The
+tile testbench resets the tile 13 to 21 cycles after a MAXC and catches
+it.
 
 The design runs at about 4,000 to 5,000 cycles a second in sign-off's
 Verilator build, busy or idle, so the twelve runs take about 30 s of
@@ -463,6 +451,146 @@ Build and run in Verilator from the project's root:
 the project's simulator, whose command stands in ``tools/``. The SRAM and
 clock-gate models in ``tb/models/`` are needed only for these builds, as
 sign-off supplies its own.
+
+Tile testbench
+--------------
+
+The tile is handed off as a macro, so its own level is judged at its own
+pins. The tile testbench ``epc_tile_tb`` (``tb/epc_tile_tb.sv``) is the
+bench of ``designs/epc_tile.json``. It was written from the tile's
+description, the tile operations of the plan, the sequencer's document
+and the reference model, without the tile's RTL. One ``epc_tile`` stands
+as ``dut``, and the bench plays everything around it: the broadcast bus,
+the facing partner tile and the previous tile of the ring.
+
+Before the clock starts, a model class plans the whole run. It holds G and
+V of every column at the run's width, the column at each position, the
+ring moves of the model and the Y, P and D state of the tile under test,
+and it works out every operation, every partner and ring row that the
+neighbours send and every result that the tile must give. A spacing
+checker fails the run when the plan breaks a rule of the tile's
+description. Random data come from a fixed-seed generator of the bench's
+own, so the gate-level runs, which reseed the simulator's generator, see
+the same stimulus.
+
+Every output is checked in every cycle:
+
+====================  ===============================================================
+Output                Check
+====================  ===============================================================
+``gather_valid``      high exactly in the cycle of each result that an operation's
+                      latency gives, low in every other cycle
+``gather_data``       the model's result in that cycle, the unfilled bits zero, and
+                      the last result in every later cycle until the next
+``pair_out_*``        valid, row and ``{V, G}`` entry of every row sent, in cycle 2 of
+                      its APPLY; row and data held in between
+``ring_out_*``        valid, row, tag and ``{V, G}`` entry after the step of every
+                      ring row, in cycle 6 of the APPLY with its last term; row, tag
+                      and data held in between
+====================  ===============================================================
+
+No output is judged before the reset has acted, and a data output only
+from its first result on. The runs:
+
+======================  ===================================================================
+Plusargs                What the run does
+======================  ===================================================================
+``+test=workload``      plays ``tests/cases/tile_workload``: what t1 sees through one
+                        subband of a tail node at L = 16 (10,680 cycles), with 140 gather
+                        results, 1,440 partner rows and 1,440 ring rows. Its activity
+                        gives the tile's power in sign-off
+``+test=width16``       a tail job with every operation at L' = 16 (CONFIG, GRAM with a
+``+test=width8``        fill whose lower half is not zero, UADD, MAXC, SHIFT, a whole sweep
+``+test=width6``        with TURN exactly at the drain, RDV, VLOAD, DLOAD, the Y and P
+``+test=width4``        stages), then a forward and a return job, each at two positions:
+``+test=width2``        t5 and b7 at 16, b0 and t3 at 8, b2 and t2 at 6, t1 and b1 at 4,
+                        b0 and t0 at 2. Idle gaps come before a quarter of the stream
+                        operations, with the idle operand fields held or random
+``+test=inactive``      b3 and t3 at L' = 6 through every operation, with no output, then
+                        active after a CONFIG at 8
+``+test=kept``          t0 at 16, 8 and 2, and b0 at 2: ``ring_in`` ignored, the column
+                        written back, the tag unchanged at TURN, ring rows still sent
+``+test=limits``        saturation of the Gram sum, UADD, APPLY, Y and P, the MAXC clamp
+                        of -2^31 and the rows at and above L' skipped, t beyond the 20-bit
+                        range both ways with a sweep of the bits round both limits of
+                        every recoder, rounding ties
+``+test=resets``        resets during APPLY, UADD, GRAM, the MAXC walk, SHIFT, YACC and
+                        PACC and before Y and P form, and 13 to 21 cycles after a MAXC,
+                        each followed by CONFIG in the first cycle after the reset and an
+                        operation with a result at once. Two APPLY streams are cut off as
+                        at an abort. D is reloaded after every reset
+``+test=gaps``          Y and P chains at L' = 16, 8, 6 and 2 (t5, b2, t2, b0), 12 antenna
+                        pairs a width, with idle cycles inside the chains before 40% or
+                        all of the terms, the idle operand fields held or random
+======================  ===================================================================
+
+Every run toggles ``clk`` at the period that sign-off passes and resets
+the tile for 6 cycles first. The eleven runs take about 0.5 s together,
+and the build about 8 s.
+
+Where the description is silent, the bench takes these readings. The
+ring input of t0 gets the rows of b0, which t0 ignores. GRAM slots at
+L' = 2 are two cycles apart. A result due in the first two cycles of a
+reset may appear. The neighbours' rows still arrive in the first two
+cycles of a reset. VLOAD lanes beyond L' are zero, SHIFT amounts stay in
+the sequencer's range and bit 31 of each D lane is zero, because the
+description gives no outcome for the other values. A chain of YACC
+terms may hold up to about 130 terms, which the description allows, and
+only such a chain reaches the limits of the t20 recoder, because 16
+terms of Q1.15 products stay below 2^28.
+
+Which bench judges which level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============  =================  ====================================================
+Level         Bench              Figures that it gives
+============  =================  ====================================================
+``epc_tile``  ``epc_tile_tb``    the tile's coverage, mutants and gate-level runs,
+                                 and its power in sign-off (``+test=workload``)
+``epc_top``   ``epc_tb``         ``tail_cycles`` and ``relay_cycles``, the top's
+                                 coverage, mutants and gate-level runs, and the
+                                 activity of ``make power`` at all three loads
+============  =================  ====================================================
+
+At the top, sign-off simulates the tiles as RTL inside ``epc_tb`` and
+counts each of the sixteen copies with the power of the tile's own run.
+
+Results
+~~~~~~~
+
+By the tile testbench alone (run ``tile-bench-1``), sign-off gives:
+
+============================  ==========================  ==========================
+Figure                        Tile testbench              Top-level testbench before
+============================  ==========================  ==========================
+lines                         100% (576 of 576)           99.7%
+branches                      100% (309 of 309)           99.0%
+mutants, main draw            29 of 30                    25 of 30
+mutants, control logic        18 of 20                    17 of 20
+gate-level runs               22 of 22                    24 of 24
+============================  ==========================  ==========================
+
+Three mutants survive. Mutant 21 inverts ``~rst_n`` in the enable of the
+ring input's clock gate, so the ring input registers load in every cycle
+out of reset. ``python3 tests/mutants/ring_input.py --every-index``
+proves for every ``tile_index`` that nothing the rest of the tile reads
+changes. Mutants 106 and 108 keep the root clock running, for
+operations that an inactive tile ignores and in every cycle, which
+changes power and no value.
+
+Running the bench
+~~~~~~~~~~~~~~~~~
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module epc_tile_tb \
+     -Mdir build/tile_bench -j 4 rtl/common/*.v tb/models/ICGx2_ASAP7_75t_R.v \
+     rtl/tile/*.v tb/epc_tile_tb.sv
+   build/tile_bench/Vepc_tile_tb +test=width8 +period_ns=1.01725
+
+``+case=DIR`` plays another case folder in the workload run.
+``tclsh model/make_tile_workload.tcl tests/cases`` writes the workload
+case (``tests/cases/README.rst``).
 
 Chain bench
 -----------

@@ -351,6 +351,18 @@ is a figure that the stage does not give.
      - -
      - 0
      - 13,301 um2 of top cells
+   * - `tile-bench-1 <tile-bench-1.rst>`_
+     - epc_tile
+     - 83e8c1a (layouts of 761db32)
+     - the tile's own testbench as its level's bench: SIGNOFF PASS with
+       ``--record``; 100% of lines and branches, mutants 29 of 30 and 18
+       of 20; tile power 7.491 mW, top 199.143 mW
+     - +17.9
+     - 0
+     - +12.4
+     - -
+     - 0
+     - 5,414.8 um2 of tile cells
    * - `ci-7 <ci-1.rst>`_
      - both
      - fd923be
