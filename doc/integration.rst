@@ -6,16 +6,16 @@ that the chip instantiates. It holds sixteen instances of ``epc_tile`` in
 two rows, a strip of top logic between them and nine SRAMs. ``epc_tile``
 is handed off as well, as the macro that the top was built with, so that
 the top can be built again around it. The layouts are those of release
-1.0, built from a clean checkout in run ``release-1``, which also holds
-their sign-off runs. That run reproduced the layouts of runs
+1.0, built from a clean checkout in run ``release-1``, and release 1.1
+hands off the same layouts. That run reproduced the layouts of runs
 ``tile-route-3`` and ``top-route-3``, so figures that name those runs are
-figures of the released layouts. The tile passed its normal sign-off
-run; at the release bars the tile fails on its mutants alone and the top
-on ``levels`` alone, which reads the tile's release run
-(``runs/release-1.rst``). Neither concerns a figure in these notes. Run
-``signoff-4`` rebuilt the same layouts byte for byte from a clean
-checkout, and both levels passed their normal sign-off runs there
-(``runs/signoff-4.rst``).
+figures of the released layouts. Release 1.1 changes the tile's
+verification alone: the tile level is judged by a testbench at its own
+pins. In run ``signoff-5`` a clean checkout rebuilt the same layouts byte
+for byte, and both levels passed their normal and their release sign-off
+runs (``runs/signoff-5.rst``). The tile's power in sign-off comes from its
+own workload run (7.491 mW); the power figures in these notes come from
+``make power``, which the change does not touch.
 
 The figures below name the run that made them, or are marked as the
 specification's. Figures that rest on the SRAMs' typical-only timing

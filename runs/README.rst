@@ -351,6 +351,16 @@ is a figure that the stage does not give.
      - -
      - 0
      - 13,301 um2 of top cells
+   * - `ci-7 <ci-1.rst>`_
+     - both
+     - fd923be
+     - CI on the release's code, after signoff-4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - `tile-bench-1 <tile-bench-1.rst>`_
      - epc_tile
      - 83e8c1a (layouts of 761db32)
@@ -363,13 +373,15 @@ is a figure that the stage does not give.
      - -
      - 0
      - 5,414.8 um2 of tile cells
-   * - `ci-7 <ci-1.rst>`_
+   * - `signoff-5 <signoff-5.rst>`_
      - both
-     - fd923be
-     - CI on the release's code, after signoff-4
+     - fe1ab4d (layouts of 761db32)
+     - release 1.1: ``make signoff`` from a clean checkout to its end,
+       then both release runs and the views: tile and top SIGNOFF PASS
+       in the normal and the release run, own checks pass
+     - +55.4
+     - 0
+     - +8.0
      - -
-     - -
-     - -
-     - -
-     - -
-     - -
+     - 0
+     - 13,301 um2 of top cells
