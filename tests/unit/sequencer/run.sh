@@ -26,11 +26,12 @@ for count in $layers; do
   done
 done
 
-# add the project's single-node cases, all but the layer mismatch, which
-# the strip controller drops before a job starts
+# add the project's node cases, all but the layer mismatch, which the
+# strip controller drops before a job starts. Only node cases hold
+# channel rows; the tile's workload case has none.
 for case in "$root"/tests/cases/*/; do
   name=$(basename "$case")
-  if [ "$name" != mismatch ] && [ -f "$case/setup.hex" ]; then
+  if [ "$name" != mismatch ] && [ -f "$case/setup.hex" ] && [ -f "$case/chan.hex" ]; then
     echo "$case project" >> "$out/cases.txt"
   fi
 done
