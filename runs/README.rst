@@ -385,3 +385,25 @@ is a figure that the stage does not give.
      - -
      - 0
      - 13,301 um2 of top cells
+   * - `ci-8 <ci-1.rst>`_
+     - both
+     - fe9d09f
+     - CI failed unit-sequencer: the test took the tile workload case for
+       a node case
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `ci-9 <ci-1.rst>`_
+     - both
+     - 3a34f2c
+     - CI passes, 17 steps in 555 s, with the tile's own bench, coverage
+       and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -96,3 +96,36 @@ nothing else on the machine::
    ci: bench-top passed in 524 s
    ci: 528 s in total
    17 passed, 0 failed
+
+ci-8
+----
+
+On a fresh clone of commit fe9d09f, the first commit with the tile's own
+testbench and the tile workload case, ``bash .ci/run`` failed one step of
+seventeen in 919 s (empty environment but ``PATH``, empty ``HOME``)::
+
+   ci: unit-sequencer FAILED in 600 s, last lines of build/ci/unit-sequencer.log:
+       ERROR 937055:time-out after 600 s
+   16 passed, 1 failed
+
+The sequencer unit test replays every folder of ``tests/cases`` that has
+a ``setup.hex`` as a single-node job, and took the new tile workload
+case, which has no channel rows, for a node case until its time-out.
+Commit 3a34f2c takes only folders with ``chan.hex``. Nothing in the
+design or the sign-off inputs changed.
+
+ci-9
+----
+
+On a fresh clone of commit 3a34f2c, ``bash .ci/run`` passed all
+seventeen steps in 555 s, with an empty environment but ``PATH`` and an
+empty ``HOME``, and nothing else on the machine. The step bench-tile now
+runs the tile's own testbench with its coverage and mutants::
+
+   PASS  bench        14 of 14 items passed, 27 s
+   PASS  coverage     3 of 3 items passed, 28 s
+   PASS  mutants      2 of 2 items passed, 132 s
+   ci: bench-tile passed in 133 s
+   ci: bench-top passed in 553 s
+   ci: 555 s in total
+   17 passed, 0 failed

@@ -138,4 +138,6 @@ The top's DRC judged its default draw of 546 of 2,728 windows; the draws
 with other seeds were not run again on these unchanged layouts. The
 chain bench (``tests/chain/run.sh``) and the proofs in ``tests/mutants/``
 are outside ``make signoff``; ``ring_input.py`` was run for run
-tile-bench-1, the others not again. CI is recorded in ``runs/ci-1.rst``.
+tile-bench-1, the others not again. CI failed once after this run on a
+unit test's choice of cases (ci-8) and then passed (ci-9,
+``runs/ci-1.rst``).
