@@ -1240,10 +1240,66 @@ annotation             in any instance fewer than 99% of the level's nets receiv
 results                a file, a result of any of the 16 tiles or the top at any
                        load, or a number is missing
 ratios                 idle is above 15% or partial load above 30% of full load
+breakdown              the group rows or the unit rows of a level differ from its
+                       standard-cell power at idle or at full load by more than
+                       0.5%, a row is missing for any of the 16 tiles, or a line
+                       of a breakdown file is not understood
 =====================  ===========================================================
 
 The limits can be changed for a trial by environment variables
 (``IDLE_LIMIT``, ``PARTIAL_LIMIT`` and ``ANNOTATED_LIMIT``, as fractions).
+
+Breakdown by group and by unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At idle and at full load, ``scripts/power_level.tcl`` also sums the power
+of every standard cell of each instance by group and by unit, and writes
+the rows to ``build/power/epc_tile_breakdown.txt`` and
+``build/power/epc_top_breakdown.txt``. ``power.txt`` then gives each
+level's rows for all its instances and, for the tile, for one instance on
+average. The groups carry their dynamic power (internal and switching),
+and leakage is a row of its own:
+
+=================  ==========================================================
+Group              Cells
+=================  ==========================================================
+clock network      buffers, inverters and clock gates reached from a clock
+                   port through clock pins alone
+sequential         flops and latches
+hold buffers       buffers that hold repair added (``hold`` and a number)
+repeaters          other buffers and inverters that layout added: setup
+                   repair, port buffers and the scan enable tree
+combinational      every other cell, synthesis's own buffers and inverters
+                   included
+leakage            the leakage of every cell above
+=================  ==========================================================
+
+A unit holds the registers, clock gates, macros and output ports whose
+names match its pattern in ``scripts/power_units.tcl`` (the first match
+counts). The clock network is the unit ``clock tree``. Every other cell
+takes the units of the registers, gates, macros and output ports that its
+outputs reach through logic, in equal shares, so a repeater or a hold
+buffer counts with the registers it feeds, and the logic of a clock
+gate's enable counts with the registers behind the gate. A cell that
+reaches nothing goes to the unit that its own name matches.
+
+=========  ============================================================================
+Level      Units
+=========  ============================================================================
+tile       G column, V column, MAC unit 0, MAC unit 1 (with its base register), APPLY
+           buffers (the groups of the flop table in the tile description), port
+           registers (inputs, gather, ring and partner outputs), control (the rest),
+           clock tree
+top        CORDIC unit, divider, sequencer (the rest of it), registers (the AHB-Lite
+           slave, both register banks and the reset synchronizer), link ports, row
+           ports, strip control and SRAM ports (the rest), clock tree
+=========  ============================================================================
+
+Because every cell is in one group and its shares of units add up to one,
+each kind of row adds up to the level's total. The summary checks this
+within 0.5% and fails otherwise. ``make power-check-bad`` drops the tile's
+clock tree rows at full load from a copy of the breakdown and runs the
+summary on it, which must fail.
 
 Running the check
 ~~~~~~~~~~~~~~~~~

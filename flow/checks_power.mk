@@ -26,12 +26,17 @@ else
 POWER_PARASITICS = NETLIST=$(POWER_$(2)_NETLIST) SPEF=$(POWER_$(2)_SPEF)
 endif
 
-# Copy the placed databases and write their netlists
+# Copy the placed databases and write their netlists. POWER_TILE_DATABASE
+# and POWER_TOP_DATABASE name another stage's database (cts for the one
+# after the clock tree), so that a change can be judged there.
+POWER_TILE_DATABASE ?= placed
+POWER_TOP_DATABASE ?= placed
 power-placed-netlists:
 	@mkdir -p $(POWER_DIR)/placed
-	@for level in epc_tile epc_top; do \
-		test -f build/$$level/placed.odb || { echo "power: build/$$level/placed.odb is missing"; exit 1; }; \
-		cp build/$$level/placed.odb $(POWER_DIR)/placed/$$level.odb; \
+	@for level in epc_tile:$(POWER_TILE_DATABASE) epc_top:$(POWER_TOP_DATABASE); do \
+		database=build/$${level%%:*}/$${level#*:}.odb; level=$${level%%:*}; \
+		test -f $$database || { echo "power: $$database is missing"; exit 1; }; \
+		cp $$database $(POWER_DIR)/placed/$$level.odb; \
 		echo "power: netlist of the placed $$level"; \
 		DATABASE=$(POWER_DIR)/placed/$$level.odb NETLIST=$(POWER_DIR)/placed/$$level.v \
 			$(PNR) flow/scripts/export_netlist.tcl > $(POWER_DIR)/placed/export_$$level.log 2>&1 \
@@ -87,18 +92,36 @@ POWER_LIBERTY = $(call corner_libs,TT)
 POWER_TILES = $(foreach row,t b,$(foreach column,0 1 2 3 4 5 6 7,epc_tb/dut/u_tile_$(row)$(column)))
 POWER_LOADS = idle $(POWER_DIR)/gate/idle.saif partial $(POWER_DIR)/gate/partial.saif \
 	full $(POWER_DIR)/gate/workload.saif
+POWER_BREAKDOWN = BREAKDOWN_LOADS='idle full' UNITS=scripts/power_units.tcl BREAKDOWN=$(POWER_DIR)/$(1)_breakdown.txt
 power: power-activity
 	@echo "power: tile at each load, $(POWER_STAGE) netlist"
 	@LEVEL=epc_tile LIBERTY='$(POWER_LIBERTY)' SDC=flow/constraints/epc_tile.sdc \
-		$(call POWER_PARASITICS,epc_tile,TILE) SCOPES='$(POWER_TILES)' LOADS='$(POWER_LOADS)' \
+		$(call POWER_PARASITICS,epc_tile,TILE) SCOPES='$(POWER_TILES)' LOADS='$(POWER_LOADS)' $(call POWER_BREAKDOWN,epc_tile) \
 		REPORT=$(POWER_DIR)/epc_tile.txt $(PNR) scripts/power_level.tcl > $(POWER_DIR)/epc_tile.log 2>&1 \
 		|| { tail -20 $(POWER_DIR)/epc_tile.log; exit 1; }
 	@grep "^power:" $(POWER_DIR)/epc_tile.log
 	@echo "power: top at each load, $(POWER_STAGE) netlist"
 	@LEVEL=epc_top LIBERTY='$(POWER_LIBERTY) $(TOP_MACRO_LIBS) $(POWER_TILE_LIBERTY)' SDC=flow/constraints/epc_top.sdc \
-		$(call POWER_PARASITICS,epc_top,TOP) SCOPES=epc_tb/dut LOADS='$(POWER_LOADS)' \
+		$(call POWER_PARASITICS,epc_top,TOP) SCOPES=epc_tb/dut LOADS='$(POWER_LOADS)' $(call POWER_BREAKDOWN,epc_top) \
 		REPORT=$(POWER_DIR)/epc_top.txt $(PNR) scripts/power_level.tcl > $(POWER_DIR)/epc_top.log 2>&1 \
 		|| { tail -20 $(POWER_DIR)/epc_top.log; exit 1; }
 	@grep "^power:" $(POWER_DIR)/epc_top.log
-	@RESULTS='$(POWER_DIR)/epc_tile.txt $(POWER_DIR)/epc_top.txt' RUNS='$(POWER_RUNS)' LOG_DIR=$(POWER_DIR) \
-		STAGE=$(POWER_STAGE) REPORT=$(POWER_DIR)/power.txt tclsh scripts/power_loads.tcl
+	@$(POWER_SUMMARY) REPORT=$(POWER_DIR)/power.txt tclsh scripts/power_loads.tcl
+
+POWER_SUMMARY = RESULTS='$(POWER_DIR)/epc_tile.txt $(POWER_DIR)/epc_top.txt' RUNS='$(POWER_RUNS)' LOG_DIR=$(POWER_DIR) \
+	STAGE=$(POWER_STAGE) BREAKDOWNS='$(POWER_DIR)/epc_tile_breakdown.txt $(POWER_DIR)/epc_top_breakdown.txt'
+
+# Show the summary failing on a bad breakdown: the tile's clock tree row is
+# dropped from a copy, so its units no longer add up to the total.
+.PHONY: power-check-bad
+power-check-bad:
+	@mkdir -p $(POWER_DIR)/bad
+	@grep -v '^epc_tile full .* unit {clock tree}' $(POWER_DIR)/epc_tile_breakdown.txt > $(POWER_DIR)/bad/epc_tile_breakdown.txt
+	@cp $(POWER_DIR)/epc_top_breakdown.txt $(POWER_DIR)/bad/
+	@if $(POWER_SUMMARY) BREAKDOWNS='$(POWER_DIR)/bad/epc_tile_breakdown.txt $(POWER_DIR)/bad/epc_top_breakdown.txt' \
+		REPORT=$(POWER_DIR)/bad/power.txt tclsh scripts/power_loads.tcl > $(POWER_DIR)/bad/power.log 2>&1; then \
+		echo "power check on a bad breakdown: passed, which it must not"; exit 1; \
+	else \
+		grep -E "FAIL" $(POWER_DIR)/bad/power.log | head -3; \
+		echo "power check on a bad breakdown: failed as it must"; \
+	fi

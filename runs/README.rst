@@ -407,3 +407,14 @@ is a figure that the stage does not give.
      - -
      - -
      - -
+   * - `power-1 <power-1.rst>`_
+     - both
+     - 169a34e
+     - power of release 1.1 by group and by unit, at idle and full load;
+       rows add up to the totals, the summary fails on a bad breakdown
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -178,8 +178,237 @@ proc unannotated_pins {file} {
     return [list $cell_pins [expr {$count - $cell_pins}]]
 }
 
+# Cells of the clock network: buffers, inverters and clock gates reached
+# from a clock's source through clock pins alone
+proc clock_cells {} {
+    set nets {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend nets [get_nets -quiet -of_objects $source]
+        }
+    }
+    set found [dict create]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        if {$net eq ""} {
+            continue
+        }
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            set name [get_full_name $cell]
+            if {[dict exists $found $name]} {
+                continue
+            }
+            set gate [get_property $cell is_clock_gate]
+            if {$gate && [get_property $pin lib_pin_name] ne "CLK"} {
+                continue
+            }
+            if {$gate || [get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+                dict set found $name 1
+                foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                    lappend nets [get_nets -quiet -of_objects $output]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Group of each standard cell: clock network, sequential, hold buffer,
+# repeater or combinational. Hold buffers and repeaters are the buffers
+# and inverters that layout added, named by the repair that added them.
+proc cell_groups {macro_names clock} {
+    set groups [dict create]
+    foreach cell [get_cells *] {
+        set name [get_full_name $cell]
+        if {[lsearch -exact $macro_names $name] >= 0} {
+            continue
+        }
+        if {[dict exists $clock $name]} {
+            dict set groups $name "clock network"
+        } elseif {[get_property $cell is_sequential] || [get_property $cell is_clock_gate]} {
+            dict set groups $name sequential
+        } elseif {[regexp {^hold[0-9]+$} $name]} {
+            dict set groups $name "hold buffers"
+        } elseif {([get_property $cell is_buffer] || [get_property $cell is_inverter]) \
+                && ![regexp {^_[0-9]+_$} $name]} {
+            dict set groups $name repeaters
+        } else {
+            dict set groups $name combinational
+        }
+    }
+    return $groups
+}
+
+# Unit of a register, gate, macro or port, by the first pattern that its
+# name matches
+proc named_unit {units name} {
+    foreach entry $units {
+        lassign $entry unit pattern
+        if {$pattern eq "" || [regexp $pattern $name]} {
+            return $unit
+        }
+    }
+}
+
+# Units of every standard cell. Logic takes the units of the registers,
+# gates, macros and output ports that its outputs reach, in equal shares.
+proc cell_units {units groups macro_names} {
+    global shares
+    set shares [dict create]
+    foreach name $macro_names {
+        dict set shares $name [list [named_unit $units $name] 1.0]
+    }
+    foreach name [dict keys $groups] {
+        set group [dict get $groups $name]
+        if {$group eq "clock network"} {
+            dict set shares $name [list "clock tree" 1.0]
+        } elseif {$group eq "sequential"} {
+            dict set shares $name [list [named_unit $units $name] 1.0]
+        }
+    }
+    foreach name [dict keys $groups] {
+        logic_shares $units $name
+    }
+    return $shares
+}
+
+# A clock gate's enable serves the registers behind the gate
+proc gate_shares {units gate} {
+    global gate_units
+    if {[info exists gate_units] && [dict exists $gate_units $gate]} {
+        return [dict get $gate_units $gate]
+    }
+    set reached [dict create]
+    set cells [list $gate]
+    while {[llength $cells] > 0} {
+        set cells [lassign $cells name]
+        foreach output [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+            set net [get_nets -quiet -of_objects $output]
+            if {$net eq ""} {
+                continue
+            }
+            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                set load_cell [get_full_name [get_cells -of_objects $load]]
+                if {[dict exists $::groups $load_cell] && [dict get $::groups $load_cell] eq "clock network"} {
+                    lappend cells $load_cell
+                } else {
+                    dict set reached [named_unit $units $load_cell] 1
+                }
+            }
+        }
+    }
+    if {[dict size $reached] == 0} {
+        dict set reached [named_unit $units $gate] 1
+    }
+    set result {}
+    foreach unit [dict keys $reached] {
+        lappend result $unit [expr {1.0 / [dict size $reached]}]
+    }
+    dict set gate_units $gate $result
+    return $result
+}
+
+proc logic_shares {units name} {
+    global shares
+    if {[dict exists $shares $name]} {
+        return [dict get $shares $name]
+    }
+    # mark the cell while its fanout is followed
+    dict set shares $name {}
+    set reached [dict create]
+    set cell [get_cells $name]
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $output]
+        if {$net eq ""} {
+            continue
+        }
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set load_cell [get_full_name [get_cells -of_objects $load]]
+            if {$load_cell eq $name} {
+                continue
+            }
+            if {[dict exists $::groups $load_cell] && [dict get $::groups $load_cell] eq "clock network"} {
+                set load_shares [gate_shares $units $load_cell]
+            } else {
+                set load_shares [logic_shares $units $load_cell]
+            }
+            foreach {unit share} $load_shares {
+                dict set reached $unit 1
+            }
+        }
+        foreach port [get_ports -quiet -of_objects $net] {
+            if {[get_property $port direction] eq "output"} {
+                dict set reached [named_unit $units [get_full_name $port]] 1
+            }
+        }
+    }
+    if {[dict size $reached] == 0} {
+        dict set reached [named_unit $units $name] 1
+    }
+    set result {}
+    foreach unit [dict keys $reached] {
+        lappend result $unit [expr {1.0 / [dict size $reached]}]
+    }
+    dict set shares $name $result
+    return $result
+}
+
+proc value_or {values key default} {
+    if {[dict exists $values $key]} {
+        return [dict get $values $key]
+    }
+    return $default
+}
+
+# Power of every standard cell, summed by group and by unit. Groups carry
+# their dynamic power and leakage is a row of its own; units carry all.
+proc breakdown_rows {groups shares} {
+    set corner [sta::cmd_corner]
+    set by_group [dict create]
+    set by_unit [dict create]
+    set counts [dict create]
+    foreach name [dict keys $groups] {
+        lassign [sta::instance_power [get_cells $name] $corner] internal switching leakage total
+        set group [dict get $groups $name]
+        dict incr counts $group
+        dict set by_group $group [expr {[value_or $by_group $group 0.0] + $internal + $switching}]
+        dict set by_group leakage [expr {[value_or $by_group leakage 0.0] + $leakage}]
+        foreach {unit share} [dict get $shares $name] {
+            dict set by_unit $unit [expr {[value_or $by_unit $unit 0.0] + $share * $total}]
+        }
+    }
+    dict set counts leakage [dict size $groups]
+    return [list $by_group $by_unit $counts]
+}
+
 # Annotate and report every scope of every load
 set work [file rootname $::env(REPORT)]
+set breakdown_loads [expr {[info exists ::env(BREAKDOWN_LOADS)] ? $::env(BREAKDOWN_LOADS) : ""}]
+if {[llength $breakdown_loads] > 0} {
+    foreach name {UNITS BREAKDOWN} {
+        if {![info exists ::env($name)] || $::env($name) eq ""} {
+            fail "variable $name is not set"
+        }
+    }
+    require_file $::env(UNITS) "unit list"
+    source $::env(UNITS)
+    if {![dict exists $power_units $level]} {
+        fail "no units for $level in $::env(UNITS)"
+    }
+    set units [dict get $power_units $level]
+    set start [clock seconds]
+    set clock [clock_cells]
+    set groups [cell_groups $macro_names $clock]
+    set shares [cell_units $units $groups $macro_names]
+    set group_count [dict create]
+    foreach group [dict values $groups] {
+        dict incr group_count $group
+    }
+    puts "power: [dict size $groups] standard cells by group ($group_count) and by unit, [expr {[clock seconds] - $start}] s"
+    set breakdown [open $::env(BREAKDOWN) w]
+    puts $breakdown "# level load scope kind name power_W cells"
+}
 set design_nets [llength [get_nets *]]
 set result [open $::env(REPORT) w]
 puts $result "# level load scope internal_W switching_W leakage_W total_W macro_W nets_annotated nets_in_level nets_not_found cell_pins_unannotated nets_unknown window_ps parasitics"
@@ -204,8 +433,24 @@ foreach {load activity} $::env(LOADS) {
         puts $result [list $level $load $scope $internal $switching $leakage $total $macro_total \
             $matched $design_nets $missing $unannotated $unknown $duration $parasitics]
         flush $result
+        if {[lsearch -exact $breakdown_loads $load] >= 0} {
+            lassign [breakdown_rows $groups $shares] by_group by_unit counts
+            foreach group {"clock network" sequential combinational "hold buffers" repeaters leakage} {
+                puts $breakdown [list $level $load $scope group $group [value_or $by_group $group 0.0] \
+                    [value_or $counts $group 0]]
+            }
+            foreach entry [concat {{"clock tree"}} $units] {
+                set unit [lindex $entry 0]
+                puts $breakdown [list $level $load $scope unit $unit [value_or $by_unit $unit 0.0] 0]
+            }
+            flush $breakdown
+        }
     }
 }
 close $result
+if {[llength $breakdown_loads] > 0} {
+    close $breakdown
+    puts "power: breakdown written to $::env(BREAKDOWN)"
+}
 puts "power: results written to $::env(REPORT)"
 puts "POWER LEVEL PASS"

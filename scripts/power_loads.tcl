@@ -6,6 +6,13 @@ proc fail {message} {
     puts "power: FAIL $message"
 }
 
+proc value_or {values key default} {
+    if {[dict exists $values $key]} {
+        return [dict get $values $key]
+    }
+    return $default
+}
+
 proc read_file {path} {
     set channel [open $path r]
     set text [read $channel]
@@ -151,6 +158,80 @@ foreach load $loads {
     dict set power $load total [expr {[dict get $power $load epc_tile] + [dict get $power $load epc_top]}]
 }
 
+# Breakdown of each level by group and by unit. The rows of each kind
+# must add up to the level's standard-cell power within a tolerance.
+set breakdown_tolerance [expr {[info exists ::env(BREAKDOWN_TOLERANCE)] ? $::env(BREAKDOWN_TOLERANCE) : 0.005}]
+set breakdown_rows [dict create]
+set breakdown_cells [dict create]
+set breakdown_error [dict create]
+set breakdown_names [dict create]
+set breakdown_scopes [dict create]
+set breakdown_loads {}
+if {[info exists ::env(BREAKDOWNS)]} {
+    foreach path $::env(BREAKDOWNS) {
+        if {![file readable $path]} {
+            fail "breakdown $path is missing"
+            continue
+        }
+        foreach line [split [read_file $path] \n] {
+            if {$line eq "" || [string index $line 0] eq "#"} {
+                continue
+            }
+            if {[catch {llength $line} count] || $count != 7} {
+                fail "unparsed line in $path: $line"
+                continue
+            }
+            lassign $line level load scope kind name value cells
+            if {![string is double -strict $value] || ![string is integer -strict $cells] \
+                    || $kind ni {group unit} || ![dict exists $levels $level] || $load ni $loads} {
+                fail "unparsed line in $path: $line"
+                continue
+            }
+            if {$load ni $breakdown_loads} {
+                lappend breakdown_loads $load
+            }
+            set key [list $level $load $kind $name]
+            dict set breakdown_rows $key [expr {[value_or $breakdown_rows $key 0.0] + $value}]
+            dict set breakdown_cells $key [expr {[value_or $breakdown_cells $key 0] + $cells}]
+            dict set breakdown_names $level $kind $name 1
+            dict incr breakdown_scopes [list $level $load $kind $name]
+        }
+    }
+    if {[llength $breakdown_loads] == 0} {
+        fail "no breakdown rows in $::env(BREAKDOWNS)"
+    }
+}
+set breakdown_loads [lsort -command {apply {{a b} {expr {[lsearch $::loads $a] - [lsearch $::loads $b]}}}} $breakdown_loads]
+foreach load $breakdown_loads {
+    foreach {level copies} $levels {
+        set total [dict get $power $load $level]
+        foreach kind {group unit} {
+            if {![dict exists $breakdown_names $level $kind]} {
+                fail "$level $load: no ${kind}s in the breakdown"
+                continue
+            }
+            set sum 0.0
+            foreach name [dict keys [dict get $breakdown_names $level $kind]] {
+                set key [list $level $load $kind $name]
+                set scopes [value_or $breakdown_scopes $key 0]
+                if {$scopes != $copies} {
+                    fail "$level $load: $kind '$name' has $scopes scopes, expected $copies"
+                }
+                set sum [expr {$sum + [value_or $breakdown_rows $key 0.0]}]
+            }
+            set error [expr {$total > 0 ? abs($sum - $total) / $total : 1.0}]
+            dict set breakdown_error $load $level $kind $error
+            if {$error > $breakdown_tolerance} {
+                fail [format "%s %s: the %s rows add up to %.4f mW, the level's total is %.4f mW (%.2f%%, tolerance %.1f%%)" \
+                    $level $load $kind [expr {1e3 * $sum}] [expr {1e3 * $total}] [expr {100 * $error}] \
+                    [expr {100 * $breakdown_tolerance}]]
+            } else {
+                puts [format "power: %s %s %s rows add up to the total within %.3f%%" $level $load $kind [expr {100 * $error}]]
+            }
+        }
+    }
+}
+
 # Ratios against full load
 set full [dict get $power full total]
 if {$full <= 0} {
@@ -193,6 +274,62 @@ foreach channel [list stdout $report] {
             lassign [dict get $coverage $load $level] least unannotated missing unknown
             puts $channel "unannotated $load $level: $unannotated cell pins without activity of their own, $missing nets\
                 of the activity file not found, $unknown nets unknown for part of the window"
+        }
+    }
+    foreach {level copies} $levels {
+        foreach kind {group unit} {
+            if {![dict exists $breakdown_names $level $kind] || [llength $breakdown_loads] == 0} {
+                continue
+            }
+            set header [format "%-30s" "$level by $kind"]
+            foreach load $breakdown_loads {
+                append header [format " %11s" "$load (mW)"]
+            }
+            if {$copies > 1} {
+                foreach load $breakdown_loads {
+                    append header [format " %13s" "$load, 1 of $copies"]
+                }
+            }
+            append header [format " %8s" "share"]
+            if {$kind eq "group"} {
+                append header [format " %10s" "cells"]
+            }
+            puts $channel $header
+            set full_total [dict get $power [lindex $breakdown_loads end] $level]
+            foreach name [dict keys [dict get $breakdown_names $level $kind]] {
+                set line [format "  %-28s" $name]
+                foreach load $breakdown_loads {
+                    append line [format " %11.3f" [expr {1e3 * [value_or $breakdown_rows [list $level $load $kind $name] 0.0]}]]
+                }
+                if {$copies > 1} {
+                    foreach load $breakdown_loads {
+                        append line [format " %13.4f" [expr {1e3 * [value_or $breakdown_rows [list $level $load $kind $name] 0.0] \
+                            / $copies}]]
+                    }
+                }
+                set last [value_or $breakdown_rows [list $level [lindex $breakdown_loads end] $kind $name] 0.0]
+                append line [format " %7.1f%%" [expr {$full_total > 0 ? 100.0 * $last / $full_total : 0.0}]]
+                if {$kind eq "group"} {
+                    set key [list $level [lindex $breakdown_loads end] $kind $name]
+                    append line [format " %10d" [expr {[value_or $breakdown_cells $key 0] / $copies}]]
+                }
+                puts $channel $line
+            }
+            set line [format "  %-28s" "level total"]
+            foreach load $breakdown_loads {
+                append line [format " %11.3f" [expr {1e3 * [dict get $power $load $level]}]]
+            }
+            if {$copies > 1} {
+                foreach load $breakdown_loads {
+                    append line [format " %13.4f" [expr {1e3 * [dict get $power $load $level] / $copies}]]
+                }
+            }
+            puts $channel $line
+            foreach load $breakdown_loads {
+                puts $channel [format "  rows against the total at %s: %.3f%% apart, tolerance %.1f%%" $load \
+                    [expr {100 * [value_or [value_or [value_or $breakdown_error $load {}] $level {}] $kind 1.0]}] \
+                    [expr {100 * $breakdown_tolerance}]]
+            }
         }
     }
     puts $channel [format "idle/full     %6.2f%%  limit %.0f%%  %s" [expr {100 * $idle_ratio}] [expr {100 * $idle_limit}] \
