@@ -162,6 +162,7 @@ include flow/levels.mk
 include flow/checks_sim.mk
 include flow/checks_sta.mk
 include flow/checks_power.mk
+include flow/checks_gate.mk
 
 # hand-off views of both levels
 include flow/views.mk

@@ -911,6 +911,123 @@ on an unknown condition takes the ``else`` branch in RTL simulation. Each
 side now holds its ``echo`` low during its own reset. The register guide
 gives the reasoning for one-sided resets.
 
+Root clock gate check
+---------------------
+
+The tile bench checks values, so a root clock gate that opens too often
+passes it. ``make tile-gate-check`` therefore runs every tile bench run
+again with a checker bound into ``epc_tile``
+(``tests/clock_gate/epc_tile_gate_check.sv`` and
+``epc_tile_gate_bind.sv``, with the bench unchanged). The checker sees
+only the tile's pins and the gated root clock ``clk_root``. From the pins
+alone it follows reset, CONFIG and the active flag (position below L'),
+and it works out in which cycles the tile description allows the root
+gate to be open. In every other cycle a rising edge of ``clk_root`` is a
+violation. Cycles with ``scan_en`` high are not judged, because the test
+enable opens every gate, and judging waits for the next reset after a
+scan shift, because the shift leaves the tile in any state.
+
+A cycle below is the cycle in which a value is at the pins, as in the
+bench's progress lines. The enable comes from two flops (Tile, section
+Clock gating and reset), so work in flight in one cycle opens the gate in
+the next. Each event allows the gate to be open in these cycles after
+it:
+
+=================================  =======  =================================================
+Event at the pins                  Cycles   Source in the tile description
+=================================  =======  =================================================
+``rst_n`` low                      1        Clock gating and reset: the root enable follows
+                                            the pin in the first cycle
+CONFIG, active tile or not         1 to 2   Clock gating and reset: the arrival flop in
+                                            cycle 1, the CONFIG in the input register in
+                                            cycle 1 keeps the gate open in cycle 2.
+                                            Operations: CONFIG takes effect at once and
+                                            has no result
+any other operation, or a ring or  1 to 20  Operations: MAXC has the longest latency, its
+partner entry, of an active tile            result in cycle 19. Outputs: the valid falls in
+                                            the next cycle, and the enable flop adds one
+operation or link entry of a tile  none     Operations: a tile that is not active ignores
+that is not active                          every operation but CONFIG
+=================================  =======  =================================================
+
+The reset and CONFIG windows and the 20 cycles after MAXC are exact
+readings. The checker does not hold each operation to its own latency.
+Every operation and link entry of an active tile gets the window of
+MAXC, which is conservative for all others. By the same reading a READ
+needs the gate up to cycle 3 and the row rotation at L' = 2 up to cycle
+11. The judged cycles of a tile that is not active include the time after
+a reset before the first CONFIG and the time after a CONFIG that leaves
+the tile inactive. An active tile is judged from the 21st cycle after its
+last operation or link entry, or from the third after a CONFIG.
+
+A run passes when the simulator exits without error, the bench prints
+``BENCH PASS`` and no ``BENCH FAIL``, and the checker prints exactly one
+summary line that says PASS. The checker fails a run that judged no
+cycle, and a run without its summary line fails too. Each violation is
+printed with its cycle, the time, whether the tile was active, the last
+event and the cycle in which its window ended. After the runs on the RTL,
+the script builds two mutants of the root enable in copies of the tile's
+RTL, each by one exact substitution that must match once, and the check
+must fail in at least one run of each:
+
+======  ============================================================================
+Mutant  Change
+======  ============================================================================
+106     ``op_hot[OP_CONFIG]`` in ``busy_operation`` held at 1, so any operation in the
+        input register of a tile that is not active keeps the root clock running
+108     ``work_arriving`` held at 1, so the root clock never stops
+======  ============================================================================
+
+The target runs in ``build/gate`` on 4 threads and takes about 6 s. The
+logs are ``build/gate/rtl_test_NAME.log`` and
+``build/gate/mutant_N_test_NAME.log``. CI runs it as the step
+``tile-gate``.
+
+Results on the RTL, with cycles judged and the longest stretch from a
+tile's last event at the pins to the last rising edge of ``clk_root``:
+
+=====================  ============  ==========  ================  =================
+Run                    Judged        Not active  Active and quiet  Longest open tail
+=====================  ============  ==========  ================  =================
+``+test=workload``     2,550         0           2,550             20 after MAXC
+``+test=width16``      167           0           167               20 after MAXC
+``+test=width8``       81            0           81                20 after MAXC
+``+test=width6``       83            0           83                20 after MAXC
+``+test=width4``       53            0           53                20 after MAXC
+``+test=width2``       25            0           25                20 after MAXC
+``+test=inactive``     766           713         53                20 after MAXC
+``+test=kept``         137           0           137               9 after APPLY
+``+test=limits``       53            0           53                20 after MAXC
+``+test=resets``       26            0           26                20 after MAXC
+``+test=gaps``         28            0           28                10 after YACC
+=====================  ============  ==========  ================  =================
+
+Every run passed. The RTL closes the gate exactly 20 cycles after a
+MAXC, so that window has no slack. Only ``+test=inactive`` holds a tile
+that is not active for long, because the other runs give the CONFIG in
+the first cycles after the reset. It is also the only run that catches
+mutant 106:
+
+======  ==============  ===============================================================
+Mutant  Runs failed     First violation
+======  ==============  ===============================================================
+106     1 of 11         ``+test=inactive``, 450 violations in 766 judged cycles, from
+                        cycle 61, where b3 at L' = 6 receives the GRAM operations
+108     11 of 11        every judged cycle of every run, from cycle 9 of
+                        ``+test=workload``
+======  ==============  ===============================================================
+
+::
+
+   gate check: VIOLATION cycle 61 (64.134 ns): root clock rose in a tile that is not active, last event CONFIG in cycle 43, window ended in cycle 60
+   gate: mutant 106 caught in 1 of 11 runs
+   gate: mutant 108 caught in 11 of 11 runs
+   tile gate check: PASS
+
+The bench passes on both mutants. Sign-off runs the bench without the
+checker, so its mutant draw still counts mutants 106 and 108 as
+survivors.
+
 Flat timing and clock checks
 ----------------------------
 
