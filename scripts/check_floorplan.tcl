@@ -190,7 +190,7 @@ proc reaches_block {net} {
             if {[[$inst getMaster] isBlock]} {
                 return $inst
             }
-            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+            if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
                 lappend nets [[$inst getFirstOutput] getNet]
             }
         }
@@ -308,7 +308,7 @@ proc loads_through_buffers {net} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
                 lappend nets [[$inst getFirstOutput] getNet]
             } else {
                 lappend iterms $iterm
@@ -338,7 +338,7 @@ proc clock_port {iterm} {
         set master [[$inst getMaster] getName]
         if {[string match ICG* $master]} {
             set net [[$inst findITerm CLK] getNet]
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
             set net [[$inst findITerm A] getNet]
         } else {
             break
