@@ -351,8 +351,10 @@ and PAIRS.
 
 Under the root gate, every G and V entry, the tag, D, each half of the Y
 register and every group of APPLY buffers has its own gate, enabled when
-it is written. Each MAC unit gates its pipeline while it holds no
-operation, and each of its slots separately. The input and output port
+it is written. Each MAC unit gates the registers of each pipeline stage,
+which load only in a cycle in which the stage takes in a valid operation,
+its valid flags while it holds any operation, and each of its slots
+separately. The input and output port
 registers are gated straight from ``clk``, enabled by their valid, so that
 all port registers sit one gate from the clock tree. Only the reset
 register and the two root enable flops run on ``clk`` itself.

@@ -58,8 +58,14 @@ module epc_tile_mac #(
 
     assign busy = issue | valid_0 | valid_1 | valid_2 | valid_3;
 
-    // Gate the unit and its accumulators
+    // Gate the unit's valid flags, each stage's registers and the
+    // accumulators. A stage loads only behind a valid operation, so that
+    // the products keep still between operations.
     wire clk_unit;
+    wire clk_stage0;
+    wire clk_stage1;
+    wire clk_stage2;
+    wire clk_stage3;
     wire clk_slot0;
     wire clk_slot1;
     wire slot0_write;
@@ -70,6 +76,34 @@ module epc_tile_mac #(
         .enable      (reset | busy),
         .test_enable (scan_enable),
         .gated_clk   (clk_unit)
+    );
+
+    epc_clock_gate stage0_gate (
+        .clk         (clk),
+        .enable      (reset | issue),
+        .test_enable (scan_enable),
+        .gated_clk   (clk_stage0)
+    );
+
+    epc_clock_gate stage1_gate (
+        .clk         (clk),
+        .enable      (reset | valid_0),
+        .test_enable (scan_enable),
+        .gated_clk   (clk_stage1)
+    );
+
+    epc_clock_gate stage2_gate (
+        .clk         (clk),
+        .enable      (reset | valid_1),
+        .test_enable (scan_enable),
+        .gated_clk   (clk_stage2)
+    );
+
+    epc_clock_gate stage3_gate (
+        .clk         (clk),
+        .enable      (reset | valid_2),
+        .test_enable (scan_enable),
+        .gated_clk   (clk_stage3)
     );
 
     epc_clock_gate slot0_gate (
@@ -140,7 +174,7 @@ module epc_tile_mac #(
         end
     end
 
-    always @(posedge clk_unit) begin
+    always @(posedge clk_stage0) begin
         a_real_0 <= a_real;
         a_imag_0 <= a_imag;
         rr_one_0 <= real_one;
@@ -230,7 +264,7 @@ module epc_tile_mac #(
         end
     end
 
-    always @(posedge clk_unit) begin
+    always @(posedge clk_stage1) begin
         rr_sum_1 <= rr_sum;
         rr_carry_1 <= rr_carry;
         ii_sum_1 <= ii_sum;
@@ -300,7 +334,7 @@ module epc_tile_mac #(
         end
     end
 
-    always @(posedge clk_unit) begin
+    always @(posedge clk_stage2) begin
         real_low_2 <= real_low[19:7];
         real_low_carry_2 <= real_low[20];
         real_high_sum_2 <= real_sum_c[52:20];
@@ -354,7 +388,7 @@ module epc_tile_mac #(
         end
     end
 
-    always @(posedge clk_unit) begin
+    always @(posedge clk_stage3) begin
         real_product_3 <= real_product;
         imag_product_3 <= imag_product;
         addend_3 <= addend_2;
