@@ -16,6 +16,10 @@ OPENROAD_EXE := /usr/local/bin/laypnr
 # bounds it. The bound, 40 ps for the tile, reaches the flow's CTS_ARGS
 # as CTS_TOOL_ARGS.
 CTS_TOOL_ARGS := -max_skew 40
+# The router prices the power of a test of the ports in placement and
+# repair by its own commands, in power_pricing.tcl. The flow's hooks source
+# the file that this names.
+export POWER_PRICING_TCL := $(CURDIR)/tools/power_pricing.tcl
 ORFS_TOOL_VARS := OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(PNR_THREADS) PNR_TOOL=laypnr CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)'
 
 # simulation: $(call SIM,top,file list,plusargs)
