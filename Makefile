@@ -95,10 +95,22 @@ $(TILE_DIR)/floorplan.odb: $(TILE_DIR)/stamps/floorplan $(TILE_DIR)/synth/epc_ti
 	$(TILE_ORFS) do-yosys do-1_synth do-floorplan
 	cp $(TILE_RESULTS)/2_floorplan.odb $@
 
-TILE_PLACE_INPUTS = $(TILE_DIR)/stamps/floorplan flow/scripts/tile_pins.tcl flow/scripts/scan_stitch.tcl \
+# Inputs of the tile bench's workload run, whose power layout weighs
+TILE_POWER_TEST = $(TILE_DIR)/power_test.vcd
+TILE_POWER_TEST_SOURCES = $(COMMON_RTL) $(TILE_RTL) $(CELL_MODELS) tb/epc_tile_tb.sv flow/power/epc_tile_test_dump.sv
+$(TILE_POWER_TEST): $(TILE_POWER_TEST_SOURCES)
+	@echo "power test: epc_tile"
+	@mkdir -p $(TILE_DIR)/power_test
+	@printf '%s\n' $(TILE_POWER_TEST_SOURCES) > $(TILE_DIR)/power_test/files.f
+	@$(call SIM,epc_tile_tb,$(TILE_DIR)/power_test/files.f,+test=workload +dump_file=$@) > $(TILE_DIR)/power_test/sim.log 2>&1 \
+		|| { tail -20 $(TILE_DIR)/power_test/sim.log; exit 1; }
+	@grep "^test dump:" $(TILE_DIR)/power_test/sim.log || { echo "power test: no dump in $(TILE_DIR)/power_test/sim.log"; exit 1; }
+
+TILE_PLACE_INPUTS = $(TILE_POWER_TEST) tools/power_pricing.tcl flow/scripts/power_pricing.tcl \
+	$(TILE_DIR)/stamps/floorplan flow/scripts/tile_pins.tcl flow/scripts/scan_stitch.tcl \
 	flow/scripts/check_constraints.tcl flow/scripts/scan_enable_tree.tcl flow/scripts/place_repair.tcl
 tile-place: $(TILE_DIR)/placed.def
-$(TILE_DIR)/stamps/place: $(TILE_DIR)/stamps/floorplan FORCE
+$(TILE_DIR)/stamps/place: $(TILE_DIR)/stamps/floorplan $(TILE_POWER_TEST) FORCE
 	$(call stamp,$(TILE_PLACE_INPUTS),$(MAKEOVERRIDES))
 $(TILE_DIR)/placed.odb: $(TILE_DIR)/stamps/place $(TILE_DIR)/floorplan.odb
 	@echo "placement: epc_tile"

@@ -48,6 +48,19 @@ export SCAN_MAX_LENGTH = 550
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/scripts/check_constraints.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/scripts/place_repair.tcl
 
+# Power pricing. Placement, the tree and each repair weigh the power of
+# the tile bench's workload run, played from the tile's inputs over its
+# first 2,040 cycles (power_test.vcd, which make writes beside the
+# layout). POWER_PRICE is the percent of area that 1% of power is worth.
+export POWER_TEST_VCD = $(WORK_HOME)/power_test.vcd
+export POWER_TEST_SCOPE = epc_tile_tb/dut
+export POWER_PRICE = 1
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/scripts/power_pricing.tcl
+export PRE_RESIZE_TCL = $(PROJECT_FLOW)/scripts/power_pricing.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/scripts/power_pricing.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/scripts/power_pricing.tcl
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_FLOW)/scripts/power_pricing.tcl
+
 # Clock tree. One tree runs from clk through the root clock gate to every
 # register and inner gate, in LVT buffers up to BUFx24. Below two levels
 # of clock gates an RVT tree of buffers up to BUFx12f took 311 ps at the

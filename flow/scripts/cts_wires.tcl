@@ -7,3 +7,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 # times the resistance of M5, where the tree's trunks run, and would size
 # the tree for wires that it never gets.
 set_wire_rc -clock -layer M5
+
+# price power in the tree and its repair
+source $::env(PROJECT_FLOW)/scripts/power_pricing.tcl
