@@ -418,3 +418,48 @@ is a figure that the stage does not give.
      - -
      - -
      - -
+   * - `power-2 <power-2.rst>`_
+     - epc_tile
+     - 09a9a15
+     - first attempt: a clock gate for each MAC stage; tile at full load
+       7.271 to 7.085 mW after the tree, kept
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `power-3 <power-3.rst>`_
+     - epc_tile
+     - 04c690f
+     - second attempt: BUFx6f leaves in the tile's tree; 7.111 mW after
+       the tree, 15 ps later, dropped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `power-4 <power-4.rst>`_
+     - both
+     - 994a8bc
+     - third attempt: tile layout priced by its workload; routed, node
+       at full load 130.341 to 124.3 mW (-4.6%)
+     - +15.0
+     - 0
+     - +10.5
+     - -
+     - 0
+     - 5,442 um2 tile cells
+   * - `signoff-6 <signoff-6.rst>`_
+     - both
+     - 994a8bc
+     - release 1.2: make signoff with --record from a fresh clone, then
+       both release runs and the views: tile and top SIGNOFF PASS in the
+       normal and the release run, own checks pass; full load 124.333 mW
+     - +47.6
+     - 0
+     - +10.4
+     - -
+     - 0
+     - 14,127 um2 of top cells
