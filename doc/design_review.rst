@@ -8,7 +8,9 @@ the fix. Findings R16 to R21 came from a second reading of the plan and
 are handled the same way. R22 was found by the chain bench, and R23 by
 the four-state reset check of the top's netlist. R24 to R26 come from the
 records of the routed levels, R27 from sign-off's electrical check of
-the release build, and R28 from the tile's release run.
+the release build, and R28 from the tile's release run. R29 to R33 come
+from the power review of release 1.1 (``runs/power-1.rst``) and the work
+on release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -258,3 +260,46 @@ the release build, and R28 from the tile's release run.
      - tile testbench, eleven runs: 100% of lines and branches, mutants 29
        of 30 and 18 of 20 (tile-bench-1); the tile's release run of
        signoff-5
+   * - R29
+     - At full load each MAC unit clocked all its pipeline registers in
+       48.5% of the cycles while it issued in 44.1%, and stage 0 loaded
+       zero operands in between, so that the products fell to zero and
+       rose again at every burst. The MAC units take 66% of the tile.
+     - moderate
+     - A clock gate for each MAC stage, opened by the valid operation that
+       the stage takes in (release 1.2).
+     - power-2 and signoff-6 (``make power``); the benches, coverage and
+       mutants of both levels
+   * - R30
+     - Mutants 106 and 108 of the tile's root clock enable keep the root
+       clock running and change nothing else, so both testbenches pass
+       them: a power bug of that kind would go unseen.
+     - moderate
+     - A checker bound beside the tile bench fails any root clock edge in
+       a cycle where the tile description leaves the tile without work.
+     - ``make tile-gate-check`` and CI step ``tile-gate``: 11 runs pass,
+       both mutants caught; sign-off's draw still counts them as survivors
+   * - R31
+     - The top's ``rtl`` check rests 105 of its 58,588 compare points on
+       20,000 random cycles (the CORDIC gain product ``gain_size`` and
+       what follows it), and the README did not say so.
+     - minor
+     - None in the design. The README lists it as a weakness, with the
+       points and the reason.
+     - sign-off's note in the top's run of signoff-6
+   * - R32
+     - With the priced tile, flat timing at the fast corner read -1.2 ps
+       of hold on port paths (``scan_in`` into tile b4, ``chan_in_data``
+       into the row port) that the top alone read above its 15 ps ECO
+       margin.
+     - minor
+     - The top's ECO pads port paths to 25 ps (43 hold buffers).
+     - ``make flat-timing`` in signoff-6
+   * - R33
+     - The floorplan check's chain trace followed BUF, INV and HB cells
+       only, so a chain whose scan path got a CKINVDC inverter in repair
+       read as broken after 130 flops.
+     - minor
+     - The trace follows CKINV cells too, as the scan reorder and share
+       checks did.
+     - ``make tile-check`` on the priced tile, chains 5,562 of 5,562

@@ -17,6 +17,16 @@ runs (``runs/signoff-5.rst``). The tile's power in sign-off comes from its
 own workload run (7.491 mW); the power figures in these notes come from
 ``make power``, which the change does not touch.
 
+Release 1.2 hands off new layouts of both levels, built for lower power
+with the same function, frequency, ports and sign-off, and signed off in
+run ``signoff-6`` (``runs/signoff-6.rst``, layouts of commit 994a8bc). Each
+MAC unit of the tile gates its pipeline stage by stage, and the tile's
+layout was priced by the power of its workload. The tile grew by one row
+and three sites to 104.814 x 87.480 um, and the die with it to 870.858 x
+306.720 um. Release 1.2's timing, clock, drop and power
+figures are those of ``runs/signoff-6.rst``; figures below that name an
+earlier run belong to the layouts of release 1.1.
+
 The figures below name the run that made them, or are marked as the
 specification's. Figures that rest on the SRAMs' typical-only timing
 views or on their assumed power are estimates, as the section SRAMs
@@ -133,9 +143,9 @@ Outline and pins
 =============  ==========================  ==========  ====================================  ===============
 Level          Die, um                     Area, um2   Placed as                             Run
 =============  ==========================  ==========  ====================================  ===============
-``epc_tile``   104.652 x 87.210            9,126.7     R0 in the top row, R180 in the        release-1
+``epc_tile``   104.814 x 87.480            9,169.1     R0 in the top row, R180 in the        signoff-6
                                                        bottom row, pin edge to the strip
-``epc_top``    870.696 x 306.180 (2.84:1)  266,590     by the chip                           release-1
+``epc_top``    870.858 x 306.720 (2.84:1)  267,110     by the chip                           signoff-6
 =============  ==========================  ==========  ====================================  ===============
 
 The specification asks for an outline of about 3:1, with the upstream

@@ -425,10 +425,14 @@ sequencer                job phases, operation issue, gather lanes,    1,500    
                          coefficient store
 registers                AHB-Lite slave on ``hclk``, handshake to      1,500     1,000
                          ``clk``
-top, whole level                                                       17,400    52,968
-tile, whole level                                                      23,000    30,137
-all levels                                                             386,000   535,160
+top, whole level                                                       17,400    52,943
+tile, whole level                                                      23,000    30,264
+all levels                                                             386,000   537,167
 =======================  ============================================  ========  ========
+
+The measured counts are those of release 1.2 (run ``signoff-6``). Release
+1.1 had 30,137 cells a tile and 535,160 in all; the
+MAC stage gates and the logic of their enables add 127 cells to each tile.
 
 SRAMs, clock gates and synchronizers sit behind wrappers
 (``epc_sram_*``, ``epc_clock_gate``, ``epc_sync``).
@@ -539,3 +543,8 @@ frozen tile gives (104.652 x 87.210 um = 9,126.7 um2 and 870.696 x
 306.180 um = 266,590 um2). A change of the tile's content that grows its
 core by more than that moves the top's outline with it and needs a new
 floorplan of both levels.
+
+In release 1.2 the MAC stage gates add 17 um2 of cells (4,575.7 um2 after
+synthesis), and the same derivation gives a tile of 104.814 x 87.480 um
+(9,169.1 um2) and a die of 870.858 x 306.720 um (267,110 um2), inside
+both goals.

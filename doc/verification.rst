@@ -1545,4 +1545,7 @@ and 132.524 mW: idle 4.76% and partial load 7.76% of full load, PASS.
 
 On the released layouts (run ``release-1``) ``make power`` gave 5.917,
 9.769 and 130.341 mW: idle 4.54% and partial load 7.49% of full load,
-PASS. The SRAMs' own 25.0 to 25.6 mW is again apart from these figures.
+PASS. The SRAMs' own 25.0 to 25.6 mW is again apart from these figures. On the layouts
+of release 1.2 (run ``signoff-6``) it gave 5.665, 9.049 and 124.333 mW:
+idle 4.56% and partial load 7.28%, PASS. The breakdowns of both releases
+are in ``runs/power-1.rst`` and ``runs/power-4.rst``.
