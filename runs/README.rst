@@ -463,3 +463,13 @@ is a figure that the stage does not give.
      - -
      - 0
      - 14,127 um2 of top cells
+   * - `ci-10 <ci-1.rst>`_
+     - both
+     - a79db6b
+     - CI passes, 18 steps in 605 s, with the root clock gate check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -129,3 +129,19 @@ runs the tile's own testbench with its coverage and mutants::
    ci: bench-top passed in 553 s
    ci: 555 s in total
    17 passed, 0 failed
+
+ci-10
+-----
+
+On a fresh clone of commit a79db6b, release 1.2 with its records, ``bash
+.ci/run`` passed all eighteen steps in 605 s, with an empty environment
+but ``PATH`` and an empty ``HOME``, and nothing else on the machine. The
+new step tile-gate runs the root clock gate check, and the tile's
+placement now writes the dump of its workload test first::
+
+   ci: tile-place passed in 72 s
+   ci: bench-tile passed in 119 s
+   ci: tile-gate passed in 6 s
+   ci: bench-top passed in 601 s
+   ci: 605 s in total
+   18 passed, 0 failed
