@@ -127,7 +127,9 @@ An eigenvector message (upstream, ``dn_rx`` to ``up_tx``) has
 the header.
 
 An abort message is the header alone. It frees the subband's slot at every
-node it reaches and is passed on in the same direction.
+node it reaches and is passed on in the same direction. A subband whose
+rows are still arriving when its abort or a peer's fall reaches the node
+keeps its slot until a later Gram message passes it by (section "Roles").
 
 Roles
 -----
@@ -146,6 +148,20 @@ free, and fewer than two earlier subbands have yet to load their
 eigenvectors. A middle or tail node takes a Gram message for subband n
 once its own rows of n are in the buffer; until then the message waits in
 the FIFO, as long as n is the subband whose rows arrive or arrive next.
+
+Gram messages arrive in subband order. When a middle or tail node takes
+the Gram message of subband n, the subbands numbered after the last one
+whose Gram message it took and before n (modulo 18) have been passed by,
+since their messages will never come. Each of their slots that holds all
+its rows is freed and counted in ABORTS, with no ERROR bit.
+
+A subband starts at a head or single node with its forward or tail job,
+and at a middle or tail node when the node takes its Gram message. The
+node copies the role of CTRL and SIGMA2 then, and every later job, message
+and abort of the subband keeps that role and SIGMA2, so a write of CTRL or
+an ``hresetn`` changes only the subbands that start after it reaches the
+core. A head whose role is reset to middle, for example, still takes the
+eigenvectors of its earlier subbands as a head and sends nothing upstream.
 
 A Gram message is a mismatch when its L differs from LAYERS, or when the
 node holds no rows of its subband and the next subband to arrive has
@@ -206,9 +222,10 @@ Offset   Name          Kind  Content
 =======  ============  ====  =====================================================
 
 A write reaches the core within 16 ``clk`` cycles and takes effect at the
-next subband, because the sequencer copies CTRL, LAYERS and SIGMA2 when a
-subband starts, and the row buffer numbers the next subband from
-NEXT_SUBBAND. Reads of STATUS, ERROR, DONE, ABORTS, SHIFT and NEXT_SUBBAND
+next subband, because the node copies the role, L and SIGMA2 when a
+subband starts (section "Roles"), and the row buffer numbers the next
+subband from NEXT_SUBBAND. While CTRL.enable is low, no job starts, also
+none of a subband that has already started. Reads of STATUS, ERROR, DONE, ABORTS, SHIFT and NEXT_SUBBAND
 return a copy that is at most 32 ``hclk`` cycles old. A write of 1 to an
 ERROR bit in the same core cycle as the core sets it leaves it set.
 

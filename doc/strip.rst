@@ -51,7 +51,8 @@ State       Meaning                                       Left by
 free        no rows                                       first row beat
 arriving    rows being written                            64th beat written
 complete    all rows in, no job yet                       forward or tail job
-                                                          started, abort
+                                                          started, abort,
+                                                          passed by
 sent        forward job started, eigenvectors not yet     return job started,
             loaded into the tiles                         abort
 final       tail or return job running                    its end, abort
@@ -90,9 +91,14 @@ middle   message
 =======  ============  ===============  ================  ===============
 
 The job takes L from the message (equal to LAYERS for a Gram message) or
-from LAYERS for its own rows, the role from CTRL and SIGMA2 as they are
-when it starts. The head skips a slot of its order that an abort freed
-before its forward job.
+from LAYERS for its own rows, and SIGMA2 as it is when the job starts.
+A subband starts at the node when its first job starts or its Gram
+message goes into staging. The role of CTRL is then copied into the
+subband's entry of an 18-entry table, and every later job, message and
+abort of the subband takes the role from there, so the role of CTRL
+applies only to subbands that have not started. SIGMA2 needs no copy,
+because only the tail job uses it. The head
+skips a slot of its order that an abort freed before its forward job.
 
 Every decision is registered and acted on in the next cycle, and the next
 decision waits until the act has taken effect. Aborts are decided in even
@@ -160,15 +166,17 @@ Gram on ``up_rx`` or eigenvectors on          held for a decision
 ``dn_rx``, 1 <= L <= 16, subband <= 17
 abort, subband <= 17                          held for a decision
 Gram on ``dn_rx``, eigenvectors on            whole message dropped,
-``up_rx``, or a data message on a link the    ERROR bit 3
-role does not use
+``up_rx``, or a Gram message on ``up_rx``     ERROR bit 3
+when the role has no upstream link
 any other kind, subband or L                  header beat dropped,
                                               ERROR bit 3
 ============================================  ==============================
 
 A held data message whose slot has moved on (a Gram message for a sent or
 final slot, an eigenvector message for a slot that is not sent) is
-dropped. Messages are dropped by their length, with every credit returned:
+dropped. Such an eigenvector message also sets ERROR bit 3 when the role
+of CTRL has no downstream link. Messages are dropped by their length, with
+every credit returned:
 
 ==========  ======  ======  ======  ======  ======  ======  ======  ======
 L'          2       4       6       8       10      12      14      16
@@ -179,10 +187,12 @@ eigen       3       5       14      18      33      39      60      68
 
 The ``dn_tx`` header of a forward job carries kind 1, the subband and the
 job's L. The ``up_tx`` header of a tail job carries kind 2, the subband,
-L and ``job_shift``, and goes out with the first ``eout`` beat. A middle
-node forwards each eigenvector header and beat to ``up_tx`` as it leaves
-the ``dn_rx`` FIFO, into the tiles or into staging, so a staged message is
-forwarded at once and not again when its return job runs. An abort header
+L and ``job_shift``, and goes out with the first ``eout`` beat. When a
+subband started as a middle node's, the node forwards each header and beat
+of its eigenvector message to ``up_tx`` as it leaves the ``dn_rx`` FIFO,
+into the tiles or into staging, so a staged message is forwarded at once
+and not again when its return job runs. The parser keeps that choice from
+the header to the last beat. An abort header
 goes out between messages, ahead of the next data message.
 
 Mismatch and aborts
@@ -195,23 +205,33 @@ mismatch otherwise. Either mismatch drops the message, sets ERROR bit 0,
 and sends an abort message for its subband with the node's L downstream
 and upstream, on the links that the role uses. A subband mismatch frees no
 slot at the node itself, since it holds no rows of that subband. An abort
-message received is passed on in the same direction on a link that the
-role uses and sets ERROR bit 2. Both kinds of abort wait while the slot
-still receives rows, then free the slot if it is complete, sent or final.
-An abort for a free slot changes no slot.
+message received sets ERROR bit 2 and is passed on in the same direction
+if the subband's role uses that link (the role copied at its start, or
+CTRL's if it has not started here). Both kinds of abort wait while the
+slot still receives rows, then free the slot if it is complete, sent or
+final. An abort for a free slot changes no slot.
+
+Gram messages reach a middle or tail node in subband order. When the node
+takes the Gram message of subband n, into its tiles or into staging, it
+frees every complete slot numbered after the last subband whose Gram
+message it took and before n, counting modulo 18, since the chain has
+passed those subbands by and their messages will never come. This is
+what ends a subband whose rows were still arriving when a peer fell or
+its abort passed, and it sets no ERROR bit. After a core reset the last
+subband taken counts as 17.
 
 When either peer's ready falls, every complete, sent or final slot is
 freed, both receive FIFOs are emptied, all parsing and framing starts
 anew, the staging entries are dropped, ERROR bit 1 is set, and the node's
 ready on the opposite link falls for 16 cycles. The subband whose rows are
-still arriving keeps its slot.
+still arriving keeps its slot until a later Gram message passes it by.
 
 Whatever frees the slot of the running job also stops the job. A message
 to a link that was already under way is filled with zero beats to its full
 length, a forwarded eigenvector message is passed on to its end, and
 precoder rows already begun are filled with zero beats to 64. A link whose
 peer fell restarts its framing instead. ABORTS counts the slots freed by
-aborts of every kind.
+aborts of every kind and those passed by.
 
 Tile connections
 ----------------
@@ -326,7 +346,7 @@ Ports                   Registers
 Register       Source
 =============  =============================================================
 DONE           end of a tail or return job that no abort stopped
-ABORTS         slots freed by aborts
+ABORTS         slots freed by aborts or passed by
 SHIFT          ``job_shift`` of the last tail job, or the header shift of the
                last return job
 ERROR          bit 0 mismatch, bit 1 peer fell, bit 2 abort message taken,

@@ -35,6 +35,8 @@ module epc_strip_control (
   output     [4:0]  finish_slot,
   output            abort_valid,
   output     [4:0]  abort_subband,
+  output            pass_valid,
+  output reg [17:0] pass_mask,
   output reg        chain_abort,
   input             gram_head,
   input             gram_abort_head,
@@ -57,9 +59,8 @@ module epc_strip_control (
   output            eigen_take_stage,
   output            eigen_take_drop,
   output            eigen_take_done,
-  output            forward,
+  output reg        forward,
   output            gram_allowed,
-  output            eigen_allowed,
   input             gram_stage_can_alloc,
   input             gram_stage_ready,
   input      [4:0]  gram_stage_subband,
@@ -97,6 +98,11 @@ module epc_strip_control (
   localparam [1:0] TAIL_JOB    = 2'd1;
   localparam [1:0] RETURN_JOB  = 2'd2;
 
+  localparam [1:0] MIDDLE = 2'd0;
+  localparam [1:0] HEAD   = 2'd1;
+  localparam [1:0] TAIL   = 2'd2;
+  localparam [1:0] SINGLE = 2'd3;
+
   reg        job_active;
   reg        job_started;
   reg        start_q;
@@ -119,6 +125,9 @@ module epc_strip_control (
   reg        act_gram_stage_read;
   reg        act_eigen_stage_read;
   reg        act_own;
+  reg  [1:0] act_role;
+  reg        act_eigen_wrong;
+  reg  [4:0] gram_last;
   reg        phase;
   reg        blocked;
 
@@ -156,17 +165,85 @@ module epc_strip_control (
     end
   end
 
-  // Decode the role: 0 middle, 1 head, 2 tail, 3 single
-  wire is_middle = (cfg_role == 2'd0);
-  wire is_head = (cfg_role == 2'd1);
-  wire is_tail = (cfg_role == 2'd2);
-  wire is_single = (cfg_role == 2'd3);
-  wire has_upstream = is_middle || is_tail;
-  wire has_downstream = is_head || is_middle;
+  // Decode the role of CTRL, which serves only subbands that start now
+  wire is_head = (cfg_role == HEAD);
+  wire is_tail = (cfg_role == TAIL);
+  wire is_single = (cfg_role == SINGLE);
+  wire has_upstream = (cfg_role == MIDDLE) || is_tail;
+  wire has_downstream = (cfg_role == MIDDLE) || is_head;
 
-  assign forward = is_middle;
   assign gram_allowed = has_upstream;
-  assign eigen_allowed = has_downstream;
+
+  // Keep the role of each subband from its start. Its later jobs, messages
+  // and aborts take it from here, because a register write or an hresetn
+  // between its jobs must not change it. SIGMA2 needs no copy, since only
+  // the tail job, which starts the subband, uses it.
+  wire        copy_valid = act_gram_direct || act_gram_stage || act_own;
+  wire  [4:0] copy_slot = act_own ? head_next : gram_subband;
+  wire [17:0] role_low;
+  wire [17:0] role_high;
+
+  reg  [1:0] slot_role [0:17];
+  wire       copy_clk;
+
+  epc_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (copy_valid),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  genvar entry;
+  generate
+    for (entry = 0; entry < 18; entry = entry + 1) begin : g_copy
+      always @(posedge copy_clk) begin
+        if (copy_slot == entry)
+          slot_role[entry] <= act_role;
+      end
+
+      assign role_low[entry] = slot_role[entry][0];
+      assign role_high[entry] = slot_role[entry][1];
+    end
+  endgenerate
+
+  // Mark the slot of a subband number
+  function [17:0] decode;
+    input [4:0] subband;
+    integer     slot;
+    begin
+      for (slot = 0; slot < 18; slot = slot + 1)
+        decode[slot] = (subband == slot[4:0]);
+    end
+  endfunction
+
+  // Look up the role of a started slot, else take CTRL's
+  function [1:0] role_of;
+    input [17:0] hot;
+    input [17:0] started;
+    input [1:0]  current;
+    input [17:0] low;
+    input [17:0] high;
+    begin
+      if (|(hot & started))
+        role_of = {|(hot & started & high), |(hot & started & low)};
+      else
+        role_of = current;
+    end
+  endfunction
+
+  // Mark the slots after the last Gram message taken and before this one
+  function [17:0] passed;
+    input [4:0] last;
+    input [4:0] next;
+    integer     slot;
+    begin
+      for (slot = 0; slot < 18; slot = slot + 1)
+        if (last < next)
+          passed[slot] = (slot > last) && (slot < next);
+        else
+          passed[slot] = (slot > last) || (slot < next);
+    end
+  endfunction
 
   // Look up the slots of the held headers and of the head's next subband
   wire gram_free = |(slot_free & gram_hot);
@@ -177,6 +254,14 @@ module epc_strip_control (
   wire eigen_sent = |(slot_sent & eigen_hot);
   wire own_complete = |(slot_complete & head_hot);
   wire own_waiting = |(slot_arriving & head_hot) || (|(slot_free & head_hot) && head_next == fill_slot);
+
+  // Take the role of a subband in flight from its copy
+  wire [17:0] slot_started = ~(slot_free | slot_arriving | slot_complete);
+  wire  [1:0] gram_role = role_of(gram_hot, slot_started, cfg_role, role_low, role_high);
+  wire  [1:0] eigen_role = role_of(eigen_hot, slot_started, cfg_role, role_low, role_high);
+  wire  [1:0] gram_stage_role = role_of(decode(gram_stage_subband), 18'h3ffff, cfg_role, role_low, role_high);
+  wire        gram_abort_down = (gram_role == MIDDLE) || (gram_role == HEAD);
+  wire        eigen_abort_up = (eigen_role == MIDDLE) || (eigen_role == TAIL);
 
   // Decide in one cycle and act in the next. Every decision waits until
   // the previous one has taken effect, so that it sees the slots and
@@ -194,21 +279,23 @@ module epc_strip_control (
   wire subband_mismatch = gram_head && gram_free && gram_subband != next_start;
   wire mismatch = (gram_taken && gram_layers != cfg_layers) || subband_mismatch;
   wire mismatch_go = mismatch && !(has_downstream && dn_abort_busy) && !(has_upstream && up_abort_busy);
-  wire gram_abort_go = gram_abort_head && !gram_arriving && !(has_downstream && dn_abort_busy);
-  wire eigen_abort_go = eigen_abort_head && !eigen_arriving && !(has_upstream && up_abort_busy);
+  wire gram_abort_go = gram_abort_head && !gram_arriving && !(gram_abort_down && dn_abort_busy);
+  wire eigen_abort_go = eigen_abort_head && !eigen_arriving && !(eigen_abort_up && up_abort_busy);
   wire decide_gram_abort = quiet && !phase && (mismatch_go || gram_abort_go);
   wire decide_eigen_abort = quiet && !phase && !decide_gram_abort && eigen_abort_go;
   wire decide_abort = decide_gram_abort || decide_eigen_abort;
 
-  // Drop data messages whose subband has moved on
+  // Drop data messages whose subband has moved on. An eigenvector message
+  // for a subband that has not started here is also an error of direction
+  // when the role of CTRL has no downstream link.
   wire decide_gram_drop = quiet && gram_head && gram_moved_on;
   wire decide_eigen_drop = quiet && eigen_head && !eigen_sent;
 
   // Choose the next job, eigenvector work first
   wire idle = quiet && phase && cfg_enable && job_ready && !job_active && !job_abort;
-  wire can_eigen_stage = has_downstream && eigen_stage_ready;
-  wire can_eigen_direct = has_downstream && eigen_head && eigen_sent;
-  wire can_gram_stage = has_upstream && gram_stage_ready;
+  wire can_eigen_stage = eigen_stage_ready;
+  wire can_eigen_direct = eigen_head && eigen_sent;
+  wire can_gram_stage = gram_stage_ready;
   wire can_gram_direct = has_upstream && gram_taken && !mismatch;
   wire can_own = ((is_head && !sent_two) || is_single) && own_complete;
   wire pick_eigen_stage = idle && can_eigen_stage;
@@ -222,7 +309,7 @@ module epc_strip_control (
   // registered choice, so that their clock gate has a registered enable
   wire       act_eigen = act_eigen_stage_read || act_eigen_direct;
   wire       act_gram = act_gram_stage_read || act_gram_direct;
-  wire [1:0] act_kind = act_eigen ? RETURN_JOB : ((act_gram ? is_tail : is_single) ? TAIL_JOB : FORWARD_JOB);
+  wire [1:0] act_kind = act_eigen ? RETURN_JOB : ((act_gram ? act_role == TAIL : act_role == SINGLE) ? TAIL_JOB : FORWARD_JOB);
   wire [4:0] act_job_subband = act_eigen_stage_read ? eigen_stage_subband : (act_eigen_direct ? eigen_subband : (act_gram_stage_read ? gram_stage_subband : (act_gram_direct ? gram_subband : head_next)));
   wire [4:0] act_job_layers = act_eigen_stage_read ? eigen_stage_layers : (act_eigen_direct ? eigen_layers : (act_gram_stage_read ? gram_stage_layers : (act_gram_direct ? gram_layers : cfg_layers)));
 
@@ -246,6 +333,9 @@ module epc_strip_control (
       act_gram_stage_read <= 1'b0;
       act_eigen_stage_read <= 1'b0;
       act_own <= 1'b0;
+      act_role <= MIDDLE;
+      act_eigen_wrong <= 1'b0;
+      forward <= 1'b0;
       phase <= 1'b0;
       blocked <= 1'b1;
       dn_abort_request <= 1'b0;
@@ -269,10 +359,16 @@ module epc_strip_control (
       act_gram_stage_read <= pick_gram_stage;
       act_eigen_stage_read <= pick_eigen_stage;
       act_own <= pick_own;
+      act_eigen_wrong <= decide_eigen_drop && !has_downstream;
+
+      // Take the role of a staged Gram message from its copy, else CTRL's,
+      // and tell the downstream parser whether its message goes upstream
+      act_role <= pick_gram_stage ? gram_stage_role : cfg_role;
+      forward <= (eigen_role == MIDDLE);
 
       // Send an abort both ways on a mismatch, and pass received ones on
-      dn_abort_request <= decide_gram_abort && has_downstream;
-      up_abort_request <= ((decide_gram_abort && mismatch) || decide_eigen_abort) && has_upstream;
+      dn_abort_request <= decide_gram_abort && (mismatch ? has_downstream : gram_abort_down);
+      up_abort_request <= (decide_gram_abort && mismatch && has_upstream) || (decide_eigen_abort && eigen_abort_up);
 
       // Abort everything when either peer falls, and drop the opposite ready
       chain_abort <= up_fault || dn_fault;
@@ -297,7 +393,30 @@ module epc_strip_control (
     message_layers <= mismatch ? cfg_layers : (decide_gram_abort ? gram_layers : eigen_layers);
   end
 
+  // Free the complete slots that a taken Gram message has passed by, since
+  // the Gram messages come in subband order and theirs will never come
+  wire gram_take = pick_gram_direct || decide_gram_stage;
+  wire pass_clk;
+
+  epc_clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (gram_take || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pass_clk)
+  );
+
+  always @(posedge pass_clk) begin
+    if (!rst_n) begin
+      gram_last <= 5'd17;
+      pass_mask <= 18'd0;
+    end else begin
+      gram_last <= gram_subband;
+      pass_mask <= passed(gram_last, gram_subband);
+    end
+  end
+
   // Apply the decisions
+  assign pass_valid = act_gram_direct || act_gram_stage;
   assign abort_valid = act_abort;
   assign abort_subband = act_subband;
   assign gram_take_done = act_gram_done;
@@ -348,7 +467,7 @@ module epc_strip_control (
 
       // Offer the job once its fields are loaded, and open its streams
       dn_job_open <= act_start && !job_hit && act_kind == FORWARD_JOB;
-      up_job_open <= act_start && !job_hit && act_kind == TAIL_JOB && is_tail;
+      up_job_open <= act_start && !job_hit && act_kind == TAIL_JOB && act_role == TAIL;
       prec_open <= act_start && !job_hit && act_kind != FORWARD_JOB;
 
       // Track the job from its choice to its end
@@ -389,7 +508,7 @@ module epc_strip_control (
     job_layers <= act_job_layers;
     job_sigma2 <= cfg_sigma2;
     job_upstream <= act_gram;
-    job_send <= (act_kind == FORWARD_JOB) || (act_kind == TAIL_JOB && is_tail);
+    job_send <= (act_kind == FORWARD_JOB) || (act_kind == TAIL_JOB && act_role == TAIL);
     job_final <= (act_kind != FORWARD_JOB);
     job_lanes <= lanes(act_job_layers);
     job_message_shift <= act_eigen_stage_read ? eigen_stage_shift : eigen_shift;
@@ -440,7 +559,7 @@ module epc_strip_control (
       error_set[0] <= act_abort && act_mismatch;
       error_set[1] <= chain_abort;
       error_set[2] <= act_gram_done || act_eigen_done;
-      error_set[3] <= gram_unknown || eigen_unknown;
+      error_set[3] <= gram_unknown || eigen_unknown || act_eigen_wrong;
     end
   end
 

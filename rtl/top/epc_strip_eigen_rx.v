@@ -5,7 +5,6 @@ module epc_strip_eigen_rx (
   input          rst_n,
   input          scan_en,
   input          clear,
-  input          eigen_allowed,
   input          forward,
   input          fifo_valid,
   input  [127:0] fifo_data,
@@ -45,6 +44,7 @@ module epc_strip_eigen_rx (
 
   reg  [2:0] state;
   reg        staged;
+  reg        forward_q;
   reg  [3:0] kind_q;
   reg  [4:0] subband_q;
   reg  [17:0] hot_q;
@@ -78,9 +78,9 @@ module epc_strip_eigen_rx (
   wire [4:0] in_layers = fifo_data[13:9];
   wire       in_layers_ok = (in_layers != 5'd0) && (in_layers <= 5'd16);
   wire       in_subband_ok = (in_subband <= 5'd17);
-  wire       in_eigen = (in_kind == 4'd2) && in_layers_ok && in_subband_ok && eigen_allowed;
+  wire       in_eigen = (in_kind == 4'd2) && in_layers_ok && in_subband_ok;
   wire       in_abort = (in_kind == 4'd3) && in_subband_ok;
-  wire       in_wrong = in_layers_ok && in_subband_ok && ((in_kind == 4'd1) || (in_kind == 4'd2 && !eigen_allowed));
+  wire       in_wrong = in_layers_ok && in_subband_ok && (in_kind == 4'd1);
 
   wire       is_bad = !is_eigen && !is_abort && !is_wrong;
   wire       hit = abort_valid && (abort_subband == subband_q);
@@ -94,7 +94,7 @@ module epc_strip_eigen_rx (
   assign unknown = (state == HOLD) && (is_wrong || is_bad);
 
   // Offer a beat to the job or to staging only when it can also go upstream
-  wire onward_ok = !forward || onward_ready;
+  wire onward_ok = !forward_q || onward_ready;
 
   assign direct_valid = (state == JOB) && fifo_valid && onward_ok;
   assign direct_data = fifo_data;
@@ -111,7 +111,7 @@ module epc_strip_eigen_rx (
   assign fifo_pop = ((state == IDLE) && fifo_valid) || beat_pop;
 
   // Forward the header, then every beat that leaves the FIFO
-  assign onward_valid = (state == HEADER) || (forward && (job_pop || stage_pop)) || ((state == PASS) && fifo_valid);
+  assign onward_valid = (state == HEADER) || (forward_q && (job_pop || stage_pop)) || ((state == PASS) && fifo_valid);
   assign onward_data = (state == HEADER) ? {108'd0, shift_q, layers_q, subband_q, 4'd2} : fifo_data;
   assign onward_last = (state != HEADER) && (remaining == 8'd1);
 
@@ -139,6 +139,7 @@ module epc_strip_eigen_rx (
   always @(posedge clk) begin
     if (!rst_n || clear) begin
       state <= IDLE;
+      forward_q <= 1'b0;
     end else begin
       case (state)
 
@@ -158,6 +159,7 @@ module epc_strip_eigen_rx (
           end else if (take_job || take_stage) begin
             state <= forward ? HEADER : (take_stage ? STAGE : JOB);
             staged <= take_stage;
+            forward_q <= forward;
             remaining <= beats;
           end else if (take_drop) begin
             state <= DROP;
@@ -185,7 +187,7 @@ module epc_strip_eigen_rx (
           if (last_pop)
             state <= IDLE;
           else if ((state == JOB || state == STAGE) && hit)
-            state <= forward ? PASS : DROP;
+            state <= forward_q ? PASS : DROP;
         end
 
       endcase

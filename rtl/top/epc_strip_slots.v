@@ -15,6 +15,8 @@ module epc_strip_slots (
   input  [4:0]  finish_slot,
   input         abort_valid,
   input  [4:0]  abort_slot,
+  input         pass_valid,
+  input  [17:0] pass_mask,
   input         clear_all,
   output [17:0] free,
   output [17:0] arriving,
@@ -39,7 +41,7 @@ module epc_strip_slots (
   wire        count_clk;
 
   // Clock the table only when a slot changes, and the counts a cycle later
-  wire any_event = arrive_valid || complete_valid || start_valid || finish_valid || abort_valid || clear_all;
+  wire any_event = arrive_valid || complete_valid || start_valid || finish_valid || abort_valid || pass_valid || clear_all;
 
   epc_clock_gate u_state_gate (
     .clk         (clk),
@@ -122,8 +124,10 @@ module epc_strip_slots (
       assign arriving[slot] = (state == ARRIVING);
       assign complete[slot] = (state == COMPLETE);
       assign sent[slot] = (state == SENT);
-      assign killed[slot] = in_flight[slot] && (clear_all || (abort_valid && abort_slot == NUMBER));
       assign free[slot] = !held[slot];
+
+      // Free a slot on an abort, or a complete one that the Gram messages passed by
+      assign killed[slot] = (in_flight[slot] && (clear_all || (abort_valid && abort_slot == NUMBER))) || (pass_valid && pass_mask[slot] && state == COMPLETE);
 
       // Step the slot through its life
       always @(posedge state_clk) begin

@@ -487,6 +487,8 @@ module epc_top #(
   wire [4:0]  finish_slot;
   wire        abort_valid;
   wire [4:0]  abort_subband;
+  wire        pass_valid;
+  wire [17:0] pass_mask;
 
   epc_strip_slots u_slots (
     .clk            (clk),
@@ -503,6 +505,8 @@ module epc_top #(
     .finish_slot    (finish_slot),
     .abort_valid    (abort_valid),
     .abort_slot     (abort_subband),
+    .pass_valid     (pass_valid),
+    .pass_mask      (pass_mask),
     .clear_all      (chain_abort),
     .free           (slot_free),
     .arriving       (slot_arriving),
@@ -661,7 +665,6 @@ module epc_top #(
   );
 
   // Downstream parser and eigenvector staging
-  wire         eigen_allowed;
   wire         forward;
   wire         eigen_head;
   wire         eigen_abort_head;
@@ -701,7 +704,6 @@ module epc_top #(
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .clear         (chain_abort),
-    .eigen_allowed (eigen_allowed),
     .forward       (forward),
     .fifo_valid    (dn_fifo_valid),
     .fifo_data     (dn_fifo_data),
@@ -895,6 +897,8 @@ module epc_top #(
     .finish_slot       (finish_slot),
     .abort_valid       (abort_valid),
     .abort_subband     (abort_subband),
+    .pass_valid        (pass_valid),
+    .pass_mask         (pass_mask),
     .chain_abort       (chain_abort),
     .gram_head         (gram_head),
     .gram_abort_head   (gram_abort_head),
@@ -919,7 +923,6 @@ module epc_top #(
     .eigen_take_done   (eigen_take_done),
     .forward           (forward),
     .gram_allowed      (gram_allowed),
-    .eigen_allowed     (eigen_allowed),
     .gram_stage_can_alloc  (gram_stage_can_alloc),
     .gram_stage_ready      (gram_stage_ready),
     .gram_stage_subband    (gram_stage_subband),
