@@ -433,8 +433,8 @@ Step  Action
 4     Release ``hresetn`` on ``hclk`` and ``rst_n`` at any time. A transfer in the first ``hclk``
       cycle after ``hresetn`` rises is accepted, and writes made while the core is still in reset
       reach it after the reset.
-5     Within 34 ``clk`` cycles of ``rst_n`` rising the core loads its copies of the registers and
-      then raises ``up_node_ready`` and ``dn_node_ready``.
+5     Within 34 ``clk`` cycles of the later of the two releases the core loads its copies of the
+      registers and then raises ``up_node_ready`` and ``dn_node_ready``.
 6     A link is up while its ``*_node_ready`` and ``*_peer_ready`` are both high. When it comes
       up, the receiver returns its 8 credits as 8 pulses on ``*_credit``.
 ====  =============================================================================================
@@ -463,9 +463,9 @@ a peer's ready falls  The node zeroes its send counter on that    The core stays
                       link, empties the receive FIFO, drops any
                       partial message, aborts every subband in
                       flight, frees their slots, sets
-                      ``ERROR.abort``, counts the abort and
-                      drops its own ready on the opposite link
-                      for 16 cycles.
+                      ``ERROR.abort``, counts each freed slot
+                      in ABORTS and drops its own ready on the
+                      opposite link for 16 cycles.
 ====================  ==========================================  ==========================================
 
 A core reset of one node drops its node readies, so its neighbours abort

@@ -100,8 +100,11 @@ register copies are loaded. While both ``*_node_ready`` and
 receiver returns its 8 credits as 8 pulses. When a peer's ready falls, the
 node zeroes its send counter on that link, empties the receive FIFO,
 drops any partial message, aborts every subband in flight, frees their
-slots, sets ``ERROR.abort`` and counts the abort, and drops its own ready
-on the opposite link for 16 cycles.
+slots, sets ``ERROR.abort``, counts each freed slot in ABORTS, and drops
+its own ready on the opposite link for 16 cycles, starting within 8 cycles
+of the fall at its port. For 3 cycles after a peer's ready falls the node
+may still send a beat or return a credit on that link, and it ignores
+beats and credits on a link that is down.
 
 Every message starts with a header beat:
 
@@ -157,10 +160,9 @@ its rows is freed and counted in ABORTS, with no ERROR bit.
 
 A subband starts at a head or single node with its forward or tail job,
 and at a middle or tail node when the node takes its Gram message. The
-node copies the role of CTRL and SIGMA2 then, and every later job, message
-and abort of the subband keeps that role and SIGMA2, so a write of CTRL or
-an ``hresetn`` changes only the subbands that start after it reaches the
-core. A head whose role is reset to middle, for example, still takes the
+node copies the role of CTRL then, and every later job, message and abort
+of the subband keeps that role, so a write of CTRL or an ``hresetn``
+changes only the subbands that start after it reaches the core. A head whose role is reset to middle, for example, still takes the
 eigenvectors of its earlier subbands as a head and sends nothing upstream.
 
 A Gram message is a mismatch when its L differs from LAYERS, or when the
@@ -204,7 +206,8 @@ Offset   Name          Kind  Content
 0x000    ID            RO    0x45504301
 0x004    CTRL          RW    [0] enable, [2:1] role (0 middle, 1 head, 2 tail,
                              3 single). Reset 0.
-0x008    LAYERS        RW    [4:0] L. Reset 16. A write of 0 or above 16 gets ERROR.
+0x008    LAYERS        RW    [4:0] L. Reset 16. A write whose 32-bit value is 0 or
+                             above 16 gets ERROR.
 0x00C    SIGMA2        RW    Q9.23, unsigned. Reset 0x00000100. A write of 0 gets
                              ERROR.
 0x010    STATUS        RO    [0] core ready, [1] up link up, [2] down link up,
@@ -217,9 +220,11 @@ Offset   Name          Kind  Content
 0x024    NEXT_SUBBAND  RW    [4:0] number of the next subband to start. A write
                              gives it to the next subband that starts after the
                              write reaches the core. Reads return the core's
-                             number, 0 after a core reset. A write above 17
-                             gets ERROR.
+                             number, 0 after a core reset. A write whose
+                             32-bit value is above 17 gets ERROR.
 =======  ============  ====  =====================================================
+
+Reserved bits read 0.
 
 A write reaches the core within 16 ``clk`` cycles and takes effect at the
 next subband, because the node copies the role, L and SIGMA2 when a
@@ -241,7 +246,8 @@ unaligned address gets ERROR.
 ERROR bits are held in the core clock domain and read through the status
 copy, so a set and a clear in one core cycle leave the bit set. They keep
 their values through ``rst_n`` alone and are cleared by ``hresetn``. While
-the core is in reset, the status copies read 0.
+the core is in reset, STATUS, DONE, ABORTS, SHIFT and NEXT_SUBBAND read 0,
+and ERROR keeps its value.
 
 Resets
 ------
@@ -250,8 +256,10 @@ Resets
 pointers, the subband count and the core's copies of the registers. The
 AHB-Lite slave and its registers keep their values, and the core reloads
 its copies from them before it raises ``*_node_ready``. A NEXT_SUBBAND
-write made while the core is in reset, or still on its way when the reset
-starts, numbers the first subband after the reset. While ``rst_n`` is low,
+write whose first data cycle ends after ``rst_n`` falls, or while the core
+is in reset, numbers the first subband after the reset. For a write that
+ends in the 16 ``clk`` cycles before ``rst_n`` falls, that subband takes
+the written value or 0. While ``rst_n`` is low,
 ``chan_in_ready``, ``prec_out_valid``, ``up_tx_valid``, ``dn_tx_valid``,
 all credits and both node readies are low from the fourth ``clk`` cycle
 after ``rst_n`` falls, because the reset passes two synchronizer flops and

@@ -25,6 +25,10 @@ Command                                                Result
 ``tclsh model/trace.tcl tests/cases/CASE -matrices``   adds the Gram and eigenvector columns
                                                        after every step
 ``tclsh tests/model/run_checks.tcl``                   runs the model checks (about 90 s)
+``tclsh model/convergence.tcl [SUBBANDS]``             prints the largest off-diagonal entry over
+                                                       the Frobenius norm after the sweeps, at
+                                                       L = 16 from a node's own rows, for four
+                                                       ranges of the entries (about 30 s)
 =====================================================  ==========================================
 
 Write the trace to a file under ``build/model/``. It is the quickest way to

@@ -511,10 +511,12 @@ The testbench prints both figures as FIGURE lines. ``tail_cycles`` is the
 longest interval between the last output beats of successive subbands in
 a sustained run, in which the upstream model keeps the next subband
 waiting. ``relay_cycles`` is, for one subband at a non-tail node paced at
-the tail's rate with no stalls, the forward pass (from the first Gram
-operation of the subband in the tiles to the last ``dn_tx`` beat) plus the
-return pass (from the first eigenvector beat accepted to the last precoder
-beat sent).
+the tail's rate with no stalls, the forward pass plus the return pass.
+The forward pass runs from the later of the subband's last row beat and
+the acceptance of its Gram header on ``up_rx`` (the last row beat at a
+head) to the last ``dn_tx`` beat. The return pass runs from the
+acceptance of the eigenvector header on ``dn_rx`` to the last precoder
+beat taken.
 
 RTL freeze
 ----------

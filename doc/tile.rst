@@ -162,7 +162,7 @@ RDV        2        V[idx] in bits 31:0.
 MAXC       19       The walk reads one entry a cycle for 16 cycles and skips
                     rows at and above L'. The magnitude is clamped to
                     2^31 - 1 and sits in bits 30:0. No other operation that
-                    reads the column may come in cycles 1 to 15.
+                    reads G or V, RDV included, may come in cycles 1 to 15.
 SHIFT      none     The walk reads, scales and writes back one entry a cycle
                     for 16 cycles. The sequencer follows it with 15 NOPs.
 PAIRS      none     Takes effect at once. The tile keeps pair
@@ -212,8 +212,9 @@ Output              Cycle and content
 
 At L' = 2 the window of the row rotation starts in the cycle after the last
 APPLY, and its sub-step k counts as an APPLY in cycle k + 1 after it, so
-rows p' and q' leave in cycles 9 and 10. A tile that keeps its column sends
-its final rows on ``ring_out`` like any other.
+rows p' and q' leave in cycles 9 and 10. At ``MAC_UNITS`` = 1, row q'
+leaves in cycle 6 and row p' in cycle 10 after the last APPLY. A tile that
+keeps its column sends its final rows on ``ring_out`` like any other.
 
 While its valid is low, each data output (``gather_data``,
 ``ring_out_idx``, ``ring_out_tag``, ``ring_out_data``, ``pair_out_idx``

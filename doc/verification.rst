@@ -236,15 +236,12 @@ precoder beats of successive subbands in the workload run, in which the
 upstream neighbour always has the next Gram message waiting.
 
 ``FIGURE relay_cycles N`` is the longest, over the subbands of the relay
-run, of the forward pass plus the return pass. The forward pass runs from
-the cycle in which the Gram header is accepted on ``up_rx`` to the cycle
-of the last ``dn_tx`` beat. The return pass runs from the cycle in which
-the eigenvector header is accepted on ``dn_rx`` to the cycle in which the
-last precoder beat is taken. The rows of a subband are complete just
-before its Gram header arrives, so the forward pass also covers a node
-that starts its own Gram sum as soon as its rows are in. The relay run
-also prints, for the head, the cycles from the last row beat to the last
-``dn_tx`` beat, for information.
+run, of ``relay_cycles`` as the specification defines it (section
+"Throughput"). In the relay run the rows of a subband are complete just
+before its Gram header arrives, so its forward pass starts at the
+acceptance of that header. The relay run also prints, for the head, the
+cycles from the last row beat to the last ``dn_tx`` beat, for
+information.
 
 Readings of the specification
 -----------------------------
