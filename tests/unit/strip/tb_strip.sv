@@ -657,6 +657,120 @@ module tb_strip;
       fail("slots or DONE after the aborts");
     end_scenario();
 
+    // tail, the upstream peer falls while the rows of subband 1 arrive, and
+    // the upstream node goes on with subband 2, so slot 1 is passed by
+    begin_scenario("tail, a subband passed by after an upstream fall", 2, 4);
+    up_peer_ready = 1'b1;
+    row_limit = 1;
+    rows_on = 1'b1;
+    send_gram(0, 4);
+    `WAIT_FOR(prec_count >= 64)
+    row_limit = 2;
+    `WAIT_FOR(rows_sent == 1 && row_index >= 10)
+    rows_on = 1'b0;
+    repeat (12)
+      @(posedge clk);
+    up_peer_ready = 1'b0;
+    repeat (40)
+      @(posedge clk);
+    rows_on = 1'b1;
+    repeat (30)
+      @(posedge clk);
+    up_peer_ready = 1'b1;
+    `WAIT_FOR(rows_sent >= 2)
+    repeat (50)
+      @(posedge clk);
+    if (dut.held_count != 1)
+      fail("slot 1 not held before the next Gram message");
+    row_limit = 3;
+    send_gram(2, 4);
+    `WAIT_FOR(up_got_count >= 12)
+    repeat (100)
+      @(posedge clk);
+    tail_key = row_sum(2, 4) ^ gram_sum(2, 4);
+    if (up_got[6] !== header(2, 2, 4, 3))
+      fail("tail eigenvector header of subband 2");
+    check_prec(64, 2, 4, tail_key);
+    if (dut.abort_count != 1)
+      fail($sformatf("ABORTS %0d, the passed-by slot counted once", dut.abort_count));
+    if (dut.held_count != 0)
+      fail("slot 1 still held after subband 2");
+    if (dut.done_count != 2)
+      fail("DONE");
+    end_scenario();
+
+    // middle, an abort message for subband 1 before any of its rows
+    begin_scenario("middle, a subband aborted before its rows", 0, 4);
+    dn_peer_ready = 1'b1;
+    up_peer_ready = 1'b1;
+    row_limit = 1;
+    rows_on = 1'b1;
+    send_gram(0, 4);
+    `WAIT_FOR(dn_got_count >= 9)
+    send_eigen(0, 4, 1);
+    `WAIT_FOR(prec_count >= 64)
+    send_up(header(3, 1, 4, 0));
+    `WAIT_FOR(dn_got_count >= 10)
+    if (dn_got[9] !== header(3, 1, 4, 0))
+      fail("abort not passed downstream");
+    if (!dut.u_registers.errors[2])
+      fail("ERROR bit 2");
+    repeat (300)
+      @(posedge clk);
+    row_limit = 3;
+    `WAIT_FOR(rows_sent >= 2)
+    send_gram(2, 4);
+    `WAIT_FOR(dn_got_count >= 19)
+    check_gram_out(10, 2, 4, row_sum(2, 4) + gram_sum(2, 4));
+    send_eigen(2, 4, 2);
+    `WAIT_FOR(prec_count >= 128)
+    repeat (50)
+      @(posedge clk);
+    check_prec(64, 2, 4, eigen_sum(2, 4));
+    if (dut.abort_count != 1)
+      fail($sformatf("ABORTS %0d, the passed-by slot counted once", dut.abort_count));
+    if (dut.held_count != 0)
+      fail("slot 1 still held after subband 2");
+    end_scenario();
+
+    // head with both links up, whose role falls to middle (as after an
+    // hresetn) in the middle of an eigenvector message
+    begin_scenario("head, role reset to middle during a return", 1, 5);
+    dn_peer_ready = 1'b1;
+    up_peer_ready = 1'b1;
+    row_limit = 2;
+    rows_on = 1'b1;
+    `WAIT_FOR(dn_got_count >= 19)
+    send_dn(header(2, 0, 5, 2));
+    for (int n = 0; n < eigen_count(5); n++) begin
+      if (n == 3)
+        dut.u_registers.cfg_role = 2'd0;
+      send_dn(link_beat(1000, n));
+    end
+    `WAIT_FOR(prec_count >= 64)
+    check_prec(0, 0, 5, eigen_sum(0, 5));
+
+    // the next subband starts as a middle's and waits for a Gram message,
+    // and the head's role back brings its own forward job
+    repeat (100)
+      @(posedge clk);
+    if (dn_got_count != 19)
+      fail("subband 1 started while the role was middle");
+    dut.u_registers.cfg_role = 2'd1;
+    `WAIT_FOR(dn_got_count >= 38)
+    check_gram_out(19, 1, 5, row_sum(1, 5));
+    dut.u_registers.cfg_role = 2'd0;
+    send_eigen(1, 5, 3);
+    `WAIT_FOR(prec_count >= 128)
+    check_prec(64, 1, 5, eigen_sum(1, 5));
+    repeat (50)
+      @(posedge clk);
+    if (up_got_count != 0)
+      fail($sformatf("%0d beats sent upstream by a head", up_got_count));
+    if (dut.done_count != 2 || dut.held_count != 0)
+      fail("DONE or slots");
+    end_scenario();
+
     if (dut.u_sequencer.latency_errors != 0) begin
       $display("  FAIL: %0d rows missed the four-cycle latency", dut.u_sequencer.latency_errors);
       failed++;
