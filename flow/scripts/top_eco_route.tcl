@@ -383,8 +383,17 @@ if {$step eq "check"} {
             continue
         }
         set pin [get_full_name [$path pin]]
-        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
         lassign [$inst getLocation] x y
+
+        # Put the buffers at a tile's pin, not at the tile's origin, which
+        # lies up to 100 um away and would leave a long net behind them.
+        if {[[$inst getMaster] isBlock]} {
+            set box [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getBBox]
+            set x [$box xCenter]
+            set y [$box yCenter]
+        }
         set dbu [$block getDbUnitsPerMicron]
         # one buffer for each HOLD_STEP ps short of the margin
         set count [expr {max(1, int(ceil(($::env(HOLD_MARGIN) - [ps [$end slack]]) / $::env(HOLD_STEP))))}]
