@@ -1124,7 +1124,12 @@ ends of the timed paths from the top's inputs and to its outputs, with
 Only the top's own port registers are held to 50 ps, as at sign-off. The
 tile registers on top ports are the ends of the tile scan chains, and
 their arrivals are reported beside them. The check fails when no tree is
-built.
+built. ``make clock-check`` runs it at the slow corner, where the limits
+apply, and again at the fast corner, and each run also reports the tiles'
+clock pins, each tile's registers from its own pin and the ``hclk``
+registers, unjudged. The integration notes take their clock table from
+these two reports (``build/stachecks/clocks_slow.txt`` and
+``clocks_fast.txt``).
 
 Note that the SDC's port delays count from a register near the mean clock
 arrival of every register in the flat design, tiles included. While the

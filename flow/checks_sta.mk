@@ -36,14 +36,16 @@ flat-timing-%: FORCE
 		grep -E '^(FAIL: |setup: |hold: |flat timing .*: (PASS|FAIL)$$)' $(STA_DIR)/flat_$*.log || tail -20 $(STA_DIR)/flat_$*.log; \
 		exit $$status
 
-# insertion delay and skew of clk at the slow corner
-clock-check: FORCE
+# insertion delay and skew of clk at the slow corner, where the limits
+# apply, and the same figures at the fast corner
+clock-check: clock-check-slow clock-check-fast
+clock-check-%: FORCE
 	@mkdir -p $(STA_DIR)
-	@echo "clock check: slow"
-	@status=0; $(call flat_inputs,slow-func) REPORT=$(STA_DIR)/clocks.txt \
-		$(PNR) scripts/check_clocks.tcl > $(STA_DIR)/clocks.log 2>&1 || status=$$?; \
-		grep -E '^(FAIL: |insertion delay |skew |port registers: |tile registers |all |clock check .*: (PASS|FAIL)$$)' $(STA_DIR)/clocks.log \
-		|| tail -20 $(STA_DIR)/clocks.log; \
+	@echo "clock check: $*"
+	@status=0; $(call flat_inputs,$*-func) REPORT=$(STA_DIR)/clocks_$*.txt \
+		$(PNR) scripts/check_clocks.tcl > $(STA_DIR)/clocks_$*.log 2>&1 || status=$$?; \
+		grep -E '^(FAIL: |insertion delay |skew |port registers: |tile |hclk |all |top |SRAMs |clock check .*: (PASS|FAIL)$$)' $(STA_DIR)/clocks_$*.log \
+		|| tail -20 $(STA_DIR)/clocks_$*.log; \
 		exit $$status
 
 # SLVT and clock-gated shares of each level, and of all levels with the

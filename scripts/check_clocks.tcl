@@ -79,6 +79,41 @@ lassign [summary [dict keys $latency]] count least mean most
 line [format "%-12s %7d %9.1f %9.1f %9.1f %9.1f" all $count $least $mean $most [expr {$most - $least}]]
 line ""
 
+# Report the tiles' clock pins, each tile's registers from its own pin,
+# and the hclk registers. None of these is judged here.
+proc midway {pin} {
+    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+set pin_arrivals {}
+set own_means {}
+set own_spreads {}
+foreach pin [get_pins u_tile_*/clk] {
+    set tile [get_full_name [get_property $pin instance]]
+    set arrival [midway $pin]
+    lappend pin_arrivals $arrival
+    if {[dict exists $groups $tile]} {
+        lassign [summary [dict get $groups $tile]] tile_count tile_least tile_mean tile_most
+        lappend own_means [expr {$tile_mean - $arrival}]
+        lappend own_spreads [expr {$tile_most - $tile_least}]
+    }
+}
+if {![llength $pin_arrivals] || ![llength $own_means]} {
+    fail "no tile clock pin found"
+} else {
+    line [format "tile clock pins: %d, %.1f to %.1f ps" [llength $pin_arrivals] \
+        [tcl::mathfunc::min {*}$pin_arrivals] [tcl::mathfunc::max {*}$pin_arrivals]]
+    line [format "tile registers from their own pin: mean %.1f to %.1f ps, spread at most %.1f ps" \
+        [tcl::mathfunc::min {*}$own_means] [tcl::mathfunc::max {*}$own_means] [tcl::mathfunc::max {*}$own_spreads]]
+}
+set hclk_arrivals [lmap pin [all_registers -rise_clock hclk -edge_triggered -clock_pins] { midway $pin }]
+if {![llength $hclk_arrivals]} {
+    fail "hclk reaches no register"
+} else {
+    line [format "hclk registers: %d, %.1f to %.1f ps" [llength $hclk_arrivals] \
+        [tcl::mathfunc::min {*}$hclk_arrivals] [tcl::mathfunc::max {*}$hclk_arrivals]]
+}
+line ""
+
 # judge insertion delay and skew
 line [format "insertion delay %.1f ps late at %s, at most %.1f ps" $latest $latest_pin $insertion_limit]
 if {$latest > $insertion_limit} {
