@@ -153,6 +153,9 @@ package epc_chain_pkg;
     bit          holding = 1'b0;
     bit          moved = 1'b0;
     longint      beats_taken = 0;
+    longint      offered_cycle = 0;
+    int          last_slot_taken = -1;
+    int          slot_beats_taken [int];
     int          wait_cycles [int];
     longint      wait_log[$];
 
@@ -185,6 +188,16 @@ package epc_chain_pkg;
       return text;
     endfunction
 
+    // Describe the beat on offer, for the watchdog
+    function string describe_offer(input longint now);
+      int index;
+      if (!holding)
+        return "";
+      index = slot_beats_taken.exists(slot_queue[0]) ? slot_beats_taken[slot_queue[0]] : 0;
+      return $sformatf("row beat %0d of subband %0d offered for %0d cycles", index, slot_queue[0],
+                       now - offered_cycle);
+    endfunction
+
     function bit take(output int slot, output longint at);
       if (done_log.size() == 0)
         return 1'b0;
@@ -205,13 +218,20 @@ package epc_chain_pkg;
     // in which it waits is counted against its subband.
     function void step(input longint now, input logic ready);
       moved = 1'b0;
-      if (!holding && beat_queue.size() > 0)
+      if (!holding && beat_queue.size() > 0) begin
         holding = 1'b1;
+        offered_cycle = now;
+      end
       valid = holding;
       data = holding ? beat_queue[0] : '0;
       if (holding && ready === 1'b1) begin
         beats_taken++;
         moved = 1'b1;
+        last_slot_taken = slot_queue[0];
+        if (slot_beats_taken.exists(slot_queue[0]))
+          slot_beats_taken[slot_queue[0]]++;
+        else
+          slot_beats_taken[slot_queue[0]] = 1;
         if (last_queue[0]) begin
           done_log.push_back(slot_queue[0]);
           done_cycle_log.push_back(now);

@@ -43,10 +43,10 @@ module epc_chain_tb;
 
   localparam int SUBBAND_BEATS = 64;
   localparam int BUFFER_SUBBANDS = 18;
-  localparam int MAX_SUBBANDS = 64;
+  localparam int MAX_SUBBANDS = 128;
   localparam int MAX_CHAN = MAX_SUBBANDS * SUBBAND_BEATS;
   localparam int MAX_STREAM = 2048;
-  localparam int MAX_MESSAGES = 64;
+  localparam int MAX_MESSAGES = 128;
   localparam int MAX_SLOTS = 32;
   localparam int LINK_CREDITS = 8;
   localparam bit [127:0] SENTINEL = {4{32'hbadc_0de5}};
@@ -589,6 +589,8 @@ module epc_chain_tb;
   int          padded_message [STREAMS];
   longint      abort_seen [0:MAX_SLOTS-1];
   int          mismatch_reports = 0;
+  bit          message_mismatched [STREAMS];
+  bit          prec_mismatched [NODES];
 
   // precoder output order at each node
   int          prec_order [NODES][0:MAX_SLOTS-1];
@@ -749,6 +751,7 @@ module epc_chain_tb;
       receive_active[stream] = 1'b1;
       receive_message[stream] = message;
       receive_position[stream] = 0;
+      message_mismatched[stream] = 1'b0;
       if (message < 0) begin
         report($sformatf("%s: unexpected message, %s (%032h)", stream_name(stream), describe_header(beat), beat));
         receive_length[stream] = message_length(beat) > 0 ? message_length(beat) : 1;
@@ -790,12 +793,13 @@ module epc_chain_tb;
         padded_message[stream] = message;
       end else if (expected !== beat) begin
         mismatch_reports++;
-        if (mismatch_reports <= 8)
+        if (mismatch_reports <= 8 || !message_mismatched[stream])
           report($sformatf("%s: beat %0d of %s: got %032h, expected %032h", stream_name(stream),
                            receive_position[stream],
                            describe_header(expect_beat[stream][expect_start[stream][message]]), beat, expected));
         else
           errors++;
+        message_mismatched[stream] = 1'b1;
       end
     end
 
@@ -842,13 +846,16 @@ module epc_chain_tb;
     end
     slot = prec_order[n][prec_position[n]];
     expected = prec_file[n][prec_start[n][run_first + slot] + prec_beat[n]];
+    if (prec_beat[n] == 0)
+      prec_mismatched[n] = 1'b0;
     if (beat !== expected && !(slot_void[slot] && beat === '0)) begin
       mismatch_reports++;
-      if (mismatch_reports <= 8)
+      if (mismatch_reports <= 8 || !prec_mismatched[n])
         report($sformatf("%s: precoder beat %0d of subband %0d (antenna %0d): got %032h, expected %032h",
                          node_name[n], prec_beat[n], slot, prec_beat[n] / 4, beat, expected));
       else
         errors++;
+      prec_mismatched[n] = 1'b1;
     end
     if (prec_beat[n] == 0)
       prec_first[n][slot] = at;
@@ -1128,6 +1135,9 @@ module epc_chain_tb;
         text = {text, ", "};
       text = {text, $sformatf("%s %0d seen %0d pending", stream_name(stream), seen, pending)};
     end
+    for (int n = 0; n < NODES; n++)
+      if (feeders[n].holding)
+        text = {text, $sformatf(", %s %s", node_name[n], feeders[n].describe_offer(cycle))};
     return text;
   endfunction
 
@@ -1465,6 +1475,380 @@ module epc_chain_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Helpers of the later runs
+
+  longint      core_reset_fall = -1;
+
+  // Offer some row beats of one subband at one node
+  task automatic feed_beats(input int n, input int slot, input int first, input int last);
+    for (int i = first; i <= last; i++)
+      feeders[n].send(chan_file[n][(run_first + slot) * SUBBAND_BEATS + i], slot, i == SUBBAND_BEATS - 1);
+  endtask
+
+  // Cycle of the header of a message, seen or still under way, or -1
+  function automatic longint header_cycle(input int stream, input int kind, input int slot);
+    for (int m = 0; m < expect_messages[stream]; m++)
+      if (expect_kind[stream][m] == kind && expect_slot[stream][m] == slot && expect_first[stream][m] >= 0)
+        return expect_first[stream][m];
+    return -1;
+  endfunction
+
+  function automatic string kind_name(input int kind);
+    case (kind)
+      KIND_GRAM: return "Gram";
+      KIND_EIGEN: return "eigenvector";
+      default: return "abort";
+    endcase
+  endfunction
+
+  // Wait for the header or the last beat of an expected message
+  task automatic wait_message(input int stream, input int kind, input int slot, input bit last, output longint at);
+    longint deadline;
+    deadline = cycle + 30000;
+    watching = 1'b1;
+    at = last ? message_cycle(stream, kind, slot, 1'b1) : header_cycle(stream, kind, slot);
+    while (at < 0) begin
+      @(bench_step);
+      if (cycle > deadline) begin
+        report($sformatf("watchdog: the %s message of subband %0d never passed %s, %s", kind_name(kind), slot,
+                         stream_name(stream), progress()), 1'b1);
+        finish_run();
+      end
+      at = last ? message_cycle(stream, kind, slot, 1'b1) : header_cycle(stream, kind, slot);
+    end
+    watching = 1'b0;
+  endtask
+
+  // Wait until a node has taken some row beats of a subband
+  task automatic wait_row_beats(input int n, input int slot, input int count);
+    longint deadline;
+    deadline = cycle + 4000;
+    watching = 1'b1;
+    while (!feeders[n].slot_beats_taken.exists(slot) || feeders[n].slot_beats_taken[slot] < count) begin
+      @(bench_step);
+      if (cycle > deadline) begin
+        report($sformatf("watchdog: %s took fewer than %0d row beats of subband %0d, %s", node_name[n], count, slot,
+                         progress()), 1'b1);
+        finish_run();
+      end
+    end
+    watching = 1'b0;
+  endtask
+
+  task automatic wait_cycle(input longint target);
+    while (cycle < target)
+      @(bench_step);
+  endtask
+
+  // Reset one node's core, which aborts the subbands in flight along the chain
+  task automatic core_reset_assert(input int n);
+    drops_allowed = 1'b1;
+    for (int m = 0; m < NODES; m++)
+      watches_passed[m] = 0;
+    #(period_ns * 0.3);
+    rst_n[n] = 1'b0;
+    core_reset_fall = cycle;
+    feeders[n].flush();
+    note($sformatf("%s core reset asserted", node_name[n]));
+  endtask
+
+  // Realign the node from a neighbour's NEXT_SUBBAND, then release its core
+  // and check that the ready drop passed once to every other node
+  task automatic core_reset_release(input int n, input int neighbour, input int expected);
+    bit [31:0] next_value;
+    repeat (RESET_LATENCY + CORE_RESET_CYCLES)
+      @(bench_step);
+    reg_read(neighbour, REG_NEXT_SUBBAND, next_value);
+    if (next_value != 32'(expected))
+      report($sformatf("%s NEXT_SUBBAND reads %0d, expected %0d", node_name[neighbour], next_value, expected));
+    reg_write(n, REG_NEXT_SUBBAND, next_value);
+    note($sformatf("%s NEXT_SUBBAND written with %0d, as read from %s", node_name[n], next_value,
+                   node_name[neighbour]));
+    @(posedge hclk);
+    wait_hclk(1);
+    rst_n[n] = 1'b1;
+    note($sformatf("%s core reset released, %0d cycles after it was asserted", node_name[n],
+                   cycle - core_reset_fall));
+    wait_chain_up($sformatf("after the reset of %s", node_name[n]));
+    note($sformatf("chain up again, %0d cycles after the reset was asserted", cycle - core_reset_fall));
+    repeat (READY_WATCH_CYCLES)
+      @(bench_step);
+    drops_allowed = 1'b0;
+    for (int m = 0; m < NODES; m++)
+      if (m != n && watches_passed[m] != 1)
+        report($sformatf("%s: %0d ready drops seen after the reset of %s, expected 1", node_name[m],
+                         watches_passed[m], node_name[n]));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Subbands that the chain passed by
+
+  // Offer the rows of each subband at a node once the Gram message of that
+  // subband has reached it, so that every message waits for its rows. A
+  // message must not arrive before the rows of the subband ahead of it.
+  task automatic feed_after_gram(input int n, input int from, input int to);
+    for (int k = from; k <= to; k++) begin
+      while (header_cycle(2 * (n - 1), KIND_GRAM, k) < 0)
+        @(bench_step);
+      if (feeders[n].last_slot_taken < k - 1)
+        report($sformatf("%s: the Gram message of subband %0d arrived before any row of subband %0d was taken",
+                         node_name[n], k, k - 1));
+      feed_beats(n, k, 0, SUBBAND_BEATS - 1);
+    end
+  endtask
+
+  // Offer the rows of each subband at a node once another node holds all
+  // of its rows, so that no Gram message of the subband can pass the node
+  // before that.
+  task automatic feed_after_rows(input int n, input int other, input int from, input int to);
+    for (int k = from; k <= to; k++) begin
+      while (rows_done[other][k] < 0)
+        @(bench_step);
+      feed_beats(n, k, 0, SUBBAND_BEATS - 1);
+    end
+  endtask
+
+  task automatic check_no_abort(input int slot);
+    if (abort_seen[slot] >= 0)
+      report($sformatf("an abort message of subband %0d was seen at cycle %0d", slot, abort_seen[slot]));
+  endtask
+
+  // Subbands 0 and 1 through the whole chain, at the one L of the window
+  task automatic start_passed_window();
+    int layers;
+    cycle_limit = 100000;
+    start_window(48, 24);
+    layers = case_layers(0, run_first);
+    for (int k = 0; k < 24; k++)
+      require_layers(k, layers, layers, layers, layers);
+    power_up(layers);
+    feed(0, 1);
+    wait_slots(0, 1, window_timeout(2));
+  endtask
+
+  // Subbands 3 to 23 at every node. Normally the upstream neighbour of the
+  // node under test gets the rows of a subband only once that node holds
+  // them all, so that its Gram message comes late. With early set, the node
+  // under test gets them only once the Gram message has arrived.
+  task automatic feed_rest(input int test_node, input bit early);
+    for (int k = 3; k <= 23; k++)
+      slot_fed[k] = 1'b1;
+    for (int n = 0; n < NODES; n++)
+      if (n != (early ? test_node : test_node - 1))
+        feed_beats_range(n, 3, 23);
+    if (early) begin
+      fork
+        feed_after_gram(test_node, 3, 23);
+      join_none
+      note($sformatf("rows of subbands 3 to 23 offered, at %s each after its Gram message", node_name[test_node]));
+    end else begin
+      fork
+        feed_after_rows(test_node - 1, test_node, 3, 23);
+      join_none
+      note($sformatf("rows of subbands 3 to 23 offered, at %s each after %s holds them", node_name[test_node - 1],
+                     node_name[test_node]));
+    end
+  endtask
+
+  // Subbands 3 to 23, then STATUS, NEXT_SUBBAND and the counts. The node
+  // whose core was reset counts from its reset, the others have DONE 23 and
+  // ABORTS 1.
+  task automatic finish_passed_window(input int reset_node, input bit early, input int test_node);
+    feed_rest(test_node, early);
+    wait_slots(3, 23, window_timeout(21));
+    check_no_abort(2);
+    print_timeline();
+    check_idle_status("after the run");
+    for (int n = 0; n < NODES; n++)
+      reg_check(n, REG_NEXT_SUBBAND, 32'd6, 32'h1f, "NEXT_SUBBAND after the run");
+    for (int n = 0; n < NODES; n++)
+      if (n == reset_node)
+        check_counts(n, 32'h0, 32'h0, 21, 0, 21);
+      else
+        check_counts(n, ERROR_ABORT, 32'h0, 23, 1, 24);
+  endtask
+
+  task automatic feed_beats_range(input int n, input int from, input int to);
+    for (int k = from; k <= to; k++)
+      feed_beats(n, k, 0, SUBBAND_BEATS - 1);
+  endtask
+
+  // The rows of subband 2 are arriving at the node under test when its
+  // upstream neighbour's core is reset. Every node upstream of it has
+  // already passed subband 2 on, and its Gram message waits in the FIFO of
+  // the node under test, which the fall empties. The neighbour is realigned
+  // from the node under test, which reads 3, so subband 2 gets no message
+  // there again. With early set, the rows of each later subband are offered
+  // there only after its Gram message has arrived.
+  task automatic run_upstream_reset(input int test_node, input bit early);
+    int upstream;
+    longint at;
+    upstream = test_node - 1;
+    start_passed_window();
+
+    // subband 2 at every other node
+    slot_fed[2] = 1'b1;
+    for (int n = 0; n < NODES; n++)
+      if (n != test_node)
+        feed_beats(n, 2, 0, SUBBAND_BEATS - 1);
+    wait_message(2 * upstream, KIND_GRAM, 2, 1'b1, at);
+    for (int n = test_node + 1; n < NODES; n++)
+      wait_rows_done(n, 2);
+    note($sformatf("%s: Gram message of subband 2 in its FIFO since cycle %0d, before any row of 2",
+                   node_name[test_node], at));
+
+    // ten row beats, a pause of 12 cycles and the upstream reset
+    feed_beats(test_node, 2, 0, 9);
+    wait_row_beats(test_node, 2, 10);
+    repeat (12)
+      @(bench_step);
+    core_reset_assert(upstream);
+    void_slots(2, 2);
+    wait_cycle(core_reset_fall + 40);
+    feed_beats(test_node, 2, 10, SUBBAND_BEATS - 1);
+    note($sformatf("%s: rows of subband 2 resumed", node_name[test_node]));
+
+    // The status copy is up to 32 hclk cycles old, so NEXT_SUBBAND is read
+    // only after that time has passed since the first row beat of 2.
+    wait_hclk(COPY_SETTLE_HCLK);
+    core_reset_release(upstream, test_node, 3);
+    wait_rows_done(test_node, 2);
+    finish_passed_window(upstream, early, test_node);
+  endtask
+
+  // The rows of subband 1 are in at the tail and none of 2 when middle2's
+  // core is reset. The head and middle1 have passed subband 2 on, and its
+  // Gram message waits in middle2's FIFO. middle2 is realigned from
+  // middle1, which reads 3, and the tail's rows of 2 follow the fall.
+  task automatic run_chain_drop_before_rows();
+    longint at;
+    start_passed_window();
+
+    // subband 2 at the head and middle1
+    slot_fed[2] = 1'b1;
+    feed_beats(0, 2, 0, SUBBAND_BEATS - 1);
+    feed_beats(1, 2, 0, SUBBAND_BEATS - 1);
+    wait_message(2, KIND_GRAM, 2, 1'b1, at);
+    note($sformatf("middle2: Gram message of subband 2 in its FIFO since cycle %0d", at));
+    wait_hclk(COPY_SETTLE_HCLK);
+
+    // reset middle2, then the tail's rows of subband 2
+    core_reset_assert(2);
+    void_slots(2, 2);
+    wait_cycle(core_reset_fall + longint'(RESET_LATENCY) + 4);
+    feed_beats(3, 2, 0, SUBBAND_BEATS - 1);
+    note("tail: rows of subband 2 offered after the fall");
+    core_reset_release(2, 1, 3);
+    wait_rows_done(3, 2);
+    finish_passed_window(2, 1'b0, 3);
+  endtask
+
+  // middle1 takes another L for subband 2 and drops the head's Gram
+  // message. Its abort reaches middle2 before any row of 2, which middle2
+  // passes on to the tail. middle2's rows of 2 follow 300 cycles later.
+  task automatic run_chain_abort_before_rows();
+    longint at;
+    longint passed;
+    int layers;
+    int dropping;
+    cycle_limit = 100000;
+    start_window(72, 24);
+    layers = case_layers(0, run_first);
+    dropping = case_layers(1, run_first + 2);
+    if (dropping == layers)
+      report("the case gives middle1 the same L in subband 2 as in the others");
+    for (int k = 0; k < 24; k++)
+      require_layers(k, layers, k == 2 ? dropping : layers, layers, layers);
+    power_up(layers);
+    feed(0, 1);
+    wait_slots(0, 1, window_timeout(2));
+    set_layers(1, dropping);
+    settle();
+
+    // subband 2 at middle1 and the tail, then at the head
+    slot_fed[2] = 1'b1;
+    feed_beats(1, 2, 0, SUBBAND_BEATS - 1);
+    feed_beats(3, 2, 0, SUBBAND_BEATS - 1);
+    wait_rows_done(1, 2);
+    wait_rows_done(3, 2);
+    feed_beats(0, 2, 0, SUBBAND_BEATS - 1);
+    wait_message(2, KIND_ABORT, 2, 1'b1, at);
+    if (feeders[2].slot_beats_taken.exists(2))
+      report("middle2 took rows of subband 2 before its abort");
+    wait_message(4, KIND_ABORT, 2, 1'b1, passed);
+    note($sformatf("middle2: abort of subband 2 in at %0d with no rows of 2, passed on at %0d", at, passed));
+    set_layers(1, layers);
+    settle();
+
+    // middle2's rows of 2 after 300 cycles, then the rest
+    wait_cycle(at + 300);
+    feed_beats(2, 2, 0, SUBBAND_BEATS - 1);
+    note("middle2: rows of subband 2 offered");
+    feed_rest(2, 1'b0);
+    wait_slots(2, 23, window_timeout(22));
+    print_timeline();
+    check_idle_status("after the run");
+    for (int n = 0; n < NODES; n++)
+      reg_check(n, REG_NEXT_SUBBAND, 32'd6, 32'h1f, "NEXT_SUBBAND after the run");
+    check_counts(0, ERROR_ABORT_MESSAGE, 32'h0, 23, 1, 24);
+    check_counts(1, ERROR_MISMATCH, 32'h0, 23, 1, 24);
+    check_counts(2, ERROR_ABORT_MESSAGE, 32'h0, 23, 1, 24);
+    check_counts(3, ERROR_ABORT_MESSAGE, 32'h0, 23, 1, 24);
+  endtask
+
+  task automatic wait_rows_done(input int n, input int slot);
+    longint deadline;
+    deadline = cycle + 4000;
+    watching = 1'b1;
+    while (rows_done[n][slot] < 0) begin
+      @(bench_step);
+      if (cycle > deadline) begin
+        report($sformatf("watchdog: %s did not take the rows of subband %0d, %s", node_name[n], slot, progress()),
+               1'b1);
+        finish_run();
+      end
+    end
+    watching = 1'b0;
+  endtask
+
+  // Start each later run from a block of its own, so that the simulator
+  // compiles every run as a separate function and not one huge one.
+  bit          later_start = 1'b0;
+  bit          later_done = 1'b0;
+
+  initial begin : drop_arriving
+    wait (later_start);
+    if (test_name == "chain_drop_arriving") begin
+      run_upstream_reset(2, 1'b0);
+      later_done = 1'b1;
+    end
+  end
+
+  initial begin : drop_before_rows
+    wait (later_start);
+    if (test_name == "chain_drop_before_rows") begin
+      run_chain_drop_before_rows();
+      later_done = 1'b1;
+    end
+  end
+
+  initial begin : abort_before_rows
+    wait (later_start);
+    if (test_name == "chain_abort_before_rows") begin
+      run_chain_abort_before_rows();
+      later_done = 1'b1;
+    end
+  end
+
+  initial begin : drop_early_gram
+    wait (later_start);
+    if (test_name == "chain_drop_early_gram") begin
+      run_upstream_reset(3, 1'b1);
+      later_done = 1'b1;
+    end
+  end
+
+  //--------------------------------------------------------------------------
   // Main
 
   initial begin : main
@@ -1478,6 +1862,10 @@ module epc_chain_tb;
       "chain": run_chain();
       "chain_reset": run_chain_reset();
       "chain_mismatch": run_chain_mismatch();
+      "chain_drop_arriving", "chain_drop_before_rows", "chain_abort_before_rows", "chain_drop_early_gram": begin
+        later_start = 1'b1;
+        wait (later_done);
+      end
       default: report($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
