@@ -888,6 +888,13 @@ module epc_chain_tb;
   bit          unknown_reported [NODES] = '{default: 0};
   bit          open_end_reported = 1'b0;
 
+  // bench peer on the head's upstream link, which takes no beat
+  bit          head_peer = 1'b0;
+  bit          head_peer_up = 1'b0;
+  int          head_peer_owed = 0;
+  int          head_peer_credits = 0;
+  int          head_upstream_beats = 0;
+
   // ready drop watches, side 0 upstream and 1 downstream
   logic        peer_before [NODES][0:1];
   int          watch_age [NODES][0:1];
@@ -899,6 +906,7 @@ module epc_chain_tb;
   // progress watchdog and the precoder hold
   bit          watching = 1'b0;
   longint      last_progress = 0;
+  longint      stall_limit = STALL_LIMIT;
   int          hold_node = -1;
   int          hold_state = 0;
   int          hold_left = 0;
@@ -994,6 +1002,42 @@ module epc_chain_tb;
     end
   endtask
 
+  // Hold the head's upstream link up with a bench peer, which returns the
+  // 8 credits of its FIFO and one for every beat, and reports every beat
+  // that the head sends upstream.
+  task automatic step_head_peer();
+    bit link_now;
+    up_peer_ready[0] = 1'b1;
+    up_tx_credit[0] = 1'b0;
+    link_now = up_node_ready[0] === 1'b1;
+    if (link_now && !head_peer_up) begin
+      head_peer_owed = LINK_CREDITS;
+      head_peer_credits = 0;
+    end else if (!link_now) begin
+      head_peer_owed = 0;
+    end
+    head_peer_up = link_now;
+    if (!link_now)
+      return;
+    if (up_tx_valid[0] !== 1'b0) begin
+      head_upstream_beats++;
+      head_peer_owed++;
+      if (head_upstream_beats <= 4)
+        report($sformatf("head sent a beat upstream: %032h", up_tx_data[0]));
+      else
+        errors++;
+    end
+    if (up_rx_credit[0] !== 1'b0) begin
+      head_peer_credits++;
+      if (head_peer_credits > LINK_CREDITS)
+        report("head returned more than 8 credits on its upstream link");
+    end
+    if (head_peer_owed > 0) begin
+      up_tx_credit[0] = 1'b1;
+      head_peer_owed--;
+    end
+  endtask
+
   always @(negedge clk) begin
     bit moved;
     bit [127:0] beat;
@@ -1038,8 +1082,11 @@ module epc_chain_tb;
       step_reset_checks(n);
       step_ready_watch(n);
     end
+    if (head_peer)
+      step_head_peer();
     if (checks_on && !open_end_reported &&
-        ({up_tx_valid[0], up_rx_credit[0], dn_tx_valid[NODES - 1], dn_rx_credit[NODES - 1]} !== 4'b0)) begin
+        ({head_peer ? 1'b0 : up_tx_valid[0], head_peer ? 1'b0 : up_rx_credit[0], dn_tx_valid[NODES - 1],
+          dn_rx_credit[NODES - 1]} !== 4'b0)) begin
       report("the head's upstream link or the tail's downstream link is not idle");
       open_end_reported = 1'b1;
     end
@@ -1083,8 +1130,8 @@ module epc_chain_tb;
       if (watching && cycle - last_progress > longest_quiet && hold_state != 1)
         longest_quiet = cycle - last_progress;
       last_progress = cycle;
-    end else if (cycle - last_progress > longint'(STALL_LIMIT)) begin
-      report($sformatf("watchdog: no beat moved on any port for %0d cycles, %s", STALL_LIMIT, progress()), 1'b1);
+    end else if (cycle - last_progress > stall_limit) begin
+      report($sformatf("watchdog: no beat moved on any port for %0d cycles, %s", stall_limit, progress()), 1'b1);
       finish_run();
     end
     -> bench_step;
@@ -1225,7 +1272,7 @@ module epc_chain_tb;
     wait_hclk(COPY_SETTLE_HCLK);
     for (int n = 0; n < NODES; n++) begin
       expected = 32'h1;
-      expected[1] = (n > 0);
+      expected[1] = (n > 0) || head_peer;
       expected[2] = (n < NODES - 1);
       reg_check(n, REG_STATUS, expected, 32'h1ff, {"STATUS ", when});
     end
@@ -1478,6 +1525,7 @@ module epc_chain_tb;
   // Helpers of the later runs
 
   longint      core_reset_fall = -1;
+  longint      fabric_fall = -1;
 
   // Offer some row beats of one subband at one node
   task automatic feed_beats(input int n, input int slot, input int first, input int last);
@@ -1578,6 +1626,22 @@ module epc_chain_tb;
       if (m != n && watches_passed[m] != 1)
         report($sformatf("%s: %0d ready drops seen after the reset of %s, expected 1", node_name[m],
                          watches_passed[m], node_name[n]));
+  endtask
+
+  // Hold the head's hresetn low for three hclk cycles, then write its
+  // registers back after a gap
+  task automatic fabric_reset_head(input int gap);
+    node[0].ahb.assert_reset(0);
+    fabric_fall = cycle;
+    note("head hresetn asserted");
+    wait_hclk(2);
+    node[0].ahb.release_reset();
+    note("head hresetn released");
+    wait_hclk(gap);
+    reg_write(0, REG_LAYERS, model_layers[0]);
+    reg_write(0, REG_SIGMA2, case_sigma2);
+    reg_write(0, REG_CTRL, {29'd0, 2'(ROLE_HEAD), 1'b1});
+    note("head LAYERS, SIGMA2 and CTRL written back");
   endtask
 
   //--------------------------------------------------------------------------
@@ -1811,6 +1875,119 @@ module epc_chain_tb;
     watching = 1'b0;
   endtask
 
+  //--------------------------------------------------------------------------
+  // Fabric resets at the head
+
+  // The head's hresetn falls two cycles after the first beat of the
+  // eigenvector message of subband 0 reaches its dn_rx, at L=14.
+  task automatic run_chain_fabric_reset_return();
+    longint at;
+    cycle_limit = 70000;
+    stall_limit = 14000;
+    head_peer = 1'b1;
+    start_window(105, 2);
+    for (int k = 0; k < 2; k++)
+      require_layers(k, 14, 14, 14, 14);
+    power_up(14);
+    feed(0, 1);
+    wait_message(1, KIND_EIGEN, 0, 1'b0, at);
+    wait_cycle(at + 2);
+    fabric_reset_head(0);
+    note($sformatf("head hresetn fell %0d cycles after the eigenvector header", fabric_fall - at));
+    wait_slots(0, 1, window_timeout(2) + 30000);
+    print_timeline();
+    check_idle_status("after the run");
+    for (int n = 0; n < NODES; n++)
+      check_counts(n, 32'h0, 32'h0, 2, 0, -1);
+  endtask
+
+  // The head's hresetn falls a set number of cycles before the last dn_tx
+  // beat of its forward job, and the eigenvectors of the subband before
+  // arrive about 28 cycles after the fall. A lone subband first gives the
+  // length of the head's forward job from its last row beat and the time
+  // from its last Gram beat to the eigenvector header, which set the
+  // head's last row beat of each later pair.
+  task automatic run_chain_fabric_reset_forward();
+    int offsets [4] = '{24, 28, 34, 38};
+    longint forward;
+    longint round_trip;
+    longint gram_end;
+    longint header;
+    longint target_end;
+    longint last_row;
+    longint last_dn;
+    longint eigen_in;
+    int lone;
+    int next;
+    cycle_limit = 100000;
+    start_window(96, 9);
+    for (int k = 0; k < 9; k++)
+      require_layers(k, 6, 6, 6, 6);
+    power_up(6);
+
+    // time a lone subband
+    slot_fed[0] = 1'b1;
+    for (int n = 1; n < NODES; n++)
+      feed_beats(n, 0, 0, SUBBAND_BEATS - 1);
+    for (int n = 1; n < NODES; n++)
+      wait_rows_done(n, 0);
+    feed_beats(0, 0, 0, SUBBAND_BEATS - 2);
+    wait_row_beats(0, 0, SUBBAND_BEATS - 1);
+    repeat (8)
+      @(bench_step);
+    feed_beats(0, 0, SUBBAND_BEATS - 1, SUBBAND_BEATS - 1);
+    wait_rows_done(0, 0);
+    wait_message(0, KIND_GRAM, 0, 1'b1, gram_end);
+    forward = gram_end - rows_done[0][0];
+    wait_message(1, KIND_EIGEN, 0, 1'b0, header);
+    round_trip = header - gram_end;
+    wait_slots(0, 0, window_timeout(1));
+    note($sformatf("head forward job %0d cycles from its last row beat, eigenvectors %0d cycles after its last %s",
+                   forward, round_trip, "Gram beat"));
+
+    for (int i = 0; i < 4; i++) begin
+      lone = 2 * i + 1;
+      next = lone + 1;
+      slot_fed[lone] = 1'b1;
+      slot_fed[next] = 1'b1;
+      for (int n = 1; n < NODES; n++)
+        feed_beats_range(n, lone, next);
+      for (int n = 1; n < NODES; n++)
+        wait_rows_done(n, lone);
+      feed_beats(0, lone, 0, SUBBAND_BEATS - 1);
+      feed_beats(0, next, 0, SUBBAND_BEATS - 2);
+      wait_message(0, KIND_GRAM, lone, 1'b1, gram_end);
+
+      // place the head's last row beat of the next subband
+      header = gram_end + round_trip;
+      target_end = header - 28 + offsets[i];
+      last_row = target_end - forward;
+      if (last_row <= cycle + 1) begin
+        report($sformatf("the last row beat of subband %0d would fall at cycle %0d, already past", next, last_row));
+        finish_run();
+      end
+      wait_cycle(last_row - 1);
+      feed_beats(0, next, SUBBAND_BEATS - 1, SUBBAND_BEATS - 1);
+      wait_cycle(target_end - offsets[i] - 2);
+      fabric_reset_head(12);
+      wait_slots(lone, next, window_timeout(2));
+
+      // the timing that the pair was to reach
+      last_dn = message_cycle(0, KIND_GRAM, next, 1'b1);
+      eigen_in = message_cycle(1, KIND_EIGEN, lone, 1'b0);
+      note($sformatf("subbands %0d and %0d: hresetn fell %0d cycles before the last dn_tx beat and %0d %s", lone,
+                     next, last_dn - fabric_fall, eigen_in - fabric_fall, "before the eigenvector header"));
+      if (last_dn - fabric_fall < 22 || last_dn - fabric_fall > 40 || eigen_in - fabric_fall < 22 ||
+          eigen_in - fabric_fall > 35)
+        report($sformatf("subband %0d: the fabric reset missed its place (%0d and %0d cycles)", next,
+                         last_dn - fabric_fall, eigen_in - fabric_fall));
+    end
+    print_timeline();
+    check_idle_status("after the run");
+    for (int n = 0; n < NODES; n++)
+      check_counts(n, 32'h0, 32'h0, 9, 0, -1);
+  endtask
+
   // Start each later run from a block of its own, so that the simulator
   // compiles every run as a separate function and not one huge one.
   bit          later_start = 1'b0;
@@ -1848,6 +2025,22 @@ module epc_chain_tb;
     end
   end
 
+  initial begin : fabric_reset_return
+    wait (later_start);
+    if (test_name == "chain_fabric_reset_return") begin
+      run_chain_fabric_reset_return();
+      later_done = 1'b1;
+    end
+  end
+
+  initial begin : fabric_reset_forward
+    wait (later_start);
+    if (test_name == "chain_fabric_reset_forward") begin
+      run_chain_fabric_reset_forward();
+      later_done = 1'b1;
+    end
+  end
+
   //--------------------------------------------------------------------------
   // Main
 
@@ -1862,7 +2055,8 @@ module epc_chain_tb;
       "chain": run_chain();
       "chain_reset": run_chain_reset();
       "chain_mismatch": run_chain_mismatch();
-      "chain_drop_arriving", "chain_drop_before_rows", "chain_abort_before_rows", "chain_drop_early_gram": begin
+      "chain_drop_arriving", "chain_drop_before_rows", "chain_abort_before_rows", "chain_drop_early_gram",
+      "chain_fabric_reset_return", "chain_fabric_reset_forward": begin
         later_start = 1'b1;
         wait (later_done);
       end
