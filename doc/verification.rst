@@ -594,8 +594,9 @@ Chain bench
 
 Some rules of the specification show only on a real chain: the head's
 start rule with eigenvector work served first (R16), the ready drop that
-carries an abort along the chain (R18), and the abort message of a layer
-mismatch (R19). The chain testbench ``epc_chain_tb`` connects four
+carries an abort along the chain (R18), the abort message of a layer
+mismatch (R19), the slot of a subband that the chain has passed by, and
+the role that a subband keeps through a fabric reset at the head. The chain testbench ``epc_chain_tb`` connects four
 ``epc_top`` instances as head, first middle node (``middle1``), second
 middle node (``middle2``) and tail, with ``up_*`` of each node wired to
 ``dn_*`` of the node before it. The head's upstream link and the tail's
@@ -619,7 +620,7 @@ register changes only at the rising edge, so the neighbour sees it in the
 same cycle as over a wire, and no simulator can order a gated clock in one
 node against a flop of the next.
 
-The chain case holds 48 subbands run through the whole chain by the model,
+The chain case holds 107 subbands run through the whole chain by the model,
 with every node's rows, precoder rows and sent link messages. Its
 ``README.rst`` gives the format and the layer counts. A run uses a window
 of consecutive subbands and numbers them from 0, as every node does after
@@ -665,44 +666,110 @@ registers after a run     STATUS at every node (core ready, its links up, not
 Runs
 ~~~~
 
-========================  ====================================================  ======
-Plusargs                  What the run does                                     Covers
-========================  ====================================================  ======
-``+test=chain``           Subbands 0 to 5 of the case at L = 8, the rows of     R16
-                          all six offered at once to every node. The
-                          precoder output of ``middle1`` stalls half of the
-                          time and is held for 5,000 cycles from its first
-                          beat, so that the eigenvectors of subband 1 and the
-                          Gram message of subband 2 both wait for its tiles.
-                          Its precoder rows of subband 1 must then start
-                          before it passes on the Gram message of subband 2.
-``+test=chain_reset``     Two subbands at L = 2, then two at L = 8. The head's  R18,
-                          core is reset while the Gram message of the fourth    R22
-                          subband is under way from ``middle1`` through
-                          ``middle2`` to the tail. ``middle2`` and the tail
-                          must drop their partial messages, the ready drop
-                          must pass from node to node, and the two subbands
-                          at L = 8 are aborted at every node. While its core
-                          is in reset, the head is given the NEXT_SUBBAND
-                          value read at ``middle1`` (4), which every node
-                          must then read. Two more subbands at L = 8 must
-                          complete exactly everywhere, after which every
-                          node reads 6.
-``+test=chain_mismatch``  A change of L that reaches one node before a          R19
-                          subband starts and the others after it, first from
-                          8 to 2 with ``middle1`` written first, then from 2
-                          to 1 with ``middle2`` written first. Each
-                          mismatched subband must be aborted at every node
-                          and leave no subband held. Then eighteen subbands
-                          at L = 1, whose rows must take the slots of the two
-                          aborted subbands again without a cycle of waiting.
-========================  ====================================================  ======
+=====================================  ====================================================  ==============
+Plusargs                               What the run does                                     Covers
+=====================================  ====================================================  ==============
+``+test=chain``                        Subbands 0 to 5 of the case at L = 8, the rows of     R16
+                                       all six offered at once to every node. The
+                                       precoder output of ``middle1`` stalls half of the
+                                       time and is held for 5,000 cycles from its first
+                                       beat, so that the eigenvectors of subband 1 and the
+                                       Gram message of subband 2 both wait for its tiles.
+                                       Its precoder rows of subband 1 must then start
+                                       before it passes on the Gram message of subband 2.
+``+test=chain_reset``                  Two subbands at L = 2, then two at L = 8. The head's  R18,
+                                       core is reset while the Gram message of the fourth    R22
+                                       subband is under way from ``middle1`` through
+                                       ``middle2`` to the tail. ``middle2`` and the tail
+                                       must drop their partial messages, the ready drop
+                                       must pass from node to node, and the two subbands
+                                       at L = 8 are aborted at every node. While its core
+                                       is in reset, the head is given the NEXT_SUBBAND
+                                       value read at ``middle1`` (4), which every node
+                                       must then read. Two more subbands at L = 8 must
+                                       complete exactly everywhere, after which every
+                                       node reads 6.
+``+test=chain_mismatch``               A change of L that reaches one node before a          R19
+                                       subband starts and the others after it, first from
+                                       8 to 2 with ``middle1`` written first, then from 2
+                                       to 1 with ``middle2`` written first. Each
+                                       mismatched subband must be aborted at every node
+                                       and leave no subband held. Then eighteen subbands
+                                       at L = 1, whose rows must take the slots of the two
+                                       aborted subbands again without a cycle of waiting.
+``+test=chain_drop_arriving``          Subbands 0 and 1 at L = 1, then subband 2 at every    passed-by
+                                       node but ``middle2``, whose Gram message of 2 waits   slots
+                                       in its FIFO. ``middle2`` takes 10 row beats of 2,
+                                       its row source pauses for 12 cycles, and the core
+                                       of ``middle1`` is reset, which empties that FIFO.
+                                       The rows resume 40 cycles after the reset.
+                                       ``middle1`` is realigned from ``middle2``, which
+                                       reads 3, so no message of subband 2 reaches
+                                       ``middle2`` again. Then subbands 3 to 23, of which
+                                       20 takes slot 2 again. ``middle1`` gets the rows of
+                                       each of them only once ``middle2`` holds them, so
+                                       no Gram message reaches ``middle2`` before its rows.
+``+test=chain_drop_before_rows``       The same with the tail under test. The head and       passed-by
+                                       ``middle1`` pass subband 2 on, its Gram message       slots
+                                       waits at ``middle2``, and the core of ``middle2`` is
+                                       reset while the tail holds the rows of 1 and none
+                                       of 2. ``middle2`` is realigned from ``middle1``
+                                       (3), and the tail's rows of 2 follow the fall.
+                                       ``middle2`` gets its later rows after the tail.
+``+test=chain_abort_before_rows``      Subbands 0 and 1 at L = 2, then subband 2 with        passed-by
+                                       L = 1 written at ``middle1``, which drops the         slots, abort
+                                       head's Gram message and aborts subband 2 both ways.   messages
+                                       The abort reaches ``middle2`` before any of its rows
+                                       of 2 and must be passed on to the tail. The rows of
+                                       2 follow 300 cycles later, then subbands 3 to 23,
+                                       each at ``middle1`` after ``middle2`` holds it.
+``+test=chain_drop_early_gram``        As ``chain_drop_arriving``, with the tail under       passed-by
+                                       test and ``middle2`` reset. From subband 3 on, the    slots
+                                       other nodes get their rows at once and the tail
+                                       gets the rows of a subband only once its Gram
+                                       message has arrived, so the Gram message of
+                                       subband 20 arrives while slot 2 would still hold
+                                       the rows of subband 2 if it had not been freed.
+``+test=chain_fabric_reset_return``    Two subbands at L = 14, whose eigenvector messages    role of a
+                                       have 61 beats. A bench peer holds the head's          subband,
+                                       upstream link up and returns a credit for every       resets
+                                       beat, since a head whose link is down could not
+                                       send what it must not send. The head's ``hresetn``
+                                       is low for 3 ``hclk`` cycles from two cycles after
+                                       the first eigenvector beat of subband 0 reaches its
+                                       ``dn_rx``, and LAYERS, SIGMA2 and CTRL are then
+                                       written back. Nothing may leave on ``up_tx``, and
+                                       the head's precoder rows must be exact.
+``+test=chain_fabric_reset_forward``   Nine subbands at L = 6. The first, alone in the       role of a
+                                       chain, times the head's forward job from its last     subband,
+                                       row beat and the return of its eigenvectors. In       resets
+                                       each of four pairs after it, the head's last row
+                                       beat of the second subband is placed so that
+                                       ``hresetn`` falls 24, 28, 34 and 38 cycles (to
+                                       within 2) before the last ``dn_tx`` beat of its
+                                       forward job, and the eigenvectors of the first
+                                       subband arrive about 28 cycles after the fall.
+                                       LAYERS, SIGMA2 and CTRL are written back 12
+                                       ``hclk`` cycles after ``hresetn`` rises. The run
+                                       fails when a fall lands outside 22 to 40 cycles
+                                       before that beat or 22 to 35 cycles before the
+                                       eigenvector header.
+=====================================  ====================================================  ==============
 
 A core reset restarts the node's subband count at 0 while its neighbours
 keep theirs. The reset run realigns the head as the interface description
 gives it (section "Subband numbers"): NEXT_SUBBAND is read at ``middle1``
 while the head's core is in reset and written to the head, and no subband
 starts before the head takes its first row beat.
+
+The four runs of a passed-by subband realign the reset node in the same
+way. NEXT_SUBBAND is read as a status copy up to 32 ``hclk`` cycles old,
+so the read waits until 40 ``hclk`` cycles after the first row beat of
+subband 2 at the node that gives the value. In ``chain_drop_arriving``
+and ``chain_drop_early_gram`` the reset therefore lasts about 230 cycles. Each of these runs ends with STATUS.held 0 and NEXT_SUBBAND 6 at
+every node, with DONE 23 and ABORTS 1 (DONE 21 and ABORTS 0 at the reset
+node, which counts from its reset), and only ``chain_abort_before_rows``
+may carry an abort message of subband 2.
 
 Readings of the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -713,6 +780,13 @@ following ones.
 * Every subband offered to a node ends in DONE or in ABORTS, so after
   aborts the two counts add up to the subbands offered. No rows wait in a
   buffer when a run resets a node.
+* A middle or tail node that takes the Gram message of subband n has
+  passed by every subband numbered after the last one whose Gram message
+  it took and before n, modulo 18. Such a subband ends in ABORTS at that
+  node, with no ERROR bit, once its rows are all in.
+* A subband keeps the role that the node copied when it started, so an
+  ``hresetn`` at the head changes no job or message of a subband that had
+  started there, and the head still sends nothing upstream.
 * The interface description leaves open what a node sends for a message
   that is under way when its subband is aborted. Once an abort header for
   the subband has been seen, the bench takes a zero beat in place of the
@@ -722,16 +796,31 @@ following ones.
 Results
 ~~~~~~~
 
-=====================  =======  ======  ======
-Run                    Cycles   Time    Result
-=====================  =======  ======  ======
-``chain``              25,993   56 s    pass
-``chain_reset``        12,323   28 s    pass
-``chain_mismatch``     21,443   42 s    pass
-=====================  =======  ======  ======
+===============================  =======  ======  =======================
+Run                              Cycles   Time    Result
+===============================  =======  ======  =======================
+``chain``                        25,993   56 s    pass
+``chain_reset``                  12,323   28 s    pass
+``chain_mismatch``               21,443   42 s    pass
+``chain_drop_arriving``          23,914   64 s    fails on ``cf93727``
+``chain_drop_arriving``          20,103   55 s    passes on ``f0c9bd5``
+``chain_drop_before_rows``       23,860   67 s    fails on ``cf93727``
+``chain_drop_before_rows``       20,028   58 s    passes on ``f0c9bd5``
+``chain_abort_before_rows``      24,026   64 s    fails on ``cf93727``
+``chain_abort_before_rows``      20,390   57 s    passes on ``f0c9bd5``
+``chain_drop_early_gram``        24,870   72 s    fails on ``cf93727``
+``chain_drop_early_gram``        20,111   60 s    passes on ``f0c9bd5``
+``chain_fabric_reset_return``    18,543   51 s    fails on ``cf93727``
+``chain_fabric_reset_return``    18,543   56 s    passes on ``f0c9bd5``
+``chain_fabric_reset_forward``   34,367   94 s    fails on ``cf93727``
+``chain_fabric_reset_forward``   26,963   73 s    passes on ``f0c9bd5``
+===============================  =======  ======  =======================
 
 The times are those of the Verilator build at about 450 to 520 cycles a
 second for the four nodes, and the build itself takes about 8 minutes.
+The rows that name a commit give the RTL of that commit, and were run at
+about 330 to 380 cycles a second. A failing run ends at its watchdog or
+after its last subband.
 
 In the chain run at most one earlier subband waited for eigenvectors when
 the head started a subband. ``middle1`` had the Gram message of subband 2
@@ -753,6 +842,54 @@ node. The head and ``middle1`` filled the Gram messages of the aborted
 subbands with 34 and 2 zero beats, and the rows of subbands 19 and 21 were
 taken without a wait at every node.
 
+On the RTL of ``cf93727`` slot 2 stays held in the four runs of a
+passed-by subband. In ``chain_drop_arriving``, ``chain_drop_before_rows``
+and ``chain_abort_before_rows`` subbands 3 to 19 pass and the node under
+test never takes the first row beat of subband 20, for example::
+
+  FAIL cycle 23914: watchdog: no beat moved on any port for 8000 cycles,
+  ..., middle2 row beat 0 of subband 20 offered for 20256 cycles
+
+In ``chain_drop_early_gram`` the tail takes the Gram message of subband 20
+while slot 2 still holds the rows of subband 2, so the rows of 20 wait and
+the eigenvectors and every node's precoder rows of 20 are wrong::
+
+  FAIL cycle 15890: tail: the Gram message of subband 21 arrived before
+  any row of subband 20 was taken
+  FAIL cycle 16340: middle2-tail upstream: beat 3 of eigenvector header of
+  subband 2, L=1, shift -5: got ...00005f2d, expected ...0000601f
+  FAIL cycle 16376: tail: precoder beat 0 of subband 20 (antenna 0): got
+  ...fd1d00cc, expected ...0004016b
+
+On the RTL of ``f0c9bd5`` the four runs pass. Every node reads DONE 23
+and ABORTS 1, the reset node DONE 21 and ABORTS 0, and no node's rows of
+subband 20 wait for slot 2. ERROR reads 0x2 at each node that saw the
+ready drop, and in ``chain_abort_before_rows`` 0x1 at ``middle1`` and 0x4
+at the others. ``middle2`` there passed the abort of subband 2 on 10
+cycles after it arrived.
+
+In ``chain_fabric_reset_return`` on ``cf93727`` the head sends beats of
+the eigenvector message upstream without a header, from 33 cycles after
+``hresetn`` fell, and the run ends with 11 failed checks::
+
+  FAIL cycle 8741: head sent a beat upstream: ef910be5ffd5de29f951098ffc091074
+
+With the head's upstream link down, as elsewhere in the chain bench, the
+same run passes on ``cf93727``, because the head has no credit to send
+with. In ``chain_fabric_reset_forward`` on ``cf93727`` the pairs with
+falls 25, 27 and 35 cycles before the last ``dn_tx`` beat pass. In the
+fourth (37 cycles) ``middle1`` sends 9 beats of the eigenvectors of
+subband 7, the head takes one of them from its FIFO and returns no more
+credits, and no beat moves again::
+
+  FAIL cycle 34367: watchdog: no beat moved on any port for 8000 cycles,
+  head 7/9 precoders, ..., head-middle1 upstream 7 seen 2 pending
+
+On ``f0c9bd5`` both runs pass. The four falls came 25, 27, 35 and 37
+cycles before the last ``dn_tx`` beat and 27 to 29 cycles before the
+eigenvector header, and the head returned every credit. The three earlier
+runs give the same logs on both commits.
+
 The interface description lets ``chan_in_ready`` fall only while the
 slot of the next subband is held and during reset. In every run the row
 beats of a subband offered while the node reads the channel-row buffer
@@ -765,8 +902,9 @@ only in the case that the chain run sets up.
 Running the chain bench
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Run ``tests/chain/run.sh`` from the project's root, or give it the names
-of the runs you want. It regenerates the chain case into
+Run ``tests/chain/run.sh`` from the project's root for all nine runs
+(about 9 minutes after the build), or give it the names of the runs you
+want. It regenerates the chain case into
 ``build/chain/case`` and stops if that differs from ``tests/cases/chain``,
 builds the bench in ``build/chain/vlt`` with Verilator (about 8 minutes on
 4 threads, skipped when nothing has changed), and runs each test with its
