@@ -596,12 +596,14 @@ Some rules of the specification show only on a real chain: the head's
 start rule with eigenvector work served first (R16), the ready drop that
 carries an abort along the chain (R18), the abort message of a layer
 mismatch (R19), the slot of a subband that the chain has passed by, and
-the role that a subband keeps through a fabric reset at the head. The chain testbench ``epc_chain_tb`` connects four
-``epc_top`` instances as head, first middle node (``middle1``), second
-middle node (``middle2``) and tail, with ``up_*`` of each node wired to
-``dn_*`` of the node before it. The head's upstream link and the tail's
-downstream link stay idle and down. Each node has its own AHB-Lite master,
-channel-row source and precoder sink, and each link has a monitor.
+the role that a subband keeps through a fabric reset at the head. The
+chain testbench ``epc_chain_tb`` connects four ``epc_top`` instances as
+head, first middle node (``middle1``), second middle node (``middle2``)
+and tail, with ``up_*`` of each node wired to ``dn_*`` of the node before
+it. The head's upstream link and the tail's downstream link stay idle and
+down, except in one run that holds the head's upstream link up with a
+bench peer. Each node has its own AHB-Lite master, channel-row source and
+precoder sink, and each link has a monitor.
 
 =================================  ==============================================
 File                               Content
@@ -762,14 +764,15 @@ gives it (section "Subband numbers"): NEXT_SUBBAND is read at ``middle1``
 while the head's core is in reset and written to the head, and no subband
 starts before the head takes its first row beat.
 
-The four runs of a passed-by subband realign the reset node in the same
-way. NEXT_SUBBAND is read as a status copy up to 32 ``hclk`` cycles old,
-so the read waits until 40 ``hclk`` cycles after the first row beat of
-subband 2 at the node that gives the value. In ``chain_drop_arriving``
-and ``chain_drop_early_gram`` the reset therefore lasts about 230 cycles. Each of these runs ends with STATUS.held 0 and NEXT_SUBBAND 6 at
-every node, with DONE 23 and ABORTS 1 (DONE 21 and ABORTS 0 at the reset
-node, which counts from its reset), and only ``chain_abort_before_rows``
-may carry an abort message of subband 2.
+The three runs of a passed-by subband with a core reset realign the reset
+node in the same way. NEXT_SUBBAND is read as a status copy up to 32
+``hclk`` cycles old, so the read waits until 40 ``hclk`` cycles after the
+first row beat of subband 2 at the node that gives the value. In
+``chain_drop_arriving`` and ``chain_drop_early_gram`` the reset therefore
+lasts about 230 cycles. Each of the four runs ends with STATUS.held 0 and
+NEXT_SUBBAND 6 at every node, with DONE 23 and ABORTS 1 (DONE 21 and
+ABORTS 0 at a reset node, which counts from its reset), and only
+``chain_abort_before_rows`` may carry an abort message of subband 2.
 
 Readings of the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
