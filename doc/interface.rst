@@ -60,7 +60,8 @@ Port                         Dir    Edge     Use
 ===========================  =====  =======  ===============================================
 
 Scan chains of tiles 8 to 15 (bits 96 to 191) leave on the south edge, all
-others on the north edge. In functional use ``scan_en`` and ``test_mode`` are low.
+others on the north edge. In functional use ``scan_en`` and ``test_mode``
+are low.
 
 Channel rows
 ------------
@@ -162,8 +163,9 @@ A subband starts at a head or single node with its forward or tail job,
 and at a middle or tail node when the node takes its Gram message. The
 node copies the role of CTRL then, and every later job, message and abort
 of the subband keeps that role, so a write of CTRL or an ``hresetn``
-changes only the subbands that start after it reaches the core. A head whose role is reset to middle, for example, still takes the
-eigenvectors of its earlier subbands as a head and sends nothing upstream.
+changes only the subbands that start after it reaches the core. A head
+whose role is reset to middle, for example, still takes the eigenvectors
+of its earlier subbands as a head and sends nothing upstream.
 
 A Gram message is a mismatch when its L differs from LAYERS, or when the
 node holds no rows of its subband and the next subband to arrive has
@@ -187,8 +189,9 @@ NEXT_SUBBAND before it takes the rows of its next subband:
    written number, and the count goes on from it.
 
 Reads of NEXT_SUBBAND give the number of the next subband that will start
-at that node, so the value read from a neighbour is right as long as no
-subband starts between the read and the reset node's first row beat. A
+at that node, from a copy up to 32 ``hclk`` cycles old, so the value read
+from a neighbour is right as long as no subband starts there from 32
+``hclk`` cycles before the read until the reset node's first row beat. A
 write while the core runs applies at the next subband boundary of the row
 stream: the subband whose rows are arriving keeps its number, and the next
 one to start takes the written value. Subbands numbered before such a
@@ -230,9 +233,10 @@ A write reaches the core within 16 ``clk`` cycles and takes effect at the
 next subband, because the node copies the role, L and SIGMA2 when a
 subband starts (section "Roles"), and the row buffer numbers the next
 subband from NEXT_SUBBAND. While CTRL.enable is low, no job starts, also
-none of a subband that has already started. Reads of STATUS, ERROR, DONE, ABORTS, SHIFT and NEXT_SUBBAND
-return a copy that is at most 32 ``hclk`` cycles old. A write of 1 to an
-ERROR bit in the same core cycle as the core sets it leaves it set.
+none of a subband that has already started. Reads of STATUS, ERROR, DONE,
+ABORTS, SHIFT and NEXT_SUBBAND return a copy that is at most 32 ``hclk``
+cycles old. A write of 1 to an ERROR bit in the same core cycle as the
+core sets it leaves it set.
 
 The slave inserts one wait state on every read and on every write of
 LAYERS, SIGMA2 or NEXT_SUBBAND, because the value must be checked before

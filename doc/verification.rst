@@ -802,9 +802,9 @@ Results
 ===============================  =======  ======  =======================
 Run                              Cycles   Time    Result
 ===============================  =======  ======  =======================
-``chain``                        25,993   56 s    pass
-``chain_reset``                  12,323   28 s    pass
-``chain_mismatch``               21,443   42 s    pass
+``chain``                        26,366   60 s    passes on ``f0c9bd5``
+``chain_reset``                  12,323   30 s    passes on ``f0c9bd5``
+``chain_mismatch``               22,032   50 s    passes on ``f0c9bd5``
 ``chain_drop_arriving``          23,914   64 s    fails on ``cf93727``
 ``chain_drop_arriving``          20,103   55 s    passes on ``f0c9bd5``
 ``chain_drop_before_rows``       23,860   67 s    fails on ``cf93727``
@@ -819,24 +819,24 @@ Run                              Cycles   Time    Result
 ``chain_fabric_reset_forward``   26,963   73 s    passes on ``f0c9bd5``
 ===============================  =======  ======  =======================
 
-The times are those of the Verilator build at about 450 to 520 cycles a
-second for the four nodes, and the build itself takes about 8 minutes.
-The rows that name a commit give the RTL of that commit, and were run at
-about 330 to 380 cycles a second. A failing run ends at its watchdog or
-after its last subband.
+Each row gives the RTL of the commit that it names. The runs went at
+about 330 to 450 cycles a second for the four nodes, and the Verilator
+build takes about 5 minutes. A failing run ends at its watchdog or after
+its last subband.
 
-In the chain run at most one earlier subband waited for eigenvectors when
-the head started a subband. ``middle1`` had the Gram message of subband 2
-from cycle 4,490 and the eigenvectors of subband 1 from cycle 7,906, both
-before its output was released at 9,065. Its precoder rows of subband 1
-began at 9,442 and the Gram message left at 9,748. Apart from the hold, no
-port was idle for more than 3,512 cycles.
+The paragraphs below give the runs on ``f0c9bd5``. In the chain run at
+most one earlier subband waited for eigenvectors when the head started a
+subband. ``middle1`` had the Gram message of subband 2 from cycle 4,540
+and the eigenvectors of subband 1 from cycle 8,023, both before its
+output was released at 9,116. Its precoder rows of subband 1 began at
+9,513 and the Gram message left at 9,827. Apart from the hold, no port
+was idle for more than 3,555 cycles.
 
 In the reset run ``middle1``, ``middle2`` and the tail each dropped their
 ready on the opposite link 6 cycles after their upstream peer's ready
-fell, for 16 cycles. ``middle2`` dropped a partial Gram message of 6 of
+fell, for 16 cycles. ``middle2`` dropped a partial Gram message of 8 of
 its 33 beats and the tail one of 1 beat. Afterwards the three nodes read
-ERROR.abort, DONE 18 and ABORTS 2, the head DONE 2, and both later
+ERROR.abort, DONE 4 and ABORTS 2, the head DONE 2, and both later
 subbands matched the model at every node.
 
 In the mismatch run both middle nodes read ERROR 0x5 (mismatch and abort
