@@ -771,6 +771,39 @@ module tb_strip;
       fail("DONE or slots");
     end_scenario();
 
+    // middle whose role turns to head while a Gram message waits for its
+    // rows; a renumbering then makes it a mismatch, whose abort may go
+    // downstream only, since the subband never started there
+    begin_scenario("middle turned head, then a waiting Gram message mismatches", 0, 4);
+    dn_peer_ready = 1'b1;
+    up_peer_ready = 1'b1;
+    row_limit = 2;
+    rows_on = 1'b1;
+    `WAIT_FOR(rows_sent >= 2)
+    send_gram(2, 4);
+    repeat (50)
+      @(posedge clk);
+    if (dn_got_count != 0 || up_got_count != 0)
+      fail("the waiting Gram message was judged before its rows");
+    dut.u_registers.cfg_role = 2'd1;
+    dut.u_registers.cfg_next_subband <= 5'd7;
+    dut.u_registers.cfg_realign <= 1'b1;
+    @(posedge clk);
+    dut.u_registers.cfg_realign <= 1'b0;
+    repeat (300)
+      @(posedge clk);
+    if (!dut.u_registers.errors[0])
+      fail("ERROR bit 0");
+    tail_key = '0;
+    for (int n = 0; n < dn_got_count; n++)
+      if (dn_got[n] === header(3, 2, 4, 0))
+        tail_key = 128'd1;
+    if (tail_key != 128'd1)
+      fail("abort of subband 2 not sent downstream");
+    if (up_got_count != 0)
+      fail($sformatf("%0d beats sent upstream by a head", up_got_count));
+    end_scenario();
+
     if (dut.u_sequencer.latency_errors != 0) begin
       $display("  FAIL: %0d rows missed the four-cycle latency", dut.u_sequencer.latency_errors);
       failed++;
