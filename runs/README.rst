@@ -463,6 +463,29 @@ is a figure that the stage does not give.
      - -
      - 0
      - 14,127 um2 of top cells
+   * - `top-route-4 <top-route-4.rst>`_
+     - epc_top
+     - 392215c
+     - release 1.3: the top laid out anew with the strip's two mends, both
+       ECO rounds; the second places port hold buffers at a tile's pin
+     - +68.3
+     - 0
+     - +7.4
+     - 9,436 tracks at global route, none short
+     - 0
+     - 54,396 cells synthesized
+   * - `signoff-7 <signoff-7.rst>`_
+     - both
+     - 28e8f8b
+     - release 1.3: make signoff with --record from a fresh clone, then
+       both release runs and the views: tile and top SIGNOFF PASS in the
+       normal and the release run, own checks pass; full load 123.777 mW
+     - +75.6
+     - 0
+     - +7.7
+     - -
+     - 0
+     - 13,300 um2 of top cells
    * - `ci-10 <ci-1.rst>`_
      - both
      - a79db6b
