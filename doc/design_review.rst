@@ -10,7 +10,8 @@ the four-state reset check of the top's netlist. R24 to R26 come from the
 records of the routed levels, R27 from sign-off's electrical check of
 the release build, and R28 from the tile's release run. R29 to R33 come
 from the power review of release 1.1 (``runs/power-1.rst``) and the work
-on release 1.2.
+on release 1.2, and R34 and R35 from faults seen at the node's ports with
+legal input after release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -303,3 +304,38 @@ on release 1.2.
      - The trace follows CKINV cells too, as the scan reorder and share
        checks did.
      - ``make tile-check`` on the priced tile, chains 5,562 of 5,562
+   * - R34
+     - A subband whose rows were still arriving, or not yet begun, when
+       its abort or a peer's fall reached a middle or tail node kept its
+       slot once its rows were in, because an abort freed only complete,
+       sent and final slots, and no Gram message for it ever came. After
+       an upstream reset and realignment, or an abort before its rows,
+       STATUS.held stayed at 1 and the row port refused the slot's next
+       subband, 18 later, for good; an early Gram message of that later
+       subband was taken with the old rows.
+     - serious
+     - Gram messages arrive in subband order, so taking the Gram message
+       of subband n frees every complete slot after the last subband
+       taken and before n, and ABORTS counts it (strip guide, "Mismatch
+       and aborts"; interface, "Roles").
+     - strip bench scenarios "tail, a subband passed by after an upstream
+       fall" and "middle, a subband aborted before its rows"; chain bench
+       runs ``chain_drop_arriving``, ``chain_drop_before_rows``,
+       ``chain_abort_before_rows`` and ``chain_drop_early_gram``, each
+       failing on the RTL before the fix; signoff-7
+   * - R35
+     - The strip read the live copy of CTRL's role for subbands that had
+       already started. An ``hresetn`` at a head put role 0 (middle) into
+       the core during an eigenvector message, so the head forwarded the
+       rest upstream without a header, or waited for an upstream credit
+       that a chain head never gets and stopped the chain.
+     - serious
+     - The role is copied into an 18-entry table when a subband starts,
+       and its later jobs, its messages and the direction of its aborts
+       take it from there; the downstream parser keeps its forward choice
+       from header to last beat.
+     - strip bench scenarios "head, role reset to middle during a return"
+       and "middle turned head, then a waiting Gram message mismatches";
+       chain bench runs ``chain_fabric_reset_return`` and
+       ``chain_fabric_reset_forward``, both failing on the RTL before the
+       fix; signoff-7

@@ -52,7 +52,7 @@ Outline
 -------
 
 The width is set by the tile rows. A channel must be at least 4 um wide.
-It is widened to 4.212 um, so that the tile pitch of 108.864 um is a
+It is widened to 4.050 um, so that the tile pitch of 108.864 um is a
 whole number of sites (0.054 um) and of M3, M5 and M7 track pitches,
 whose common period is 1.728 um. Every tile then stands on the rows' site
 grid and meets the routing tracks and the top's supply straps in the same
@@ -76,11 +76,11 @@ shift within 200 sites or rows does.
 Width                                                    um
 =======================================================  ==========
 first tile offset                                        1.188
-eight tiles                                              837.216
-seven channels of 4.212 um                               29.484
+eight tiles                                              838.512
+seven channels of 4.050 um                               28.350
 spare period                                             1.728
-core, rounded up to whole sites                          869.616
-die, with two margins of 0.54 um                         870.696
+core, rounded up to whole sites                          869.778
+die, with two margins of 0.54 um                         870.858
 =======================================================  ==========
 
 The height is set by the tile rows and the strip. Eight rows (2.16 um)
@@ -93,10 +93,10 @@ Height                                                   um
 =======================================================  ==========
 two edge bands of eight rows                             4.32
 two row halos between the edge bands and the tiles       2.16
-two tile rows                                            174.42
+two tile rows                                            174.96
 strip of an 84 um bank and two bands of 20 um            124.00
-core, rounded up to whole rows                           305.10
-die, with two margins of 0.54 um                         306.18
+core, rounded up to whole rows                           305.64
+die, with two margins of 0.54 um                         306.72
 =======================================================  ==========
 
 The tile rows run to within 2.3 um of the west and east edges. The link
@@ -201,24 +201,24 @@ die's corner:
 =========================================  ===================  ======  =========  =========
 Instance                                   Master               Orient  x          y
 =========================================  ===================  ======  =========  =========
-``u_tile_t0`` to ``u_tile_t7``             ``epc_tile``         R0      1.728      215.190
+``u_tile_t0`` to ``u_tile_t7``             ``epc_tile``         R0      1.728      215.460
                                                                         +108.864k
-``u_tile_b0`` to ``u_tile_b7``             ``epc_tile``         R180    1.836      3.780
+``u_tile_b0`` to ``u_tile_b7``             ``epc_tile``         R180    2.106      3.780
                                                                         +108.864k
 ``u_gram_staging.u_sram_low.u_ram``        ``fakeram_256x64``   MY      20.540     112.320
 ``u_gram_staging.u_sram_high.u_ram``       ``fakeram_256x64``   MY      20.540     155.520
-``u_chan_buffer.g_bank[0].u_sram.u_ram``   ``fakeram_256x128``  MY      253.928    112.320
-``u_chan_buffer.g_bank[1].u_sram.u_ram``   ``fakeram_256x128``  MY      278.660    112.320
-``u_chan_buffer.g_bank[2].u_sram.u_ram``   ``fakeram_256x128``  R0      575.370    112.320
-``u_chan_buffer.g_bank[3].u_sram.u_ram``   ``fakeram_256x128``  R0      600.102    112.320
-``u_chan_buffer.g_bank[4].u_sram.u_ram``   ``fakeram_256x128``  R0      624.834    112.320
-``u_eigen_staging.u_sram_low.u_ram``       ``fakeram7_256x32``  R0      841.806    112.320
-``u_eigen_staging.u_sram_high.u_ram``      ``fakeram7_256x32``  R0      841.806    155.520
+``u_chan_buffer.g_bank[0].u_sram.u_ram``   ``fakeram_256x128``  MY      254.036    112.320
+``u_chan_buffer.g_bank[1].u_sram.u_ram``   ``fakeram_256x128``  MY      278.714    112.320
+``u_chan_buffer.g_bank[2].u_sram.u_ram``   ``fakeram_256x128``  R0      575.478    112.320
+``u_chan_buffer.g_bank[3].u_sram.u_ram``   ``fakeram_256x128``  R0      600.156    112.320
+``u_chan_buffer.g_bank[4].u_sram.u_ram``   ``fakeram_256x128``  R0      624.888    112.320
+``u_eigen_staging.u_sram_low.u_ram``       ``fakeram7_256x32``  R0      841.968    112.320
+``u_eigen_staging.u_sram_high.u_ram``      ``fakeram7_256x32``  R0      841.968    155.520
 =========================================  ===================  ======  =========  =========
 
 A tile's x grows by the tile pitch of 108.864 um with its column k. The
-strip runs from y = 90.99 um to 215.19 um, and the die's centre line is at
-x = 435.348 um. The upper SRAM of each staging column stands 1.2 um above
+strip runs from y = 91.26 um to 215.46 um, and the die's centre line is at
+x = 435.429 um. The upper SRAM of each staging column stands 1.2 um above
 the lower one, where the pins of both meet the M4 tracks. The floorplan step writes the same table to
 ``macro_placement.txt`` among its reports.
 
@@ -235,15 +235,15 @@ and south edges and a group must fit between two of them.
 ==============================================================  =======  ==========================================
 Ports                                                           Edge     Place
 ==============================================================  =======  ==========================================
-``up_rx_*``, ``up_rx_credit``                                   west     y 92.72 to 152.36 um
-``up_node_ready``, ``up_peer_ready``                            west     y 152.36 to 153.28 um
-``up_tx_*``, ``up_tx_credit``                                   west     y 153.28 to 212.92 um
+``up_rx_*``, ``up_rx_credit``                                   west     y 93.26 to 152.90 um
+``up_node_ready``, ``up_peer_ready``                            west     y 152.90 to 153.82 um
+``up_tx_*``, ``up_tx_credit``                                   west     y 153.82 to 213.46 um
 ``dn_*``                                                        east     as the upstream link on the west edge
-``chan_in_*``                                                   south    x 384.24 to 434.16 um, west of the middle
-``prec_out_*``                                                  south    x 436.16 to 486.08 um, east of the middle
-``clk``                                                         north    the middle, x 435.16 um
-``ahb_*``                                                       north    x 398.45 to 434.16 um, west of ``clk``
-``hclk``, ``rst_n``, ``hresetn``, ``scan_en``, ``test_mode``    north    x 436.16 to 438.08 um, east of ``clk``
+``chan_in_*``                                                   south    x 384.51 to 434.43 um, west of the middle
+``prec_out_*``                                                  south    x 436.43 to 486.35 um, east of the middle
+``clk``                                                         north    the middle, x 435.41 um
+``ahb_*``                                                       north    x 398.72 to 434.43 um, west of ``clk``
+``hclk``, ``rst_n``, ``hresetn``, ``scan_en``, ``test_mode``    north    x 436.43 to 438.35 um, east of ``clk``
 ``scan_in``, ``scan_out`` bits 0 to 95                          north    over each top-row tile's own scan pin
 ``scan_in``, ``scan_out`` bits 96 to 191                        south    under each bottom-row tile's own scan pin
 ``scan_in``, ``scan_out`` bits 192 to 223                       north    within 4 um of the chain's first and last
@@ -283,8 +283,8 @@ after the tree is built and before timing repair. It keeps each chain's
 ports, length, first and last flop, clock and inversion, and visits its
 flops leaf net by leaf net in the order of the tree, the nearest flop
 next within a leaf. Links longer than 25 um get a buffer beside their
-driving flop. In top-route-3, 15,049 of the 17,093 links stay within one
-leaf net and 331 links are buffered.
+driving flop. In top-route-4, 15,209 of the 17,157 links stay within one
+leaf net and 318 links are buffered.
 
 No chain ends on the first stage of a synchronizer, whose output would
 then reach a scan port. The tiles' own chains run from their top ports
@@ -340,10 +340,10 @@ to the extraction rules' values:
 does so in ``flow/scripts/layer_rc.tcl``.
 
 The bumps are taken as a staggered array. VDD bumps stand at
-(435.348 + 50 i, 153.090 + 50 j) um and VSS bumps at
-(460.348 + 50 i, 178.090 + 50 j) um, the die's centre and half a bump
+(435.429 + 50 i, 153.360 + 50 j) um and VSS bumps at
+(460.429 + 50 i, 178.360 + 50 j) um, the die's centre and half a bump
 pitch from it, so that each lies on an M9 strap of its own net. The M9
-pattern starts with a VSS strap at x = 10.348 um, west of the first VDD
+pattern starts with a VSS strap at x = 10.429 um, west of the first VDD
 strap. Without that strap the two Gram staging SRAMs at the west end drew
 their ground current from the VSS column 60 um in, and the drop on VSS
 reached 2.47% there in run ``top-route-1``. Within the die that gives 85
@@ -397,7 +397,7 @@ registers of the strip, the sixteen tile clock pins and the nine SRAMs.
 The tree builder builds the trees of ``clk`` and ``hclk`` from their
 ports, with LVT buffers from ``BUFx4`` to ``BUFx24`` and clock wires
 estimated as M5. The tiles stay in the tree. Each tile's timing view gives
-its own insertion delay as a clock tree path, 215 ps at the slow corner
+its own insertion delay as a clock tree path, 219 ps at the slow corner
 for a sharp edge, so the tree builder clocks the tile's pin that much
 ahead of the strip's registers, and the tile's registers then see the
 clock with them. The tile's own tree runs through two levels of clock
@@ -418,35 +418,13 @@ setup and hold at both corners with 10 ps of hold in hand.
 The specification bounds the insertion delay from ``clk`` to every
 register, the tiles' included, to 595 ps at the slow corner, and the skew
 over them to 100 ps. The ``clk`` port registers must lie within 50 ps of
-the registers' mean arrival. After the second ECO round (``make
-top-eco-route``), which moves the clock cells ahead of only the latest
-sinks one flavour faster and the buffers of the earliest SRAM clock pins
-one slower, the routed top with extracted wires and the routed tile's
-views gives (run top-route-3):
-
-=====================================================  ==========  ==========
-Arrival, ps (top-route-3)                              Slow        Fast
-=====================================================  ==========  ==========
-strip's registers, least to most                       455 to 498  287 to 324
-tile pins, least to most                               268 to 282  181 to 193
-tile's own insertion delay                             215         125
-SRAM clock pins, least to most                         405 to 472  276 to 309
-insertion delay, midway, tiles included (limit 595)    498         324
-skew over registers and SRAM clock pins (limit 100)    93.1        48.0
-port registers off the mean, most (limit 50)           18          16
-``hclk`` registers, least to most                      152 to 159  88 to 92
-=====================================================  ==========  ==========
-
-The project's clock check (``make clock-check``) judges the latest late
-arrival, with the 5% derate, against the limit: 535.7 ps. The SRAM clock
-pins set the skew. The tree step aims their buffers with placement
-parasitics, and the extracted wires bring them in about 70 ps earlier
-than aimed, so only 6.9 ps of the skew limit is left.
-
-Before the tile's tree was rebuilt, the top's insertion delay read
-585.4 ps midway and 623.8 ps late (top-eco-2), and three attempts on the
-top's own tree had not brought it under the limit. The history is in
-``runs/top-route-3.rst``.
+the registers' mean arrival. The second ECO round (``make
+top-eco-route``) moves the clock cells ahead of only the latest sinks one
+flavour faster and the buffers of the earliest SRAM clock pins one
+slower. The SRAM clock pins set the skew, because the tree step aims
+their buffers with placement parasitics and the extracted wires bring
+them in earlier than aimed. The arrivals that result at both corners
+stand in the integration notes (section "Clocks").
 
 Routing
 -------

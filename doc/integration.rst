@@ -5,27 +5,12 @@ Parakeet-EPC reaches the chip as two hard macros. ``epc_top`` is the block
 that the chip instantiates. It holds sixteen instances of ``epc_tile`` in
 two rows, a strip of top logic between them and nine SRAMs. ``epc_tile``
 is handed off as well, as the macro that the top was built with, so that
-the top can be built again around it. The layouts are those of release
-1.0, built from a clean checkout in run ``release-1``, and release 1.1
-hands off the same layouts. That run reproduced the layouts of runs
-``tile-route-3`` and ``top-route-3``, so figures that name those runs are
-figures of the released layouts. Release 1.1 changes the tile's
-verification alone: the tile level is judged by a testbench at its own
-pins. In run ``signoff-5`` a clean checkout rebuilt the same layouts byte
-for byte, and both levels passed their normal and their release sign-off
-runs (``runs/signoff-5.rst``). The tile's power in sign-off comes from its
-own workload run (7.491 mW); the power figures in these notes come from
-``make power``, which the change does not touch.
-
-Release 1.2 hands off new layouts of both levels, built for lower power
-with the same function, frequency, ports and sign-off, and signed off in
-run ``signoff-6`` (``runs/signoff-6.rst``, layouts of commit 994a8bc). Each
-MAC unit of the tile gates its pipeline stage by stage, and the tile's
-layout was priced by the power of its workload. The tile grew by one row
-and three sites to 104.814 x 87.480 um, and the die with it to 870.858 x
-306.720 um. Release 1.2's timing, clock, drop and power
-figures are those of ``runs/signoff-6.rst``; figures below that name an
-earlier run belong to the layouts of release 1.1.
+the top can be built again around it. The layouts are those of
+release 1.3, built from a clean checkout and signed off in run
+``signoff-7`` (``runs/signoff-7.rst``). The tile's layout is that of
+release 1.2, rebuilt byte for byte. The top was laid out anew with the
+strip's two mends of release 1.3, which change no port, register or
+timing budget (``runs/top-route-4.rst``).
 
 The figures below name the run that made them, or are marked as the
 specification's. Figures that rest on the SRAMs' typical-only timing
@@ -44,29 +29,29 @@ files:
 ====================================  ========================================================  ===========
 File                                  Content                                                   Run
 ====================================  ========================================================  ===========
-``epc_tile.gds``                      layout of the tile                                        release-1
-``epc_tile.lef``                      abstract: size, signal pins on M5, supply pins on M6,     release-1
+``epc_tile.gds``                      layout of the tile                                        signoff-7
+``epc_tile.lef``                      abstract: size, signal pins on M5, supply pins on M6,     signoff-7
                                       M1 to M6 blocked over the whole tile
-``epc_tile_slow.lib``,                timing view of each corner (SS, TT and FF libraries),     release-1
+``epc_tile_slow.lib``,                timing view of each corner (SS, TT and FF libraries),     signoff-7
 ``epc_tile_typical.lib``,             functional mode
 ``epc_tile_fast.lib``
-``epc_tile.v``                        routed netlist                                            release-1
-``epc_tile_slow.spef``,               extracted parasitics                                      release-1
+``epc_tile.v``                        routed netlist                                            signoff-7
+``epc_tile_slow.spef``,               extracted parasitics                                      signoff-7
 ``epc_tile_typical.spef``,
 ``epc_tile_fast.spef``
-``epc_tile_func.sdc``,                constraints of the functional and the scan shift mode,    release-1
+``epc_tile_func.sdc``,                constraints of the functional and the scan shift mode,    signoff-7
 ``epc_tile_shift.sdc``                with port delays resolved
-``epc_top.gds``                       layout of the top, merged with the tiles' layout          release-1
-``epc_top.lef``                       abstract: size, signal pins on M4, M6 and M7, supply      release-1
+``epc_top.gds``                       layout of the top, merged with the tiles' layout          signoff-7
+``epc_top.lef``                       abstract: size, signal pins on M4, M6 and M7, supply      signoff-7
                                       pins on M9, M1 to M9 blocked over the whole die
-``epc_top_slow.lib``,                 timing view of each corner, functional mode, with the     release-1
+``epc_top_slow.lib``,                 timing view of each corner, functional mode, with the     signoff-7
 ``epc_top_typical.lib``,              tiles inside
 ``epc_top_fast.lib``
-``epc_top.v``                         routed netlist, with 16 instances of ``epc_tile``         release-1
-``epc_top_slow.spef``,                extracted parasitics of the top's own nets                release-1
+``epc_top.v``                         routed netlist, with 16 instances of ``epc_tile``         signoff-7
+``epc_top_slow.spef``,                extracted parasitics of the top's own nets                signoff-7
 ``epc_top_typical.spef``,
 ``epc_top_fast.spef``
-``epc_top_func.sdc``,                 constraints of the functional and the scan shift mode,    release-1
+``epc_top_func.sdc``,                 constraints of the functional and the scan shift mode,    signoff-7
 ``epc_top_shift.sdc``                 with port delays resolved
 ====================================  ========================================================  ===========
 
@@ -143,9 +128,9 @@ Outline and pins
 =============  ==========================  ==========  ====================================  ===============
 Level          Die, um                     Area, um2   Placed as                             Run
 =============  ==========================  ==========  ====================================  ===============
-``epc_tile``   104.814 x 87.480            9,169.1     R0 in the top row, R180 in the        signoff-6
+``epc_tile``   104.814 x 87.480            9,169.1     R0 in the top row, R180 in the        signoff-7
                                                        bottom row, pin edge to the strip
-``epc_top``    870.858 x 306.720 (2.84:1)  267,110     by the chip                           signoff-6
+``epc_top``    870.858 x 306.720 (2.84:1)  267,110     by the chip                           signoff-7
 =============  ==========================  ==========  ====================================  ===============
 
 The specification asks for an outline of about 3:1, with the upstream
@@ -216,7 +201,7 @@ tile core inside the tile's die                              1.08 um
 top core inside the top's die                                0.54 um (two rows)
 rows of the top beside a tile or SRAM, at its sides          1.0 um
 rows of the top above and below a tile or SRAM               1.08 um (four rows)
-channel between neighbouring tiles                           4.212 um, at most 12 um by the
+channel between neighbouring tiles                           4.050 um, at most 12 um by the
                                                              specification
 ===========================================================  ===================================
 
@@ -253,9 +238,9 @@ Level          Layer   Use                         Width um  Pitch um  Supply pi
 =============  ======  ==========================  ========  ========  ============
 
 Pitches are those of one net. The grid assumes a staggered bump array at
-50 um on each rail, with 16 um pads. VDD bumps stand at (435.348 + 50 i,
-153.090 + 50 j) um from the top's lower left corner and VSS bumps at
-(460.348 + 50 i, 178.090 + 50 j) um, so that each lies on an M9 strap of
+50 um on each rail, with 16 um pads. VDD bumps stand at (435.429 + 50 i,
+153.360 + 50 j) um from the top's lower left corner and VSS bumps at
+(460.429 + 50 i, 178.360 + 50 j) um, so that each lies on an M9 strap of
 its own net, which gives 85 VDD and 108 VSS bumps inside the die. If your
 bumps stand elsewhere, they must still land on straps of their own net,
 and the drop must be analysed again. ``tclsh scripts/bump_sources.tcl
@@ -271,10 +256,11 @@ and above the bumps is not in these figures.
 =============  ===================  ===========================================  ============================
 Level          Share                Measured                                     Run
 =============  ===================  ===========================================  ============================
-``epc_tile``   1% (7 mV at 0.7 V)   0.17%, the figure that sign-off reports      release-1
-``epc_top``    2% (14 mV)           1.71% (12.0 mV), the figure that sign-off    release-1
-                                    reports, an estimate
-both levels    3%                   1.88%, estimate                              release-1
+``epc_tile``   1% (7 mV at 0.7 V)   0.23% VDD, 0.22% VSS, the figures that       signoff-7
+                                    sign-off reports
+``epc_top``    2% (14 mV)           1.72% VDD (12.1 mV), 1.36% VSS, the          signoff-7
+                                    figures that sign-off reports, estimates
+both levels    3%                   1.96% VDD, 1.58% VSS, estimates              signoff-7
 =============  ===================  ===========================================  ============================
 
 The top's worst drop is at the eigenvector staging SRAMs at the east end.
@@ -313,32 +299,34 @@ the block's registers and a neighbour's comes out of the port budget of
 the interface between them (next section). ``hclk`` needs the same
 treatment for the AHB-Lite port, where the budget is wider.
 
-The clock figures of both levels stand in this table alone. Arrivals are
-in ps from the clock port of the level, midway between early and late
-arrival unless the row says otherwise:
+The clock figures of both levels stand in this table alone. They come
+from ``make clock-check`` on the released layouts, flat through the
+tiles with extracted wires, in run ``top-route-4``. Arrivals are in ps
+from the clock port of the level, midway between early and late arrival
+unless the row says otherwise:
 
-===================================================  ============  ===========  ======================================
-Figure                                               Slow (SS)     Fast (FF)    Run
-===================================================  ============  ===========  ======================================
-``clk`` insertion delay, tiles included              497.7         324.3        top-route-3
-``clk`` insertion delay, latest late arrival with    535.7                      top-route-3
+===================================================  ============  ===========
+Figure                                               Slow (SS)     Fast (FF)
+===================================================  ============  ===========
+``clk`` insertion delay, tiles included              494.9         319.8
+``clk`` insertion delay, latest late arrival with    532.5         343.0
 the 5% derate
-skew over all registers and SRAM clock pins          93.1          48.0         top-route-3
-top's ``clk`` port registers from their mean         18.1          16.4         top-route-3
-strip registers, least to most                       455 to 498    287 to 324   top-route-3
-tile clock pins, least to most                       268 to 282    181 to 193   top-route-3
-SRAM clock pins, least to most                       405 to 472    276 to 309   top-route-3
-tile's mean register arrival from its own pin        233.3         126.5        tile-route-3
-tile's spread of register arrivals                   17.9          10.9         tile-route-3
-``hclk`` registers, least to most                    152 to 159    88 to 92     top-route-3
-===================================================  ============  ===========  ======================================
+skew over all registers and SRAM clock pins          87.3          50.5
+top's ``clk`` port registers from their mean         16.9          13.8
+strip registers, least to most                       451 to 495    284 to 320
+tile clock pins, least to most                       246 to 263    163 to 180
+SRAM clock pins, least to most                       408 to 450    269 to 290
+tile's mean register arrival from its own pin        202 to 209    119 to 124
+tile's spread of register arrivals, at most          20.0          14.0
+``hclk`` registers, least to most                    160 to 166    94 to 99
+===================================================  ============  ===========
 
 The specification's limits for the rows above are 595 ps of insertion,
-100 ps of skew and 50 ps for the port registers from their mean. The
-project's clock check judges the latest late arrival, which meets the
-limit by 59 ps. The skew has 6.9 ps to spare, and the earliest SRAM clock
-pins set it, so an SRAM model with its own clock insertion would move it.
-Budget the late figure in your tree.
+100 ps of skew and 50 ps for the port registers from their mean, all at
+the slow corner. The project's clock check judges the latest late
+arrival, which meets the limit by 62.5 ps. The skew has 12.7 ps to spare,
+and the earliest SRAM clock pins set it, so an SRAM model with its own
+clock insertion would move it. Budget the late figure in your tree.
 
 Port budgets
 ------------
@@ -487,24 +475,24 @@ there as an input on ``clk``. In functional use both are low.
 ==================  ========================================  =========  ==============================  ============
 Chains              Ports                                     Clock      Flops                           Run
 ==================  ========================================  =========  ==============================  ============
-0 to 191            tile t on bits 12t to 12t+11, from the    ``clk``    11 of 464 and one of 458 in     release-1
+0 to 191            tile t on bits 12t to 12t+11, from the    ``clk``    11 of 464 and one of 458 in     signoff-7
                     top's port straight to the tile's pin                each tile
-192 to 222          the top's own, north edge                 ``clk``    30 of 544 and one of 531        release-1
-223                 the top's own, north edge                 ``hclk``   274                             release-1
+192 to 222          the top's own, north edge                 ``clk``    30 of 546 and one of 535        signoff-7
+223                 the top's own, north edge                 ``hclk``   274                             signoff-7
 ==================  ========================================  =========  ==============================  ============
 
-The specification allows 550 flops a chain. The top holds 106,117 scan
+The specification allows 550 flops a chain. The top holds 106,181 scan
 flops with its tiles, and every chain shifted bit by bit in simulation of
-the netlists (release-1). The kit's scan flop has only an inverting
+the netlists (signoff-7). The kit's scan flop has only an inverting
 output, so a chain inverts when it holds an odd number of flops and
 inverters. ``scan_en`` is not registered. It reaches every scan flop and
 clock gate, the tiles' included, through a buffer tree built by location.
 
 ``<level>_shift.sdc`` times the shift mode with a 10 ns period on both
 clocks and 2.0 ns outside every top port (2.5 ns at a tile port).
-Flat timing of both levels in the shift mode gave setup +7,001.6 ps and
-hold +31.6 ps at SS, and setup +7,430.3 ps and hold +6.8 ps at FF
-(release-1). As in the functional mode, the earliest delay outside is
+Flat timing of both levels in the shift mode gave setup +7,053.2 ps and
+hold +27.7 ps at SS, and setup +7,488.8 ps and hold +7.4 ps at FF
+(signoff-7). As in the functional mode, the earliest delay outside is
 0 ps, so no input may change before the clock reaches the block's
 registers.
 

@@ -397,8 +397,8 @@ pipeline and two exact 20 x 20 products, and the divider holds its 40-bit
 operand through 16 pipeline stages, which the first estimates left out.
 The pipeline registers across the die added about 3,500 flops to the
 top, and the strip pipelining of commit 71e07fa about 3,700 more. The
-sizes stand as measured; the planned size of a tile is now 30,100 cells
-and of the top's own logic 53,000 (the frozen RTL, below).
+sizes stand as measured; the planned size of a tile is now 30,300 cells
+and of the top's own logic 54,500 (the RTL of release 1.3).
 
 The limits hold each level's cell count under a ceiling of twice its
 planned size, 60,200 for the tile and 106,000 for the top, because
@@ -425,14 +425,16 @@ sequencer                job phases, operation issue, gather lanes,    1,500    
                          coefficient store
 registers                AHB-Lite slave on ``hclk``, handshake to      1,500     1,000
                          ``clk``
-top, whole level                                                       17,400    52,943
+top, whole level                                                       17,400    54,396
 tile, whole level                                                      23,000    30,264
-all levels                                                             386,000   537,167
+all levels                                                             386,000   538,620
 =======================  ============================================  ========  ========
 
-The measured counts are those of release 1.2 (run ``signoff-6``). Release
-1.1 had 30,137 cells a tile and 535,160 in all; the
-MAC stage gates and the logic of their enables add 127 cells to each tile.
+The measured counts are those of release 1.3 (run ``signoff-7``). Release
+1.1 had 30,137 cells a tile and 535,160 in all; the MAC stage gates and
+the logic of their enables add 127 cells to each tile in release 1.2, and
+the strip's role copies and passed-by rule 1,453 cells to the top in
+release 1.3.
 
 SRAMs, clock gates and synchronizers sit behind wrappers
 (``epc_sram_*``, ``epc_clock_gate``, ``epc_sync``).
@@ -535,8 +537,8 @@ tile is 104.652 x 87.210 um. The top places eight tiles a row at a pitch
 of 108.864 um, the nearest multiple of the 1.728 um common period of
 sites and tracks that leaves a channel of at least 4 um (4.212 um), and
 the strip of an 84 um bank and two 20 um bands lies between the rows.
-``doc/floorplan.rst`` adds up both dimensions. The die is 870.696 x
-306.180 um, 0.2666 mm2, an outline of 2.84:1.
+The die of that tile was 870.696 x 306.180 um, 0.2666 mm2, an outline of
+2.84:1.
 
 The outline joined the limits at RTL freeze as a goal on each level's die
 area. The tile may take at most 9,220 um2 and the top at most
@@ -549,4 +551,6 @@ floorplan of both levels.
 In release 1.2 the MAC stage gates add 17 um2 of cells (4,575.7 um2 after
 synthesis), and the same derivation gives a tile of 104.814 x 87.480 um
 (9,169.1 um2) and a die of 870.858 x 306.720 um (267,110 um2), inside
-both goals.
+both goals, with channels of 4.050 um at the same tile pitch.
+``doc/floorplan.rst`` adds up both dimensions of this die, which release
+1.3 keeps.
