@@ -613,7 +613,8 @@ File                               Content
 ``tests/chain/epc_chain_pkg.sv``   link monitor, row feeder, precoder sink
 ``tests/chain/run.sh``             case check, build and runs
 ``tb/epc_ahb_master.sv``           AHB-Lite master, one for each node
-``model/make_chain_case.tcl``      the chain case in ``tests/cases/chain``
+``model/make_chain_case.tcl``      the chain cases in ``tests/cases/chain`` and
+                                   ``tests/cases/chain_long``
 =================================  ==============================================
 
 The bench steps on the falling edge of ``clk`` as the top-level bench does,
@@ -622,9 +623,12 @@ register changes only at the rising edge, so the neighbour sees it in the
 same cycle as over a wire, and no simulator can order a gated clock in one
 node against a flop of the next.
 
-The chain case holds 107 subbands run through the whole chain by the model,
-with every node's rows, precoder rows and sent link messages. Its
-``README.rst`` gives the format and the layer counts. A run uses a window
+The chain case holds 48 subbands run through the whole chain by the model,
+with every node's rows, precoder rows and sent link messages, and the
+case ``chain_long`` 107, whose first 48 are the same. The runs of
+passed-by slots and of fabric resets play ``chain_long``, the three others
+``chain``. Each case's ``README.rst`` gives the format and the layer
+counts. A run uses a window
 of consecutive subbands and numbers them from 0, as every node does after
 its reset, and the bench rewrites the subband field of each expected
 header to that number.

@@ -39,9 +39,12 @@ proc write_words {path digits words} {
     close $file
 }
 
+# The first 48 subbands form the case chain, and all 107 the case
+# chain_long. Both come from one random stream, so the first 48 agree.
 set output [lindex $argv 0]
-if {$output eq ""} {
-    puts stderr "usage: tclsh model/make_chain_case.tcl OUTPUT_DIR"
+set limit [expr {[llength $argv] > 1 ? [lindex $argv 1] : 48}]
+if {$output eq "" || ![string is integer -strict $limit]} {
+    puts stderr "usage: tclsh model/make_chain_case.tcl OUTPUT_DIR ?SUBBANDS?"
     exit 2
 }
 
@@ -55,7 +58,7 @@ epc::seed $seed
 set subband 0
 set started [clock milliseconds]
 foreach {count layer_list} $groups {
-    for {set repeat 0} {$repeat < $count} {incr repeat} {
+    for {set repeat 0} {$repeat < $count && $subband < $limit} {incr repeat} {
 
         # draw the rows of every node, head first
         set nodes {}

@@ -70,6 +70,7 @@ module epc_chain_tb;
   // Clocks
 
   string       test_name;
+  string       case_folder;
   real         period_ns = 1.01725;
   real         hclk_half_ns = 2.0;
 
@@ -465,7 +466,7 @@ module epc_chain_tb;
     bit [127:0] header;
 
     for (int n = 0; n < NODES; n++) begin
-      folder = {"tests/cases/chain/", node_name[n]};
+      folder = {case_folder, node_name[n]};
 
       for (int i = 0; i <= MAX_SUBBANDS; i++)
         scratch_word[i] = SENTINEL[31:0];
@@ -2048,8 +2049,15 @@ module epc_chain_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "chain";
     trace = $test$plusargs("trace");
+
+    // The first three runs play the 48 subbands of the case chain, the
+    // others later subbands of chain_long, whose first 48 are the same.
+    if (test_name == "chain" || test_name == "chain_reset" || test_name == "chain_mismatch")
+      case_folder = "tests/cases/chain/";
+    else
+      case_folder = "tests/cases/chain_long/";
     #0;
-    $display("[0] test %s, core clock %0.5f ns", test_name, period_ns);
+    $display("[0] test %s on %s, core clock %0.5f ns", test_name, case_folder, period_ns);
     load_case();
     case (test_name)
       "chain": run_chain();

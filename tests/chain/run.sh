@@ -10,23 +10,26 @@ tests=${*:-chain chain_reset chain_mismatch chain_drop_arriving chain_drop_befor
 cd "$root"
 mkdir -p "$out"
 
-# check the committed case against the model
-echo "case: regenerating the chain case into $out/case"
-rm -rf "$out/case"
-if ! tclsh model/make_chain_case.tcl "$out/case" > "$out/case.log" 2>&1; then
-  tail -5 "$out/case.log"
-  echo "case: generator failed"
-  echo "0 passed, 1 failed"
-  exit 1
-fi
-for node in head middle1 middle2 tail; do
-  if ! diff -rq "$out/case/$node" "tests/cases/chain/$node" > /dev/null; then
-    echo "case: tests/cases/chain/$node differs from the generator's output"
+# check the committed cases against the model
+for spec in chain:case:48 chain_long:case_long:107; do
+  IFS=: read -r name folder count <<< "$spec"
+  echo "case: regenerating $name into $out/$folder"
+  rm -rf "$out/$folder"
+  if ! tclsh model/make_chain_case.tcl "$out/$folder" "$count" > "$out/$folder.log" 2>&1; then
+    tail -5 "$out/$folder.log"
+    echo "case: generator failed"
     echo "0 passed, 1 failed"
     exit 1
   fi
+  for node in head middle1 middle2 tail; do
+    if ! diff -rq "$out/$folder/$node" "tests/cases/$name/$node" > /dev/null; then
+      echo "case: tests/cases/$name/$node differs from the generator's output"
+      echo "0 passed, 1 failed"
+      exit 1
+    fi
+  done
+  echo "case: tests/cases/$name matches the model"
 done
-echo "case: tests/cases/chain matches the model"
 
 # build four nodes; Verilator skips the build when nothing has changed
 echo "build: Verilator, four epc_top instances, log in $out/build.log"
