@@ -496,3 +496,14 @@ is a figure that the stage does not give.
      - -
      - -
      - -
+   * - `ci-11 <ci-1.rst>`_
+     - both
+     - 27ee2df
+     - CI passes, 18 steps in 576 s, after the chain bench's new runs
+       moved off the locked case
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

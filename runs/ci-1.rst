@@ -145,3 +145,22 @@ placement now writes the dump of its workload test first::
    ci: bench-top passed in 601 s
    ci: 605 s in total
    18 passed, 0 failed
+
+ci-11
+-----
+
+On a fresh clone of commit 27ee2df, release 1.3 with its records, ``bash
+.ci/run`` passed all eighteen steps in 576 s, with an empty environment
+but ``PATH`` and an empty ``HOME``; the chain bench ran beside it. A run
+on the commit before, db746be, had failed the lock check of every
+sign-off step (23 of 173 locked files changed), because the chain bench's
+new runs had extended the locked case ``tests/cases/chain``; 27ee2df
+moved them to the new case ``chain_long``. The strip bench now has 12
+scenarios::
+
+   ci: unit-strip passed in 4 s
+   ci: early-tile passed in 78 s
+   ci: early-top passed in 65 s
+   ci: bench-top passed in 574 s
+   ci: 576 s in total
+   18 passed, 0 failed
