@@ -133,7 +133,8 @@ the header.
 An abort message is the header alone. It frees the subband's slot at every
 node it reaches and is passed on in the same direction. A subband whose
 rows are still arriving when its abort or a peer's fall reaches the node
-keeps its slot until a later Gram message passes it by (section "Roles").
+keeps its slot. It is served if its own Gram message comes, and freed when
+a later Gram message passes it by (section "Roles").
 
 Roles
 -----
@@ -154,13 +155,17 @@ once its own rows of n are in the buffer; until then the message waits in
 the FIFO, as long as n is the subband whose rows arrive or arrive next.
 
 Gram messages arrive in subband order. When a middle or tail node takes
-the Gram message of subband n, the subbands numbered after the last one
-whose Gram message it took and before n (modulo 18) have been passed by,
-since their messages will never come. Each of their slots that holds all
-its rows is freed and counted in ABORTS, with no ERROR bit.
+the Gram message of subband n, it frees every complete slot whose rows
+came in before those of n and whose Gram message it has not taken, since
+the chain has passed those subbands by and their messages will never
+come. Each slot freed so is counted in ABORTS, with no ERROR bit. The rule
+holds across a core reset, a realignment and a renumbering, within the
+limit given in section "Subband numbers".
 
 A subband starts at a head or single node with its forward or tail job,
-and at a middle or tail node when the node takes its Gram message. The
+and at a middle or tail node when the node takes its Gram message into its
+tiles or into staging. Neither happens while CTRL.enable is low, so after
+an ``hresetn`` no subband starts before the host has written CTRL. The
 node copies the role of CTRL then, and every later job, message and abort
 of the subband keeps that role, so a write of CTRL or an ``hresetn``
 changes only the subbands that start after it reaches the core. A head
@@ -195,7 +200,13 @@ from a neighbour is right as long as no subband starts there from 32
 write while the core runs applies at the next subband boundary of the row
 stream: the subband whose rows are arriving keeps its number, and the next
 one to start takes the written value. Subbands numbered before such a
-write keep their numbers.
+write keep their numbers. While subbands wait at the node for their Gram
+messages, a write must not give the next subband a free slot whose number
+lies between two waiting ones, counting up from the one that arrived
+first. The passed-by rule orders the waiting subbands by number from that
+one, so a later Gram message would free the renumbered subband's slot
+too (section "Roles"). A write while no subband waits, as in a
+renumbering of a drained chain, is always safe.
 
 Registers
 ---------
@@ -233,7 +244,8 @@ A write reaches the core within 16 ``clk`` cycles and takes effect at the
 next subband, because the node copies the role, L and SIGMA2 when a
 subband starts (section "Roles"), and the row buffer numbers the next
 subband from NEXT_SUBBAND. While CTRL.enable is low, no job starts, also
-none of a subband that has already started. Reads of STATUS, ERROR, DONE,
+none of a subband that has already started, and no Gram message is taken
+into staging. Reads of STATUS, ERROR, DONE,
 ABORTS, SHIFT and NEXT_SUBBAND return a copy that is at most 32 ``hclk``
 cycles old. A write of 1 to an ERROR bit in the same core cycle as the
 core sets it leaves it set.

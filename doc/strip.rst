@@ -51,8 +51,10 @@ State       Meaning                                       Left by
 free        no rows                                       first row beat
 arriving    rows being written                            64th beat written
 complete    all rows in, no job yet                       forward or tail job
-                                                          started, abort,
-                                                          passed by
+                                                          started, staged,
+                                                          abort, passed by
+staged      Gram message taken into staging               its job started,
+                                                          abort
 sent        forward job started, eigenvectors not yet     return job started,
             loaded into the tiles                         abort
 final       tail or return job running                    its end, abort
@@ -93,7 +95,9 @@ middle   message
 The job takes L from the message (equal to LAYERS for a Gram message) or
 from LAYERS for its own rows, and SIGMA2 as it is when the job starts.
 A subband starts at the node when its first job starts or its Gram
-message goes into staging. The role of CTRL is then copied into the
+message goes into staging. Staging, like a job, waits while CTRL.enable is
+low, so after an ``hresetn`` no subband starts until the host has written
+CTRL again. The role of CTRL is then copied into the
 subband's entry of an 18-entry table, and every later job, message and
 abort of the subband takes the role from there, so the role of CTRL
 applies only to subbands that have not started. SIGMA2 needs no copy,
@@ -213,18 +217,27 @@ final. An abort for a free slot changes no slot.
 
 Gram messages reach a middle or tail node in subband order. When the node
 takes the Gram message of subband n, into its tiles or into staging, it
-frees every complete slot numbered after the last subband whose Gram
-message it took and before n, counting modulo 18, since the chain has
-passed those subbands by and their messages will never come. This is
-what ends a subband whose rows were still arriving when a peer fell or
-its abort passed, and it sets no ERROR bit. After a core reset the last
-subband taken counts as 17.
+frees every complete slot whose rows came in before those of n and whose
+Gram message it has not taken, since the chain has passed those subbands
+by and their messages will never come. This sets no ERROR bit.
+
+The control keeps the number of the oldest waiting subband, the first
+arriving or complete slot in the order in which rows came in. When that
+slot stops waiting, the number moves to the next waiting slot after it,
+counting modulo 18. Rows arrive in subband order, and after a
+renumbering they wait for free slots, so the waiting subbands that came
+in before n are those numbered from the oldest waiting one up to n. This
+holds after a core reset, a realignment, a renumbering and a change of
+role. It fails only when a renumbering gives a subband a free slot
+numbered between the oldest waiting subband and a later waiting one,
+which the interface's section "Subband numbers" rules out.
 
 When either peer's ready falls, every complete, sent or final slot is
 freed, both receive FIFOs are emptied, all parsing and framing starts
 anew, the staging entries are dropped, ERROR bit 1 is set, and the node's
 ready on the opposite link falls for 16 cycles. The subband whose rows are
-still arriving keeps its slot until a later Gram message passes it by.
+still arriving keeps its slot. It is served if its own Gram message comes,
+and freed when a later Gram message passes it by.
 
 Whatever frees the slot of the running job also stops the job. A message
 to a link that was already under way is filled with zero beats to its full

@@ -8,6 +8,8 @@ module epc_strip_slots (
   input  [4:0]  arrive_slot,
   input         complete_valid,
   input  [4:0]  complete_slot,
+  input         stage_valid,
+  input  [4:0]  stage_slot,
   input         start_valid,
   input  [4:0]  start_slot,
   input         start_final,
@@ -32,6 +34,7 @@ module epc_strip_slots (
   localparam [2:0] COMPLETE = 3'd2;
   localparam [2:0] SENT     = 3'd3;
   localparam [2:0] FINAL    = 3'd4;
+  localparam [2:0] STAGED   = 3'd5;
 
   wire [17:0] held;
   wire [17:0] in_flight;
@@ -41,7 +44,7 @@ module epc_strip_slots (
   wire        count_clk;
 
   // Clock the table only when a slot changes, and the counts a cycle later
-  wire any_event = arrive_valid || complete_valid || start_valid || finish_valid || abort_valid || pass_valid || clear_all;
+  wire any_event = arrive_valid || complete_valid || stage_valid || start_valid || finish_valid || abort_valid || pass_valid || clear_all;
 
   epc_clock_gate u_state_gate (
     .clk         (clk),
@@ -120,13 +123,14 @@ module epc_strip_slots (
       reg [2:0] state;
 
       assign held[slot] = (state != FREE);
-      assign in_flight[slot] = (state == COMPLETE) || (state == SENT) || (state == FINAL);
+      assign in_flight[slot] = (state == COMPLETE) || (state == STAGED) || (state == SENT) || (state == FINAL);
       assign arriving[slot] = (state == ARRIVING);
       assign complete[slot] = (state == COMPLETE);
       assign sent[slot] = (state == SENT);
       assign free[slot] = !held[slot];
 
-      // Free a slot on an abort, or a complete one that the Gram messages passed by
+      // Free a slot on an abort, or a complete one that the Gram messages
+      // passed by. A staged slot has its message, so no pass frees it.
       assign killed[slot] = (in_flight[slot] && (clear_all || (abort_valid && abort_slot == NUMBER))) || (pass_valid && pass_mask[slot] && state == COMPLETE);
 
       // Step the slot through its life
@@ -139,6 +143,8 @@ module epc_strip_slots (
           state <= FREE;
         else if (start_valid && start_slot == NUMBER)
           state <= start_final ? FINAL : SENT;
+        else if (stage_valid && stage_slot == NUMBER)
+          state <= STAGED;
         else if (complete_valid && complete_slot == NUMBER)
           state <= COMPLETE;
         else if (arrive_valid && arrive_slot == NUMBER)

@@ -489,6 +489,8 @@ module epc_top #(
   wire [4:0]  abort_subband;
   wire        pass_valid;
   wire [17:0] pass_mask;
+  wire        stage_valid;
+  wire [4:0]  stage_slot;
 
   epc_strip_slots u_slots (
     .clk            (clk),
@@ -498,6 +500,8 @@ module epc_top #(
     .arrive_slot    (arrive_slot),
     .complete_valid (complete_valid),
     .complete_slot  (complete_slot),
+    .stage_valid    (stage_valid),
+    .stage_slot     (stage_slot),
     .start_valid    (start_valid),
     .start_slot     (start_slot),
     .start_final    (start_final),
@@ -645,6 +649,10 @@ module epc_top #(
     .out_data      (gram_out_data),
     .out_pop       (gram_out_ready)
   );
+
+  // Mark the slot of a staged Gram message
+  assign stage_valid = gram_stage_alloc;
+  assign stage_slot = gram_subband;
 
   // Carry the Gram beats from the queue beside the bank to the sequencer
   // through a slice halfway. The sequencer reads them only after its own
