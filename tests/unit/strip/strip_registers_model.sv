@@ -1,7 +1,9 @@
 // Register unit model for the strip bench
 
-// The bench sets the configuration outputs directly. The copies are loaded
-// eight cycles after the core reset, and the error pulses are kept.
+// The bench sets the configuration outputs directly, and hresetn returns
+// them to their reset values and clears the errors after two clk cycles.
+// The copies are loaded eight cycles after the core reset, and the error
+// pulses are kept.
 module epc_registers (
   input               hclk,
   input               hresetn,
@@ -40,6 +42,18 @@ module epc_registers (
 
   logic [3:0] errors;
   logic [3:0] load_count;
+  logic [1:0] fabric_sync = 2'b11;
+
+  // return the copies to their reset values while hresetn is seen low
+  always @(posedge clk) begin
+    fabric_sync <= {fabric_sync[0], hresetn};
+    if (!fabric_sync[1]) begin
+      cfg_enable <= 1'b0;
+      cfg_role <= 2'd0;
+      cfg_layers <= 5'd16;
+      cfg_sigma2 <= 32'h100;
+    end
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -51,7 +65,7 @@ module epc_registers (
         load_count <= load_count + 4'd1;
       else
         cfg_loaded <= 1'b1;
-      errors <= errors | error_set;
+      errors <= fabric_sync[1] ? (errors | error_set) : 4'd0;
     end
   end
 

@@ -11,6 +11,7 @@ module tb_strip;
   logic clk = 1'b0;
   logic hclk = 1'b0;
   logic rst_n = 1'b0;
+  logic hresetn = 1'b1;
 
   always #0.5 clk = ~clk;
   always #2 hclk = ~hclk;
@@ -46,7 +47,7 @@ module tb_strip;
     .clk            (clk),
     .hclk           (hclk),
     .rst_n          (rst_n),
-    .hresetn        (1'b1),
+    .hresetn        (hresetn),
     .chan_in_data   (chan_in_data),
     .chan_in_valid  (chan_in_valid),
     .chan_in_ready  (chan_in_ready),
@@ -94,6 +95,9 @@ module tb_strip;
   longint cycle = 0;
   int     guard;
   logic [127:0] tail_key;
+  longint fabric_fall;
+  longint written_back;
+  bit     served;
 
   always @(posedge clk)
     cycle <= cycle + 1;
@@ -802,6 +806,79 @@ module tb_strip;
       fail("abort of subband 2 not sent downstream");
     if (up_got_count != 0)
       fail($sformatf("%0d beats sent upstream by a head", up_got_count));
+    end_scenario();
+
+    // tail whose hresetn falls during the tail job of subband 0, with the
+    // rows of 1 in. The Gram message of 1 arrives 90 cycles after the fall,
+    // while CTRL reads 0, and LAYERS, SIGMA2 and CTRL are written back 180
+    // cycles after it, before the job ends. L and SIGMA2 are the reset
+    // values, so only CTRL differs.
+    begin_scenario("tail, hresetn during a tail job before the next Gram message", 2, 16);
+    up_peer_ready = 1'b1;
+    row_limit = 2;
+    rows_on = 1'b1;
+    `WAIT_FOR(rows_sent >= 2)
+    send_gram(0, 16);
+    @(posedge hclk);
+    hresetn <= 1'b0;
+    fabric_fall = cycle;
+    repeat (3)
+      @(posedge hclk);
+    hresetn <= 1'b1;
+    $display("  hresetn low for 3 hclk cycles from cycle %0d", fabric_fall);
+    fork
+      begin
+        while (cycle < fabric_fall + 90)
+          @(posedge clk);
+        send_gram(1, 16);
+      end
+    join_none
+    while (cycle < fabric_fall + 180)
+      @(posedge clk);
+    if (!dut.u_sequencer.busy)
+      fail("the tail job of subband 0 ended before CTRL was written back");
+    dut.u_registers.cfg_layers = 16;
+    dut.u_registers.cfg_sigma2 = 32'h100;
+    dut.u_registers.cfg_role = 2'd2;
+    dut.u_registers.cfg_enable = 1'b1;
+    written_back = cycle;
+    $display("  LAYERS, SIGMA2 and CTRL written back at cycle %0d", written_back);
+
+    // wait for subband 1, then stop the Gram sender if it still waits
+    guard = 0;
+    while ((up_got_count < 2 * 69 || prec_count < 2 * 64) && guard < 5000) begin
+      @(posedge clk);
+      guard++;
+    end
+    disable fork;
+    served = up_got_count >= 2 * 69 && prec_count >= 2 * 64;
+    if (!served)
+      fail($sformatf("subband 1 not served within 5000 cycles of CTRL written back: %0d %s, busy %0d, %0d held",
+                     up_got_count, $sformatf("up_tx beats of 138, %0d precoder beats of 128", prec_count),
+                     dut.u_sequencer.busy, dut.held_count));
+    else
+      $display("  subband 1 served as a tail's, last precoder beat %0d cycles after CTRL was written back",
+               cycle - written_back);
+    repeat (100)
+      @(posedge clk);
+    for (int s = 0; s < (served ? 2 : 1); s++) begin
+      tail_key = row_sum(s, 16) ^ gram_sum(s, 16);
+      if (up_got[s * 69] !== header(2, s, 16, s + 1))
+        fail($sformatf("tail eigenvector header of subband %0d", s));
+      for (int n = 0; n < 68; n++)
+        if (up_got[s * 69 + 1 + n] !== (tail_key ^ n)) begin
+          fail($sformatf("tail eigenvector beat %0d of subband %0d", n, s));
+          break;
+        end
+      check_prec(s * 64, s, 16, tail_key);
+    end
+    if (dn_got_count != 0)
+      fail($sformatf("%0d beats sent downstream by a tail", dn_got_count));
+    if (dut.u_registers.errors != 4'd0)
+      fail($sformatf("ERROR 0x%01h", dut.u_registers.errors));
+    if (dut.done_count != 2 || dut.abort_count != 0 || dut.held_count != 0)
+      fail($sformatf("DONE %0d, ABORTS %0d, %0d held, expected 2, 0 and 0", dut.done_count, dut.abort_count,
+                     dut.held_count));
     end_scenario();
 
     if (dut.u_sequencer.latency_errors != 0) begin
