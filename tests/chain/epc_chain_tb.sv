@@ -1989,6 +1989,96 @@ module epc_chain_tb;
       check_counts(n, 32'h0, 32'h0, 9, 0, -1);
   endtask
 
+  //--------------------------------------------------------------------------
+  // Buffers filled past the wrap
+
+  // Subbands 0 to 2 through the chain at L = 1
+  task automatic start_fill_window(input int count);
+    cycle_limit = 60000;
+    start_window(30, count);
+    for (int k = 0; k < count; k++)
+      require_layers(k, 1, 1, 1, 1);
+    power_up(1);
+    feed(0, 2);
+    wait_slots(0, 2, window_timeout(3));
+  endtask
+
+  // Fill the buffer of the node under test with the rows of subbands from
+  // to to before its upstream neighbour gets any of them, so that its first
+  // Gram message finds every other slot complete. The other nodes get their
+  // rows at once.
+  task automatic fill_ahead(input int test_node, input int from, input int to);
+    bit [31:0] status;
+    int upstream;
+    upstream = test_node - 1;
+    for (int k = from; k <= to; k++)
+      slot_fed[k] = 1'b1;
+    for (int n = 0; n < NODES; n++)
+      if (n != upstream)
+        feed_beats_range(n, from, to);
+    note($sformatf("rows of subbands %0d to %0d offered at every node but %s", from, to, node_name[upstream]));
+    wait_rows_done(test_node, to);
+    wait_hclk(COPY_SETTLE_HCLK);
+    reg_read(test_node, REG_STATUS, status);
+    note($sformatf("%s: rows of subbands %0d to %0d (numbers %0d to 17 and 0 to %0d) in, STATUS.held %0d",
+                   node_name[test_node], from, to, from, to % BUFFER_SUBBANDS, status[8:4]));
+    if (int'(status[8:4]) != to - from + 1)
+      report($sformatf("%s: STATUS.held reads %0d with the rows of %0d subbands in, expected %0d",
+                       node_name[test_node], status[8:4], to - from + 1, to - from + 1));
+    feed_beats_range(upstream, from, to);
+    note($sformatf("%s: rows of subbands %0d to %0d offered", node_name[upstream], from, to));
+  endtask
+
+  // The node under test holds the rows of every later subband when the Gram
+  // message of the first arrives, so it must pass no subband by. ABORTS is
+  // read once its copy has caught up with the 100 cycles after the header.
+  task automatic check_first_gram(input int test_node, input int slot);
+    longint at;
+    bit [31:0] aborts;
+    bit [31:0] status;
+    bit [31:0] error;
+    wait_message(2 * (test_node - 1), KIND_GRAM, slot, 1'b0, at);
+    wait_cycle(at + 100);
+    wait_hclk(COPY_SETTLE_HCLK);
+    reg_read(test_node, REG_ABORTS, aborts);
+    reg_read(test_node, REG_STATUS, status);
+    reg_read(test_node, REG_ERROR, error);
+    note($sformatf("%s: Gram message of subband %0d in at %0d, then ABORTS %0d, STATUS.held %0d, ERROR 0x%01h",
+                   node_name[test_node], slot, at, aborts, status[8:4], error[3:0]));
+    if (aborts != 0)
+      report($sformatf("%s: ABORTS reads %0d after the Gram message of subband %0d, expected 0 %s",
+                       node_name[test_node], aborts, slot, "(slots of later subbands freed as passed by)"));
+  endtask
+
+  task automatic check_window_aborts();
+    for (int k = 0; k < run_slots; k++)
+      check_no_abort(k);
+  endtask
+
+  // The core of the node under test is reset after subbands 0 to 2 and
+  // realigned from its upstream neighbour, which reads 3. Its rows of
+  // subbands 3 to 19, numbered 3 to 17, 0 and 1, are all in before the
+  // Gram message of 3 reaches it, and every one of them must be served.
+  task automatic run_realign_fill(input int test_node);
+    start_fill_window(20);
+    wait_hclk(COPY_SETTLE_HCLK);
+    core_reset_assert(test_node);
+    core_reset_release(test_node, test_node - 1, 3);
+    fill_ahead(test_node, 3, 19);
+    check_first_gram(test_node, 3);
+    wait_slots(3, 19, window_timeout(17));
+    check_window_aborts();
+    print_timeline();
+    check_idle_status("after the run");
+    for (int n = 0; n < NODES; n++)
+      reg_check(n, REG_NEXT_SUBBAND, 32'd2, 32'h1f, "NEXT_SUBBAND after the run");
+    for (int n = 0; n < NODES; n++)
+      if (n == test_node)
+        check_counts(n, 32'h0, 32'h0, 17, 0, 17);
+      else
+        check_counts(n, ERROR_ABORT, 32'h0, 20, 0, 20);
+  endtask
+
   // Start each later run from a block of its own, so that the simulator
   // compiles every run as a separate function and not one huge one.
   bit          later_start = 1'b0;
@@ -2042,6 +2132,22 @@ module epc_chain_tb;
     end
   end
 
+  initial begin : realign_fill_middle
+    wait (later_start);
+    if (test_name == "chain_realign_fill_middle") begin
+      run_realign_fill(2);
+      later_done = 1'b1;
+    end
+  end
+
+  initial begin : realign_fill_tail
+    wait (later_start);
+    if (test_name == "chain_realign_fill_tail") begin
+      run_realign_fill(3);
+      later_done = 1'b1;
+    end
+  end
+
   //--------------------------------------------------------------------------
   // Main
 
@@ -2064,7 +2170,8 @@ module epc_chain_tb;
       "chain_reset": run_chain_reset();
       "chain_mismatch": run_chain_mismatch();
       "chain_drop_arriving", "chain_drop_before_rows", "chain_abort_before_rows", "chain_drop_early_gram",
-      "chain_fabric_reset_return", "chain_fabric_reset_forward": begin
+      "chain_fabric_reset_return", "chain_fabric_reset_forward", "chain_realign_fill_middle",
+      "chain_realign_fill_tail": begin
         later_start = 1'b1;
         wait (later_done);
       end
