@@ -561,6 +561,7 @@ module epc_chain_tb;
   int          run_first = 0;
   int          run_slots = 0;
   bit          slot_void [0:MAX_SLOTS-1];
+  bit          slot_skipped [0:MAX_SLOTS-1];
   bit          slot_fed [0:MAX_SLOTS-1];
   longint      head_gram_cycle [0:MAX_SLOTS-1];
   longint      head_resolved [0:MAX_SLOTS-1];
@@ -646,6 +647,7 @@ module epc_chain_tb;
     run_slots = count;
     for (int k = 0; k < MAX_SLOTS; k++) begin
       slot_void[k] = 1'b0;
+      slot_skipped[k] = 1'b0;
       slot_fed[k] = 1'b0;
       head_gram_cycle[k] = -1;
       head_resolved[k] = -1;
@@ -1312,6 +1314,8 @@ module epc_chain_tb;
   task automatic print_timeline();
     string text;
     for (int k = 0; k < run_slots; k++) begin
+      if (slot_skipped[k])
+        continue;
       text = $sformatf("subband %2d: head Gram at %0d, eigenvectors or abort back at %0d", k, head_gram_cycle[k],
                        head_resolved[k]);
       if (slot_void[k])
@@ -2052,7 +2056,8 @@ module epc_chain_tb;
 
   task automatic check_window_aborts();
     for (int k = 0; k < run_slots; k++)
-      check_no_abort(k);
+      if (!slot_skipped[k])
+        check_no_abort(k);
   endtask
 
   // The core of the node under test is reset after subbands 0 to 2 and
@@ -2077,6 +2082,33 @@ module epc_chain_tb;
         check_counts(n, 32'h0, 32'h0, 17, 0, 17);
       else
         check_counts(n, ERROR_ABORT, 32'h0, 20, 0, 20);
+  endtask
+
+  // After subbands 0 to 2 every node is renumbered to 8 with no rows
+  // arriving, so slots 3 to 7 of the window are skipped. The node under
+  // test holds the rows of subbands 8 to 24, numbered 8 to 17 and 0 to 6,
+  // before the Gram message of 8 reaches it, and every one must be served.
+  task automatic run_renumber_fill(input int test_node);
+    start_fill_window(25);
+    for (int k = 3; k <= 7; k++)
+      slot_skipped[k] = 1'b1;
+    void_slots(3, 7);
+    for (int n = 0; n < NODES; n++)
+      reg_write(n, REG_NEXT_SUBBAND, 32'd8);
+    wait_hclk(COPY_SETTLE_HCLK);
+    for (int n = 0; n < NODES; n++)
+      reg_check(n, REG_NEXT_SUBBAND, 32'd8, 32'h1f, "NEXT_SUBBAND after the renumbering");
+    note("chain renumbered: NEXT_SUBBAND 8 at every node, subbands 3 to 7 skipped");
+    fill_ahead(test_node, 8, 24);
+    check_first_gram(test_node, 8);
+    wait_slots(8, 24, window_timeout(17));
+    check_window_aborts();
+    print_timeline();
+    check_idle_status("after the run");
+    for (int n = 0; n < NODES; n++)
+      reg_check(n, REG_NEXT_SUBBAND, 32'd7, 32'h1f, "NEXT_SUBBAND after the run");
+    for (int n = 0; n < NODES; n++)
+      check_counts(n, 32'h0, 32'h0, 20, 0, 20);
   endtask
 
   // Start each later run from a block of its own, so that the simulator
@@ -2148,6 +2180,22 @@ module epc_chain_tb;
     end
   end
 
+  initial begin : renumber_fill_middle
+    wait (later_start);
+    if (test_name == "chain_renumber_fill_middle") begin
+      run_renumber_fill(2);
+      later_done = 1'b1;
+    end
+  end
+
+  initial begin : renumber_fill_tail
+    wait (later_start);
+    if (test_name == "chain_renumber_fill_tail") begin
+      run_renumber_fill(3);
+      later_done = 1'b1;
+    end
+  end
+
   //--------------------------------------------------------------------------
   // Main
 
@@ -2171,7 +2219,7 @@ module epc_chain_tb;
       "chain_mismatch": run_chain_mismatch();
       "chain_drop_arriving", "chain_drop_before_rows", "chain_abort_before_rows", "chain_drop_early_gram",
       "chain_fabric_reset_return", "chain_fabric_reset_forward", "chain_realign_fill_middle",
-      "chain_realign_fill_tail": begin
+      "chain_realign_fill_tail", "chain_renumber_fill_middle", "chain_renumber_fill_tail": begin
         later_start = 1'b1;
         wait (later_done);
       end

@@ -7,7 +7,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${OUT:-$root/build/chain}
 tests=${*:-chain chain_reset chain_mismatch chain_drop_arriving chain_drop_before_rows chain_abort_before_rows \
   chain_drop_early_gram chain_fabric_reset_return chain_fabric_reset_forward chain_realign_fill_middle \
-  chain_realign_fill_tail}
+  chain_realign_fill_tail chain_renumber_fill_middle chain_renumber_fill_tail}
 cd "$root"
 mkdir -p "$out"
 
@@ -56,7 +56,7 @@ for test in $tests; do
   : > "$log"
   timeout 600 "$out/vlt/epc_chain_tb" +test="$test" +period_ns=1.01725 > "$log" 2>&1 &
   pid=$!
-  tail -n +1 -f --pid=$pid "$log" | grep --line-buffered -E 'complete|core reset|ready fell|dropped|held|released|served|hresetn fell|FAIL|BENCH' \
+  tail -n +1 -f --pid=$pid "$log" | grep --line-buffered -E 'complete|core reset|ready fell|dropped|held|released|renumbered|served|hresetn fell|FAIL|BENCH' \
     | sed 's/^/  /'
   wait $pid
   status=$?
