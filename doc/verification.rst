@@ -760,6 +760,23 @@ Plusargs                               What the run does                        
                                        fails when a fall lands outside 22 to 40 cycles
                                        before that beat or 22 to 35 cycles before the
                                        eigenvector header.
+``+test=chain_realign_fill_middle``    Subbands 0 to 2 at L = 1, then the core of            passed-by
+                                       ``middle2`` is reset and realigned from ``middle1``,  slots
+                                       which reads 3. ``middle2`` takes the rows of
+                                       subbands 3 to 19 (numbers 3 to 17, 0 and 1) back to
+                                       back before ``middle1`` gets any row of 3, so the
+                                       Gram message of 3 finds its buffer filled past the
+                                       wrap. It must pass no subband by.
+``+test=chain_realign_fill_tail``      The same with the tail under test, realigned from     passed-by
+                                       ``middle2``.                                          slots
+``+test=chain_renumber_fill_middle``   Subbands 0 to 2 at L = 1, then NEXT_SUBBAND is        passed-by
+                                       written with 8 at every node while no rows arrive.    slots
+                                       ``middle2`` takes the rows of subbands 8 to 17 and 0
+                                       to 6 before ``middle1`` gets any of them, and must
+                                       pass no subband by when the Gram message of 8
+                                       arrives.
+``+test=chain_renumber_fill_tail``     The same with the tail under test.                    passed-by
+                                                                                             slots
 =====================================  ====================================================  ==============
 
 A core reset restarts the node's subband count at 0 while its neighbours
@@ -778,6 +795,22 @@ NEXT_SUBBAND 6 at every node, with DONE 23 and ABORTS 1 (DONE 21 and
 ABORTS 0 at a reset node, which counts from its reset), and only
 ``chain_abort_before_rows`` may carry an abort message of subband 2.
 
+The four runs of a buffer filled past the wrap keep the node's upstream
+neighbour from sending a Gram message until the node under test holds the
+rows of 17 subbands, which STATUS.held must show. ABORTS at that node is
+read 100 cycles after the first Gram header, once the status copy has
+caught up, and must be 0. No abort message may appear, and every subband
+must complete at every node. The renumbering runs skip slots 3 to 7 of
+the window, so that slot k keeps the number k mod 18. The realignment runs
+end with NEXT_SUBBAND 2, DONE 17 and ABORTS 0 at the reset node and DONE
+20, ABORTS 0 and ERROR.abort at the others. The renumbering runs end with
+NEXT_SUBBAND 7, DONE 20, ABORTS 0 and ERROR 0 at every node.
+
+An ``hresetn`` at a tail is covered by the strip bench (scenario "tail,
+hresetn during a tail job before the next Gram message"), because the
+chain cases hold no subband at L = 16. Its register model gives the core
+the reset values two ``clk`` cycles after ``hresetn`` is seen low.
+
 Readings of the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -788,9 +821,11 @@ following ones.
   aborts the two counts add up to the subbands offered. No rows wait in a
   buffer when a run resets a node.
 * A middle or tail node that takes the Gram message of subband n has
-  passed by every subband numbered after the last one whose Gram message
-  it took and before n, modulo 18. Such a subband ends in ABORTS at that
-  node, with no ERROR bit, once its rows are all in.
+  passed by every subband whose rows came in before those of n and whose
+  Gram message it has not taken. Such a subband ends in ABORTS at that
+  node, with no ERROR bit, once its rows are all in. Subbands whose rows
+  came in after those of n, as after a realignment or a renumbering, are
+  not passed by, even when their numbers lie before n.
 * A subband keeps the role that the node copied when it started, so an
   ``hresetn`` at the head changes no job or message of a subband that had
   started there, and the head still sends nothing upstream.
@@ -821,6 +856,10 @@ Run                              Cycles   Time    Result
 ``chain_fabric_reset_return``    18,543   56 s    passes on ``f0c9bd5``
 ``chain_fabric_reset_forward``   34,367   94 s    fails on ``cf93727``
 ``chain_fabric_reset_forward``   26,963   73 s    passes on ``f0c9bd5``
+``chain_realign_fill_middle``    24,061   61 s    fails on ``4ba7a57``
+``chain_realign_fill_tail``      24,043   60 s    fails on ``4ba7a57``
+``chain_renumber_fill_middle``   22,503   53 s    fails on ``4ba7a57``
+``chain_renumber_fill_tail``     22,483   57 s    fails on ``4ba7a57``
 ===============================  =======  ======  =======================
 
 Each row gives the RTL of the commit that it names. The runs went at
@@ -897,6 +936,23 @@ cycles before the last ``dn_tx`` beat and 27 to 29 cycles before the
 eigenvector header, and the head returned every credit. The three earlier
 runs give the same logs on both commits.
 
+On the RTL of ``4ba7a57`` the four runs of a buffer filled past the wrap
+fail. The first Gram message frees the complete slots numbered after the
+last Gram message taken (17 after a core reset, 2 before the renumbering)
+and before its own, so subbands 0 and 1, or 3 to 6, are freed although
+their rows came in after those of the first. Their Gram messages later
+find free slots, are dropped as mismatches, and abort the subbands along
+the chain::
+
+  FAIL cycle 4716: tail: ABORTS reads 2 after the Gram message of
+  subband 3, expected 0 (slots of later subbands freed as passed by)
+  FAIL cycle 15308: middle2-tail upstream: unexpected message, abort
+  header of subband 0, L=1, shift 0 (...0203)
+
+The renumbering runs read ABORTS 4 after the Gram message of 8 and see
+abort messages of subband 3. With the buffer filled only up to number 17,
+short of the wrap, the same runs pass on ``4ba7a57``.
+
 The interface description lets ``chan_in_ready`` fall only while the
 slot of the next subband is held and during reset. In every run the row
 beats of a subband offered while the node reads the channel-row buffer
@@ -909,8 +965,8 @@ only in the case that the chain run sets up.
 Running the chain bench
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Run ``tests/chain/run.sh`` from the project's root for all nine runs
-(about 9 minutes after the build), or give it the names of the runs you
+Run ``tests/chain/run.sh`` from the project's root for all thirteen runs
+(about 13 minutes after the build), or give it the names of the runs you
 want. It regenerates the chain case into
 ``build/chain/case`` and stops if that differs from ``tests/cases/chain``,
 builds the bench in ``build/chain/vlt`` with Verilator (about 8 minutes on
