@@ -857,9 +857,13 @@ Run                              Cycles   Time    Result
 ``chain_fabric_reset_forward``   34,367   94 s    fails on ``cf93727``
 ``chain_fabric_reset_forward``   26,963   73 s    passes on ``f0c9bd5``
 ``chain_realign_fill_middle``    24,061   61 s    fails on ``4ba7a57``
+``chain_realign_fill_middle``    18,767   48 s    passes on ``3a1a78b``
 ``chain_realign_fill_tail``      24,043   60 s    fails on ``4ba7a57``
+``chain_realign_fill_tail``      18,747   50 s    passes on ``3a1a78b``
 ``chain_renumber_fill_middle``   22,503   53 s    fails on ``4ba7a57``
+``chain_renumber_fill_middle``   18,221   49 s    passes on ``3a1a78b``
 ``chain_renumber_fill_tail``     22,483   57 s    fails on ``4ba7a57``
+``chain_renumber_fill_tail``     18,201   48 s    passes on ``3a1a78b``
 ===============================  =======  ======  =======================
 
 Each row gives the RTL of the commit that it names. The runs went at
@@ -952,6 +956,14 @@ the chain::
 The renumbering runs read ABORTS 4 after the Gram message of 8 and see
 abort messages of subband 3. With the buffer filled only up to number 17,
 short of the wrap, the same runs pass on ``4ba7a57``.
+
+On ``3a1a78b`` the four runs pass. The node under test reads ABORTS 0 and
+STATUS.held 17 after the first Gram message, every subband completes by
+about cycle 17,700, and the nine earlier runs give the same results as
+before. The strip bench's hresetn scenario fails on ``4ba7a57`` with the
+tiles busy and one slot held 5,000 cycles after CTRL is written back, and
+on ``3a1a78b`` the last precoder beat of its second subband leaves 725
+cycles after that write.
 
 The interface description lets ``chan_in_ready`` fall only while the
 slot of the next subband is held and during reset. In every run the row
