@@ -7,7 +7,9 @@
 #              make a hold path miss, and adds the inputs whose hold
 #              slack stays under HOLD_MARGIN.
 # STEP=apply   applies PLAN to the database, places the new cells, routes
-#              their nets and fills the rows again; OUTPUT gets the result.
+#              their nets, moves the drivers of routed nets that still
+#              break the slew limit one flavour faster and fills the rows
+#              again; OUTPUT gets the result.
 #
 # Port buffers. Every input port that reaches logic with no buffer
 # between gets one, beside the load nearest to its pin. The flow's port
@@ -195,8 +197,12 @@ if {$step eq "choose"} {
         }
     }
 
-    # nets whose pins break the slew limit, less a margin: a repeater at
-    # the middle of the line from the driver to the farthest load
+    # nets whose pins break the slew limit, less a margin: a repeater
+    # beside the driver. These are lines of about 50 um from weak drivers,
+    # so the repeater serves as a stronger driver, and the new net between
+    # the two stays short. Placed halfway, the new nets of two repeaters
+    # beside a tile's pins were routed 221 and 289 um round through the
+    # strip, for 27 um between the pins, and broke the limit again.
     set limit [expr {$::env(SLEW_LIMIT) - $::env(SLEW_MARGIN)}]
     set nets {}
     foreach pin [get_pins -hierarchical *] {
@@ -236,14 +242,12 @@ if {$step eq "choose"} {
         foreach load $loads {
             lassign [$load getAvgXY] - lx ly
             set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
-            if {$distance >= $far} {
+            if {$distance > $far} {
                 set far $distance
-                set fx $lx
-                set fy $ly
             }
         }
         set dbu [$block getDbUnitsPerMicron]
-        lappend repeaters [list $name [expr {($dx + $fx) / 2.0 / $dbu}] [expr {($dy + $fy) / 2.0 / $dbu}] \
+        lappend repeaters [list $name [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}] \
             [expr {$far / double($dbu)}]]
         puts [format "eco: repeater on %s, %.1f um from driver to farthest load" $name [expr {$far / double($dbu)}]]
     }
@@ -535,6 +539,44 @@ puts "eco: [llength $added] cells added, [dict size $touched] nets to route agai
 global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $::env(DRC_REPORT) -verbose 1
+# Move the driver of each routed net that still breaks the slew limit,
+# less the margin, one flavour faster. The cell keeps its footprint, so no
+# wire changes. Incremental routing can still detour a new net where the
+# tracks are full.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set routed_spef [file rootname $::env(OUTPUT)]_routed.spef
+write_spef $routed_spef
+read_spef $routed_spef
+set limit [expr {$::env(SLEW_LIMIT) - $::env(SLEW_MARGIN)}]
+for {set round 1} {$round <= 2} {incr round} {
+    set drivers {}
+    foreach pin [get_pins -hierarchical *] {
+        if {[catch {get_property $pin slew_max} slew] || $slew eq "" || $slew <= $limit} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        foreach iterm [[$block findNet [get_full_name $net]] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set drivers [[$iterm getInst] getName] $slew
+            }
+        }
+    }
+    puts "eco: slew round $round, [dict size $drivers] drivers of routed nets over [format %.0f $limit] ps"
+    dict for {name slew} $drivers {
+        set master [[[$block findInst $name] getMaster] getName]
+        set faster [flavour $master 1]
+        if {$faster eq ""} {
+            puts "eco: $name ($master) has no faster flavour, [format %.1f $slew] ps at a load"
+            continue
+        }
+        swap $name $faster
+        puts [format "eco: %s to %s, %.1f ps at a load before" $name $faster $slew]
+    }
+}
+
 filler_placement $::env(FILL_MASTERS)
 global_connect
 check_placement
