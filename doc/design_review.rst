@@ -10,8 +10,8 @@ the four-state reset check of the top's netlist. R24 to R26 come from the
 records of the routed levels, R27 from sign-off's electrical check of
 the release build, and R28 from the tile's release run. R29 to R33 come
 from the power review of release 1.1 (``runs/power-1.rst``) and the work
-on release 1.2, and R34 and R35 from faults seen at the node's ports with
-legal input after release 1.2.
+on release 1.2, R34 and R35 from faults seen at the node's ports with
+legal input after release 1.2, and R36 and R37 from faults of their fixes.
 
 .. list-table::
    :header-rows: 1
@@ -339,3 +339,32 @@ legal input after release 1.2.
        chain bench runs ``chain_fabric_reset_return`` and
        ``chain_fabric_reset_forward``, both failing on the RTL before the
        fix; signoff-7
+   * - R36
+     - The passed-by window of R34 ran by number from the last subband
+       taken, which a core reset set to 17 and a renumbering left as it
+       was. Realigned to 3 with its buffer filled past the wrap, a node
+       freed the slots of the subbands after 17 when it took the Gram
+       message of 3, and their own Gram messages then met free slots and
+       were handled as mismatches, with abort messages upstream.
+     - serious
+     - The control keeps the oldest waiting subband, the first arriving or
+       complete slot in the order rows came in, and the window runs from it
+       to the subband taken. A staged slot has a state of its own and does
+       not wait (strip guide, "Mismatch and aborts"; interface, "Roles"
+       and "Subband numbers").
+     - chain bench runs ``chain_realign_fill_middle``,
+       ``chain_realign_fill_tail``, ``chain_renumber_fill_middle`` and
+       ``chain_renumber_fill_tail``, each failing on the RTL before the
+       fix
+   * - R37
+     - A Gram message was staged while CTRL.enable was low, and a staged
+       subband copies the role of CTRL. After an ``hresetn`` at a tail, a
+       message staged before the host wrote CTRL back took role 0
+       (middle), and its forward job waited for credits on a down link
+       that the tail does not have, with the tiles busy for good.
+     - serious
+     - Staging waits for CTRL.enable like a job, so no subband starts
+       before the host has written CTRL after an ``hresetn`` (strip guide,
+       "Choosing jobs"; interface, "Roles" and "Registers").
+     - strip bench scenario "tail, hresetn during a tail job before the
+       next Gram message", failing on the RTL before the fix
