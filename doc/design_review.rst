@@ -317,7 +317,8 @@ legal input after release 1.2, and R36 and R37 from faults of their fixes.
      - Gram messages arrive in subband order, so taking the Gram message
        of subband n frees every complete slot after the last subband
        taken and before n, and ABORTS counts it (strip guide, "Mismatch
-       and aborts"; interface, "Roles").
+       and aborts"; interface, "Roles"). R36 starts the window at the
+       oldest waiting subband instead.
      - strip bench scenarios "tail, a subband passed by after an upstream
        fall" and "middle, a subband aborted before its rows"; chain bench
        runs ``chain_drop_arriving``, ``chain_drop_before_rows``,

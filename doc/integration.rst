@@ -6,11 +6,11 @@ that the chip instantiates. It holds sixteen instances of ``epc_tile`` in
 two rows, a strip of top logic between them and nine SRAMs. ``epc_tile``
 is handed off as well, as the macro that the top was built with, so that
 the top can be built again around it. The layouts are those of
-release 1.3, built from a clean checkout and signed off in run
-``signoff-7`` (``runs/signoff-7.rst``). The tile's layout is that of
+release 1.4, built from a clean checkout and signed off in run
+``signoff-8`` (``runs/signoff-8.rst``). The tile's layout is that of
 release 1.2, rebuilt byte for byte. The top was laid out anew with the
-strip's two mends of release 1.3, which change no port, register or
-timing budget (``runs/top-route-4.rst``).
+strip's mends of release 1.4, which change no port, register or timing
+budget (``runs/top-route-5.rst``).
 
 The figures below name the run that made them, or are marked as the
 specification's. Figures that rest on the SRAMs' typical-only timing
@@ -29,29 +29,29 @@ files:
 ====================================  ========================================================  ===========
 File                                  Content                                                   Run
 ====================================  ========================================================  ===========
-``epc_tile.gds``                      layout of the tile                                        signoff-7
-``epc_tile.lef``                      abstract: size, signal pins on M5, supply pins on M6,     signoff-7
+``epc_tile.gds``                      layout of the tile                                        signoff-8
+``epc_tile.lef``                      abstract: size, signal pins on M5, supply pins on M6,     signoff-8
                                       M1 to M6 blocked over the whole tile
-``epc_tile_slow.lib``,                timing view of each corner (SS, TT and FF libraries),     signoff-7
+``epc_tile_slow.lib``,                timing view of each corner (SS, TT and FF libraries),     signoff-8
 ``epc_tile_typical.lib``,             functional mode
 ``epc_tile_fast.lib``
-``epc_tile.v``                        routed netlist                                            signoff-7
-``epc_tile_slow.spef``,               extracted parasitics                                      signoff-7
+``epc_tile.v``                        routed netlist                                            signoff-8
+``epc_tile_slow.spef``,               extracted parasitics                                      signoff-8
 ``epc_tile_typical.spef``,
 ``epc_tile_fast.spef``
-``epc_tile_func.sdc``,                constraints of the functional and the scan shift mode,    signoff-7
+``epc_tile_func.sdc``,                constraints of the functional and the scan shift mode,    signoff-8
 ``epc_tile_shift.sdc``                with port delays resolved
-``epc_top.gds``                       layout of the top, merged with the tiles' layout          signoff-7
-``epc_top.lef``                       abstract: size, signal pins on M4, M6 and M7, supply      signoff-7
+``epc_top.gds``                       layout of the top, merged with the tiles' layout          signoff-8
+``epc_top.lef``                       abstract: size, signal pins on M4, M6 and M7, supply      signoff-8
                                       pins on M9, M1 to M9 blocked over the whole die
-``epc_top_slow.lib``,                 timing view of each corner, functional mode, with the     signoff-7
+``epc_top_slow.lib``,                 timing view of each corner, functional mode, with the     signoff-8
 ``epc_top_typical.lib``,              tiles inside
 ``epc_top_fast.lib``
-``epc_top.v``                         routed netlist, with 16 instances of ``epc_tile``         signoff-7
-``epc_top_slow.spef``,                extracted parasitics of the top's own nets                signoff-7
+``epc_top.v``                         routed netlist, with 16 instances of ``epc_tile``         signoff-8
+``epc_top_slow.spef``,                extracted parasitics of the top's own nets                signoff-8
 ``epc_top_typical.spef``,
 ``epc_top_fast.spef``
-``epc_top_func.sdc``,                 constraints of the functional and the scan shift mode,    signoff-7
+``epc_top_func.sdc``,                 constraints of the functional and the scan shift mode,    signoff-8
 ``epc_top_shift.sdc``                 with port delays resolved
 ====================================  ========================================================  ===========
 
@@ -128,9 +128,9 @@ Outline and pins
 =============  ==========================  ==========  ====================================  ===============
 Level          Die, um                     Area, um2   Placed as                             Run
 =============  ==========================  ==========  ====================================  ===============
-``epc_tile``   104.814 x 87.480            9,169.1     R0 in the top row, R180 in the        signoff-7
+``epc_tile``   104.814 x 87.480            9,169.1     R0 in the top row, R180 in the        signoff-8
                                                        bottom row, pin edge to the strip
-``epc_top``    870.858 x 306.720 (2.84:1)  267,110     by the chip                           signoff-7
+``epc_top``    870.858 x 306.720 (2.84:1)  267,110     by the chip                           signoff-8
 =============  ==========================  ==========  ====================================  ===============
 
 The specification asks for an outline of about 3:1, with the upstream
@@ -256,11 +256,11 @@ and above the bumps is not in these figures.
 =============  ===================  ===========================================  ============================
 Level          Share                Measured                                     Run
 =============  ===================  ===========================================  ============================
-``epc_tile``   1% (7 mV at 0.7 V)   0.23% VDD, 0.22% VSS, the figures that       signoff-7
+``epc_tile``   1% (7 mV at 0.7 V)   0.23% VDD, 0.22% VSS, the figures that       signoff-8
                                     sign-off reports
-``epc_top``    2% (14 mV)           1.72% VDD (12.1 mV), 1.36% VSS, the          signoff-7
+``epc_top``    2% (14 mV)           1.73% VDD (12.1 mV), 1.36% VSS, the          signoff-8
                                     figures that sign-off reports, estimates
-both levels    3%                   1.96% VDD, 1.58% VSS, estimates              signoff-7
+both levels    3%                   1.96% VDD, 1.58% VSS, estimates              signoff-8
 =============  ===================  ===========================================  ============================
 
 The top's worst drop is at the eigenvector staging SRAMs at the east end.
@@ -301,30 +301,30 @@ treatment for the AHB-Lite port, where the budget is wider.
 
 The clock figures of both levels stand in this table alone. They come
 from ``make clock-check`` on the released layouts, flat through the
-tiles with extracted wires, in run ``top-route-4``. Arrivals are in ps
+tiles with extracted wires, in run ``signoff-8``. Arrivals are in ps
 from the clock port of the level, midway between early and late arrival
 unless the row says otherwise:
 
 ===================================================  ============  ===========
 Figure                                               Slow (SS)     Fast (FF)
 ===================================================  ============  ===========
-``clk`` insertion delay, tiles included              494.9         319.8
-``clk`` insertion delay, latest late arrival with    532.5         343.0
+``clk`` insertion delay, tiles included              492.2         315.4
+``clk`` insertion delay, latest late arrival with    526.0         337.1
 the 5% derate
-skew over all registers and SRAM clock pins          87.3          50.5
-top's ``clk`` port registers from their mean         16.9          13.8
-strip registers, least to most                       451 to 495    284 to 320
-tile clock pins, least to most                       246 to 263    163 to 180
-SRAM clock pins, least to most                       408 to 450    269 to 290
-tile's mean register arrival from its own pin        202 to 209    119 to 124
-tile's spread of register arrivals, at most          20.0          14.0
-``hclk`` registers, least to most                    160 to 166    94 to 99
+skew over all registers and SRAM clock pins          93.3          45.3
+top's ``clk`` port registers from their mean         18.4          14.9
+strip registers, least to most                       441 to 492    279 to 315
+tile clock pins, least to most                       249 to 266    161 to 183
+SRAM clock pins, least to most                       399 to 447    270 to 295
+tile's mean register arrival from its own pin        203 to 207    120 to 121
+tile's spread of register arrivals, at most          20.0          13.9
+``hclk`` registers, least to most                    151 to 155    90 to 93
 ===================================================  ============  ===========
 
 The specification's limits for the rows above are 595 ps of insertion,
 100 ps of skew and 50 ps for the port registers from their mean, all at
 the slow corner. The project's clock check judges the latest late
-arrival, which meets the limit by 62.5 ps. The skew has 12.7 ps to spare,
+arrival, which meets the limit by 69.0 ps. The skew has 6.7 ps to spare,
 and the earliest SRAM clock pins set it, so an SRAM model with its own
 clock insertion would move it. Budget the late figure in your tree.
 
@@ -475,24 +475,24 @@ there as an input on ``clk``. In functional use both are low.
 ==================  ========================================  =========  ==============================  ============
 Chains              Ports                                     Clock      Flops                           Run
 ==================  ========================================  =========  ==============================  ============
-0 to 191            tile t on bits 12t to 12t+11, from the    ``clk``    11 of 464 and one of 458 in     signoff-7
+0 to 191            tile t on bits 12t to 12t+11, from the    ``clk``    11 of 464 and one of 458 in     signoff-8
                     top's port straight to the tile's pin                each tile
-192 to 222          the top's own, north edge                 ``clk``    30 of 546 and one of 535        signoff-7
-223                 the top's own, north edge                 ``hclk``   274                             signoff-7
+192 to 222          the top's own, north edge                 ``clk``    30 of 546 and one of 536        signoff-8
+223                 the top's own, north edge                 ``hclk``   274                             signoff-8
 ==================  ========================================  =========  ==============================  ============
 
-The specification allows 550 flops a chain. The top holds 106,181 scan
+The specification allows 550 flops a chain. The top holds 106,182 scan
 flops with its tiles, and every chain shifted bit by bit in simulation of
-the netlists (signoff-7). The kit's scan flop has only an inverting
+the netlists (signoff-8). The kit's scan flop has only an inverting
 output, so a chain inverts when it holds an odd number of flops and
 inverters. ``scan_en`` is not registered. It reaches every scan flop and
 clock gate, the tiles' included, through a buffer tree built by location.
 
 ``<level>_shift.sdc`` times the shift mode with a 10 ns period on both
 clocks and 2.0 ns outside every top port (2.5 ns at a tile port).
-Flat timing of both levels in the shift mode gave setup +7,053.2 ps and
-hold +27.7 ps at SS, and setup +7,488.8 ps and hold +7.4 ps at FF
-(signoff-7). As in the functional mode, the earliest delay outside is
+Flat timing of both levels in the shift mode gave setup +7,009.1 ps and
+hold +23.7 ps at SS, and setup +7,420.0 ps and hold +8.1 ps at FF
+(signoff-8). As in the functional mode, the earliest delay outside is
 0 ps, so no input may change before the clock reaches the block's
 registers.
 

@@ -507,3 +507,38 @@ is a figure that the stage does not give.
      - -
      - -
      - -
+   * - `top-route-5 <top-route-5.rst>`_
+     - epc_top
+     - b73444f
+     - release 1.4: the top laid out anew with the strip's third mend;
+       the second ECO places repeaters beside their drivers after two
+       halfway repeaters broke the slew limit, and moves one driver to
+       SLVT after routing
+     - +40.3
+     - 0
+     - +8.1
+     - -
+     - 0
+     - 54,142 cells synthesized
+   * - `signoff-8 <signoff-8.rst>`_
+     - both
+     - b73444f
+     - release 1.4: normal runs with --record, own checks and release
+       runs in a fresh clone; tile and top SIGNOFF PASS in the normal
+       run; full load 124.504 mW
+     - +47.6
+     - 0
+     - +8.2
+     - -
+     - 0
+     - 14,315 um2 of top cells
+   * - `ci-12 <ci-1.rst>`_
+     - both
+     - 0725686
+     - CI passes, 18 steps in 724 s, beside the top's sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -164,3 +164,19 @@ scenarios::
    ci: bench-top passed in 574 s
    ci: 576 s in total
    18 passed, 0 failed
+
+ci-12
+-----
+
+On a fresh clone of commit 0725686, release 1.4's RTL, layout scripts
+and bench runs, ``bash .ci/run`` passed all eighteen steps in 724 s,
+with an empty environment but ``PATH`` and an empty ``HOME``. The top's
+layout and its sign-off run of ``signoff-8`` ran beside it, so the steps
+took longer than in ci-11. The strip bench now has 13 scenarios::
+
+   ci: unit-strip passed in 6 s
+   ci: early-tile passed in 125 s
+   ci: early-top passed in 122 s
+   ci: bench-top passed in 721 s
+   ci: 724 s in total
+   18 passed, 0 failed
