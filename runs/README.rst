@@ -524,8 +524,9 @@ is a figure that the stage does not give.
      - both
      - b73444f
      - release 1.4: normal runs with --record, own checks and release
-       runs in a fresh clone; tile and top SIGNOFF PASS in the normal
-       run; full load 124.504 mW
+       runs in a fresh clone, then the views: tile and top SIGNOFF PASS
+       in the normal and the release run, own checks pass; full load
+       124.504 mW
      - +47.6
      - 0
      - +8.2

@@ -24,9 +24,9 @@ Step   Command                                                    Time        Ve
 5      the own checks of ``make signoff``                         9 min       pass
 6      tile ``--record``                                          11 min      **SIGNOFF PASS**, 27 passed
 7      top ``--record``                                           51 min      **SIGNOFF PASS**, 29 passed
-8      tile ``--release``, beside step 9                          pending     not yet recorded
-9      top ``--release``                                          pending     not yet recorded
-10     ``make views views-check``                                 pending     not yet recorded
+8      tile ``--release``, on 4 cores beside step 9               19 min      **SIGNOFF PASS**, 28 passed
+9      top ``--release``                                          60 min      **SIGNOFF PASS**, 30 passed
+10     ``make views views-check``                                 under 1 min pass
 =====  =========================================================  ==========  ==============================
 
 Step 1 built both levels and signed the tile off. The top's electrical
@@ -57,11 +57,22 @@ the figures of step 7.
 Verdicts
 --------
 
-The verdict lines of the normal runs (excerpts in ``runs/reports/``, the
+The verdict lines of steps 6 to 9 (excerpts in ``runs/reports/``, the
 files ending ``_8``)::
 
    SIGNOFF PASS epc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS epc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS epc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS epc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release runs, without ``--record``, compared 14 figures of the tile
+and 17 of the top with the file that steps 6 and 7 wrote, and passed.
+Step 2's tile release run also passed, on the tile's GDS before the
+rebuild; step 8 repeated it on the rebuilt one. ``make views
+views-check`` passed: each SDC read back alone, the merged GDS, the top's
+views against flat timing at every port and corner within the tolerances
+(worst 1.16 ps of clock-to-output at the slow corner, against 2 ps; 0.03
+ps of setup and 0.01 ps of hold, against 0.5 ps), and both abstracts.
 
 Before and after
 ----------------
