@@ -159,8 +159,8 @@ the Gram message of subband n, it frees every complete slot whose rows
 came in before those of n and whose Gram message it has not taken, since
 the chain has passed those subbands by and their messages will never
 come. Each slot freed so is counted in ABORTS, with no ERROR bit. The rule
-holds across a core reset, a realignment and a renumbering, within the
-limit given in section "Subband numbers".
+follows the order in which rows came in, whatever the subbands' numbers,
+so it holds across a core reset, a realignment and any renumbering.
 
 A subband starts at a head or single node with its forward or tail job,
 and at a middle or tail node when the node takes its Gram message into its
@@ -200,13 +200,7 @@ from a neighbour is right as long as no subband starts there from 32
 write while the core runs applies at the next subband boundary of the row
 stream: the subband whose rows are arriving keeps its number, and the next
 one to start takes the written value. Subbands numbered before such a
-write keep their numbers. While subbands wait at the node for their Gram
-messages, a write must not give the next subband a free slot whose number
-lies between two waiting ones, counting up from the one that arrived
-first. The passed-by rule orders the waiting subbands by number from that
-one, so a later Gram message would free the renumbered subband's slot
-too (section "Roles"). A write while no subband waits, as in a
-renumbering of a drained chain, is always safe.
+write keep their numbers.
 
 Registers
 ---------

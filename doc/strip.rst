@@ -221,16 +221,14 @@ frees every complete slot whose rows came in before those of n and whose
 Gram message it has not taken, since the chain has passed those subbands
 by and their messages will never come. This sets no ERROR bit.
 
-The control keeps the number of the oldest waiting subband, the first
-arriving or complete slot in the order in which rows came in. When that
-slot stops waiting, the number moves to the next waiting slot after it,
-counting modulo 18. Rows arrive in subband order, and after a
-renumbering they wait for free slots, so the waiting subbands that came
-in before n are those numbered from the oldest waiting one up to n. This
-holds after a core reset, a realignment, a renumbering and a change of
-role. It fails only when a renumbering gives a subband a free slot
-numbered between the oldest waiting subband and a later waiting one,
-which the interface's section "Subband numbers" rules out.
+The slot table ranks the held slots by the order in which their rows
+came in, 0 for the first. A subband that starts to arrive takes the rank
+after every held slot, and when slots are freed, each remaining slot's
+rank becomes the number of remaining slots that arrived before it, so the
+ranks stay below 18. When a Gram message is taken, the control frees the
+complete slots ranked below the slot of its subband. The order comes from
+the arrivals alone, so it holds whatever numbers a renumbering gives, and
+after a core reset, a realignment, an abort and a change of role.
 
 When either peer's ready falls, every complete, sent or final slot is
 freed, both receive FIFOs are emptied, all parsing and framing starts

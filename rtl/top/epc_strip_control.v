@@ -37,6 +37,7 @@ module epc_strip_control (
   output     [4:0]  abort_subband,
   output            pass_valid,
   output reg [17:0] pass_mask,
+  input      [17:0] gram_earlier,
   output reg        chain_abort,
   input             gram_head,
   input             gram_abort_head,
@@ -127,8 +128,6 @@ module epc_strip_control (
   reg        act_own;
   reg  [1:0] act_role;
   reg        act_eigen_wrong;
-  reg  [4:0] oldest;
-  reg        oldest_valid;
   reg        phase;
   reg        blocked;
 
@@ -229,44 +228,6 @@ module epc_strip_control (
         role_of = {|(hot & started & high), |(hot & started & low)};
       else
         role_of = current;
-    end
-  endfunction
-
-  // Mark the slots from the oldest waiting subband up to this one
-  function [17:0] passed;
-    input [4:0] first;
-    input [4:0] next;
-    integer     slot;
-    begin
-      for (slot = 0; slot < 18; slot = slot + 1)
-        if (first <= next)
-          passed[slot] = (slot >= first) && (slot < next);
-        else
-          passed[slot] = (slot >= first) || (slot < next);
-    end
-  endfunction
-
-  // Find the first marked slot after a slot, modulo 18
-  function [4:0] first_after;
-    input [4:0]  slot;
-    input [17:0] marks;
-    reg   [35:0] twice;
-    reg   [5:0]  place;
-    reg   [5:0]  wrapped;
-    reg          found;
-    integer      step;
-    begin
-      twice = {marks, marks};
-      first_after = slot;
-      found = 1'b0;
-      for (step = 1; step <= 18; step = step + 1) begin
-        place = {1'b0, slot} + step[5:0];
-        wrapped = (place >= 6'd18) ? place - 6'd18 : place;
-        if (!found && twice[place]) begin
-          first_after = wrapped[4:0];
-          found = 1'b1;
-        end
-      end
     end
   endfunction
 
@@ -418,33 +379,9 @@ module epc_strip_control (
     message_layers <= mismatch ? cfg_layers : (decide_gram_abort ? gram_layers : eigen_layers);
   end
 
-  // Keep the oldest subband whose rows came in and that has not started.
-  // Rows arrive in subband order and never pass a held slot, so the
-  // waiting subbands that arrived before the one whose Gram message is
-  // taken are those numbered from the oldest up to it.
-  wire [17:0] waiting = slot_arriving | slot_complete;
-  wire        oldest_waits = oldest_valid && |(waiting & decode(oldest));
-  wire        oldest_clk;
-
-  epc_clock_gate u_oldest_gate (
-    .clk         (clk),
-    .enable      (!oldest_waits && (oldest_valid || |waiting) || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (oldest_clk)
-  );
-
-  always @(posedge oldest_clk) begin
-    if (!rst_n) begin
-      oldest <= 5'd0;
-      oldest_valid <= 1'b0;
-    end else begin
-      oldest <= first_after(oldest, waiting);
-      oldest_valid <= |waiting;
-    end
-  end
-
-  // Free the complete slots that a taken Gram message has passed by, since
-  // the Gram messages come in subband order and theirs will never come
+  // Free the complete slots whose rows came in before those of a taken
+  // Gram message, since the Gram messages come in the order of the rows
+  // and theirs will never come
   wire gram_take = pick_gram_direct || decide_gram_stage;
   wire pass_clk;
 
@@ -459,7 +396,7 @@ module epc_strip_control (
     if (!rst_n)
       pass_mask <= 18'd0;
     else
-      pass_mask <= oldest_valid ? passed(oldest, gram_subband) : 18'd0;
+      pass_mask <= gram_earlier;
   end
 
   // Apply the decisions

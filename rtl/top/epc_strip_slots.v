@@ -20,6 +20,8 @@ module epc_strip_slots (
   input         pass_valid,
   input  [17:0] pass_mask,
   input         clear_all,
+  input  [17:0] query_hot,
+  output [17:0] earlier,
   output [17:0] free,
   output [17:0] arriving,
   output [17:0] complete,
@@ -39,6 +41,9 @@ module epc_strip_slots (
   wire [17:0] held;
   wire [17:0] in_flight;
   wire [17:0] killed;
+  wire [17:0] leaving;
+  wire [89:0] ranks;
+  wire [323:0] ahead;
   reg         event_q;
   wire        state_clk;
   wire        count_clk;
@@ -116,6 +121,42 @@ module epc_strip_slots (
     end
   endfunction
 
+  // Relate every pair of held slots by the order in which their rows came
+  // in: ahead[18*s+k] is set when slot k arrived ahead of slot s. Held
+  // slots have distinct ranks, so each pair needs one comparator.
+  genvar row;
+  genvar column;
+  generate
+    for (row = 0; row < 18; row = row + 1) begin : g_row
+      for (column = 0; column < 18; column = column + 1) begin : g_column
+        if (column < row) begin : g_compare
+          assign ahead[18*row+column] = ranks[5*column +: 5] < ranks[5*row +: 5];
+        end else if (column > row) begin : g_mirror
+          assign ahead[18*row+column] = !ahead[18*column+row];
+        end else begin : g_self
+          assign ahead[18*row+column] = 1'b0;
+        end
+      end
+    end
+  endgenerate
+
+  // Mark the held slots whose rows came in before those of the queried one
+  genvar query;
+  genvar other;
+  generate
+    for (query = 0; query < 18; query = query + 1) begin : g_earlier
+      wire [17:0] hits;
+
+      for (other = 0; other < 18; other = other + 1) begin : g_hit
+        assign hits[other] = query_hot[other] && ahead[18*other+query];
+      end
+      assign earlier[query] = held[query] && |hits;
+    end
+  endgenerate
+
+  // Keep the slots that no event frees in this cycle
+  wire [17:0] staying = held & ~leaving;
+
   genvar slot;
   generate
     for (slot = 0; slot < 18; slot = slot + 1) begin : g_slot
@@ -132,6 +173,25 @@ module epc_strip_slots (
       // Free a slot on an abort, or a complete one that the Gram messages
       // passed by. A staged slot has its message, so no pass frees it.
       assign killed[slot] = (in_flight[slot] && (clear_all || (abort_valid && abort_slot == NUMBER))) || (pass_valid && pass_mask[slot] && state == COMPLETE);
+
+      assign leaving[slot] = killed[slot] || (finish_valid && finish_slot == NUMBER);
+
+      // Rank the slot among the held ones by arrival, 0 for the first. An
+      // arriving subband comes after every slot that stays, and the others
+      // count again the staying slots that arrived before them, which keeps
+      // the ranks below 18 whatever the numbers of the subbands.
+      reg [4:0] rank;
+
+      always @(posedge state_clk) begin
+        if (!rst_n)
+          rank <= 5'd0;
+        else if (arrive_valid && arrive_slot == NUMBER && !held[slot])
+          rank <= count18(staying);
+        else
+          rank <= count18(staying & ahead[18*slot +: 18]);
+      end
+
+      assign ranks[5*slot +: 5] = rank;
 
       // Step the slot through its life
       always @(posedge state_clk) begin

@@ -489,6 +489,8 @@ module epc_top #(
   wire [4:0]  abort_subband;
   wire        pass_valid;
   wire [17:0] pass_mask;
+  wire [17:0] gram_hot;
+  wire [17:0] gram_earlier;
   wire        stage_valid;
   wire [4:0]  stage_slot;
 
@@ -512,6 +514,8 @@ module epc_top #(
     .pass_valid     (pass_valid),
     .pass_mask      (pass_mask),
     .clear_all      (chain_abort),
+    .query_hot      (gram_hot),
+    .earlier        (gram_earlier),
     .free           (slot_free),
     .arriving       (slot_arriving),
     .complete       (slot_complete),
@@ -569,7 +573,6 @@ module epc_top #(
   wire         gram_head;
   wire         gram_abort_head;
   wire [4:0]   gram_subband;
-  wire [17:0]  gram_hot;
   wire [4:0]   gram_layers;
   wire         gram_unknown;
   wire         gram_take_job;
@@ -907,6 +910,7 @@ module epc_top #(
     .abort_subband     (abort_subband),
     .pass_valid        (pass_valid),
     .pass_mask         (pass_mask),
+    .gram_earlier      (gram_earlier),
     .chain_abort       (chain_abort),
     .gram_head         (gram_head),
     .gram_abort_head   (gram_abort_head),
