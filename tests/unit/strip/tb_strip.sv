@@ -94,6 +94,7 @@ module tb_strip;
   int     scenario_failures;
   longint cycle = 0;
   int     guard;
+  int     wait_limit = 200000;
   logic [127:0] tail_key;
   longint fabric_fall;
   longint written_back;
@@ -111,7 +112,7 @@ module tb_strip;
   `define WAIT_FOR(condition) \
     begin \
       guard = 0; \
-      while (!(condition) && guard < 200000) begin \
+      while (!(condition) && guard < wait_limit) begin \
         @(posedge clk); \
         guard++; \
       end \
@@ -334,6 +335,131 @@ module tb_strip;
   endtask
 
   //--------------------------------------------------------------------------
+  // Subbands served one at a time, for the renumbering scenarios. A message
+  // number gives the header its subband (number mod 18) and the beats their
+  // contents, and rows names the row set that the subband's slot holds.
+
+  task automatic serve_middle(input int number, input int rows, input int layers, input int shift);
+    int dn_first;
+    int up_first;
+    int prec_first;
+    dn_first = dn_got_count;
+    up_first = up_got_count;
+    prec_first = prec_count;
+    send_gram(number, layers);
+    `WAIT_FOR(dn_got_count >= dn_first + 1 + gram_count(layers))
+    if (dn_got_count < dn_first + 1 + gram_count(layers)) begin
+      fail($sformatf("no Gram message of subband %0d sent downstream", number % 18));
+      return;
+    end
+    if (dn_got[dn_first] !== header(1, number % 18, layers, 0))
+      fail($sformatf("Gram header of subband %0d", number % 18));
+    for (int n = 0; n < gram_count(layers); n++)
+      if (dn_got[dn_first + 1 + n] !== row_sum(rows, layers) + gram_sum(number, layers) + n) begin
+        fail($sformatf("Gram beat %0d of subband %0d", n, number % 18));
+        break;
+      end
+
+    send_eigen(number, layers, shift);
+    `WAIT_FOR(prec_count >= prec_first + 64 && up_got_count >= up_first + 1 + eigen_count(layers))
+    if (prec_count < prec_first + 64) begin
+      fail($sformatf("no precoder rows of subband %0d", number % 18));
+      return;
+    end
+    check_prec(prec_first, rows, layers, eigen_sum(number, layers));
+    if (up_got[up_first] !== header(2, number % 18, layers, shift))
+      fail($sformatf("forwarded eigenvector header of subband %0d", number % 18));
+    for (int n = 0; n < eigen_count(layers); n++)
+      if (up_got[up_first + 1 + n] !== link_beat(number + 1000, n)) begin
+        fail($sformatf("forwarded eigenvector beat %0d of subband %0d", n, number % 18));
+        break;
+      end
+    $display("  subband %0d served from row set %0d at cycle %0d, ABORTS %0d", number % 18, rows, cycle,
+             dut.abort_count);
+  endtask
+
+  task automatic serve_tail(input int number, input int rows, input int layers);
+    int up_first;
+    int prec_first;
+    up_first = up_got_count;
+    prec_first = prec_count;
+    send_gram(number, layers);
+    `WAIT_FOR(up_got_count >= up_first + 1 + eigen_count(layers) && prec_count >= prec_first + 64)
+    if (up_got_count < up_first + 1 + eigen_count(layers) || prec_count < prec_first + 64) begin
+      fail($sformatf("subband %0d not served: %0d beats sent upstream, %0d precoder beats", number % 18,
+                     up_got_count - up_first, prec_count - prec_first));
+      return;
+    end
+    tail_key = row_sum(rows, layers) ^ gram_sum(number, layers);
+    if (up_got[up_first] !== header(2, number % 18, layers, number % 18 + 1))
+      fail($sformatf("tail eigenvector header of subband %0d", number % 18));
+    for (int n = 0; n < eigen_count(layers); n++)
+      if (up_got[up_first + 1 + n] !== (tail_key ^ n)) begin
+        fail($sformatf("tail eigenvector beat %0d of subband %0d", n, number % 18));
+        break;
+      end
+    check_prec(prec_first, rows, layers, tail_key);
+    $display("  subband %0d served from row set %0d at cycle %0d, ABORTS %0d", number % 18, rows, cycle,
+             dut.abort_count);
+  endtask
+
+  // Give the next subband to start a number, as a NEXT_SUBBAND write does
+  task automatic renumber(input int number);
+    dut.u_registers.cfg_next_subband <= number[4:0];
+    dut.u_registers.cfg_realign <= 1'b1;
+    @(posedge clk);
+    dut.u_registers.cfg_realign <= 1'b0;
+    repeat (2)
+      @(posedge clk);
+    if (dut.next_start != number[4:0])
+      fail($sformatf("next subband %0d after the write of %0d", dut.next_start, number));
+    $display("  NEXT_SUBBAND written with %0d at cycle %0d, %0d slots held", number, cycle, dut.held_count);
+  endtask
+
+  // Count the abort messages of a subband (any with -1) in a sent stream
+  function automatic int abort_headers(input bit downstream, input int subband);
+    int position;
+    int total;
+    int count;
+    logic [127:0] beat;
+    position = 0;
+    count = 0;
+    total = downstream ? dn_got_count : up_got_count;
+    while (position < total) begin
+      beat = downstream ? dn_got[position] : up_got[position];
+      case (beat[3:0])
+        4'd1: position += 1 + gram_count(beat[13:9]);
+        4'd2: position += 1 + eigen_count(beat[13:9]);
+        4'd3: begin
+          if (subband < 0 || beat[8:4] == subband)
+            count++;
+          position++;
+        end
+        default: position++;
+      endcase
+    end
+    return count;
+  endfunction
+
+  task automatic check_outcome(input int done, input int aborts, input logic [3:0] error_bits, input int down_aborts);
+    $display("  DONE %0d, ABORTS %0d, ERROR 0x%01h, %0d held, abort messages sent %0d down and %0d up",
+             dut.done_count, dut.abort_count, dut.u_registers.errors, dut.held_count, abort_headers(1'b1, -1),
+             abort_headers(1'b0, -1));
+    if (dut.done_count != done)
+      fail($sformatf("DONE %0d, expected %0d", dut.done_count, done));
+    if (dut.abort_count != aborts)
+      fail($sformatf("ABORTS %0d, expected %0d", dut.abort_count, aborts));
+    if (dut.u_registers.errors !== error_bits)
+      fail($sformatf("ERROR 0x%01h, expected 0x%01h", dut.u_registers.errors, error_bits));
+    if (dut.held_count != 0)
+      fail($sformatf("%0d slots still held", dut.held_count));
+    if (abort_headers(1'b1, -1) != down_aborts)
+      fail($sformatf("%0d abort messages sent downstream, expected %0d", abort_headers(1'b1, -1), down_aborts));
+    if (abort_headers(1'b0, -1) != 0)
+      fail($sformatf("%0d abort messages sent upstream", abort_headers(1'b0, -1)));
+  endtask
+
+  //--------------------------------------------------------------------------
   // Scenario control
 
   task automatic begin_scenario(input string name, input int role, input int layers);
@@ -352,6 +478,7 @@ module tb_strip;
     up_got_count = 0;
     prec_count = 0;
     prec_stalls = 1'b0;
+    wait_limit = 200000;
     rst_n <= 1'b1;
     repeat (20)
       @(posedge clk);
@@ -879,6 +1006,152 @@ module tb_strip;
     if (dut.done_count != 2 || dut.abort_count != 0 || dut.held_count != 0)
       fail($sformatf("DONE %0d, ABORTS %0d, %0d held, expected 2, 0 and 0", dut.done_count, dut.abort_count,
                      dut.held_count));
+    end_scenario();
+
+    // middle, L = 2: upstream aborts 4 while the rows of 3 to 5 wait, and
+    // the next subband is numbered 4 again and takes the freed slot. Slot 4
+    // then holds row set 6, whose rows came in after those of 5, so the
+    // Gram message of 5 must not pass it by.
+    begin_scenario("middle, abort of 4 ahead of the Gram message of 3, then a new 4 in its slot", 0, 2);
+    wait_limit = 5000;
+    dn_peer_ready = 1'b1;
+    up_peer_ready = 1'b1;
+    row_limit = 6;
+    rows_on = 1'b1;
+    for (int s = 0; s < 3; s++)
+      serve_middle(s, s, 2, 1);
+    `WAIT_FOR(rows_sent >= 6)
+    repeat (100)
+      @(posedge clk);
+    send_up(header(3, 4, 2, 0));
+    `WAIT_FOR(dn_got_count >= 3 * 3 + 1)
+    repeat (50)
+      @(posedge clk);
+    $display("  abort message of subband 4 taken at cycle %0d: ABORTS %0d, ERROR 0x%01h, %0d held", cycle,
+             dut.abort_count, dut.u_registers.errors, dut.held_count);
+    if (dn_got[3 * 3] !== header(3, 4, 2, 0))
+      fail("abort of subband 4 not passed downstream");
+    if (dut.abort_count != 1 || dut.u_registers.errors != 4'b0100 || dut.held_count != 2)
+      fail("ABORTS, ERROR or held slots after the abort of subband 4");
+    renumber(4);
+    row_limit = 7;
+    `WAIT_FOR(rows_sent >= 7)
+    repeat (100)
+      @(posedge clk);
+    if (dut.held_count != 3)
+      fail($sformatf("%0d slots held with the rows of 3, 5 and the new 4 in", dut.held_count));
+    serve_middle(3, 3, 2, 2);
+    serve_middle(5, 5, 2, 3);
+    if (dut.abort_count != 1)
+      fail($sformatf("ABORTS %0d after the Gram message of 5, the new 4 passed by", dut.abort_count));
+    serve_middle(22, 6, 2, 4);
+    repeat (100)
+      @(posedge clk);
+    check_outcome(6, 1, 4'b0100, 1);
+    end_scenario();
+
+    // tail, L = 2: the same abort and renumbering
+    begin_scenario("tail, abort of 4 ahead of the Gram message of 3, then a new 4 in its slot", 2, 2);
+    wait_limit = 5000;
+    up_peer_ready = 1'b1;
+    row_limit = 6;
+    rows_on = 1'b1;
+    for (int s = 0; s < 3; s++)
+      serve_tail(s, s, 2);
+    `WAIT_FOR(rows_sent >= 6)
+    repeat (100)
+      @(posedge clk);
+    send_up(header(3, 4, 2, 0));
+    repeat (100)
+      @(posedge clk);
+    $display("  abort message of subband 4 taken at cycle %0d: ABORTS %0d, ERROR 0x%01h, %0d held", cycle,
+             dut.abort_count, dut.u_registers.errors, dut.held_count);
+    if (dut.abort_count != 1 || dut.u_registers.errors != 4'b0100 || dut.held_count != 2)
+      fail("ABORTS, ERROR or held slots after the abort of subband 4");
+    renumber(4);
+    row_limit = 7;
+    `WAIT_FOR(rows_sent >= 7)
+    repeat (100)
+      @(posedge clk);
+    if (dut.held_count != 3)
+      fail($sformatf("%0d slots held with the rows of 3, 5 and the new 4 in", dut.held_count));
+    serve_tail(3, 3, 2);
+    serve_tail(5, 5, 2);
+    if (dut.abort_count != 1)
+      fail($sformatf("ABORTS %0d after the Gram message of 5, the new 4 passed by", dut.abort_count));
+    serve_tail(22, 6, 2);
+    repeat (100)
+      @(posedge clk);
+    check_outcome(6, 1, 4'b0100, 0);
+    end_scenario();
+
+    // middle, L = 3: with 3 to 5 waiting the next subbands are numbered 10
+    // and 11, then 7 and 8, whose slots lie between waiting ones. The Gram
+    // messages come in the order in which the rows came in.
+    begin_scenario("middle, renumbered to 10 and then to 7 while subbands wait", 0, 3);
+    wait_limit = 5000;
+    dn_peer_ready = 1'b1;
+    up_peer_ready = 1'b1;
+    row_limit = 6;
+    rows_on = 1'b1;
+    for (int s = 0; s < 3; s++)
+      serve_middle(s, s, 3, 1);
+    `WAIT_FOR(rows_sent >= 6)
+    renumber(10);
+    row_limit = 8;
+    `WAIT_FOR(rows_sent >= 8)
+    renumber(7);
+    row_limit = 10;
+    `WAIT_FOR(rows_sent >= 10)
+    repeat (100)
+      @(posedge clk);
+    if (dut.held_count != 7)
+      fail($sformatf("%0d slots held with the rows of 3 to 5, 10, 11, 7 and 8 in", dut.held_count));
+    serve_middle(3, 3, 3, 2);
+    serve_middle(4, 4, 3, 2);
+    serve_middle(5, 5, 3, 2);
+    serve_middle(10, 6, 3, 3);
+    if (dut.abort_count != 0)
+      fail($sformatf("ABORTS %0d after the Gram message of 10, 7 and 8 passed by", dut.abort_count));
+    serve_middle(11, 7, 3, 3);
+    serve_middle(25, 8, 3, 4);
+    serve_middle(26, 9, 3, 4);
+    repeat (100)
+      @(posedge clk);
+    check_outcome(10, 0, 4'b0000, 0);
+    end_scenario();
+
+    // tail, L = 3: the same two renumberings
+    begin_scenario("tail, renumbered to 10 and then to 7 while subbands wait", 2, 3);
+    wait_limit = 5000;
+    up_peer_ready = 1'b1;
+    row_limit = 6;
+    rows_on = 1'b1;
+    for (int s = 0; s < 3; s++)
+      serve_tail(s, s, 3);
+    `WAIT_FOR(rows_sent >= 6)
+    renumber(10);
+    row_limit = 8;
+    `WAIT_FOR(rows_sent >= 8)
+    renumber(7);
+    row_limit = 10;
+    `WAIT_FOR(rows_sent >= 10)
+    repeat (100)
+      @(posedge clk);
+    if (dut.held_count != 7)
+      fail($sformatf("%0d slots held with the rows of 3 to 5, 10, 11, 7 and 8 in", dut.held_count));
+    serve_tail(3, 3, 3);
+    serve_tail(4, 4, 3);
+    serve_tail(5, 5, 3);
+    serve_tail(10, 6, 3);
+    if (dut.abort_count != 0)
+      fail($sformatf("ABORTS %0d after the Gram message of 10, 7 and 8 passed by", dut.abort_count));
+    serve_tail(11, 7, 3);
+    serve_tail(25, 8, 3);
+    serve_tail(26, 9, 3);
+    repeat (100)
+      @(posedge clk);
+    check_outcome(10, 0, 4'b0000, 0);
     end_scenario();
 
     if (dut.u_sequencer.latency_errors != 0) begin
