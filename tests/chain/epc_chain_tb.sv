@@ -2111,6 +2111,252 @@ module epc_chain_tb;
       check_counts(n, 32'h0, 32'h0, 20, 0, 20);
   endtask
 
+  //--------------------------------------------------------------------------
+  // Renumberings while subbands wait
+
+  // Read ABORTS, STATUS and ERROR of the node under test once their copies
+  // have caught up with the 100 cycles after a Gram header
+  task automatic check_aborts_after_gram(input int test_node, input int slot, input int number,
+                                         input int expected, input string freed);
+    longint at;
+    bit [31:0] aborts;
+    bit [31:0] status;
+    bit [31:0] error;
+    wait_message(2 * (test_node - 1), KIND_GRAM, slot, 1'b0, at);
+    wait_cycle(at + 100);
+    wait_hclk(COPY_SETTLE_HCLK);
+    reg_read(test_node, REG_ABORTS, aborts);
+    reg_read(test_node, REG_STATUS, status);
+    reg_read(test_node, REG_ERROR, error);
+    note($sformatf("%s: Gram message of subband %0d in at %0d, then ABORTS %0d, STATUS.held %0d, ERROR 0x%01h",
+                   node_name[test_node], number, at, aborts, status[8:4], error[3:0]));
+    if (aborts != 32'(expected))
+      report($sformatf("%s: ABORTS reads %0d after the Gram message of subband %0d, expected %0d (%s)",
+                       node_name[test_node], aborts, number, expected, freed));
+  endtask
+
+  // Offer the rows of a slot at a node once the Gram message of another
+  // slot has reached it
+  task automatic feed_after_header(input int n, input int slot, input int feed_slot);
+    while (header_cycle(2 * (n - 1), KIND_GRAM, slot) < 0)
+      @(bench_step);
+    feed_beats(n, feed_slot, 0, SUBBAND_BEATS - 1);
+    note($sformatf("%s: rows of subband %0d offered after the Gram message of %0d arrived", node_name[n],
+                   feed_slot, slot));
+  endtask
+
+  task automatic wait_beats_taken(input int n, input int slot, input int count);
+    while (!feeders[n].slot_beats_taken.exists(slot) || feeders[n].slot_beats_taken[slot] < count)
+      @(bench_step);
+  endtask
+
+  // Subbands 0 and 1 at L = 1, then subband 2 at L = 2 with middle1's
+  // precoder output held from its first beat. middle1 stages the Gram
+  // message of 3 behind that return job and drops the one of 4, which
+  // has L = 1 there only, so its abort of 4 reaches the node under test
+  // ahead of any Gram message of 3 to 5, whose rows it holds. Every node
+  // is then renumbered to 4, and the new 4 (window slot 22) takes slot 4
+  // at the node under test before the Gram message of 3 arrives. The
+  // Gram message of 5 must not pass the new 4 by.
+  task automatic run_abort_renumber(input int test_node);
+    longint at;
+    longint abort_in;
+    longint deadline;
+    bit [31:0] aborts;
+    bit [31:0] status;
+    bit [31:0] error;
+    int stream;
+    int first_other;
+    int second_other;
+    stream = 2 * (test_node - 1);
+    cycle_limit = 60000;
+    start_window(70, 23);
+    for (int k = 0; k < 2; k++)
+      require_layers(k, 1, 1, 1, 1);
+    for (int k = 2; k < 6; k++)
+      if (k != 4)
+        require_layers(k, 2, 2, 2, 2);
+    require_layers(4, 2, 1, 2, 2);
+    require_layers(22, 2, 2, 2, 2);
+    for (int k = 6; k <= 21; k++)
+      slot_skipped[k] = 1'b1;
+    void_slots(6, 21);
+    power_up(1);
+    feed(0, 1);
+    wait_slots(0, 1, window_timeout(2));
+    for (int n = 0; n < NODES; n++)
+      set_layers(n, 2);
+    settle();
+
+    // hold middle1's precoder rows of subband 2
+    hold_node = 1;
+    feed(2, 2);
+    deadline = cycle + window_timeout(1);
+    while (hold_state == 0) begin
+      @(bench_step);
+      if (cycle > deadline) begin
+        report("middle1 formed no precoder rows of subband 2", 1'b1);
+        finish_run();
+      end
+    end
+
+    // rows of 3 to 5 at every node but the head
+    for (int k = 3; k <= 5; k++)
+      slot_fed[k] = 1'b1;
+    for (int n = 1; n < NODES; n++)
+      feed_beats_range(n, 3, 5);
+    for (int n = 1; n < NODES; n++)
+      wait_rows_done(n, 5);
+
+    // the head's Gram message of 3 goes into middle1's staging, then L = 1
+    // at middle1 turns the one of 4 into a mismatch
+    feed_beats(0, 3, 0, SUBBAND_BEATS - 1);
+    wait_message(0, KIND_GRAM, 3, 1'b1, at);
+    wait_cycle(at + 50);
+    set_layers(1, 1);
+    settle();
+    feed_beats(0, 4, 0, SUBBAND_BEATS - 1);
+    wait_message(stream, KIND_ABORT, 4, 1'b1, abort_in);
+    if (header_cycle(stream, KIND_GRAM, 3) >= 0)
+      report($sformatf("%s: the Gram message of subband 3 came before the abort of 4", node_name[test_node]));
+    set_layers(1, 2);
+    settle();
+    wait_hclk(COPY_SETTLE_HCLK);
+    reg_read(test_node, REG_ABORTS, aborts);
+    reg_read(test_node, REG_STATUS, status);
+    reg_read(test_node, REG_ERROR, error);
+    note($sformatf("%s: abort message of subband 4 in at %0d, then ABORTS %0d, STATUS.held %0d, ERROR 0x%01h",
+                   node_name[test_node], abort_in, aborts, status[8:4], error[3:0]));
+    if (aborts != 1 || status[8:4] != 2 || error[3:0] != ERROR_ABORT_MESSAGE)
+      report($sformatf("%s: after the abort of subband 4 ABORTS, STATUS.held and ERROR should read 1, 2 and 0x4",
+                       node_name[test_node]));
+
+    // the head's rows of 5, then NEXT_SUBBAND 4 at every node
+    feed_beats(0, 5, 0, SUBBAND_BEATS - 1);
+    wait_rows_done(0, 5);
+    for (int n = 0; n < NODES; n++)
+      reg_write(n, REG_NEXT_SUBBAND, 32'd4);
+    wait_hclk(COPY_SETTLE_HCLK);
+    for (int n = 0; n < NODES; n++)
+      reg_check(n, REG_NEXT_SUBBAND, 32'd4, 32'h1f, "NEXT_SUBBAND after the renumbering");
+    note("chain renumbered: NEXT_SUBBAND 4 at every node, subbands 6 to 21 skipped");
+
+    // The new 4 goes in at once at the node under test and the head. The
+    // other nodes get it once the Gram message of 5 has reached them, so
+    // that no other node can pass it by.
+    slot_fed[22] = 1'b1;
+    feed_beats(test_node, 22, 0, SUBBAND_BEATS - 1);
+    feed_beats(0, 22, 0, SUBBAND_BEATS - 1);
+    first_other = 1;
+    second_other = test_node == 2 ? 3 : 2;
+    fork
+      feed_after_header(first_other, 5, 22);
+      feed_after_header(second_other, 5, 22);
+    join_none
+    wait_rows_done(test_node, 22);
+    if (hold_state != 1)
+      report("middle1's precoder output was released before the rows of the new 4 were in");
+    note($sformatf("%s: rows of the new subband 4 (slot 22) in at %0d, with middle1's output held",
+                   node_name[test_node], rows_done[test_node][22]));
+
+    check_aborts_after_gram(test_node, 5, 5, 1, "the new 4 freed as passed by");
+    wait_slots(2, 22, window_timeout(5) + longint'(HOLD_CYCLES));
+    for (int k = 0; k < run_slots; k++)
+      if (!slot_skipped[k] && k != 4)
+        check_no_abort(k);
+    print_timeline();
+    check_idle_status("after the run");
+    for (int n = 0; n < NODES; n++)
+      reg_check(n, REG_NEXT_SUBBAND, 32'd5, 32'h1f, "NEXT_SUBBAND after the run");
+    check_counts(0, ERROR_ABORT_MESSAGE, 32'h0, 6, 1, 7);
+    check_counts(1, ERROR_MISMATCH, 32'h0, 6, 1, 7);
+    check_counts(2, ERROR_ABORT_MESSAGE, 32'h0, 6, 1, 7);
+    check_counts(3, ERROR_ABORT_MESSAGE, 32'h0, 6, 1, 7);
+  endtask
+
+  // Offer the rows of subbands 3 to 5 at a node, then of 10 and 11 numbered
+  // from 10, then of 7 and 8 (window slots 25 and 26) numbered from 7.
+  // Each NEXT_SUBBAND write goes in while the last beat of the subband
+  // before is held back, so that it applies at that boundary and no Gram
+  // message of a renumbered subband meets the old number. With after_gram
+  // set, the rows of 7 and 8 wait until the Gram message of 10 has reached
+  // the node, so that the node cannot pass them by. The head walks its
+  // subbands by number, so it would start 7 before 10. It gets the rows of
+  // 7 and 8 only once it has sent the Gram message of 11.
+  task automatic feed_renumbering(input int n, input bit after_gram);
+    feed_beats_range(n, 3, 4);
+    feed_beats(n, 5, 0, SUBBAND_BEATS - 2);
+    wait_beats_taken(n, 5, SUBBAND_BEATS - 1);
+    reg_write(n, REG_NEXT_SUBBAND, 32'd10);
+    repeat (CONFIG_SETTLE)
+      @(bench_step);
+    feed_beats(n, 5, SUBBAND_BEATS - 1, SUBBAND_BEATS - 1);
+    feed_beats(n, 10, 0, SUBBAND_BEATS - 1);
+    if (n == 0) begin
+      feed_beats(n, 11, 0, SUBBAND_BEATS - 1);
+      while (header_cycle(0, KIND_GRAM, 11) < 0)
+        @(bench_step);
+    end else begin
+      feed_beats(n, 11, 0, SUBBAND_BEATS - 2);
+      wait_beats_taken(n, 11, SUBBAND_BEATS - 1);
+      if (after_gram)
+        while (header_cycle(2 * (n - 1), KIND_GRAM, 10) < 0)
+          @(bench_step);
+    end
+    reg_write(n, REG_NEXT_SUBBAND, 32'd7);
+    repeat (CONFIG_SETTLE)
+      @(bench_step);
+    if (n != 0)
+      feed_beats(n, 11, SUBBAND_BEATS - 1, SUBBAND_BEATS - 1);
+    feed_beats_range(n, 25, 26);
+    note($sformatf("%s: renumbered to 10 after subband 5 and to 7 after 11, rows of 7 and 8 offered",
+                   node_name[n]));
+  endtask
+
+  // After subbands 0 to 2 at L = 1 the node under test takes the rows of
+  // 3 to 5, 10, 11, 7 and 8, renumbered twice, before its upstream
+  // neighbour gets any of them. The Gram messages then come in that order,
+  // and the one of 10 must not pass 7 and 8 by, whose numbers lie between
+  // 5 and 10.
+  task automatic run_renumber_waiting(input int test_node);
+    bit [31:0] status;
+    int other;
+    other = test_node == 2 ? 3 : 1;
+    start_fill_window(27);
+    for (int k = 6; k <= 24; k++)
+      if (k != 10 && k != 11) begin
+        slot_skipped[k] = 1'b1;
+        void_slots(k, k);
+      end
+    for (int k = 3; k <= 26; k++)
+      if (!slot_skipped[k])
+        slot_fed[k] = 1'b1;
+    fork
+      feed_renumbering(test_node, 1'b0);
+      feed_renumbering(0, 1'b0);
+      feed_renumbering(other, 1'b1);
+    join_none
+    wait_rows_done(test_node, 26);
+    wait_hclk(COPY_SETTLE_HCLK);
+    reg_read(test_node, REG_STATUS, status);
+    note($sformatf("%s: rows of 3 to 5, 10, 11, 7 and 8 in, STATUS.held %0d", node_name[test_node], status[8:4]));
+    if (status[8:4] != 7)
+      report($sformatf("%s: STATUS.held reads %0d with the rows of 7 subbands in", node_name[test_node],
+                       status[8:4]));
+    fork
+      feed_renumbering(test_node - 1, 1'b1);
+    join_none
+    check_aborts_after_gram(test_node, 10, 10, 0, "7 and 8 freed as passed by");
+    wait_slots(3, 26, window_timeout(7));
+    check_window_aborts();
+    print_timeline();
+    check_idle_status("after the run");
+    for (int n = 0; n < NODES; n++)
+      reg_check(n, REG_NEXT_SUBBAND, 32'd9, 32'h1f, "NEXT_SUBBAND after the run");
+    for (int n = 0; n < NODES; n++)
+      check_counts(n, 32'h0, 32'h0, 10, 0, 10);
+  endtask
+
   // Start each later run from a block of its own, so that the simulator
   // compiles every run as a separate function and not one huge one.
   bit          later_start = 1'b0;
@@ -2196,6 +2442,38 @@ module epc_chain_tb;
     end
   end
 
+  initial begin : abort_renumber_middle
+    wait (later_start);
+    if (test_name == "chain_abort_renumber_middle") begin
+      run_abort_renumber(2);
+      later_done = 1'b1;
+    end
+  end
+
+  initial begin : abort_renumber_tail
+    wait (later_start);
+    if (test_name == "chain_abort_renumber_tail") begin
+      run_abort_renumber(3);
+      later_done = 1'b1;
+    end
+  end
+
+  initial begin : renumber_waiting_middle
+    wait (later_start);
+    if (test_name == "chain_renumber_waiting_middle") begin
+      run_renumber_waiting(2);
+      later_done = 1'b1;
+    end
+  end
+
+  initial begin : renumber_waiting_tail
+    wait (later_start);
+    if (test_name == "chain_renumber_waiting_tail") begin
+      run_renumber_waiting(3);
+      later_done = 1'b1;
+    end
+  end
+
   //--------------------------------------------------------------------------
   // Main
 
@@ -2219,7 +2497,9 @@ module epc_chain_tb;
       "chain_mismatch": run_chain_mismatch();
       "chain_drop_arriving", "chain_drop_before_rows", "chain_abort_before_rows", "chain_drop_early_gram",
       "chain_fabric_reset_return", "chain_fabric_reset_forward", "chain_realign_fill_middle",
-      "chain_realign_fill_tail", "chain_renumber_fill_middle", "chain_renumber_fill_tail": begin
+      "chain_realign_fill_tail", "chain_renumber_fill_middle", "chain_renumber_fill_tail",
+      "chain_abort_renumber_middle", "chain_abort_renumber_tail", "chain_renumber_waiting_middle",
+      "chain_renumber_waiting_tail": begin
         later_start = 1'b1;
         wait (later_done);
       end
