@@ -672,112 +672,131 @@ registers after a run     STATUS at every node (core ready, its links up, not
 Runs
 ~~~~
 
-=====================================  ====================================================  ==============
-Plusargs                               What the run does                                     Covers
-=====================================  ====================================================  ==============
-``+test=chain``                        Subbands 0 to 5 of the case at L = 8, the rows of     R16
-                                       all six offered at once to every node. The
-                                       precoder output of ``middle1`` stalls half of the
-                                       time and is held for 5,000 cycles from its first
-                                       beat, so that the eigenvectors of subband 1 and the
-                                       Gram message of subband 2 both wait for its tiles.
-                                       Its precoder rows of subband 1 must then start
-                                       before it passes on the Gram message of subband 2.
-``+test=chain_reset``                  Two subbands at L = 2, then two at L = 8. The head's  R18,
-                                       core is reset while the Gram message of the fourth    R22
-                                       subband is under way from ``middle1`` through
-                                       ``middle2`` to the tail. ``middle2`` and the tail
-                                       must drop their partial messages, the ready drop
-                                       must pass from node to node, and the two subbands
-                                       at L = 8 are aborted at every node. While its core
-                                       is in reset, the head is given the NEXT_SUBBAND
-                                       value read at ``middle1`` (4), which every node
-                                       must then read. Two more subbands at L = 8 must
-                                       complete exactly everywhere, after which every
-                                       node reads 6.
-``+test=chain_mismatch``               A change of L that reaches one node before a          R19
-                                       subband starts and the others after it, first from
-                                       8 to 2 with ``middle1`` written first, then from 2
-                                       to 1 with ``middle2`` written first. Each
-                                       mismatched subband must be aborted at every node
-                                       and leave no subband held. Then eighteen subbands
-                                       at L = 1, whose rows must take the slots of the two
-                                       aborted subbands again without a cycle of waiting.
-``+test=chain_drop_arriving``          Subbands 0 and 1 at L = 1, then subband 2 at every    passed-by
-                                       node but ``middle2``, whose Gram message of 2 waits   slots
-                                       in its FIFO. ``middle2`` takes 10 row beats of 2,
-                                       its row source pauses for 12 cycles, and the core
-                                       of ``middle1`` is reset, which empties that FIFO.
-                                       The rows resume 40 cycles after the reset.
-                                       ``middle1`` is realigned from ``middle2``, which
-                                       reads 3, so no message of subband 2 reaches
-                                       ``middle2`` again. Then subbands 3 to 23, of which
-                                       20 takes slot 2 again. ``middle1`` gets the rows of
-                                       each of them only once ``middle2`` holds them, so
-                                       no Gram message reaches ``middle2`` before its rows.
-``+test=chain_drop_before_rows``       The same with the tail under test. The head and       passed-by
-                                       ``middle1`` pass subband 2 on, its Gram message       slots
-                                       waits at ``middle2``, and the core of ``middle2`` is
-                                       reset while the tail holds the rows of 1 and none
-                                       of 2. ``middle2`` is realigned from ``middle1``
-                                       (3), and the tail's rows of 2 follow the fall.
-                                       ``middle2`` gets its later rows after the tail.
-``+test=chain_abort_before_rows``      Subbands 0 and 1 at L = 2, then subband 2 with        passed-by
-                                       L = 1 written at ``middle1``, which drops the         slots, abort
-                                       head's Gram message and aborts subband 2 both ways.   messages
-                                       The abort reaches ``middle2`` before any of its rows
-                                       of 2 and must be passed on to the tail. The rows of
-                                       2 follow 300 cycles later, then subbands 3 to 23,
-                                       each at ``middle1`` after ``middle2`` holds it.
-``+test=chain_drop_early_gram``        As ``chain_drop_arriving``, with the tail under       passed-by
-                                       test and ``middle2`` reset. From subband 3 on, the    slots
-                                       other nodes get their rows at once and the tail
-                                       gets the rows of a subband only once its Gram
-                                       message has arrived, so the Gram message of
-                                       subband 20 arrives while slot 2 would still hold
-                                       the rows of subband 2 if it had not been freed.
-``+test=chain_fabric_reset_return``    Two subbands at L = 14, whose eigenvector messages    role of a
-                                       have 61 beats. A bench peer holds the head's          subband,
-                                       upstream link up and returns a credit for every       resets
-                                       beat, since a head whose link is down could not
-                                       send what it must not send. The head's ``hresetn``
-                                       is low for 3 ``hclk`` cycles from two cycles after
-                                       the first eigenvector beat of subband 0 reaches its
-                                       ``dn_rx``, and LAYERS, SIGMA2 and CTRL are then
-                                       written back. Nothing may leave on ``up_tx``, and
-                                       the head's precoder rows must be exact.
-``+test=chain_fabric_reset_forward``   Nine subbands at L = 6. The first, alone in the       role of a
-                                       chain, times the head's forward job from its last     subband,
-                                       row beat and the return of its eigenvectors. In       resets
-                                       each of four pairs after it, the head's last row
-                                       beat of the second subband is placed so that
-                                       ``hresetn`` falls 24, 28, 34 and 38 cycles (to
-                                       within 2) before the last ``dn_tx`` beat of its
-                                       forward job, and the eigenvectors of the first
-                                       subband arrive about 28 cycles after the fall.
-                                       LAYERS, SIGMA2 and CTRL are written back 12
-                                       ``hclk`` cycles after ``hresetn`` rises. The run
-                                       fails when a fall lands outside 22 to 40 cycles
-                                       before that beat or 22 to 35 cycles before the
-                                       eigenvector header.
-``+test=chain_realign_fill_middle``    Subbands 0 to 2 at L = 1, then the core of            passed-by
-                                       ``middle2`` is reset and realigned from ``middle1``,  slots
-                                       which reads 3. ``middle2`` takes the rows of
-                                       subbands 3 to 19 (numbers 3 to 17, 0 and 1) back to
-                                       back before ``middle1`` gets any row of 3, so the
-                                       Gram message of 3 finds its buffer filled past the
-                                       wrap. It must pass no subband by.
-``+test=chain_realign_fill_tail``      The same with the tail under test, realigned from     passed-by
-                                       ``middle2``.                                          slots
-``+test=chain_renumber_fill_middle``   Subbands 0 to 2 at L = 1, then NEXT_SUBBAND is        passed-by
-                                       written with 8 at every node while no rows arrive.    slots
-                                       ``middle2`` takes the rows of subbands 8 to 17 and 0
-                                       to 6 before ``middle1`` gets any of them, and must
-                                       pass no subband by when the Gram message of 8
-                                       arrives.
-``+test=chain_renumber_fill_tail``     The same with the tail under test.                    passed-by
-                                                                                             slots
-=====================================  ====================================================  ==============
+========================================  ====================================================  ==============
+Plusargs                                  What the run does                                     Covers
+========================================  ====================================================  ==============
+``+test=chain``                           Subbands 0 to 5 of the case at L = 8, the rows of     R16
+                                          all six offered at once to every node. The
+                                          precoder output of ``middle1`` stalls half of the
+                                          time and is held for 5,000 cycles from its first
+                                          beat, so that the eigenvectors of subband 1 and the
+                                          Gram message of subband 2 both wait for its tiles.
+                                          Its precoder rows of subband 1 must then start
+                                          before it passes on the Gram message of subband 2.
+``+test=chain_reset``                     Two subbands at L = 2, then two at L = 8. The head's  R18,
+                                          core is reset while the Gram message of the fourth    R22
+                                          subband is under way from ``middle1`` through
+                                          ``middle2`` to the tail. ``middle2`` and the tail
+                                          must drop their partial messages, the ready drop
+                                          must pass from node to node, and the two subbands
+                                          at L = 8 are aborted at every node. While its core
+                                          is in reset, the head is given the NEXT_SUBBAND
+                                          value read at ``middle1`` (4), which every node
+                                          must then read. Two more subbands at L = 8 must
+                                          complete exactly everywhere, after which every
+                                          node reads 6.
+``+test=chain_mismatch``                  A change of L that reaches one node before a          R19
+                                          subband starts and the others after it, first from
+                                          8 to 2 with ``middle1`` written first, then from 2
+                                          to 1 with ``middle2`` written first. Each
+                                          mismatched subband must be aborted at every node
+                                          and leave no subband held. Then eighteen subbands
+                                          at L = 1, whose rows must take the slots of the two
+                                          aborted subbands again without a cycle of waiting.
+``+test=chain_drop_arriving``             Subbands 0 and 1 at L = 1, then subband 2 at every    passed-by
+                                          node but ``middle2``, whose Gram message of 2 waits   slots
+                                          in its FIFO. ``middle2`` takes 10 row beats of 2,
+                                          its row source pauses for 12 cycles, and the core
+                                          of ``middle1`` is reset, which empties that FIFO.
+                                          The rows resume 40 cycles after the reset.
+                                          ``middle1`` is realigned from ``middle2``, which
+                                          reads 3, so no message of subband 2 reaches
+                                          ``middle2`` again. Then subbands 3 to 23, of which
+                                          20 takes slot 2 again. ``middle1`` gets the rows of
+                                          each of them only once ``middle2`` holds them, so
+                                          no Gram message reaches ``middle2`` before its rows.
+``+test=chain_drop_before_rows``          The same with the tail under test. The head and       passed-by
+                                          ``middle1`` pass subband 2 on, its Gram message       slots
+                                          waits at ``middle2``, and the core of ``middle2`` is
+                                          reset while the tail holds the rows of 1 and none
+                                          of 2. ``middle2`` is realigned from ``middle1``
+                                          (3), and the tail's rows of 2 follow the fall.
+                                          ``middle2`` gets its later rows after the tail.
+``+test=chain_abort_before_rows``         Subbands 0 and 1 at L = 2, then subband 2 with        passed-by
+                                          L = 1 written at ``middle1``, which drops the         slots, abort
+                                          head's Gram message and aborts subband 2 both ways.   messages
+                                          The abort reaches ``middle2`` before any of its rows
+                                          of 2 and must be passed on to the tail. The rows of
+                                          2 follow 300 cycles later, then subbands 3 to 23,
+                                          each at ``middle1`` after ``middle2`` holds it.
+``+test=chain_drop_early_gram``           As ``chain_drop_arriving``, with the tail under       passed-by
+                                          test and ``middle2`` reset. From subband 3 on, the    slots
+                                          other nodes get their rows at once and the tail
+                                          gets the rows of a subband only once its Gram
+                                          message has arrived, so the Gram message of
+                                          subband 20 arrives while slot 2 would still hold
+                                          the rows of subband 2 if it had not been freed.
+``+test=chain_fabric_reset_return``       Two subbands at L = 14, whose eigenvector messages    role of a
+                                          have 61 beats. A bench peer holds the head's          subband,
+                                          upstream link up and returns a credit for every       resets
+                                          beat, since a head whose link is down could not
+                                          send what it must not send. The head's ``hresetn``
+                                          is low for 3 ``hclk`` cycles from two cycles after
+                                          the first eigenvector beat of subband 0 reaches its
+                                          ``dn_rx``, and LAYERS, SIGMA2 and CTRL are then
+                                          written back. Nothing may leave on ``up_tx``, and
+                                          the head's precoder rows must be exact.
+``+test=chain_fabric_reset_forward``      Nine subbands at L = 6. The first, alone in the       role of a
+                                          chain, times the head's forward job from its last     subband,
+                                          row beat and the return of its eigenvectors. In       resets
+                                          each of four pairs after it, the head's last row
+                                          beat of the second subband is placed so that
+                                          ``hresetn`` falls 24, 28, 34 and 38 cycles (to
+                                          within 2) before the last ``dn_tx`` beat of its
+                                          forward job, and the eigenvectors of the first
+                                          subband arrive about 28 cycles after the fall.
+                                          LAYERS, SIGMA2 and CTRL are written back 12
+                                          ``hclk`` cycles after ``hresetn`` rises. The run
+                                          fails when a fall lands outside 22 to 40 cycles
+                                          before that beat or 22 to 35 cycles before the
+                                          eigenvector header.
+``+test=chain_realign_fill_middle``       Subbands 0 to 2 at L = 1, then the core of            passed-by
+                                          ``middle2`` is reset and realigned from ``middle1``,  slots
+                                          which reads 3. ``middle2`` takes the rows of
+                                          subbands 3 to 19 (numbers 3 to 17, 0 and 1) back to
+                                          back before ``middle1`` gets any row of 3, so the
+                                          Gram message of 3 finds its buffer filled past the
+                                          wrap. It must pass no subband by.
+``+test=chain_realign_fill_tail``         The same with the tail under test, realigned from     passed-by
+                                          ``middle2``.                                          slots
+``+test=chain_renumber_fill_middle``      Subbands 0 to 2 at L = 1, then NEXT_SUBBAND is        passed-by
+                                          written with 8 at every node while no rows arrive.    slots
+                                          ``middle2`` takes the rows of subbands 8 to 17 and 0
+                                          to 6 before ``middle1`` gets any of them, and must
+                                          pass no subband by when the Gram message of 8
+                                          arrives.
+``+test=chain_renumber_fill_tail``        The same with the tail under test.                    passed-by
+                                                                                                slots
+``+test=chain_abort_renumber_middle``     Subbands 0 and 1 at L = 1, then 2 at L = 2 with the   passed-by
+                                          precoder output of ``middle1`` held from its first    slots
+                                          beat, so that ``middle1`` stages the Gram message of
+                                          3 and drops the one of 4, which has L = 1 there.
+                                          Its abort of 4 reaches ``middle2`` ahead of any Gram
+                                          message of 3 to 5, whose rows ``middle2`` holds.
+                                          Every node is then renumbered to 4, and the new 4
+                                          takes slot 4 before the Gram message of 3 arrives.
+                                          The Gram message of 5 must not pass it by.
+``+test=chain_abort_renumber_tail``       The same with the tail under test, which gets the     passed-by
+                                          abort of 4 through ``middle2``.                       slots
+``+test=chain_renumber_waiting_middle``   Subbands 0 to 2 at L = 1. ``middle2`` then takes the  passed-by
+                                          rows of 3 to 5, of 10 and 11 (NEXT_SUBBAND written    slots
+                                          with 10 after 5) and of 7 and 8 (7 written after 11)
+                                          before ``middle1`` gets any of them. The Gram
+                                          messages come in that order, and the one of 10 must
+                                          not pass 7 and 8 by.
+``+test=chain_renumber_waiting_tail``     The same with the tail under test.                    passed-by
+                                                                                                slots
+========================================  ====================================================  ==============
 
 A core reset restarts the node's subband count at 0 while its neighbours
 keep theirs. The reset run realigns the head as the interface description
@@ -805,6 +824,36 @@ the window, so that slot k keeps the number k mod 18. The realignment runs
 end with NEXT_SUBBAND 2, DONE 17 and ABORTS 0 at the reset node and DONE
 20, ABORTS 0 and ERROR.abort at the others. The renumbering runs end with
 NEXT_SUBBAND 7, DONE 20, ABORTS 0 and ERROR 0 at every node.
+
+The four runs of a renumbering while subbands wait give subbands slots
+whose numbers lie between those of waiting subbands. The node under test
+holds the rows of every subband concerned before any of their Gram
+messages arrives, and its upstream neighbour sends them in the order in
+which those rows came in. Each NEXT_SUBBAND write goes in while the last
+row beat of the subband before it is held back, so that the value applies
+at that boundary and no Gram message of a renumbered subband meets the old
+number. The other middle or tail node gets the rows that the node under
+test must not pass by only after the Gram message concerned has reached
+it, so that only the node under test can fail on them. The head takes its
+own subbands by number, and would start 7 before 10, so it gets the rows
+of 7 and 8 only after it has sent the Gram message of 11. ABORTS at the
+node under test is read 100 cycles after the Gram header of 5 in the
+abort runs, where it must read 1, and of 10 in the others, where it must
+read 0.
+
+The abort runs play case subbands 70 to 92 of ``chain_long`` and skip
+window slots 6 to 21, so that the new 4 is slot 22. After the abort of 4
+the node under test must read ABORTS 1, STATUS.held 2 and ERROR 0x4. The
+runs end with NEXT_SUBBAND 5, DONE 6 and ABORTS 1 at every node, ERROR
+0x1 at ``middle1`` and 0x4 at the others, and no abort message but those
+of the old 4. The other two runs skip slots 6 to 9 and 12 to 24, so that
+7 and 8 are slots 25 and 26, and end with STATUS.held 7 at the node under
+test before its first Gram message, then NEXT_SUBBAND 9, DONE 10, ABORTS
+0 and ERROR 0 at every node. The strip bench checks the same two cases at
+a middle and a tail node with link messages of its own (scenarios
+"middle, abort of 4 ahead of the Gram message of 3, then a new 4 in its
+slot", the same for a tail, and "middle, renumbered to 10 and then to 7
+while subbands wait", the same for a tail).
 
 An ``hresetn`` at a tail is covered by the strip bench (scenario "tail,
 hresetn during a tail job before the next Gram message"), because the
@@ -838,33 +887,41 @@ following ones.
 Results
 ~~~~~~~
 
-===============================  =======  ======  =======================
-Run                              Cycles   Time    Result
-===============================  =======  ======  =======================
-``chain``                        26,366   60 s    passes on ``f0c9bd5``
-``chain_reset``                  12,323   30 s    passes on ``f0c9bd5``
-``chain_mismatch``               22,032   50 s    passes on ``f0c9bd5``
-``chain_drop_arriving``          23,914   64 s    fails on ``cf93727``
-``chain_drop_arriving``          20,103   55 s    passes on ``f0c9bd5``
-``chain_drop_before_rows``       23,860   67 s    fails on ``cf93727``
-``chain_drop_before_rows``       20,028   58 s    passes on ``f0c9bd5``
-``chain_abort_before_rows``      24,026   64 s    fails on ``cf93727``
-``chain_abort_before_rows``      20,390   57 s    passes on ``f0c9bd5``
-``chain_drop_early_gram``        24,870   72 s    fails on ``cf93727``
-``chain_drop_early_gram``        20,111   60 s    passes on ``f0c9bd5``
-``chain_fabric_reset_return``    18,543   51 s    fails on ``cf93727``
-``chain_fabric_reset_return``    18,543   56 s    passes on ``f0c9bd5``
-``chain_fabric_reset_forward``   34,367   94 s    fails on ``cf93727``
-``chain_fabric_reset_forward``   26,963   73 s    passes on ``f0c9bd5``
-``chain_realign_fill_middle``    24,061   61 s    fails on ``4ba7a57``
-``chain_realign_fill_middle``    18,767   48 s    passes on ``3a1a78b``
-``chain_realign_fill_tail``      24,043   60 s    fails on ``4ba7a57``
-``chain_realign_fill_tail``      18,747   50 s    passes on ``3a1a78b``
-``chain_renumber_fill_middle``   22,503   53 s    fails on ``4ba7a57``
-``chain_renumber_fill_middle``   18,221   49 s    passes on ``3a1a78b``
-``chain_renumber_fill_tail``     22,483   57 s    fails on ``4ba7a57``
-``chain_renumber_fill_tail``     18,201   48 s    passes on ``3a1a78b``
-===============================  =======  ======  =======================
+=================================  =======  ======  =======================
+Run                                Cycles   Time    Result
+=================================  =======  ======  =======================
+``chain``                           26,366  60 s    passes on ``f0c9bd5``
+``chain_reset``                     12,323  30 s    passes on ``f0c9bd5``
+``chain_mismatch``                  22,032  50 s    passes on ``f0c9bd5``
+``chain_drop_arriving``             23,914  64 s    fails on ``cf93727``
+``chain_drop_arriving``             20,103  55 s    passes on ``f0c9bd5``
+``chain_drop_before_rows``          23,860  67 s    fails on ``cf93727``
+``chain_drop_before_rows``          20,028  58 s    passes on ``f0c9bd5``
+``chain_abort_before_rows``         24,026  64 s    fails on ``cf93727``
+``chain_abort_before_rows``         20,390  57 s    passes on ``f0c9bd5``
+``chain_drop_early_gram``           24,870  72 s    fails on ``cf93727``
+``chain_drop_early_gram``           20,111  60 s    passes on ``f0c9bd5``
+``chain_fabric_reset_return``       18,543  51 s    fails on ``cf93727``
+``chain_fabric_reset_return``       18,543  56 s    passes on ``f0c9bd5``
+``chain_fabric_reset_forward``      34,367  94 s    fails on ``cf93727``
+``chain_fabric_reset_forward``      26,963  73 s    passes on ``f0c9bd5``
+``chain_realign_fill_middle``       24,061  61 s    fails on ``4ba7a57``
+``chain_realign_fill_middle``       18,767  48 s    passes on ``3a1a78b``
+``chain_realign_fill_tail``         24,043  60 s    fails on ``4ba7a57``
+``chain_realign_fill_tail``         18,747  50 s    passes on ``3a1a78b``
+``chain_renumber_fill_middle``      22,503  53 s    fails on ``4ba7a57``
+``chain_renumber_fill_middle``      18,221  49 s    passes on ``3a1a78b``
+``chain_renumber_fill_tail``        22,483  57 s    fails on ``4ba7a57``
+``chain_renumber_fill_tail``        18,201  48 s    passes on ``3a1a78b``
+``chain_abort_renumber_middle``     17,693  46 s    fails on ``2275be0``
+``chain_abort_renumber_middle``     11,804  32 s    passes on ``2ebb691``
+``chain_abort_renumber_tail``       17,693  47 s    fails on ``2275be0``
+``chain_abort_renumber_tail``       11,804  34 s    passes on ``2ebb691``
+``chain_renumber_waiting_middle``   15,585  44 s    fails on ``2275be0``
+``chain_renumber_waiting_middle``    9,761  28 s    passes on ``2ebb691``
+``chain_renumber_waiting_tail``     15,565  43 s    fails on ``2275be0``
+``chain_renumber_waiting_tail``      9,741  30 s    passes on ``2ebb691``
+=================================  =======  ======  =======================
 
 Each row gives the RTL of the commit that it names. The runs went at
 about 330 to 450 cycles a second for the four nodes, and the Verilator
@@ -965,6 +1022,29 @@ tiles busy and one slot held 5,000 cycles after CTRL is written back, and
 on ``3a1a78b`` the last precoder beat of its second subband leaves 725
 cycles after that write.
 
+On the RTL of ``2275be0``, whose passed-by window runs by number from the
+oldest waiting subband, the four runs of a renumbering while subbands
+wait fail at the node under test. In the abort runs the Gram message of 5
+frees the new 4, whose number lies between 3 and 5, and the Gram message
+of the new 4 is then a mismatch, aborted both ways. In the other two the
+Gram message of 10 frees 7 and 8, and their Gram messages are mismatches::
+
+  FAIL cycle 8441: middle2: ABORTS reads 2 after the Gram message of
+  subband 5, expected 1 (the new 4 freed as passed by)
+  FAIL cycle 8949: middle2-tail downstream: unexpected message, abort
+  header of subband 4, L=2, shift 0 (...0443)
+  FAIL cycle 5569: tail: ABORTS reads 2 after the Gram message of
+  subband 10, expected 0 (7 and 8 freed as passed by)
+  FAIL cycle 6831: middle2-tail upstream: unexpected message, abort
+  header of subband 7, L=1, shift 0 (...0273)
+
+Each run then ends at its watchdog. The thirteen earlier runs pass there,
+and the four strip scenarios fail the same way (ABORTS 2 after the Gram
+message of 5 or of 10). On ``2ebb691`` all seventeen runs and all strip
+scenarios pass. The node under test reads ABORTS 1 and STATUS.held 3
+after the Gram message of 5, or ABORTS 0 and STATUS.held 5 after that of
+10, and every node ends with the counts given above.
+
 The interface description lets ``chan_in_ready`` fall only while the
 slot of the next subband is held and during reset. In every run the row
 beats of a subband offered while the node reads the channel-row buffer
@@ -977,8 +1057,8 @@ only in the case that the chain run sets up.
 Running the chain bench
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Run ``tests/chain/run.sh`` from the project's root for all thirteen runs
-(about 13 minutes after the build), or give it the names of the runs you
+Run ``tests/chain/run.sh`` from the project's root for all seventeen runs
+(about 16 minutes after the build), or give it the names of the runs you
 want. It regenerates the chain case into
 ``build/chain/case`` and stops if that differs from ``tests/cases/chain``,
 builds the bench in ``build/chain/vlt`` with Verilator (about 8 minutes on
