@@ -14,7 +14,6 @@ module epc_chan_buffer (
   output [4:0]   arrive_slot,
   output         complete_valid,
   output [4:0]   complete_slot,
-  output [4:0]   fill_slot,
   output [4:0]   next_start,
   input          realign,
   input  [4:0]   realign_slot,
@@ -165,7 +164,6 @@ module epc_chan_buffer (
   assign arrive_slot = fill_slot_now;
   assign complete_valid = write_ok && write_index == 6'd63;
   assign complete_slot = write_slot;
-  assign fill_slot = fill_slot_now;
   assign next_start = fill_start ? fill_slot_now : fill_slot_next;
 
   // Address a row of the running job's slot

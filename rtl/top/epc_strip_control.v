@@ -24,9 +24,9 @@ module epc_strip_control (
   input      [17:0] slot_arriving,
   input      [17:0] slot_complete,
   input      [17:0] slot_sent,
+  input      [17:0] slot_oldest,
   input             sent_two,
   input      [4:0]  freed_count,
-  input      [4:0]  fill_slot,
   input      [4:0]  next_start,
   output            start_valid,
   output     [4:0]  start_slot,
@@ -131,11 +131,15 @@ module epc_strip_control (
   reg        phase;
   reg        blocked;
 
-  // Step a slot number modulo 18
-  function [4:0] next_slot;
-    input [4:0] slot;
+  // Number the marked slot of a one-hot mask
+  function [4:0] encode;
+    input [17:0] hot;
+    integer      slot;
     begin
-      next_slot = (slot == 5'd17) ? 5'd0 : slot + 5'd1;
+      encode = 5'd0;
+      for (slot = 0; slot < 18; slot = slot + 1)
+        if (hot[slot])
+          encode = encode | slot[4:0];
     end
   endfunction
 
@@ -239,7 +243,6 @@ module epc_strip_control (
   wire eigen_arriving = |(slot_arriving & eigen_hot);
   wire eigen_sent = |(slot_sent & eigen_hot);
   wire own_complete = |(slot_complete & head_hot);
-  wire own_waiting = |(slot_arriving & head_hot) || (|(slot_free & head_hot) && head_next == fill_slot);
 
   // Take the role of a subband in flight from its copy
   wire [17:0] slot_started = ~(slot_free | slot_arriving | slot_complete);
@@ -498,13 +501,15 @@ module epc_strip_control (
     job_message_shift <= act_eigen_stage_read ? eigen_stage_shift : eigen_shift;
   end
 
-  // Walk the head's subbands in order, past those aborted before they started
-  wire head_step = act_own || (!act_start && !own_complete && !own_waiting);
+  // Take the head's next subband from the oldest waiting slot, so that its
+  // subbands start in the order in which their rows came in. A slot that
+  // stops waiting is never replaced by an older one, so a complete slot
+  // that the mask still marks a cycle late is the oldest one.
   wire head_clk;
 
   epc_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_step || !rst_n),
+    .enable      (head_hot != slot_oldest || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
@@ -512,10 +517,10 @@ module epc_strip_control (
   always @(posedge head_clk) begin
     if (!rst_n) begin
       head_next <= 5'd0;
-      head_hot <= 18'd1;
+      head_hot <= 18'd0;
     end else begin
-      head_next <= next_slot(head_next);
-      head_hot <= {head_hot[16:0], head_hot[17]};
+      head_next <= encode(slot_oldest);
+      head_hot <= slot_oldest;
     end
   end
 

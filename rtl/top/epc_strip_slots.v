@@ -22,6 +22,7 @@ module epc_strip_slots (
   input         clear_all,
   input  [17:0] query_hot,
   output [17:0] earlier,
+  output [17:0] oldest,
   output [17:0] free,
   output [17:0] arriving,
   output [17:0] complete,
@@ -151,6 +152,16 @@ module epc_strip_slots (
         assign hits[other] = query_hot[other] && ahead[18*other+query];
       end
       assign earlier[query] = held[query] && |hits;
+    end
+  endgenerate
+
+  // Mark the arriving or complete slot that came in first
+  wire [17:0] waiting = arriving | complete;
+
+  genvar first;
+  generate
+    for (first = 0; first < 18; first = first + 1) begin : g_oldest
+      assign oldest[first] = waiting[first] && !(|(waiting & ahead[18*first +: 18]));
     end
   endgenerate
 

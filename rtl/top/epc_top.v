@@ -473,13 +473,13 @@ module epc_top #(
   wire [17:0] slot_arriving;
   wire [17:0] slot_complete;
   wire [17:0] slot_sent;
+  wire [17:0] slot_oldest;
   wire        sent_two;
   wire [4:0]  freed_count;
   wire        arrive_valid;
   wire [4:0]  arrive_slot;
   wire        complete_valid;
   wire [4:0]  complete_slot;
-  wire [4:0]  fill_slot;
   wire        start_valid;
   wire [4:0]  start_slot;
   wire        start_final;
@@ -516,6 +516,7 @@ module epc_top #(
     .clear_all      (chain_abort),
     .query_hot      (gram_hot),
     .earlier        (gram_earlier),
+    .oldest         (slot_oldest),
     .free           (slot_free),
     .arriving       (slot_arriving),
     .complete       (slot_complete),
@@ -548,7 +549,6 @@ module epc_top #(
     .arrive_slot    (arrive_slot),
     .complete_valid (complete_valid),
     .complete_slot  (complete_slot),
-    .fill_slot      (fill_slot),
     .next_start     (next_start),
     .realign        (cfg_realign),
     .realign_slot   (cfg_next_subband),
@@ -897,9 +897,9 @@ module epc_top #(
     .slot_arriving     (slot_arriving),
     .slot_complete     (slot_complete),
     .slot_sent         (slot_sent),
+    .slot_oldest       (slot_oldest),
     .sent_two          (sent_two),
     .freed_count       (freed_count),
-    .fill_slot         (fill_slot),
     .next_start        (next_start),
     .start_valid       (start_valid),
     .start_slot        (start_slot),
