@@ -99,6 +99,7 @@ module tb_strip;
   longint fabric_fall;
   longint written_back;
   bit     served;
+  int     renumbered [0:9] = '{0, 1, 2, 3, 4, 5, 10, 11, 25, 26};
 
   always @(posedge clk)
     cycle <= cycle + 1;
@@ -402,6 +403,51 @@ module tb_strip;
     $display("  subband %0d served from row set %0d at cycle %0d, ABORTS %0d", number % 18, rows, cycle,
              dut.abort_count);
   endtask
+
+  // Check the head's Gram message at a message position of dn_tx, formed
+  // from the rows of one row set
+  task automatic head_gram(input int position, input int number, input int rows, input int layers);
+    int first;
+    first = position * (1 + gram_count(layers));
+    `WAIT_FOR(dn_got_count >= first + 1 + gram_count(layers))
+    if (dn_got_count < first + 1 + gram_count(layers)) begin
+      fail($sformatf("no Gram message of subband %0d sent downstream as message %0d", number % 18, position));
+      return;
+    end
+    if (dn_got[first] !== header(1, number % 18, layers, 0)) begin
+      fail($sformatf("message %0d sent downstream has kind %0d and subband %0d, expected the Gram message of %0d",
+                     position, dn_got[first][3:0], dn_got[first][8:4], number % 18));
+      return;
+    end
+    for (int n = 0; n < gram_count(layers); n++)
+      if (dn_got[first + 1 + n] !== row_sum(rows, layers) + n) begin
+        fail($sformatf("Gram beat %0d of subband %0d", n, number % 18));
+        break;
+      end
+    $display("  Gram message of subband %0d sent from row set %0d at cycle %0d", number % 18, rows, cycle);
+  endtask
+
+  // Return the eigenvectors of the head's subband at a message position
+  // and check its precoder rows
+  task automatic head_return(input int position, input int number, input int rows, input int layers,
+                             input int shift);
+    send_eigen(number, layers, shift);
+    `WAIT_FOR(prec_count >= (position + 1) * 64)
+    if (prec_count < (position + 1) * 64) begin
+      fail($sformatf("no precoder rows of subband %0d", number % 18));
+      return;
+    end
+    check_prec(position * 64, rows, layers, eigen_sum(number, layers));
+    $display("  subband %0d served from row set %0d at cycle %0d", number % 18, rows, cycle);
+  endtask
+
+  // Name the row set whose rows a single node's precoder rows carry
+  function automatic int single_rows(input int first, input int layers, input int sets);
+    for (int rows = 0; rows < sets; rows++)
+      if (prec_got[first] === (masked(row_beat(rows, 0), 0, layers) ^ row_sum(rows, layers)))
+        return rows;
+    return -1;
+  endfunction
 
   // Give the next subband to start a number, as a NEXT_SUBBAND write does
   task automatic renumber(input int number);
@@ -1152,6 +1198,85 @@ module tb_strip;
     repeat (100)
       @(posedge clk);
     check_outcome(10, 0, 4'b0000, 0);
+    end_scenario();
+
+    // head, L = 3: with 1 and 2 waiting for eigenvectors the head starts
+    // no subband, and its rows of 3 to 5, 10, 11, 7 and 8 come in,
+    // renumbered twice. It must start them in that order, not by number.
+    begin_scenario("head, renumbered to 10 and then to 7 while its subbands wait", 1, 3);
+    wait_limit = 5000;
+    dn_peer_ready = 1'b1;
+    row_limit = 3;
+    rows_on = 1'b1;
+    head_gram(0, 0, 0, 3);
+    head_gram(1, 1, 1, 3);
+    head_return(0, 0, 0, 3, 1);
+    head_gram(2, 2, 2, 3);
+    row_limit = 6;
+    `WAIT_FOR(rows_sent >= 6)
+    renumber(10);
+    row_limit = 8;
+    `WAIT_FOR(rows_sent >= 8)
+    renumber(7);
+    row_limit = 10;
+    `WAIT_FOR(rows_sent >= 10)
+    repeat (100)
+      @(posedge clk);
+    if (dn_got_count != 3 * 9)
+      fail($sformatf("%0d beats sent downstream with 1 and 2 waiting for eigenvectors, expected 27", dn_got_count));
+    if (dut.held_count != 9)
+      fail($sformatf("%0d slots held with 1, 2 and the rows of 3 to 5, 10, 11, 7 and 8 in", dut.held_count));
+    for (int k = 1; k < 10 && scenario_failures == 0; k++) begin
+      head_return(k, renumbered[k], k, 3, 2);
+      if (k + 2 < 10)
+        head_gram(k + 2, renumbered[k + 2], k + 2, 3);
+    end
+    repeat (100)
+      @(posedge clk);
+    check_outcome(10, 0, 4'b0000, 0);
+    if (up_got_count != 0)
+      fail($sformatf("%0d beats sent upstream by a head", up_got_count));
+    end_scenario();
+
+    // single, L = 3: the precoder output is held during subband 1 while the
+    // rows of 2 to 5, 10, 11, 7 and 8 come in. Its precoder rows must leave
+    // in that order.
+    begin_scenario("single, renumbered to 10 and then to 7 while its subbands wait", 3, 3);
+    wait_limit = 5000;
+    row_limit = 1;
+    rows_on = 1'b1;
+    `WAIT_FOR(prec_count >= 64)
+    prec_hold = 1'b1;
+    row_limit = 6;
+    `WAIT_FOR(rows_sent >= 6)
+    renumber(10);
+    row_limit = 8;
+    `WAIT_FOR(rows_sent >= 8)
+    renumber(7);
+    row_limit = 10;
+    `WAIT_FOR(rows_sent >= 10)
+    repeat (100)
+      @(posedge clk);
+    if (prec_count != 64)
+      fail($sformatf("%0d precoder beats taken with the output held, expected 64", prec_count));
+    if (dut.held_count != 9)
+      fail($sformatf("%0d slots held with 1 running and the rows of 2 to 5, 10, 11, 7 and 8 in", dut.held_count));
+    prec_hold = 1'b0;
+    `WAIT_FOR(prec_count >= 10 * 64)
+    for (int k = 0; k < 10 && 64 * k < prec_count; k++) begin
+      if (single_rows(64 * k, 3, 10) != k) begin
+        fail($sformatf("precoder rows %0d carry row set %0d, expected %0d (subband %0d)", k,
+                       single_rows(64 * k, 3, 10), k, renumbered[k] % 18));
+        break;
+      end
+      check_prec(64 * k, k, 3, row_sum(k, 3));
+      $display("  subband %0d left from row set %0d", renumbered[k] % 18, k);
+    end
+    repeat (100)
+      @(posedge clk);
+    check_outcome(10, 0, 4'b0000, 0);
+    if (up_got_count != 0 || dn_got_count != 0)
+      fail("a single node sent on a link");
     end_scenario();
 
     if (dut.u_sequencer.latency_errors != 0) begin
