@@ -2280,10 +2280,11 @@ module epc_chain_tb;
   // before is held back, so that it applies at that boundary and no Gram
   // message of a renumbered subband meets the old number. With after_gram
   // set, the rows of 7 and 8 wait until the Gram message of 10 has reached
-  // the node, so that the node cannot pass them by. The head walks its
-  // subbands by number, so it would start 7 before 10. It gets the rows of
-  // 7 and 8 only once it has sent the Gram message of 11.
-  task automatic feed_renumbering(input int n, input bit after_gram);
+  // the node, so that the node cannot pass them by. With head_late set, the
+  // head gets the rows of 7 and 8 only once it has sent the Gram message of
+  // 11, because a head that walks its subbands by number would start 7
+  // before 10 and hide the fault of the node under test.
+  task automatic feed_renumbering(input int n, input bit after_gram, input bit head_late);
     feed_beats_range(n, 3, 4);
     feed_beats(n, 5, 0, SUBBAND_BEATS - 2);
     wait_beats_taken(n, 5, SUBBAND_BEATS - 1);
@@ -2292,7 +2293,7 @@ module epc_chain_tb;
       @(bench_step);
     feed_beats(n, 5, SUBBAND_BEATS - 1, SUBBAND_BEATS - 1);
     feed_beats(n, 10, 0, SUBBAND_BEATS - 1);
-    if (n == 0) begin
+    if (n == 0 && head_late) begin
       feed_beats(n, 11, 0, SUBBAND_BEATS - 1);
       while (header_cycle(0, KIND_GRAM, 11) < 0)
         @(bench_step);
@@ -2306,7 +2307,7 @@ module epc_chain_tb;
     reg_write(n, REG_NEXT_SUBBAND, 32'd7);
     repeat (CONFIG_SETTLE)
       @(bench_step);
-    if (n != 0)
+    if (n != 0 || !head_late)
       feed_beats(n, 11, SUBBAND_BEATS - 1, SUBBAND_BEATS - 1);
     feed_beats_range(n, 25, 26);
     note($sformatf("%s: renumbered to 10 after subband 5 and to 7 after 11, rows of 7 and 8 offered",
@@ -2332,9 +2333,9 @@ module epc_chain_tb;
       if (!slot_skipped[k])
         slot_fed[k] = 1'b1;
     fork
-      feed_renumbering(test_node, 1'b0);
-      feed_renumbering(0, 1'b0);
-      feed_renumbering(other, 1'b1);
+      feed_renumbering(test_node, 1'b0, 1'b1);
+      feed_renumbering(0, 1'b0, 1'b1);
+      feed_renumbering(other, 1'b1, 1'b1);
     join_none
     wait_rows_done(test_node, 26);
     wait_hclk(COPY_SETTLE_HCLK);
@@ -2344,10 +2345,76 @@ module epc_chain_tb;
       report($sformatf("%s: STATUS.held reads %0d with the rows of 7 subbands in", node_name[test_node],
                        status[8:4]));
     fork
-      feed_renumbering(test_node - 1, 1'b1);
+      feed_renumbering(test_node - 1, 1'b1, 1'b1);
     join_none
     check_aborts_after_gram(test_node, 10, 10, 0, "7 and 8 freed as passed by");
     wait_slots(3, 26, window_timeout(7));
+    check_window_aborts();
+    print_timeline();
+    check_idle_status("after the run");
+    for (int n = 0; n < NODES; n++)
+      reg_check(n, REG_NEXT_SUBBAND, 32'd9, 32'h1f, "NEXT_SUBBAND after the run");
+    for (int n = 0; n < NODES; n++)
+      check_counts(n, 32'h0, 32'h0, 10, 0, 10);
+  endtask
+
+  // Subbands 0 and 1 at L = 1, then 2 with the head's precoder output held
+  // from its first beat, so that its tiles stay busy. Every node then takes
+  // the rows of 3 to 5, 10, 11, 7 and 8, renumbered twice, the head before
+  // it can start any of them. The head must send their Gram messages in
+  // the order in which those rows came in, and every node must serve all
+  // seven.
+  task automatic run_renumber_waiting_head();
+    longint deadline;
+    bit [31:0] status;
+    cycle_limit = 60000;
+    start_window(30, 27);
+    for (int k = 0; k < 27; k++)
+      require_layers(k, 1, 1, 1, 1);
+    for (int k = 6; k <= 24; k++)
+      if (k != 10 && k != 11) begin
+        slot_skipped[k] = 1'b1;
+        void_slots(k, k);
+      end
+    power_up(1);
+    feed(0, 1);
+    wait_slots(0, 1, window_timeout(2));
+
+    // hold the head's precoder rows of subband 2
+    hold_node = 0;
+    feed(2, 2);
+    deadline = cycle + window_timeout(1);
+    while (hold_state == 0) begin
+      @(bench_step);
+      if (cycle > deadline) begin
+        report("the head formed no precoder rows of subband 2", 1'b1);
+        finish_run();
+      end
+    end
+
+    // rows of 3 to 5, 10, 11, 7 and 8 at every node
+    for (int k = 3; k <= 26; k++)
+      if (!slot_skipped[k])
+        slot_fed[k] = 1'b1;
+    fork
+      feed_renumbering(0, 1'b0, 1'b0);
+      feed_renumbering(1, 1'b0, 1'b0);
+      feed_renumbering(2, 1'b0, 1'b0);
+      feed_renumbering(3, 1'b0, 1'b0);
+    join_none
+    wait_rows_done(0, 26);
+    wait_hclk(COPY_SETTLE_HCLK);
+    reg_read(0, REG_STATUS, status);
+    if (hold_state == 1)
+      note($sformatf("head: rows of 3 to 5, 10, 11, 7 and 8 in, STATUS.held %0d, precoder output held",
+                     status[8:4]));
+    if (hold_state != 1 || header_cycle(0, KIND_GRAM, 3) >= 0)
+      report("the head could start subband 3 before its rows of 7 and 8 were in");
+    if (status[8:4] != 8)
+      report($sformatf("head: STATUS.held reads %0d with subband 2 and the rows of 7 subbands in, expected 8",
+                       status[8:4]));
+
+    wait_slots(2, 26, window_timeout(8) + longint'(HOLD_CYCLES));
     check_window_aborts();
     print_timeline();
     check_idle_status("after the run");
@@ -2474,6 +2541,14 @@ module epc_chain_tb;
     end
   end
 
+  initial begin : renumber_waiting_head
+    wait (later_start);
+    if (test_name == "chain_renumber_waiting_head") begin
+      run_renumber_waiting_head();
+      later_done = 1'b1;
+    end
+  end
+
   //--------------------------------------------------------------------------
   // Main
 
@@ -2499,7 +2574,7 @@ module epc_chain_tb;
       "chain_fabric_reset_return", "chain_fabric_reset_forward", "chain_realign_fill_middle",
       "chain_realign_fill_tail", "chain_renumber_fill_middle", "chain_renumber_fill_tail",
       "chain_abort_renumber_middle", "chain_abort_renumber_tail", "chain_renumber_waiting_middle",
-      "chain_renumber_waiting_tail": begin
+      "chain_renumber_waiting_tail", "chain_renumber_waiting_head": begin
         later_start = 1'b1;
         wait (later_done);
       end

@@ -8,7 +8,8 @@ out=${OUT:-$root/build/chain}
 tests=${*:-chain chain_reset chain_mismatch chain_drop_arriving chain_drop_before_rows chain_abort_before_rows \
   chain_drop_early_gram chain_fabric_reset_return chain_fabric_reset_forward chain_realign_fill_middle \
   chain_realign_fill_tail chain_renumber_fill_middle chain_renumber_fill_tail chain_abort_renumber_middle \
-  chain_abort_renumber_tail chain_renumber_waiting_middle chain_renumber_waiting_tail}
+  chain_abort_renumber_tail chain_renumber_waiting_middle chain_renumber_waiting_tail \
+  chain_renumber_waiting_head}
 cd "$root"
 mkdir -p "$out"
 
