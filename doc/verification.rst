@@ -796,6 +796,14 @@ Plusargs                                  What the run does                     
                                           not pass 7 and 8 by.
 ``+test=chain_renumber_waiting_tail``     The same with the tail under test.                    passed-by
                                                                                                 slots
+``+test=chain_renumber_waiting_head``     Subbands 0 and 1 at L = 1, then 2 with the head's     head's start
+                                          precoder output held for 5,000 cycles from its        order
+                                          first beat. Every node, the head included, then
+                                          takes the rows of 3 to 5, 10, 11, 7 and 8 with the
+                                          same two NEXT_SUBBAND writes, and the head holds
+                                          them all before it can start 3. It must send their
+                                          Gram messages in that order, and all seven must be
+                                          served at every node.
 ========================================  ====================================================  ==============
 
 A core reset restarts the node's subband count at 0 while its neighbours
@@ -834,12 +842,13 @@ row beat of the subband before it is held back, so that the value applies
 at that boundary and no Gram message of a renumbered subband meets the old
 number. The other middle or tail node gets the rows that the node under
 test must not pass by only after the Gram message concerned has reached
-it, so that only the node under test can fail on them. The head takes its
-own subbands by number, and would start 7 before 10, so it gets the rows
-of 7 and 8 only after it has sent the Gram message of 11. ABORTS at the
-node under test is read 100 cycles after the Gram header of 5 in the
-abort runs, where it must read 1, and of 10 in the others, where it must
-read 0.
+it, so that only the node under test can fail on them. In the two runs of
+10 and 7 the head gets the rows of 7 and 8 only after it has sent the Gram
+message of 11. A head that takes its own subbands by number, as on the RTL
+before ``94bfed6``, would otherwise start 7 before 10, and the Gram
+message of 10 would never reach the node under test. ABORTS at the node
+under test is read 100 cycles after the Gram header of 5 in the abort
+runs, where it must read 1, and of 10 in the others, where it must read 0.
 
 The abort runs play case subbands 70 to 92 of ``chain_long`` and skip
 window slots 6 to 21, so that the new 4 is slot 22. After the abort of 4
@@ -854,6 +863,23 @@ a middle and a tail node with link messages of its own (scenarios
 "middle, abort of 4 ahead of the Gram message of 3, then a new 4 in its
 slot", the same for a tail, and "middle, renumbered to 10 and then to 7
 while subbands wait", the same for a tail).
+
+``chain_renumber_waiting_head`` puts the head under test instead. Its
+precoder output is held from the first beat of subband 2, so its tiles
+stay busy while every node takes the rows of the seven subbands with the
+NEXT_SUBBAND writes above, and the head waits for no Gram message. With
+all its rows in, the head must read STATUS.held 8 (subband 2 and the seven
+waiting) while its output is still held and no Gram message of 3 has
+left. The Gram messages must then leave it in the order 3, 4, 5, 10, 11, 7
+and 8, which the order rule of the scoreboard checks on every link. The
+run ends with NEXT_SUBBAND 9, DONE 10, ABORTS 0 and ERROR 0 at every node.
+The strip bench checks the same start order at a head, whose subbands 1
+and 2 wait for eigenvectors while the rows come in, and at a single node,
+whose precoder output is held during subband 1 (scenarios "head,
+renumbered to 10 and then to 7 while its subbands wait" and the same for a
+single node). The head's Gram messages and a single node's precoder rows
+must leave in the order 3, 4, 5, 10, 11, 7, 8, each formed from its own
+rows.
 
 An ``hresetn`` at a tail is covered by the strip bench (scenario "tail,
 hresetn during a tail job before the next Gram message"), because the
@@ -921,6 +947,8 @@ Run                                Cycles   Time    Result
 ``chain_renumber_waiting_middle``    9,761  28 s    passes on ``2ebb691``
 ``chain_renumber_waiting_tail``     15,565  43 s    fails on ``2275be0``
 ``chain_renumber_waiting_tail``      9,741  30 s    passes on ``2ebb691``
+``chain_renumber_waiting_head``     19,931  52 s    fails on ``2ebb691``
+``chain_renumber_waiting_head``     14,107  35 s    passes on ``94bfed6``
 =================================  =======  ======  =======================
 
 Each row gives the RTL of the commit that it names. The runs went at
@@ -1045,6 +1073,33 @@ scenarios pass. The node under test reads ABORTS 1 and STATUS.held 3
 after the Gram message of 5, or ABORTS 0 and STATUS.held 5 after that of
 10, and every node ends with the counts given above.
 
+On the RTL of ``2ebb691``, whose head walks its own subbands by slot
+number, ``chain_renumber_waiting_head`` fails at the head. It sends the
+Gram messages of 3 to 5, then those of 7 and 8, and then waits at slot 9.
+The other nodes pass on 7 and 8 in the same order, the precoder rows that
+follow those of 5 at every node are those of 7 and not of 10, and the run
+ends at its watchdog with 8 of its 10 subbands out::
+
+  FAIL cycle 9623: head-middle1 downstream: Gram header of subband 7,
+  L=1, shift 0 came before an earlier message of its kind
+  FAIL cycle 10900: tail: precoder beat 0 of subband 10 (antenna 0): got
+  ...fe8201b5, expected ...022902ee
+  FAIL cycle 19931: watchdog: no beat moved on any port for 8000 cycles,
+  head 8/27 precoders, ...
+
+The strip scenarios of a head and a single node fail there in the same
+way: the seventh Gram message is the one of 7, and the single node's
+seventh precoder rows carry the rows of 7, with 10 and 11 still held at
+the end. On ``94bfed6`` the run passes. The head reads STATUS.held 8 with
+its rows in and its output held, sends the Gram messages of 3 and 4 at
+cycles 7,995 and 8,053, after its output is released at 7,751, and those
+of 5, 10, 11, 7 and 8 each after its precoder rows of the subband two
+places ahead. Every node ends
+with DONE 10, ABORTS 0 and ERROR 0. ``chain``, ``chain_abort_renumber_tail``
+and ``chain_renumber_waiting_tail`` pass there with the same cycle counts
+as before (26,366, 11,804 and 9,741), and all nineteen strip scenarios
+pass.
+
 The interface description lets ``chan_in_ready`` fall only while the
 slot of the next subband is held and during reset. In every run the row
 beats of a subband offered while the node reads the channel-row buffer
@@ -1057,8 +1112,8 @@ only in the case that the chain run sets up.
 Running the chain bench
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Run ``tests/chain/run.sh`` from the project's root for all seventeen runs
-(about 16 minutes after the build), or give it the names of the runs you
+Run ``tests/chain/run.sh`` from the project's root for all eighteen runs
+(about 17 minutes after the build), or give it the names of the runs you
 want. It regenerates the chain case into
 ``build/chain/case`` and stops if that differs from ``tests/cases/chain``,
 builds the bench in ``build/chain/vlt`` with Verilator (about 8 minutes on
