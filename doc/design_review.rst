@@ -11,7 +11,7 @@ records of the routed levels, R27 from sign-off's electrical check of
 the release build, and R28 from the tile's release run. R29 to R33 come
 from the power review of release 1.1 (``runs/power-1.rst``) and the work
 on release 1.2, R34 and R35 from faults seen at the node's ports with
-legal input after release 1.2, and R36 and R37 from faults of their fixes.
+legal input after release 1.2, and R36 to R38 from faults of their fixes.
 
 .. list-table::
    :header-rows: 1
@@ -317,8 +317,8 @@ legal input after release 1.2, and R36 and R37 from faults of their fixes.
      - Gram messages arrive in subband order, so taking the Gram message
        of subband n frees every complete slot after the last subband
        taken and before n, and ABORTS counts it (strip guide, "Mismatch
-       and aborts"; interface, "Roles"). R36 starts the window at the
-       oldest waiting subband instead.
+       and aborts"; interface, "Roles"). R38 gives the window its present
+       form.
      - strip bench scenarios "tail, a subband passed by after an upstream
        fall" and "middle, a subband aborted before its rows"; chain bench
        runs ``chain_drop_arriving``, ``chain_drop_before_rows``,
@@ -348,11 +348,9 @@ legal input after release 1.2, and R36 and R37 from faults of their fixes.
        message of 3, and their own Gram messages then met free slots and
        were handled as mismatches, with abort messages upstream.
      - serious
-     - The control keeps the oldest waiting subband, the first arriving or
-       complete slot in the order rows came in, and the window runs from it
-       to the subband taken. A staged slot has a state of its own and does
-       not wait (strip guide, "Mismatch and aborts"; interface, "Roles"
-       and "Subband numbers").
+     - The window starts at the oldest waiting subband, and a staged slot
+       has a state of its own and does not wait. R38 replaces the start
+       with an order by arrival.
      - chain bench runs ``chain_realign_fill_middle``,
        ``chain_realign_fill_tail``, ``chain_renumber_fill_middle`` and
        ``chain_renumber_fill_tail``, each failing on the RTL before the
@@ -369,3 +367,29 @@ legal input after release 1.2, and R36 and R37 from faults of their fixes.
        "Choosing jobs"; interface, "Roles" and "Registers").
      - strip bench scenario "tail, hresetn during a tail job before the
        next Gram message", failing on the RTL before the fix
+   * - R38
+     - The window of R36 still ran by subband number from the oldest
+       waiting subband. A NEXT_SUBBAND write that gave the next subband a
+       free slot numbered among waiting ones, left by an abort or by an
+       earlier write, put it inside the window of a later Gram message,
+       which freed its slot, and its own Gram message was then handled as
+       a subband mismatch. A head walked its own subbands by slot number,
+       so after such writes it sent their Gram messages out of the order
+       in which the rows came in, and downstream nodes passed the earlier
+       ones by.
+     - serious
+     - The slot table ranks its held slots by the arrival of their rows.
+       A taken Gram message frees the complete slots ranked before its
+       own, and a head or single node starts its oldest waiting subband
+       (strip guide, "Choosing jobs" and "Mismatch and aborts"; interface,
+       "Roles" and "Subband numbers").
+     - strip bench scenarios "middle, abort of 4 ahead of the Gram message
+       of 3, then a new 4 in its slot", "tail, abort of 4 ...", "middle,
+       renumbered to 10 and then to 7 while subbands wait" and "tail,
+       renumbered to 10 ...", "head, renumbered to 10 and then to 7
+       while its subbands wait" and "single, renumbered to 10 ..."; chain
+       bench runs ``chain_abort_renumber_middle``,
+       ``chain_abort_renumber_tail``, ``chain_renumber_waiting_middle``,
+       ``chain_renumber_waiting_tail`` and
+       ``chain_renumber_waiting_head``; each failing on the RTL before the
+       fix

@@ -150,15 +150,17 @@ single    head and tail at once; no link traffic
 
 A head starts subband n once its rows are in the buffer, its tiles are
 free, and fewer than two earlier subbands have yet to load their
-eigenvectors. A middle or tail node takes a Gram message for subband n
+eigenvectors. It starts its subbands in the order in which their rows
+came in, whatever their numbers, and so does a single node. A middle or tail node takes a Gram message for subband n
 once its own rows of n are in the buffer; until then the message waits in
 the FIFO, as long as n is the subband whose rows arrive or arrive next.
 
-Gram messages arrive in subband order. When a middle or tail node takes
-the Gram message of subband n, it frees every complete slot whose rows
-came in before those of n and whose Gram message it has not taken, since
-the chain has passed those subbands by and their messages will never
-come. Each slot freed so is counted in ABORTS, with no ERROR bit. The rule
+Gram messages arrive in the order in which the chain's rows came in, since
+every node of a chain takes the same subbands in the same order. When a
+middle or tail node takes the Gram message of subband n, it frees every
+complete slot whose rows came in before those of n and whose Gram message
+it has not taken, since the chain has passed those subbands by and their
+messages will never come. Each slot freed so is counted in ABORTS, with no ERROR bit. The rule
 follows the order in which rows came in, whatever the subbands' numbers,
 so it holds across a core reset, a realignment and any renumbering.
 

@@ -78,8 +78,8 @@ goes first:
 3. the older staged Gram message (middle, tail),
 4. a Gram header waiting in the ``up_rx`` FIFO whose slot is complete and
    whose L equals LAYERS (middle, tail),
-5. the head's next subband in order once its slot is complete and fewer
-   than two slots are sent, or the single node's next subband.
+5. the head's next subband once its slot is complete and fewer than two
+   slots are sent, or the single node's next subband.
 
 =======  ============  ===============  ================  ===============
 Role     From          ``job_kind``     ``job_upstream``  ``job_send``
@@ -101,8 +101,13 @@ CTRL again. The role of CTRL is then copied into the
 subband's entry of an 18-entry table, and every later job, message and
 abort of the subband takes the role from there, so the role of CTRL
 applies only to subbands that have not started. SIGMA2 needs no copy,
-because only the tail job uses it. The head
-skips a slot of its order that an abort freed before its forward job.
+because only the tail job uses it.
+
+A head or single node starts its own subbands in the order in which their
+rows came in, whatever their numbers. Its next subband is the oldest
+waiting slot, the arriving or complete slot that no other waiting slot
+arrived before, in the ranks of section "Mismatch and aborts". A slot that
+an abort freed before its job starts leaves that order.
 
 Every decision is registered and acted on in the next cycle, and the next
 decision waits until the act has taken effect. Aborts are decided in even
@@ -215,7 +220,8 @@ CTRL's if it has not started here). Both kinds of abort wait while the
 slot still receives rows, then free the slot if it is complete, sent or
 final. An abort for a free slot changes no slot.
 
-Gram messages reach a middle or tail node in subband order. When the node
+Gram messages reach a middle or tail node in the order in which rows came
+in, since the head starts its subbands in that order. When the node
 takes the Gram message of subband n, into its tiles or into staging, it
 frees every complete slot whose rows came in before those of n and whose
 Gram message it has not taken, since the chain has passed those subbands
