@@ -125,8 +125,9 @@ $(TOP_DIR)/eco.def: $(TOP_DIR)/eco.odb
 # (top_eco_route.tcl). Clock cells ahead of only the latest sinks move to
 # a faster flavour, and those ahead of only the earliest SRAM clock pins
 # to a slower one, for insertion delay and skew; the slow corner chooses
-# them. Nets over the slew limit, less a margin, get a repeater halfway
-# to their farthest load. The fast corner takes back swaps that make a
+# them. Nets over the slew limit, less a margin, get a repeater beside
+# their driver, and those routed longer than LONG_NET um a stronger one
+# there and a second on their route, midway to the farthest load. The fast corner takes back swaps that make a
 # hold path miss and puts buffers ahead of registers fed from ports whose
 # hold slack stays under the margin. Input ports that reach logic with no
 # buffer get one; test_mode and scan_en are held constant in every
@@ -135,7 +136,7 @@ $(TOP_DIR)/eco.def: $(TOP_DIR)/eco.odb
 TOP_ECO_ROUTE_RESULTS = $(TOP_DIR)/results/asap7/epc_top/eco_route
 TOP_ECO_ROUTE_VARS = LATE_TARGET=17 LATE_FLOOR=9 EARLY_TARGET=-43 EARLY_CEILING=-23 \
 	SLEW_LIMIT=320 SLEW_MARGIN=30 HOLD_MARGIN=25 HOLD_STEP=10 CLEAR=3 \
-	REPEATER_CELL=BUFx4_ASAP7_75t_R HOLD_CELL=BUFx2_ASAP7_75t_R \
+	REPEATER_CELL=BUFx4_ASAP7_75t_R LONG_NET=150 LONG_REPEATER_CELL=BUFx12f_ASAP7_75t_R HOLD_CELL=BUFx2_ASAP7_75t_R \
 	PORT_BUFFER_CELL=BUFx4_ASAP7_75t_R PORT_BUFFER_SKIP='test_mode scan_en' \
 	MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7
 # decaps and fillers of every flavour, as the rows take them beside each Vt

@@ -198,11 +198,27 @@ if {$step eq "choose"} {
     }
 
     # nets whose pins break the slew limit, less a margin: a repeater
-    # beside the driver. These are lines of about 50 um from weak drivers,
+    # beside the driver. Most are lines of about 50 um from weak drivers,
     # so the repeater serves as a stronger driver, and the new net between
     # the two stays short. Placed halfway, the new nets of two repeaters
     # beside a tile's pins were routed 221 and 289 um round through the
     # strip, for 27 um between the pins, and broke the limit again.
+    #
+    # A net routed longer than LONG_NET um gets stronger repeaters, one
+    # beside the driver and a second on its own route, at the corner of
+    # the wire outside the tiles and SRAMs that lies midway between the
+    # driver and the farthest load. Such nets join cells in the channel
+    # under the bottom tiles, which must route up a gap between two tiles
+    # and along the strip, and one BUFx4 beside the driver drove 300 um of
+    # wire at 480 ps. The corner can lie in that channel, whose tracks are
+    # full, so the net between the two repeaters can still be long.
+    set blocks {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
     set limit [expr {$::env(SLEW_LIMIT) - $::env(SLEW_MARGIN)}]
     set nets {}
     foreach pin [get_pins -hierarchical *] {
@@ -244,12 +260,51 @@ if {$step eq "choose"} {
             set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
             if {$distance > $far} {
                 set far $distance
+                set fx $lx
+                set fy $ly
             }
         }
         set dbu [$block getDbUnitsPerMicron]
-        lappend repeaters [list $name [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}] \
+        set repeater [list $name [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}] \
             [expr {$far / double($dbu)}]]
         puts [format "eco: repeater on %s, %.1f um from driver to farthest load" $name [expr {$far / double($dbu)}]]
+
+        # Find the corner of a long route for the second repeater
+        set wire [$net getWire]
+        if {$wire ne "NULL" && [$wire getLength] > $::env(LONG_NET) * $dbu} {
+            set best ""
+            set decoder [odb::dbWireDecoder]
+            $decoder begin $wire
+            while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+                if {$op != $odb::dbWireDecoder_PATH && $op != $odb::dbWireDecoder_JUNCTION
+                        && $op != $odb::dbWireDecoder_POINT} {
+                    continue
+                }
+                lassign [$decoder getPoint] px py
+                set inside 0
+                foreach box $blocks {
+                    lassign $box x0 y0 x1 y1
+                    if {$px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} {
+                        set inside 1
+                        break
+                    }
+                }
+                if {$inside} {
+                    continue
+                }
+                set balance [expr {abs(abs($px - $dx) + abs($py - $dy) - abs($px - $fx) - abs($py - $fy))}]
+                if {$best eq "" || $balance < [lindex $best 0]} {
+                    set best [list $balance $px $py]
+                }
+            }
+            if {$best ne ""} {
+                lassign $best - px py
+                lappend repeater [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]
+                puts [format "eco: second repeater on %s at %.1f %.1f um, routed %.1f um" $name \
+                    [expr {$px / double($dbu)}] [expr {$py / double($dbu)}] [expr {[$wire getLength] / double($dbu)}]]
+            }
+        }
+        lappend repeaters $repeater
     }
 
     # input ports that reach logic with no buffer between
@@ -464,7 +519,7 @@ set touched {}
 set added {}
 set count 0
 foreach repeater $repeaters {
-    lassign $repeater name x y length
+    lassign $repeater name x y length mid_x mid_y
     clear_around $x $y
     set net [get_nets $name]
 
@@ -478,13 +533,30 @@ foreach repeater $repeaters {
             [$iterm getInst] setDoNotTouch 0
         }
     }
-    set inst [insert_buffer -buffer_cell $::env(REPEATER_CELL) -net $net -location [list $x $y] \
+    set cell $::env(REPEATER_CELL)
+    if {$mid_x ne ""} {
+        set cell $::env(LONG_REPEATER_CELL)
+    }
+    set inst [insert_buffer -buffer_cell $cell -net $net -location [list $x $y] \
         -buffer_name eco_rep[incr count] -net_name eco_rep_net$count]
     foreach driver $kept {
         $driver setDoNotTouch 1
     }
     lappend added [instance_name $inst]
     dict set touched $name 1
+
+    # Drive the loads of a long route from its middle
+    if {$mid_x ne ""} {
+        foreach iterm [[$block findInst [instance_name $inst]] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set load_net [[$iterm getNet] getName]
+            }
+        }
+        clear_around $mid_x $mid_y
+        set inst [insert_buffer -buffer_cell $::env(LONG_REPEATER_CELL) -net [get_nets $load_net] \
+            -location [list $mid_x $mid_y] -buffer_name eco_rep[incr count] -net_name eco_rep_net$count]
+        lappend added [instance_name $inst]
+    }
 }
 foreach port $port_buffers {
     lassign $port name x y
