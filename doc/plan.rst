@@ -425,17 +425,18 @@ sequencer                job phases, operation issue, gather lanes,    1,500    
                          coefficient store
 registers                AHB-Lite slave on ``hclk``, handshake to      1,500     1,000
                          ``clk``
-top, whole level                                                       17,400    54,142
+top, whole level                                                       17,400    54,999
 tile, whole level                                                      23,000    30,264
-all levels                                                             386,000   538,366
+all levels                                                             386,000   539,223
 =======================  ============================================  ========  ========
 
-The measured counts are those of release 1.4 (run ``signoff-8``). Release
+The measured counts are those of release 1.5 (run ``signoff-9``). Release
 1.1 had 30,137 cells a tile and 535,160 in all; the MAC stage gates and
 the logic of their enables add 127 cells to each tile in release 1.2, and
 the strip's role copies and passed-by rule 1,453 cells to the top in
 release 1.3. Release 1.4's window and staging rules leave the top 254
-cells smaller than in release 1.3.
+cells smaller than in release 1.3, and release 1.5's ranks of arrival add
+857 cells to it.
 
 SRAMs, clock gates and synchronizers sit behind wrappers
 (``epc_sram_*``, ``epc_clock_gate``, ``epc_sync``).

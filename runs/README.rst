@@ -543,3 +543,37 @@ is a figure that the stage does not give.
      - -
      - -
      - -
+   * - `top-route-6 <top-route-6.rst>`_
+     - epc_top
+     - 2ebb691
+     - the passed-by window by arrival: 84 more flops, chains of 549;
+       slack and electrical pass; a sign-off of it was stopped when the
+       head's start order by number was found
+     - +30.3
+     - 0
+     - +10.1
+     - -
+     - 0
+     - 55,204 cells synthesized
+   * - `top-route-7 <top-route-7.rst>`_
+     - epc_top
+     - 8d10ea9
+     - release 1.5: the head's start order by arrival; twelve long nets
+       broke the slew limit under one BUFx4, and nets routed over 150 um
+       now get two BUFx12f repeaters
+     - +52.3
+     - 0
+     - +5.5
+     - -
+     - 0
+     - 54,999 cells synthesized
+   * - `ci-13 <ci-1.rst>`_
+     - both
+     - de3f7c9
+     - CI passes, 18 steps in 690 s, beside the top's sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

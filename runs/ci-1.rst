@@ -180,3 +180,19 @@ took longer than in ci-11. The strip bench now has 13 scenarios::
    ci: bench-top passed in 721 s
    ci: 724 s in total
    18 passed, 0 failed
+
+ci-13
+-----
+
+On a fresh clone of commit de3f7c9, release 1.5's RTL, layout scripts
+and bench runs, ``bash .ci/run`` passed all eighteen steps in 690 s,
+with an empty environment but ``PATH`` and an empty ``HOME``. The top's
+sign-off run of ``signoff-9`` ran beside it. The strip bench now has 19
+scenarios::
+
+   ci: unit-strip passed in 14 s
+   ci: early-tile passed in 113 s
+   ci: early-top passed in 125 s
+   ci: bench-top passed in 685 s
+   ci: 690 s in total
+   18 passed, 0 failed
