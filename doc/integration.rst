@@ -6,11 +6,11 @@ that the chip instantiates. It holds sixteen instances of ``epc_tile`` in
 two rows, a strip of top logic between them and nine SRAMs. ``epc_tile``
 is handed off as well, as the macro that the top was built with, so that
 the top can be built again around it. The layouts are those of
-release 1.4, built from a clean checkout and signed off in run
-``signoff-8`` (``runs/signoff-8.rst``). The tile's layout is that of
+release 1.5, built from a clean checkout and signed off in run
+``signoff-9`` (``runs/signoff-9.rst``). The tile's layout is that of
 release 1.2, rebuilt byte for byte. The top was laid out anew with the
-strip's mends of release 1.4, which change no port, register or timing
-budget (``runs/top-route-5.rst``).
+strip's mends of release 1.5, which change no port, register or timing
+budget (``runs/top-route-7.rst``).
 
 The figures below name the run that made them, or are marked as the
 specification's. Figures that rest on the SRAMs' typical-only timing
@@ -29,29 +29,29 @@ files:
 ====================================  ========================================================  ===========
 File                                  Content                                                   Run
 ====================================  ========================================================  ===========
-``epc_tile.gds``                      layout of the tile                                        signoff-8
-``epc_tile.lef``                      abstract: size, signal pins on M5, supply pins on M6,     signoff-8
+``epc_tile.gds``                      layout of the tile                                        signoff-9
+``epc_tile.lef``                      abstract: size, signal pins on M5, supply pins on M6,     signoff-9
                                       M1 to M6 blocked over the whole tile
-``epc_tile_slow.lib``,                timing view of each corner (SS, TT and FF libraries),     signoff-8
+``epc_tile_slow.lib``,                timing view of each corner (SS, TT and FF libraries),     signoff-9
 ``epc_tile_typical.lib``,             functional mode
 ``epc_tile_fast.lib``
-``epc_tile.v``                        routed netlist                                            signoff-8
-``epc_tile_slow.spef``,               extracted parasitics                                      signoff-8
+``epc_tile.v``                        routed netlist                                            signoff-9
+``epc_tile_slow.spef``,               extracted parasitics                                      signoff-9
 ``epc_tile_typical.spef``,
 ``epc_tile_fast.spef``
-``epc_tile_func.sdc``,                constraints of the functional and the scan shift mode,    signoff-8
+``epc_tile_func.sdc``,                constraints of the functional and the scan shift mode,    signoff-9
 ``epc_tile_shift.sdc``                with port delays resolved
-``epc_top.gds``                       layout of the top, merged with the tiles' layout          signoff-8
-``epc_top.lef``                       abstract: size, signal pins on M4, M6 and M7, supply      signoff-8
+``epc_top.gds``                       layout of the top, merged with the tiles' layout          signoff-9
+``epc_top.lef``                       abstract: size, signal pins on M4, M6 and M7, supply      signoff-9
                                       pins on M9, M1 to M9 blocked over the whole die
-``epc_top_slow.lib``,                 timing view of each corner, functional mode, with the     signoff-8
+``epc_top_slow.lib``,                 timing view of each corner, functional mode, with the     signoff-9
 ``epc_top_typical.lib``,              tiles inside
 ``epc_top_fast.lib``
-``epc_top.v``                         routed netlist, with 16 instances of ``epc_tile``         signoff-8
-``epc_top_slow.spef``,                extracted parasitics of the top's own nets                signoff-8
+``epc_top.v``                         routed netlist, with 16 instances of ``epc_tile``         signoff-9
+``epc_top_slow.spef``,                extracted parasitics of the top's own nets                signoff-9
 ``epc_top_typical.spef``,
 ``epc_top_fast.spef``
-``epc_top_func.sdc``,                 constraints of the functional and the scan shift mode,    signoff-8
+``epc_top_func.sdc``,                 constraints of the functional and the scan shift mode,    signoff-9
 ``epc_top_shift.sdc``                 with port delays resolved
 ====================================  ========================================================  ===========
 
@@ -128,9 +128,9 @@ Outline and pins
 =============  ==========================  ==========  ====================================  ===============
 Level          Die, um                     Area, um2   Placed as                             Run
 =============  ==========================  ==========  ====================================  ===============
-``epc_tile``   104.814 x 87.480            9,169.1     R0 in the top row, R180 in the        signoff-8
+``epc_tile``   104.814 x 87.480            9,169.1     R0 in the top row, R180 in the        signoff-9
                                                        bottom row, pin edge to the strip
-``epc_top``    870.858 x 306.720 (2.84:1)  267,110     by the chip                           signoff-8
+``epc_top``    870.858 x 306.720 (2.84:1)  267,110     by the chip                           signoff-9
 =============  ==========================  ==========  ====================================  ===============
 
 The specification asks for an outline of about 3:1, with the upstream
@@ -256,11 +256,11 @@ and above the bumps is not in these figures.
 =============  ===================  ===========================================  ============================
 Level          Share                Measured                                     Run
 =============  ===================  ===========================================  ============================
-``epc_tile``   1% (7 mV at 0.7 V)   0.23% VDD, 0.22% VSS, the figures that       signoff-8
+``epc_tile``   1% (7 mV at 0.7 V)   0.23% VDD, 0.22% VSS, the figures that       signoff-9
                                     sign-off reports
-``epc_top``    2% (14 mV)           1.73% VDD (12.1 mV), 1.36% VSS, the          signoff-8
+``epc_top``    2% (14 mV)           1.80% VDD (12.6 mV), 1.41% VSS, the          signoff-9
                                     figures that sign-off reports, estimates
-both levels    3%                   1.96% VDD, 1.58% VSS, estimates              signoff-8
+both levels    3%                   2.03% VDD, 1.63% VSS, estimates              signoff-9
 =============  ===================  ===========================================  ============================
 
 The top's worst drop is at the eigenvector staging SRAMs at the east end.
@@ -301,30 +301,30 @@ treatment for the AHB-Lite port, where the budget is wider.
 
 The clock figures of both levels stand in this table alone. They come
 from ``make clock-check`` on the released layouts, flat through the
-tiles with extracted wires, in run ``signoff-8``. Arrivals are in ps
+tiles with extracted wires, in run ``signoff-9``. Arrivals are in ps
 from the clock port of the level, midway between early and late arrival
 unless the row says otherwise:
 
 ===================================================  ============  ===========
 Figure                                               Slow (SS)     Fast (FF)
 ===================================================  ============  ===========
-``clk`` insertion delay, tiles included              492.2         315.4
-``clk`` insertion delay, latest late arrival with    526.0         337.1
+``clk`` insertion delay, tiles included              502.8         330.8
+``clk`` insertion delay, latest late arrival with    538.8         352.6
 the 5% derate
-skew over all registers and SRAM clock pins          93.3          45.3
-top's ``clk`` port registers from their mean         18.4          14.9
-strip registers, least to most                       441 to 492    279 to 315
-tile clock pins, least to most                       249 to 266    161 to 183
-SRAM clock pins, least to most                       399 to 447    270 to 295
-tile's mean register arrival from its own pin        203 to 207    120 to 121
-tile's spread of register arrivals, at most          20.0          13.9
-``hclk`` registers, least to most                    151 to 155    90 to 93
+skew over all registers and SRAM clock pins          86.5          51.1
+top's ``clk`` port registers from their mean         21.0          12.9
+strip registers, least to most                       453 to 503    285 to 331
+tile clock pins, least to most                       264 to 280    177 to 195
+SRAM clock pins, least to most                       416 to 471    280 to 308
+tile's mean register arrival from its own pin        199 to 203    117 to 118
+tile's spread of register arrivals, at most          20.0          14.2
+``hclk`` registers, least to most                    156 to 161    90 to 96
 ===================================================  ============  ===========
 
 The specification's limits for the rows above are 595 ps of insertion,
 100 ps of skew and 50 ps for the port registers from their mean, all at
 the slow corner. The project's clock check judges the latest late
-arrival, which meets the limit by 69.0 ps. The skew has 6.7 ps to spare,
+arrival, which meets the limit by 56.2 ps. The skew has 13.5 ps to spare,
 and the earliest SRAM clock pins set it, so an SRAM model with its own
 clock insertion would move it. Budget the late figure in your tree.
 
@@ -475,24 +475,24 @@ there as an input on ``clk``. In functional use both are low.
 ==================  ========================================  =========  ==============================  ============
 Chains              Ports                                     Clock      Flops                           Run
 ==================  ========================================  =========  ==============================  ============
-0 to 191            tile t on bits 12t to 12t+11, from the    ``clk``    11 of 464 and one of 458 in     signoff-8
+0 to 191            tile t on bits 12t to 12t+11, from the    ``clk``    11 of 464 and one of 458 in     signoff-9
                     top's port straight to the tile's pin                each tile
-192 to 222          the top's own, north edge                 ``clk``    30 of 546 and one of 536        signoff-8
-223                 the top's own, north edge                 ``hclk``   274                             signoff-8
+192 to 222          the top's own, north edge                 ``clk``    30 of 549 and one of 530        signoff-9
+223                 the top's own, north edge                 ``hclk``   274                             signoff-9
 ==================  ========================================  =========  ==============================  ============
 
-The specification allows 550 flops a chain. The top holds 106,182 scan
+The specification allows 550 flops a chain. The top holds 106,266 scan
 flops with its tiles, and every chain shifted bit by bit in simulation of
-the netlists (signoff-8). The kit's scan flop has only an inverting
+the netlists (signoff-9). The kit's scan flop has only an inverting
 output, so a chain inverts when it holds an odd number of flops and
 inverters. ``scan_en`` is not registered. It reaches every scan flop and
 clock gate, the tiles' included, through a buffer tree built by location.
 
 ``<level>_shift.sdc`` times the shift mode with a 10 ns period on both
 clocks and 2.0 ns outside every top port (2.5 ns at a tile port).
-Flat timing of both levels in the shift mode gave setup +7,009.1 ps and
-hold +23.7 ps at SS, and setup +7,420.0 ps and hold +8.1 ps at FF
-(signoff-8). As in the functional mode, the earliest delay outside is
+Flat timing of both levels in the shift mode gave setup +7,050.4 ps and
+hold +28.5 ps at SS, and setup +7,406.3 ps and hold +5.5 ps at FF
+(signoff-9). As in the functional mode, the earliest delay outside is
 0 ps, so no input may change before the clock reaches the block's
 registers.
 

@@ -13,16 +13,16 @@ epc_tile,timed_endpoints,22994
 epc_tile,wire_length_um,245978
 epc_top,bench_relay_cycles,790
 epc_top,bench_tail_cycles,10698
-epc_top,cell_area_um2,14314.6
+epc_top,cell_area_um2,14341.1
 epc_top,core_area_um2,265839
 epc_top,die_area_um2,267110
 epc_top,excepted_endpoints,596
 epc_top,exceptions,14
-epc_top,hold_slack_ns,0.008157
+epc_top,hold_slack_ns,0.005698
 epc_top,max_delays_ns,11.0173
 epc_top,period_ns,1.01725
-epc_top,power_mw,193.591
-epc_top,setup_slack_ns,0.047573
-epc_top,synth_cells,54142
-epc_top,timed_endpoints,83921
-epc_top,wire_length_um,2.34169e+06
+epc_top,power_mw,193.264
+epc_top,setup_slack_ns,0.05879
+epc_top,synth_cells,54974
+epc_top,timed_endpoints,84255
+epc_top,wire_length_um,2.36374e+06
