@@ -577,3 +577,16 @@ is a figure that the stage does not give.
      - -
      - -
      - -
+   * - `signoff-9 <signoff-9.rst>`_
+     - both
+     - 8d10ea9
+     - release 1.5: normal runs with --record, own checks and release
+       runs in a fresh clone, then the views: tile and top SIGNOFF PASS
+       in the normal and the release run, own checks pass; full load
+       124.153 mW
+     - +58.8
+     - 0
+     - +5.7
+     - -
+     - 0
+     - 14,341 um2 of top cells
