@@ -405,8 +405,9 @@ Unit test
 ---------
 
 ``make -C tests/unit/tile`` builds the testbench with Verilator for
-``MAC_UNITS`` = 2 and runs it, in about half a minute. The target ``all``
-adds ``MAC_UNITS`` = 1, and ``simulator`` runs the bench four-state in the
+``MAC_UNITS`` = 2 and for ``MAC_UNITS`` = 1 and runs both, in about half a
+minute; CI runs it this way. The targets ``two`` and ``one`` run a single
+configuration, and ``simulator`` runs the bench four-state in the
 simulator that ``tools/`` names. ``SEED=n`` changes the random data. Two facing tiles share the broadcast bus, with
 their partner links crossed and each ring output looped to the other, and
 a bit-exact model in the testbench predicts every gather result. The runs

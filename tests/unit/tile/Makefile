@@ -30,10 +30,12 @@ endef
 
 .PHONY: check all two one simulator clean
 
-# The planned configuration by default; all adds the single MAC unit
-check: two
+# Both configurations that the tile supports: the planned two MAC units
+# and the single unit, whose schedule and column ports only a build with
+# MAC_UNITS = 1 elaborates. two and one run a single configuration.
+check: two one
 
-all: two one
+all: check
 
 two:
 	$(call bench,2)
