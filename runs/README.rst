@@ -590,3 +590,25 @@ is a figure that the stage does not give.
      - -
      - 0
      - 14,341 um2 of top cells
+   * - `unit-tile-1 <unit-tile-1.rst>`_
+     - epc_tile
+     - 55f6e20
+     - the tile's unit test at MAC_UNITS = 2 and 1 by default: both pass;
+       a fault that leaves out the single unit's schedule fails the
+       MAC_UNITS = 1 run with 550 errors
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `ci-14 <ci-1.rst>`_
+     - both
+     - 55f6e20
+     - CI passes, 18 steps in 635 s; unit-tile runs both MAC unit counts
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

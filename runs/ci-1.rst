@@ -196,3 +196,17 @@ scenarios::
    ci: bench-top passed in 685 s
    ci: 690 s in total
    18 passed, 0 failed
+
+ci-14
+-----
+
+On a fresh clone of commit 55f6e20, in which the tile's unit test runs
+both MAC unit counts by default, ``bash .ci/run`` passed all eighteen
+steps in 635 s, with an empty environment but ``PATH`` and an empty
+``HOME``. The step ``unit-tile`` built and ran ``MAC_UNITS`` = 2 and
+``MAC_UNITS`` = 1 (``runs/unit-tile-1.rst``)::
+
+   ci: unit-tile passed in 37 s
+   ci: bench-top passed in 629 s
+   ci: 635 s in total
+   18 passed, 0 failed
